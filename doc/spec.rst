@@ -1,0 +1,305 @@
+tonlesap_mmu specification
+==========================
+
+tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. The GPU carries eight of them. Each takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks, sends the misses to the page walker outside, parks requests whose walk faulted until software replays them, and runs address-space shootdowns, which the driver issues to all eight units at once. It is built in ASAP7 at 1.0 GHz as one flat hardened level, about 50,000 instances and ten 256x128 SRAMs.
+
+What the engines, the walker and software see is stated in the interface page (doc/interface.rst), with every field and register. This page explains how the unit is built.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - bist
+     - shift
+     - domain
+   * - mclk
+     - ``mclk``
+     - 1.0 ns
+     - 1.0 ns
+     - 10 ns
+     - everything but the AHB slave and the TAP
+   * - hclk
+     - ``hclk``
+     - 2.5 ns
+     - 2.5 ns
+     - 10 ns
+     - AHB-Lite slave and its registers
+   * - tck
+     - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - TAP controller and its data registers
+
+mclk is one eighth of the 8.0 Gb/s HBM3E pin rate of the memory side. The three clocks are asynchronous to each other in every mode. Uncertainty is 30 ps for setup on mclk, 75 ps on hclk and tck, and 8 ps for hold on every clock. Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV.
+
+Every mclk and hclk flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw reset goes through a two-stage synchronizer (``sync_2ff``) in its own domain. In mclk, ``mclk_reset_ctrl`` then stretches the reset to at least 16 cycles and holds it while the BIST select is set. The stretch is there so that hclk, at 2.5 ns, always samples an mclk reset, however short the pulse on ``mrst_n``. Every clock gate opens while its domain is in reset, so gated flops take the reset too. The TAP alone uses flops with an asynchronous reset on ``trst_n``, so that it is reset with ``tck`` stopped, and it stays off the scan chains.
+
+Each domain's reset reaches the others through ``sync_2ff``, and each crossing handles the other side's reset explicitly. The outcome at the ports is in the interface page under Resets.
+
+Modes are ``func``, ``shift`` and ``bist``, each with its own SDC in ``constraints/``. In ``func``, ``scan_en`` is 0 and the BIST select is 0. In ``shift``, ``scan_en`` is 1 and mclk and hclk run at 100 MHz from their ports. In ``bist``, the BIST controller drives all ten SRAMs at speed on mclk.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - engine port
+     - ``eng_port`` (x16)
+     - mclk
+     - request buffer of ``REQ_BUFFER_DEPTH`` entries, replay register, response queue of 4 entries with two write ports and credits, clock gate
+   * - request crossbar
+     - ``req_xbar``
+     - mclk
+     - one 16-way round-robin arbiter per bank, the selected request registered in two 8:1 halves at the north and south mouths of the bank channel
+   * - TLB bank
+     - ``tlb_bank`` (x4)
+     - mclk
+     - two SRAM ways, valid bits (2 x 256) and replacement bits (256) in flip-flops, SEC-DED check and correct, tag compare, sweep frame, miss queue of 4, clock gate
+   * - response crossbar
+     - ``rsp_xbar``
+     - mclk
+     - per-port selection among the four banks
+   * - miss and fill unit
+     - ``miss_unit``
+     - mclk
+     - round-robin drain of the miss queues, slot allocation, walk requests, fill check and write, responses from the miss path
+   * - replay queue
+     - ``replay_queue``
+     - mclk
+     - one SRAM of 256 parked requests, slot states and per-engine lists in flip-flops, SRAM port arbiter
+   * - fault buffer
+     - ``fault_buffer``
+     - mclk
+     - one SRAM of 256 fault records, put and get pointers, overflow flag, cancelled flags
+   * - shootdown sequencer
+     - ``shootdown_seq``
+     - mclk
+     - block, drain, sweep, scan, wait, invalidate, acknowledgments, done
+   * - register bridge
+     - ``reg_bridge``
+     - mclk
+     - mclk end of the AHB commands and reads, counters
+   * - AHB slave
+     - ``ahb_regs``
+     - hclk
+     - registers, interrupt, hclk end of the commands
+   * - reset control
+     - ``mclk_reset_ctrl``
+     - mclk
+     - reset synchronizer, stretch and BIST hold
+   * - memory BIST
+     - ``mbist``
+     - mclk
+     - March C- on all ten SRAMs in parallel
+   * - TAP
+     - ``tap_ctrl``
+     - tck
+     - IEEE 1149.1 controller, IDCODE, BYPASS, BIST control and status
+   * - wrappers
+     - ``sram_256x128``, ``clock_gate``, ``sync_2ff``
+     -
+     - the only places that name kit cells or macros
+
+Request path and bank pipeline
+------------------------------
+
+The bank of a request is ``vpn[1:0]`` and its set is ``vpn[9:2]``, so a stream of consecutive pages visits the four banks in turn. Each bank is a fixed pipeline of the same length, so a port whose requests are granted one a cycle never receives two bank responses in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - request accepted into the port's buffer
+   * - 1
+     - arbitrate
+     - per-bank grant, request selected and registered at the channel mouth (north or south half)
+   * - 2
+     - address
+     - halves merged, SRAM address and chip enable for both ways, valid bits of the set registered
+   * - 3
+     - read
+     - SRAM data out (218 ps typical), syndromes registered
+   * - 4
+     - compare
+     - correct, compare vpn tag and space, check permission, pick the way, outcome registered
+   * - 5
+     - return
+     - response crossbar, registered into the port's response queue
+   * - 6
+     - output
+     - ``engN_rsp_valid`` high from the queue's count flop
+
+A hit therefore reaches the engine 6 cycles after acceptance, against the limit of 8. The two spare cycles are kept for repeater stages on the crossbars, if placement shows that they are needed.
+
+A port presents one request a cycle: its replay register when full, else the oldest entry of its buffer. It presents only while it holds a response credit. The port's response queue has 4 entries. A credit is taken when a bank grants the port's request, and before the miss unit writes a response. A granted request that leaves the bank without a response (a miss) returns its credit through the response crossbar. So a response never waits inside a bank, and the miss unit's response waits in its own output register until the port has a credit.
+
+Each bank's arbiter grants once a cycle among the ports whose presented request maps to the bank, in round-robin order starting after the last port granted. The grant goes back to the port in the same cycle, so a bank takes back-to-back requests from different ports. A port whose request waits blocks its later requests (head-of-line blocking). With the bank of each request drawn at random, a cycle model of the 16 ports and 4 banks gives about 3.6 lookups a cycle. With streams of consecutive pages it gives 4.0, which is the workload of the throughput figure.
+
+A bank's slot in a cycle goes to a waiting fill, else to the arbiter's winner. During a sweep each bank runs a fixed 8-cycle frame of 3 sweep slots, 4 lookup slots and one fill slot, which serves a lookup when no fill waits. A fill that finds no slot is held in the miss unit, which then holds ``ptw_fill_ready`` low.
+
+At compare, in order of precedence:
+
+1. The request's space is blocked by a shootdown: cancelled response.
+2. Uncorrectable error on a way: that way's valid bit is cleared and the way counts as a miss.
+3. A valid way matches vpn tag and space, with the permission the access needs: ok response, replacement bit updated. Way 0 wins if both match.
+4. A valid way matches but lacks the permission: every matching way's valid bit is cleared, and the request is a miss.
+5. Miss: the request enters the bank's miss queue and its credit returns, or, with the queue full, a retry response.
+
+A replayed request that ends at compare with a response frees its slot in the replay queue.
+
+Entries and SEC-DED
+-------------------
+
+A bank word holds one entry: vpn tag (``vpn[44:10]``, 35 bits), space, ppn and perm, 81 bits in all, zero-padded to 120 data bits, with 8 check bits. The check bits are an extended Hamming code: seven bits over the 127-bit Hamming codeword and one over all. That corrects one flipped bit and detects two. Valid bits and replacement bits live in flip-flops, so a sweep reads each set once and clears matches without writing the SRAM.
+
+The victim of a fill is the first invalid way of the set, else the way that the set's replacement bit names. A hit or a fill points the bit at the other way.
+
+Miss, fill and replay
+---------------------
+
+The miss unit drains the four bank miss queues round-robin, one miss a cycle. A miss for a blocked space is answered cancelled. A new miss takes the lowest free slot of 256 (state walking), writes its request and engine into the slot's SRAM word, and sends a walk request with the slot as walk ID. With no free slot it is answered retry. A replayed miss keeps its slot and walks again under the same walk ID. Walk requests wait in a two-entry queue for ``ptw_req_ready``, and the miss unit stops draining while that queue is full.
+
+Slot states are free, walking, stale, faulted and replaying. The SRAM word of a slot is written once, when it is allocated. State and each engine's list of faulted slots (head, tail and a next pointer per slot) are flip-flops.
+
+A fill first reads its slot's word. It is accepted when the slot is walking or stale and the fill's space and vpn equal the word's, and dropped and counted otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot state, fill
+     - outcome
+   * - stale, any
+     - dropped and counted, slot freed
+   * - walking, space blocked
+     - cancelled response, slot freed, nothing installed
+   * - walking, fault code 0
+     - entry installed in bank ``vpn[1:0]``, ok response, slot freed
+   * - walking, fault code 1 to 7
+     - fault record (or the overflow flag), slot faulted and appended to its engine's list
+   * - walking, fault code 8 to 15
+     - fault record (or the overflow flag), fault response, slot freed
+
+A write to REPLAY moves every faulted slot to replaying. Each engine's list is issued head first into that engine's port replay register, one slot a cycle over all engines, each word read from the SRAM.
+
+The replay-queue SRAM serves, in order, a fill's read, an allocation's write, then a replay or scan read. While a scan or replay read waits, one cycle in three is kept for it, scan first, and fills and allocations wait that cycle. Otherwise fills and allocations at one miss a cycle would take every cycle, and a replay or a shootdown scan would wait without bound. The 256 scan reads then take at most 768 cycles.
+
+Shootdown
+---------
+
+A write of a space ID to SHOOTDOWN starts a shootdown. The busy state lives in hclk: an accepted write sets it, and only the sequencer's done, returned on the same handshake with the space ID that finished, or an mclk reset clears it. A write while busy gets an ERROR decided in hclk, without waiting on mclk. The sequencer works in this order:
+
+1. Block the space. From here every lookup, replay or fill for the space ends with a cancelled response, and no walk starts for it.
+2. Wait 8 cycles for the bank pipelines, and for the miss unit to finish what it held when the block rose, so that no lookup for the space is between compare and the replay queue.
+3. Sweep all 256 sets in the four banks at once, clearing valid bits of the space's entries. In parallel, scan the replay queue and the fault buffer. A faulted slot of the space is answered cancelled, leaves its engine's list and is freed. A walking slot of the space becomes stale and is answered cancelled now. It is freed when its fill returns and is dropped. A replaying slot is left alone, since its lookup will be cancelled. A fault record of the space is marked cancelled.
+4. Wait until every response that was in a port's response queue when this step began has left.
+5. Send the invalidate on ``inv_data`` with ``inv_valid`` for one cycle.
+6. Collect one ``inv_ack`` pulse from each of the 16 engines. Other pulses are ignored and counted.
+7. Unblock the space, and return done with the space to hclk, which clears busy, sets DONE and raises ``ahb_irq`` if enabled.
+
+At 3 sweep reads in every 8 cycles, 256 sets take 683 cycles, plus about 10 for the pipeline and the drain. The scans run at the same time and take at most 768 cycles, so step 3 ends within about 780 cycles, against the 1,100 allowed from the write to the invalidate. Lookups to other spaces keep at least 4 slots in 8 in every bank, two a cycle over the four banks.
+
+An mclk reset or BIST aborts a running shootdown. The hclk side sees the mclk reset through ``sync_2ff``, clears busy and sets ABORTED, and software writes the shootdown again. An hclk reset leaves a running shootdown to finish, and busy is reloaded from the mclk side's level before SHOOTDOWN accepts writes again.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - use
+     - organisation
+   * - ``gen_bank[B].u_bank.u_way0``, ``u_way1`` (8)
+     - TLB entries
+     - 256 sets, one 128-bit word per entry, 120 data and 8 check bits
+   * - ``u_replay_queue.u_store`` (1)
+     - parked requests
+     - 256 words: request and engine, written once at allocation
+   * - ``u_fault_buffer.u_store`` (1)
+     - fault records
+     - 256 words: space, vpn, access, engine, fault code, tag
+
+Each is ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge on M4, clock to output 218 ps, setup and hold 50 ps, typical view only) behind ``sram_256x128``. The wrapper holds the BIST multiplexer and a comparator with a sticky fail flag, so BIST sends the same address, write and a one-bit data background to all ten SRAMs and gets back one fail bit from each, not 1,280 read-data wires. Every timing figure that rests on this SRAM view is an estimate.
+
+Test
+----
+
+Full scan in 24 chains, none mixing clocks, swapped and stitched by the project's own odb scripts. The TAP and its registers stay off the chains. Clock gates take ``scan_en`` as test enable. Memory BIST runs March C- at speed and reports pass and fail for each SRAM through the TAP. The BIST select reaches mclk through ``sync_2ff``, holds the functional mclk logic in reset while it is set, and is released only after it is cleared.
+
+Unit connections
+----------------
+
+The mclk units share the clock and the stretched reset ``mclk_reset`` (active high, synchronous). All buses below are in mclk and use the types of ``tonlesap_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - rule
+   * - eng_port, req_xbar
+     - ``lookup_valid``, ``lookup`` (request), ``lookup_replay``, ``lookup_slot``; back ``lookup_grant``
+     - grant in the same cycle, at most one a port
+   * - req_xbar, tlb_bank
+     - ``bank_lookup_valid``, ``bank_lookup``, ``bank_lookup_port``, ``bank_lookup_replay``, ``bank_lookup_slot``; back ``bank_accept``
+     - registered at the channel mouths; ``bank_accept`` is high when the bank's slot this cycle is a lookup slot
+   * - tlb_bank, rsp_xbar
+     - ``bank_rsp_valid``, ``bank_rsp_port``, ``bank_rsp_has_data``, ``bank_rsp``
+     - registered at compare; without data it returns a credit
+   * - rsp_xbar, eng_port
+     - ``port_rsp_valid``, ``port_rsp``, ``port_credit_return``
+     - registered at the port
+   * - tlb_bank, replay_queue
+     - ``slot_release_valid``, ``slot_release``
+     - a replayed request answered at compare, up to four a cycle
+   * - tlb_bank, miss_unit
+     - ``miss_valid``, ``miss`` (request, port, replay, slot); back ``miss_ready``
+     - miss queue head
+   * - miss_unit, tlb_bank
+     - ``fill_valid`` (one-hot), ``fill_vpn``, ``fill_space``, ``fill_ppn``, ``fill_perm``, ``fill_flip`` (two bit positions and enables); back ``fill_ready``
+     - one fill at a time
+   * - miss_unit, eng_port
+     - ``miss_rsp_valid`` (one-hot), ``miss_rsp``; back ``miss_rsp_credit``
+     - written only in a cycle with credit
+   * - replay_queue, eng_port
+     - ``replay_valid`` (one-hot), ``replay_request``, ``replay_slot``; back ``replay_ready``
+     - the port's replay register takes it when empty
+   * - shootdown_seq, tlb_bank and miss_unit
+     - ``block_valid``, ``block_space``; ``sweep_start``; back ``sweep_done``
+     - ``sweep_done`` stays high until the next start
+   * - shootdown_seq, eng_port
+     - ``drain_mark``; back ``drain_done``
+     - done once every entry queued at the mark has left
+   * - reg_bridge, shootdown_seq
+     - ``shootdown_start``, ``shootdown_space``; back ``shootdown_active``, ``shootdown_done``, ``shootdown_done_space``
+     -
+   * - reg_bridge, replay_queue
+     - ``replay_command``
+     -
+   * - reg_bridge, fault_buffer
+     - ``fault_read_request``, ``fault_read_word``; back ``fault_read_done``, ``fault_read_data``; ``fault_pop``, ``fault_clear_overflow``; back ``fault_count``, ``fault_overflow``, ``fault_head_cancelled``, ``fault_recorded``, ``fault_overflowed``
+     -
+   * - reg_bridge, miss_unit
+     - ``ecc_inject_valid``, ``ecc_inject``
+     - armed until the next installed entry
+   * - units, reg_bridge
+     - ``ecc_corrected``, ``ecc_uncorrectable`` (per bank), ``fill_dropped``, ``ack_ignored``
+     - one-cycle events for the counters
+   * - mbist, sram_256x128
+     - ``bist_select``, ``bist_enable``, ``bist_write``, ``bist_address``, ``bist_data``, ``bist_compare``; back ``bist_fail``
+     - broadcast to all ten
