@@ -243,7 +243,7 @@ A fill answers the walk request with its walk ID. It is accepted only if that wa
    * - 8 to 15
      - a fault record is written, interrupt status FAULT is set, and the request is answered with status fault
 
-When the fault buffer already holds 256 records, a new fault writes no record and sets the overflow flag and interrupt status OVERFLOW instead. The request is parked or answered as above.
+When the fault buffer already holds 256 records, a new fault writes no record and sets the overflow flag and interrupt status OVERFLOW instead. The request is parked or answered as above. Interrupt status FAULT or OVERFLOW is set within 24 hclk cycles of the fill's transfer, and several faults close together can set it once.
 
 The walker must drop every outstanding walk, and every fill it has not yet presented, when ``mrst_n`` is asserted, and must not run walks during memory BIST. Otherwise a fill from before a reset could answer a later request in the same slot.
 
@@ -371,7 +371,7 @@ mclk logic (``mrst_n``, or memory BIST)
   Inside the unit the reset starts within 4 mclk cycles of ``mrst_n`` falling (or of the BIST select being set) and lasts until at least 16 mclk cycles after ``mrst_n`` rises. While it lasts, ``engN_req_ready``, ``engN_rsp_valid``, ``ptw_req_valid``, ``ptw_fill_ready`` and ``inv_valid`` are low, and ``inv_ack`` is ignored. It clears every entry, walk slot, parked request, fault record, counter and the invalidate sequence number. A running shootdown is aborted: BUSY clears, STATUS.LAST_SPACE takes its space and interrupt status ABORTED is set, and software must write it again. STATUS.MCLK_READY is low from within 4 hclk cycles of the reset starting until it ends. A transfer that needs mclk ends with ERROR. In the first cycle that ``engN_req_ready`` is high again, a request is accepted and handled normally. The engines share ``mrst_n`` with the unit, so a request accepted in the cycles before the internal reset starts is lost along with the engine's own record of it. Memory BIST is run with the engines and the walker idle: a request outstanding when the select is set is never answered.
 
 hclk logic (``hresetn``)
-  The registers return to their reset values and ``ahb_irq`` falls. A transfer in progress is lost, as AHB resets the master too. A command that mclk already holds is carried out once, and a running shootdown runs to its end. STATUS.RELOAD is set until BUSY has been reloaded from mclk (within 8 hclk cycles after ``hresetn`` rises while mclk runs), and a write to SHOOTDOWN ends with ERROR until then. The mclk logic is not disturbed.
+  The registers return to their reset values, and ``ahb_irq`` is low from the second rising hclk edge after ``hresetn`` falls. A transfer whose address phase is in the first hclk cycle after ``hresetn`` rises is taken and answered normally. A transfer in progress is lost, as AHB resets the master too. A command that mclk already holds is carried out once, and a running shootdown runs to its end. STATUS.RELOAD is set until BUSY has been reloaded from mclk (within 8 hclk cycles after ``hresetn`` rises while mclk runs), and a write to SHOOTDOWN ends with ERROR until then. The mclk logic is not disturbed.
 
 TAP (``trst_n``)
   The TAP controller goes to Test-Logic-Reset and the BIST select clears, even with ``tck`` stopped. Reaching Test-Logic-Reset through ``tms`` clears the select too. If the select was set, the mclk logic leaves its BIST reset as above.

@@ -21,6 +21,7 @@ module eng_port
   output response_t rsp_data,
 
   input  logic      replay_valid,
+  input  logic      replay_pending,
   output logic      replay_ready,
   input  request_t  replay_request,
   input  logic [SLOT_BITS-1:0] replay_slot,
@@ -68,6 +69,7 @@ module eng_port
   logic response_valid;
   logic response_pop;
   logic miss_write;
+  logic replay_hold;
 
   // Clock gate
   assign clock_enable = reset
@@ -75,6 +77,8 @@ module eng_port
                       || buffer_count != '0
                       || replay_full
                       || replay_valid
+                      || replay_pending
+                      || replay_hold
                       || free_credits != 3'(QUEUE_DEPTH)
                       || miss_rsp_valid
                       || drain_mark;
@@ -145,8 +149,17 @@ module eng_port
     end
   end
 
+  // New requests wait while the engine has replays queued, so that replays go first
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      replay_hold <= 1'b0;
+    end else begin
+      replay_hold <= replay_pending;
+    end
+  end
+
   // Lookup to the crossbar
-  assign lookup_valid = (replay_full || buffer_count != '0) && free_credits != '0;
+  assign lookup_valid = (replay_full || (buffer_count != '0 && !replay_hold)) && free_credits != '0;
 
   always_comb begin
     if (replay_full) begin

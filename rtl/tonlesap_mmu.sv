@@ -231,6 +231,7 @@ module tonlesap_mmu
   request_t  replay_request;
   logic      [SLOT_BITS-1:0] replay_slot;
   logic      [ENGINES-1:0] replay_ready;
+  logic      [ENGINES-1:0] replay_pending;
 
   // Shootdown
   logic      block_valid;
@@ -430,6 +431,7 @@ module tonlesap_mmu
       .rsp_ready(engine_rsp_ready[e]),
       .rsp_data(engine_rsp_data[e]),
       .replay_valid(replay_valid[e]),
+      .replay_pending(replay_pending[e]),
       .replay_ready(replay_ready[e]),
       .replay_request(replay_request),
       .replay_slot(replay_slot),
@@ -516,6 +518,195 @@ module tonlesap_mmu
   );
 
   // Miss path and shootdown
+
+  // Miss unit and replay queue
+  logic      free_slot_valid;
+  logic      [SLOT_BITS-1:0] free_slot;
+  logic      allocate_request;
+  parked_t   allocate_word;
+  logic      allocate_grant;
+  logic      rewalk_valid;
+  logic      [SLOT_BITS-1:0] rewalk_slot;
+  logic      cancel_valid;
+  logic      [SLOT_BITS-1:0] cancel_slot;
+  logic      fill_read_request;
+  logic      [SLOT_BITS-1:0] fill_read_slot;
+  logic      fill_read_grant;
+  parked_t   stored_word;
+  logic      stored_walking;
+  logic      stored_stale;
+  logic      fill_free;
+  logic      fill_park;
+  logic      response_open;
+  logic      response_claim;
+  logic      scan_response_valid;
+  logic      [ENGINE_BITS-1:0] scan_response_port;
+  logic      [TAG_BITS-1:0] scan_response_tag;
+
+  // Miss unit and fault buffer
+  logic      record_valid;
+  fault_record_t record;
+  logic      record_ready;
+
+  // Shootdown steps
+  logic      settle_mark;
+  logic      settled;
+  logic      queue_scan_done;
+  logic      fault_scan_done;
+
+  miss_unit u_miss_unit (
+    .clk(mclk),
+    .reset(reset),
+    .miss_valid(miss_valid),
+    .miss(miss),
+    .miss_ready(miss_ready),
+    .ptw_req_valid(ptw_req_valid),
+    .ptw_req_ready(ptw_req_ready),
+    .ptw_req_data(ptw_req_data),
+    .ptw_fill_valid(ptw_fill_valid),
+    .ptw_fill_ready(ptw_fill_ready),
+    .ptw_fill_data(ptw_fill_data),
+    .fill_valid(fill_valid),
+    .fill_vpn(fill_vpn),
+    .fill_space(fill_space),
+    .fill_ppn(fill_ppn),
+    .fill_perm(fill_perm),
+    .fill_flip(fill_flip),
+    .fill_ready(fill_ready),
+    .miss_rsp_valid(miss_rsp_valid),
+    .miss_rsp(miss_rsp),
+    .miss_rsp_credit(miss_rsp_credit),
+    .free_slot_valid(free_slot_valid),
+    .free_slot(free_slot),
+    .allocate_request(allocate_request),
+    .allocate_word(allocate_word),
+    .allocate_grant(allocate_grant),
+    .rewalk_valid(rewalk_valid),
+    .rewalk_slot(rewalk_slot),
+    .cancel_valid(cancel_valid),
+    .cancel_slot(cancel_slot),
+    .fill_read_request(fill_read_request),
+    .fill_read_slot(fill_read_slot),
+    .fill_read_grant(fill_read_grant),
+    .stored_word(stored_word),
+    .stored_walking(stored_walking),
+    .stored_stale(stored_stale),
+    .fill_free(fill_free),
+    .fill_park(fill_park),
+    .response_open(response_open),
+    .response_claim(response_claim),
+    .scan_response_valid(scan_response_valid),
+    .scan_response_port(scan_response_port),
+    .scan_response_tag(scan_response_tag),
+    .record_valid(record_valid),
+    .record(record),
+    .record_ready(record_ready),
+    .block_valid(block_valid),
+    .block_space(block_space),
+    .settle_mark(settle_mark),
+    .settled(settled),
+    .ecc_inject_valid(ecc_inject_valid),
+    .ecc_inject(ecc_inject),
+    .fill_dropped(fill_dropped)
+  );
+
+  replay_queue u_replay_queue (
+    .clk(mclk),
+    .reset(reset),
+    .free_slot_valid(free_slot_valid),
+    .free_slot(free_slot),
+    .allocate_request(allocate_request),
+    .allocate_word(allocate_word),
+    .allocate_grant(allocate_grant),
+    .rewalk_valid(rewalk_valid),
+    .rewalk_slot(rewalk_slot),
+    .cancel_valid(cancel_valid),
+    .cancel_slot(cancel_slot),
+    .fill_read_request(fill_read_request),
+    .fill_read_slot(fill_read_slot),
+    .fill_read_grant(fill_read_grant),
+    .stored_word(stored_word),
+    .stored_walking(stored_walking),
+    .stored_stale(stored_stale),
+    .fill_free(fill_free),
+    .fill_park(fill_park),
+    .response_open(response_open),
+    .response_claim(response_claim),
+    .scan_response_valid(scan_response_valid),
+    .scan_response_port(scan_response_port),
+    .scan_response_tag(scan_response_tag),
+    .block_space(block_space),
+    .sweep_start(sweep_start),
+    .scan_done(queue_scan_done),
+    .replay_command(replay_command),
+    .replay_valid(replay_valid),
+    .replay_request(replay_request),
+    .replay_slot(replay_slot),
+    .replay_ready(replay_ready),
+    .replay_pending(replay_pending),
+    .slot_release_valid(slot_release_valid),
+    .slot_release(slot_release),
+    .bist_select(bist_active),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_compare(bist_compare),
+    .bist_fail(bist_fail[8])
+  );
+
+  fault_buffer u_fault_buffer (
+    .clk(mclk),
+    .reset(reset),
+    .record_valid(record_valid),
+    .record(record),
+    .record_ready(record_ready),
+    .fault_read_request(fault_read_request),
+    .fault_read_word(fault_read_word),
+    .fault_read_done(fault_read_done),
+    .fault_read_data(fault_read_data),
+    .fault_pop(fault_pop),
+    .fault_clear_overflow(fault_clear_overflow),
+    .fault_count(fault_count),
+    .fault_overflow(fault_overflow),
+    .fault_head_cancelled(fault_head_cancelled),
+    .fault_recorded(fault_recorded),
+    .fault_overflowed(fault_overflowed),
+    .block_space(block_space),
+    .sweep_start(sweep_start),
+    .scan_done(fault_scan_done),
+    .bist_select(bist_active),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_compare(bist_compare),
+    .bist_fail(bist_fail[9])
+  );
+
+  shootdown_seq u_shootdown_seq (
+    .clk(mclk),
+    .reset(reset),
+    .shootdown_start(shootdown_start),
+    .shootdown_space(shootdown_space),
+    .shootdown_active(shootdown_active),
+    .shootdown_done(shootdown_done),
+    .shootdown_done_space(shootdown_done_space),
+    .ack_ignored(ack_ignored),
+    .block_valid(block_valid),
+    .block_space(block_space),
+    .settle_mark(settle_mark),
+    .settled(settled),
+    .sweep_start(sweep_start),
+    .sweep_done(sweep_done),
+    .queue_scan_done(queue_scan_done),
+    .fault_scan_done(fault_scan_done),
+    .drain_mark(drain_mark),
+    .drain_done(drain_done),
+    .inv_valid(inv_valid),
+    .inv_data(inv_data),
+    .inv_ack(inv_ack)
+  );
 
   reg_bridge u_reg_bridge (
     .clk(mclk),
