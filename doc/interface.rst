@@ -356,6 +356,8 @@ A register marked *local* is served in the hclk domain with no wait state. A reg
      - read, mclk
      - [15:0] dropped fills, [31:16] ignored acknowledgments, both saturating
 
+``ahb_irq`` follows IRQ_STATUS and IRQ_ENABLE with one hclk cycle of delay, so it is low at the first hclk edge after a write that clears the last enabled status bit.
+
 A write to SHOOTDOWN that is accepted ends OKAY with no wait state and sets BUSY in the same cycle, so a second write on the next transfer gets ERROR. BUSY is cleared only by done or by an abort.
 
 A write to ECC_INJECT arms the next entry installed by a fill, in any bank: its stored 128-bit codeword has the chosen bits inverted, then the injection disarms itself. A single flipped bit is corrected on every later hit (ECC_COUNT corrected counts each one), and the response is unchanged. Two flipped bits make every hit on the entry uncorrectable: the entry is removed and the request is handled as a miss (ECC_COUNT uncorrectable counts it).
@@ -371,7 +373,7 @@ mclk logic (``mrst_n``, or memory BIST)
   Inside the unit the reset starts within 4 mclk cycles of ``mrst_n`` falling (or of the BIST select being set) and lasts until at least 16 mclk cycles after ``mrst_n`` rises. While it lasts, ``engN_req_ready``, ``engN_rsp_valid``, ``ptw_req_valid``, ``ptw_fill_ready`` and ``inv_valid`` are low, and ``inv_ack`` is ignored. It clears every entry, walk slot, parked request, fault record, counter and the invalidate sequence number. A running shootdown is aborted: BUSY clears, STATUS.LAST_SPACE takes its space and interrupt status ABORTED is set, and software must write it again. STATUS.MCLK_READY is low from within 4 hclk cycles of the reset starting until it ends. A transfer that needs mclk ends with ERROR. In the first cycle that ``engN_req_ready`` is high again, a request is accepted and handled normally. The engines share ``mrst_n`` with the unit, so a request accepted in the cycles before the internal reset starts is lost along with the engine's own record of it. Memory BIST is run with the engines and the walker idle: a request outstanding when the select is set is never answered.
 
 hclk logic (``hresetn``)
-  The registers return to their reset values, and ``ahb_irq`` is low from the second rising hclk edge after ``hresetn`` falls. A transfer whose address phase is in the first hclk cycle after ``hresetn`` rises is taken and answered normally. A transfer in progress is lost, as AHB resets the master too. A command that mclk already holds is carried out once, and a running shootdown runs to its end. STATUS.RELOAD is set until BUSY has been reloaded from mclk (within 8 hclk cycles after ``hresetn`` rises while mclk runs), and a write to SHOOTDOWN ends with ERROR until then. The mclk logic is not disturbed.
+  The registers return to their reset values, and ``ahb_irq`` is low from the second rising hclk edge after ``hresetn`` falls. A transfer whose address phase is in the first hclk cycle after ``hresetn`` rises is taken and answered normally: a write to IRQ_ENABLE takes effect, and a transfer that needs mclk waits for it as usual. A transfer in progress is lost, as AHB resets the master too. A command that mclk already holds is carried out once, and a running shootdown runs to its end. STATUS.RELOAD is set until BUSY has been reloaded from mclk (within 8 hclk cycles after ``hresetn`` rises while mclk runs), and a write to SHOOTDOWN ends with ERROR until then. The mclk logic is not disturbed.
 
 TAP (``trst_n``)
   The TAP controller goes to Test-Logic-Reset and the BIST select clears, even with ``tck`` stopped. Reaching Test-Logic-Reset through ``tms`` clears the select too. If the select was set, the mclk logic leaves its BIST reset as above.

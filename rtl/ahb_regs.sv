@@ -77,10 +77,11 @@ module ahb_regs
   localparam int IRQ_FAULT = 2;
   localparam int IRQ_OVERFLOW = 3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PHASE_READY,
     PHASE_ERROR_FIRST,
     PHASE_ERROR_SECOND,
+    PHASE_MCLK_START,
     PHASE_MCLK_WAIT
   } phase_t;
 
@@ -110,6 +111,7 @@ module ahb_regs
   logic [3:0]           data_index;
   logic                 data_write;
   logic                 local_write;
+  logic                 mclk_phase;
   logic                 shootdown_data_phase;
   logic                 command_answered;
   logic [31:0]          response_held;
@@ -125,6 +127,7 @@ module ahb_regs
   logic [3:0]           irq_enable;
   logic [3:0]           irq_status_next;
   logic [3:0]           irq_enable_next;
+  logic                 irq_raised;
   logic                 done_event;
   logic                 abort_event;
   logic                 fault_event;
@@ -212,59 +215,62 @@ module ahb_regs
                               !shootdown_refused;
   assign mclk_access = (address_select & (ahb_hwrite ? MCLK_WRITES : MCLK_READS)) != '0;
 
-  // Data phase
+  // Data phase. These flops have no reset, so that a transfer whose address phase falls
+  // in the last cycles of the synchronized hclk reset is still answered. The master drives
+  // IDLE while hresetn is low, so they settle to READY by themselves. A wait for mclk left
+  // over from before the reset is dropped once it is past its first cycle.
   always_ff @(posedge hclk) begin
-    if (reset) begin
-      phase <= PHASE_READY;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
-      data_select <= '0;
-      data_write <= 1'b0;
-    end else begin
-      case (phase)
-        PHASE_ERROR_FIRST: begin
-          phase <= PHASE_ERROR_SECOND;
-          ahb_hreadyout <= 1'b1;
-        end
+    case (phase)
+      PHASE_ERROR_FIRST: begin
+        phase <= PHASE_ERROR_SECOND;
+        ahb_hreadyout <= 1'b1;
+      end
 
-        PHASE_MCLK_WAIT: begin
-          if (mclk_reset_synced) begin
-            phase <= PHASE_ERROR_FIRST;
-            ahb_hresp <= 1'b1;
-            data_select <= '0;
-          end else if (command_answered) begin
-            phase <= PHASE_READY;
-            ahb_hreadyout <= 1'b1;
-          end
-        end
-
-        default: begin
-          ahb_hresp <= 1'b0;
-          ahb_hreadyout <= 1'b1;
+      PHASE_MCLK_START, PHASE_MCLK_WAIT: begin
+        phase <= PHASE_MCLK_WAIT;
+        data_write <= 1'b0;
+        if (reset && phase == PHASE_MCLK_WAIT) begin
           phase <= PHASE_READY;
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b0;
           data_select <= '0;
-          data_write <= 1'b0;
-          if (transfer) begin
-            if (address_error || shootdown_refused || (mclk_access && mclk_reset_synced)) begin
-              phase <= PHASE_ERROR_FIRST;
+        end else if (mclk_reset_synced) begin
+          phase <= PHASE_ERROR_FIRST;
+          ahb_hresp <= 1'b1;
+          data_select <= '0;
+        end else if (command_answered) begin
+          phase <= PHASE_READY;
+          ahb_hreadyout <= 1'b1;
+        end
+      end
+
+      default: begin
+        ahb_hresp <= 1'b0;
+        ahb_hreadyout <= 1'b1;
+        phase <= PHASE_READY;
+        data_select <= '0;
+        data_write <= 1'b0;
+        if (transfer) begin
+          if (address_error || shootdown_refused || (mclk_access && mclk_reset_synced)) begin
+            phase <= PHASE_ERROR_FIRST;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else begin
+            data_select <= address_select;
+            data_index <= address_index;
+            data_write <= ahb_hwrite;
+            if (mclk_access) begin
+              phase <= PHASE_MCLK_START;
               ahb_hreadyout <= 1'b0;
-              ahb_hresp <= 1'b1;
-            end else begin
-              data_select <= address_select;
-              data_index <= address_index;
-              data_write <= ahb_hwrite;
-              if (mclk_access) begin
-                phase <= PHASE_MCLK_WAIT;
-                ahb_hreadyout <= 1'b0;
-              end
             end
           end
         end
-      endcase
-    end
+      end
+    endcase
   end
 
   assign local_write = phase == PHASE_READY && data_write;
+  assign mclk_phase = phase == PHASE_MCLK_START || phase == PHASE_MCLK_WAIT;
   assign shootdown_data_phase = local_write && data_select[INDEX_SHOOTDOWN];
 
   // Command handshake
@@ -273,7 +279,7 @@ module ahb_regs
   always_ff @(posedge hclk) begin
     if (reset) begin
       command_request <= 1'b0;
-    end else if (phase == PHASE_MCLK_WAIT && !mclk_reset_synced && !command_request) begin
+    end else if (mclk_phase && !mclk_reset_synced && !command_request) begin
       command_request <= !command_acknowledge_synced;
     end else if (command_answered || mclk_reset_synced) begin
       command_request <= 1'b0;
@@ -283,14 +289,14 @@ module ahb_regs
   // The master holds hwdata through the wait states, so the payload is taken on
   // the cycle the request rises and stays put while it is high.
   always_ff @(posedge hclk) begin
-    if (phase == PHASE_MCLK_WAIT && !command_request) begin
+    if (mclk_phase && !command_request) begin
       command_index <= data_index;
       command_data <= {ahb_hwdata[17:16], ahb_hwdata[14:8], ahb_hwdata[6:0]};
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (phase == PHASE_MCLK_WAIT && command_answered) begin
+    if (mclk_phase && command_answered) begin
       response_held <= command_response;
     end
   end
@@ -298,7 +304,7 @@ module ahb_regs
   always_ff @(posedge hclk) begin
     if (reset) begin
       ecc_inject_written <= '0;
-    end else if (phase == PHASE_MCLK_WAIT && command_answered && !mclk_reset_synced &&
+    end else if (mclk_phase && command_answered && !mclk_reset_synced &&
                  data_select[INDEX_ECC_INJECT]) begin
       ecc_inject_written <= command_data;
     end
@@ -400,14 +406,25 @@ module ahb_regs
   always_ff @(posedge hclk) begin
     if (reset) begin
       irq_status <= 4'd0;
-      irq_enable <= 4'd0;
-      ahb_irq <= 1'b0;
+      irq_raised <= 1'b0;
     end else begin
       irq_status <= irq_status_next;
-      irq_enable <= irq_enable_next;
-      ahb_irq <= (irq_status_next & irq_enable_next) != 4'd0;
+      irq_raised <= (irq_status_next & irq_enable_next) != 4'd0;
     end
   end
+
+  // A write to IRQ_ENABLE in the last reset cycle belongs to the first transfer after
+  // the reset, so it wins over the reset.
+  always_ff @(posedge hclk) begin
+    if (local_write && data_select[INDEX_IRQ_ENABLE]) begin
+      irq_enable <= ahb_hwdata[3:0];
+    end else if (reset) begin
+      irq_enable <= 4'd0;
+    end
+  end
+
+  // The synchronized reset takes the interrupt down one cycle before its flop clears
+  assign ahb_irq = irq_raised && !reset;
 
   // Read data
   always_comb begin
@@ -431,7 +448,7 @@ module ahb_regs
       ahb_hrdata = {14'd0, ecc_inject_written.flip_second, ecc_inject_written.flip_first, 1'b0,
                     ecc_inject_written.second, 1'b0, ecc_inject_written.first};
     end
-    if ((data_select & MCLK_READS) != '0) begin
+    if ((data_select & MCLK_READS) != '0 && !mclk_phase) begin
       ahb_hrdata = response_held;
     end
   end

@@ -1,0 +1,129 @@
+Test plan of tonlesap_mmu
+=========================
+
+The top-level testbench ``tonlesap_mmu_tb`` (``tb/tonlesap_mmu_tb.sv``) drives all 16 engine ports, the page walker, the invalidate bus, the AHB-Lite slave and the TAP of one ``tonlesap_mmu`` instance, and checks every response against the reference model in ``tb/ref_model.sv``. It was written from the interface page alone. Every run is one plusargs entry, and it passes when its last line is ``BENCH PASS``.
+
+Clocks and environment
+----------------------
+
+mclk takes its period from ``+period_ns``. hclk runs at 2.5 ns and tck at 20 ns, and the three clocks start at offsets of 0.37 mclk periods, 0.913 ns and 3.131 ns, so their edges never coincide. ``scan_en`` is held at 0 in every run.
+
+The bench samples the outputs of each domain at its rising edge and drives its inputs 0.2 periods later, so it never races the design, gated clocks included. The TAP inputs ``tms`` and ``tdi`` change 1 ns after the falling edge of ``tck``, and ``tdo`` is sampled at the rising edge. Nothing is judged before the mclk reset has been asserted for 5 cycles, because gate-level runs start from random state.
+
+The engine models share ``mrst_n`` with the unit. While it is low they present nothing and refuse responses, and after it rises they wait 4 cycles before they present again. A retry response is sent again with a fresh tag. The walker model takes walk requests, answers them after a latency drawn from a range, and drops every walk and unpresented fill when ``mrst_n`` falls or the BIST select is set.
+
+Reference model
+---------------
+
+The page table is a hash of space, vpn and a per-space generation, with overrides for directed pages. A run changes a translation only ahead of a shootdown of its space, and it never lowers a permission. Replayable faults are made on chosen spaces or pages, and software clears them before it writes REPLAY.
+
+We keep, for every space and vpn, the translations that the walker has given since the last shootdown of the space or the last mclk reset. This is the rule for ok responses in the interface page (Meeting on one resource, a request and a fill for one set).
+
+Scoreboard rules
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - one response per request
+     - every response has a tag that is outstanding on its own engine, and the drain at the end of every run finds no request unanswered
+   * - ok response
+     - ppn and perm equal a translation the walker gave for the request's space and vpn; a perm without the needed permission is allowed only if a walk for the request was seen
+   * - fault response
+     - the walker gave a fatal fault code for the page, and ppn and perm are zero
+   * - cancelled response
+     - a shootdown of the space was written and is not done
+   * - shootdown step 1
+     - a request accepted 9 or more mclk edges after the end of the write's data phase is answered cancelled and starts no walk
+   * - shootdown step 4
+     - no request of the space is unanswered at ``inv_valid``, and no response of the space leaves between ``inv_valid`` and done
+   * - walk requests
+     - vpn, space and access equal those of an outstanding request, and the walk ID is not outstanding
+   * - invalidate
+     - ``inv_valid`` is high for exactly one cycle, with the space written and a sequence number that starts at 0 after an mclk reset
+   * - valid/ready
+     - if ``engN_rsp_valid`` or ``ptw_req_valid`` is high at an edge where its ready is low, it is high again at the next edge with the same data
+   * - mclk reset
+     - from the fifth edge after ``mrst_n`` falls (or the BIST select is set) until 16 edges after it rises, every ready, ``engN_rsp_valid``, ``ptw_req_valid``, ``ptw_fill_ready`` and ``inv_valid`` output is low
+   * - hclk reset
+     - ``ahb_irq`` is sampled low at every hclk edge of the reset from the third one after ``hresetn`` falls, which holds the value left by the second edge
+   * - first transfer after an hclk reset
+     - a transfer whose address phase is in the first hclk cycle after ``hresetn`` rises is answered normally (ID reads its value, SHOOTDOWN ends with ERROR because RELOAD is set)
+   * - shootdown done
+     - a shootdown is taken as done only when STATUS reads BUSY and RELOAD both clear, because BUSY has no meaning until it has been reloaded after an hclk reset
+   * - interrupt status
+     - FAULT and OVERFLOW are read and cleared in IRQ_STATUS only once 25 hclk edges have passed since the last fill, and ``ahb_irq`` is low at the first hclk edge after the clearing write
+   * - AHB ERROR
+     - an ERROR has its first cycle with ``ahb_hreadyout`` low, and a transfer never waits more than 400 hclk cycles
+   * - unknowns
+     - no control output is unknown once reset has acted
+
+We allow 4 mclk edges after ``mrst_n`` falls before the outputs must be low, which covers the reset synchronizer and one register. The engines stop issuing requests to a space before its invalidate, but a request they already present is held until it is taken.
+
+Runs
+----
+
+The figures come from the first two runs. The sweep figures use the same definitions as the specification's shootdown limit (the count starts at the end of the SHOOTDOWN write's data phase and stops at the edge that samples ``inv_valid``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - interface rules
+     - review findings
+   * - ``+test=workload``
+     - Each engine streams 64 consecutive pages of its own space until no walk is seen, then we count transfers over 4,000 cycles (``lookups_per_cycle``) and over 2,000 cycles with random pages in the same range (``lookups_per_cycle_random_banks``). Engines 8 to 15 then stream fresh pages, four of them in spaces with replayable faults, and engine 0's space is shot down while the others run (``sweep_cycles``, ``sweep_lookups_per_cycle``). Engine 0 then streams its pages again, and a REPLAY clears the parked requests.
+     - Hit and miss, Fills, Shootdown, Meeting on one resource (banks)
+     - DR-13
+   * - ``+test=latency``
+     - One hit per bank on four engines, alone (``hit_latency_cycles``, checked equal to 6). A read-only page is then written and executed, and each hit without the permission must walk. Engines 3 and 4 finally hold ``engN_rsp_ready`` low most of the time.
+     - Hit and miss, Ports (valid/ready)
+     - second review case 4
+   * - ``+test=mclk_reset``
+     - ``mrst_n`` in mid-traffic with walks held by the walker, then a request on every port waiting for the first ready cycle. Counters read zero, and a stale fill and a fill for the wrong page are dropped and counted. A shootdown is cut by a reset (STATUS, ABORTED, MCLK_READY, ERROR on mclk reads and on SHOOTDOWN), and a new one is accepted with sequence number 0. Banks 1 to 3 sit idle while bank 0 runs, and after a reset their entries must walk. Six 2-cycle pulses hit waiting FAULT_COUNT reads.
+     - Resets (mclk), Fills, Invalidate, Registers
+     - DR-6, DR-7, DR-9, second review cases 1, 3 and 5
+   * - ``+test=hclk_tap_reset``
+     - ``hresetn`` in mid-traffic with an ID read in the first cycle after it, then during a shootdown that waits for acknowledgments (SHOOTDOWN refused, BUSY reloaded within 8 hclk cycles, exactly one invalidate) and during a sweep. A waiting mclk read is cut by ``hresetn``. ``trst_n`` in the middle of a DR shift, then IDCODE, and ``trst_n`` with tck stopped while the BIST select holds the mclk logic.
+     - Resets (hclk, TAP), Test access port
+     - DR-4, DR-6, DR-8
+   * - ``+test=registers``
+     - Every register's reset value and read-back, wait states on mclk registers, every ERROR case (unmapped, read-only, size, unaligned) with no effect, IDLE and BUSY transfers, an INCR4 burst, and acknowledgments and fills that nothing waits for.
+     - Registers, Shootdown step 5, Fills
+     - DR-6
+   * - ``+test=faults``
+     - Replayable, fatal and good fills on one engine, FAULT interrupt, records read twice and popped. Four faults on one engine are replayed ahead of a new request, in fault order and under their old walk IDs. A second replayable fault parks again. A shootdown cancels a parked request and marks the head record. 258 fatal faults fill the buffer and set OVERFLOW.
+     - Fills, Replay, Fault record, Registers
+     - DR-1
+   * - ``+test=replay``
+     - REPLAY while another request of the engine still walks, then its tag is reused. 64 parked requests are installed by other ports and replayed as hits while every port streams. A shootdown removes one space from the middle of an engine's list and new faults reuse the freed slots before the replay. REPLAY during a shootdown.
+     - Replay, Meeting on one resource (replay, REPLAY during a shootdown)
+     - DR-1, DR-2, DR-3
+   * - ``+test=shootdown``
+     - Two SHOOTDOWN writes on consecutive transfers (OKAY, then ERROR). A shootdown with misses and fills in flight, acknowledgments early, doubled and held back (BUSY and no DONE until the last one, DROP_COUNT counts 3). A shootdown and a REPLAY under a miss load on every port.
+     - Shootdown, Meeting on one resource (fill and shootdown, second shootdown)
+     - DR-4, DR-13, second review case 2
+   * - ``+test=cold_start``
+     - All 16 ports miss at once while the walker holds ``ptw_req_ready`` low, and retries must appear. Two ports miss on one page and must walk separately. The walker then takes a walk in about 30% of cycles, at random.
+     - Hit and miss (retry), Meeting on one resource (two misses)
+     - DR-5
+   * - ``+test=bist``
+     - IDCODE, instruction capture and BYPASS, then BIST_CONTROL set in mid-traffic, MCLK_READY low and mclk reads refused, BIST_STATUS done with no fail after 2,700 cycles, and traffic again. Pages from before the test must walk.
+     - Test access port, Resets (BIST)
+     - DR-8
+   * - ``+test=ecc``
+     - Single-bit injections are corrected on every hit with the latency unchanged and counted, and the injection disarms itself. A double-bit injection turns the hit into a walk and is counted. Single-bit injections in every bank under traffic.
+     - Registers (ECC_INJECT, ECC_COUNT)
+     -
+   * - ``+test=mixed``
+     - Random pages shared by all ports, mixed access types, back-pressure on every response port and on the walker, replayable faults, a REPLAY and a shootdown after a remap.
+     - Translation, Meeting on one resource
+     - DR-1, DR-2
+
+Findings that the bench cannot observe
+--------------------------------------
+
+DR-10, DR-11, DR-12 and DR-14 concern the floorplan, routing, the power grid and placement density. They are covered by the flow's own checks and by sign-off, not by this bench. DR-9 is also covered by gate-level runs from random state, which repeat every run above.
