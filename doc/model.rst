@@ -44,7 +44,7 @@ The model leaves out the following, mostly to stay inside the time limit:
 * A second slot and a second tag per engine, so the order of one engine's faulted list and two parked requests of one engine are not exercised.
 * The execute permission, ECC correction of single-bit errors, the invalidate sequence number and the contents of a fault record beyond its space and cancelled flag.
 * The hclk domain, the AHB registers and memory BIST (which acts as an mclk reset).
-* Cycle timing, the 8-cycle sweep frame and the replay-queue SRAM port order. These belong to a pipeline model that has not been written yet.
+* Cycle timing, the 8-cycle sweep frame and the replay-queue SRAM port order. These are checked in the pipeline model below.
 
 With the smaller sizes the hardware choice of the lowest free slot is replaced by any free slot, and round-robin grants by any waiting port. Both cover the hardware order.
 
@@ -138,3 +138,153 @@ These points are not fixed elsewhere and the model relies on them.
 * A replayed lookup that is cancelled, answered with retry or hit frees its slot at once. A replayed miss keeps its slot and walks again under the same walk ID.
 * A good fill writes an invalid way if the set has one, and otherwise the way that the replacement state names.
 * An engine acknowledges an invalidate only once all its requests for the space have been answered, and it sends no new request for that space in between. A replayed request for the space that is still in flight therefore holds step 6 until its lookup is cancelled.
+
+Pipeline model
+--------------
+
+The model in ``model/pipeline.m`` steps the unit one mclk cycle at a time. One rule is the clock edge, which computes every register from the values of the cycle before. The other rules are the inputs of a cycle (an engine request, a fill, an acknowledgment, a driver write), and each can fire at most once between two edges. The model holds one bank's pipeline (arbitrate, address, read, compare, return) and its miss queue, the port buffers, replay registers and response queues with their credits, the miss unit's holding, fill, decision, install and response registers, the replay-queue SRAM port, the slot states and faulted lists, and the shootdown sequencer. It has only the stalls and bypasses that the specification states. Where the specification leaves a choice, the model takes the one listed under `Pipeline decisions`_.
+
+Pipeline contents
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the model
+   * - engines, each with its own port
+     - 2, one outstanding request each
+   * - banks, sets, ways
+     - 1, 2, 1 (the set is the vpn)
+   * - spaces, VPNs
+     - 1, 2 (VPN 0 writable, VPN 1 read-only)
+   * - replay-queue slots
+     - 1
+   * - bank miss queue
+     - 1
+   * - response queue per port
+     - 1 entry, behind credits
+   * - sweep frame
+     - 4 cycles: sweep, lookup, lookup, fill (a lookup when no fill waits)
+   * - step 2 wait
+     - 4 cycles, the bank pipeline of the model
+   * - translation versions
+     - 2 (one remap of VPN 0)
+
+The walker answers any outstanding walk in any cycle with a good fill, a replayable fault or a fatal fault. In any cycle in which the fill register is free it may also present a foreign fill, which stands for the walks of the requests that are not modelled. A foreign fill takes the fill register, an SRAM read and the response register like any other fill and is then dropped. This is how the checker covers a fill arriving in every cycle.
+
+Engines take a response in the cycle it reaches the head of their queue. If an engine could hold ``rsp_ready`` low, no bound on the scan would hold, because the scan's cancelled response waits in the response register for that engine's credit.
+
+The model leaves out the following, mostly to stay inside the time limit:
+
+* A second slot, because a run with two slots did not finish in time (see `Pipeline results`_). So back-to-back scan reads, a faulted list of two entries and the order of replays across engines are not exercised.
+* A second bank, so the check that a port never takes two bank responses in one cycle holds trivially here.
+* More than one outstanding request per engine, and engines that stall responses. Credits therefore never run short, and a grant and a miss-unit response never compete for the last credit of a port.
+* A second space, the replacement state (one way per set), ECC errors, the fault buffer, the two-entry walk request queue (the walker is always ready), the mclk reset and the hclk side. The message model covers the replacement state, ECC errors, the fault buffer and the reset at the message level.
+
+Pipeline properties
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - credits
+     - For every port, free credits, queue entries and granted lookups not yet answered or returned add up to the queue depth. A write into a full queue, a second credit taken or returned in one cycle, and an overwrite of the response register are errors.
+   * - bank responses
+     - A port receives at most one bank response in a cycle.
+   * - ownership
+     - Every waiting engine request has exactly one live copy (port buffer, pipeline register, miss queue, holding register, held slot, returned response, response register or queue), and none once answered. A response must find a waiting request with its space and VPN.
+   * - data
+     - As in the message model. No engine receives a translation older than the last completed shootdown of its space, or older than the running one's between the invalidate and its acknowledgment. No TLB entry of the space is valid at step 7.
+   * - order
+     - When the invalidate goes out, no response for the space produced before the block is in a port queue, the return register or the response register.
+   * - drain
+     - At the end of step 2, no lookup granted before the block is left in the bank pipeline.
+   * - bounds
+     - In step 3 the sweep is finished by cycle 4 and the scan, decision included, by cycle 3 (cycles of step 3 counted from 0).
+   * - progress
+     - From every state, a state with no waiting request and no running shootdown can be reached (rumur ``liveness``).
+
+The bounds follow from the frame and the SRAM port. The sweep takes the first slot of each frame, so its two sets are swept in cycles 0 and 4, which is (sets - 1) x frame. A scan read waits at most two cycles, takes the third and is decided in the fourth. At full size this gives 683 cycles for the sweep and 3 cycles for every slot the scan reads, 768 cycles in all, as the specification states. The checker shows that both bounds are tight, since a sweep bound of 3 and a scan bound of 2 fail.
+
+Pipeline results
+~~~~~~~~~~~~~~~~
+
+``make model`` runs ``pipeline`` after the two builds of the message model, with the same compiler options, two threads and 300 s time-out, and fails if it reports an error. ``make -C model reservation-rule`` builds ``pipeline_no_reserve``, which has no reserved cycle on the SRAM port, and passes only when the checker reports that the scan ran past its bound. The whole of ``make model`` takes about three minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``pipeline``
+     - 4,611,412
+     - 10,804,548
+     - 103 s
+     - no error, liveness holds
+   * - SRAM port as planned
+     - 1,368,812
+     - 3,007,807
+     - 11 s
+     - scan runs past 12 cycles
+   * - first part of the fix only
+     - 189,313
+     - 388,480
+     - 1 s
+     - scan runs past 3 cycles
+   * - ``pipeline_no_reserve``
+     - 263,323
+     - 548,642
+     - 2 s
+     - scan runs past its bound (expected)
+   * - scan bound 2
+     - 69,965
+     - 135,044
+     - under 1 s
+     - scan runs past its bound (expected)
+   * - sweep bound 3
+     - 1,849
+     - 2,982
+     - under 1 s
+     - sweep runs past its bound (expected)
+   * - ``pipeline`` with 2 slots
+     - over 22,600,000
+     - over 25,000,000
+     - stopped at 98 s
+     - not finished, 2,400,000 states still queued, so cut to 1 slot
+
+Pipeline findings
+~~~~~~~~~~~~~~~~~
+
+The planned replay-queue SRAM port lets fills starve the shootdown scan. The short trace is as follows:
+
+1. Engine 0 misses on VPN 0. The miss takes slot 0 and walk 0 goes out.
+2. The driver writes a shootdown of the space. Step 2 ends and the scan reaches slot 0, which is walking, so it needs a read.
+3. From here the walker presents a foreign fill in every cycle. A fill read claims the response register for its decision in the next cycle. In that cycle neither a fill nor the scan can read, and in the cycle after it the next fill wins the port again.
+4. The scan counts as waiting only in the cycles in which the response register is open, and its wait count is cleared in every decision cycle. It never reaches the reserved cycle, so step 3 does not end.
+
+The reservation only works if it counts every cycle in which a scan has a slot to read, so we changed the port in two places. First, a scan waits, and its wait count rises, whether or not the response register is open, and the reserved cycle holds fills and allocations until the scan read is granted. With only this change, a scan read still took four cycles, because the fill read granted in the cycle before the reserved one left its decision pending. Second, while a scan waits, no fill is read in the cycle before the reserved cycle, although an allocation may take it. With both changes a scan read is granted within three cycles and the scan meets the 768-cycle figure of the specification.
+
+Bench test: write a shootdown of a space with one walking slot while the walker offers a fill with an unused walk ID in every cycle, and check that the slot's cancelled response and then the invalidate come out within 1,100 cycles of the write.
+
+We then removed the reserved cycle once (``pipeline_no_reserve``). The checker again finds a scan starved by a fill read in every other cycle, after 263,323 states, which shows that the bound check is not empty. The same bench test covers it. The model was then restored.
+
+No other property failed at these sizes.
+
+Pipeline decisions
+~~~~~~~~~~~~~~~~~~
+
+These points are not fixed in the specification and the pipeline model relies on them.
+
+* The miss unit has one response register. A fill read and a scan read each claim it for their decision cycle, and the drain answers cancelled or retry only in a cycle with no claim and no pending decision.
+* The fill register is freed when its SRAM read is granted, so a new fill can be taken in the same cycle.
+* The address stage samples the set's valid bit and the read stage samples the word, and compare uses both. A fill or a valid-bit clear in between is therefore seen in the word only, which gives no wrong hit.
+* Compare sends a miss to the retry path when the miss queue was full at the start of the cycle, even if the miss unit drains it in that cycle.
+* A port's grant and the miss unit's response both look at the port's credits from the start of the cycle. The model flags a credit taken twice, but at these sizes the case is not reached.
+* Step 2 also waits until the miss unit's holding, decision, install and response registers hold nothing from before the block. A good fill accepted before the block must be installed before the sweep passes its set, and its ok response must be in a port queue before step 4 marks the queues.
+* While a scan waits, the reserved cycle goes to a replay read only when the scan cannot use it (scan first).

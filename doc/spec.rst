@@ -196,7 +196,7 @@ A fill first reads its slot's word. It is accepted when the slot is walking or s
 
 A write to REPLAY moves every faulted slot to replaying. Each engine's list is issued head first into that engine's port replay register, one slot a cycle over all engines, each word read from the SRAM.
 
-The replay-queue SRAM serves, in order, a fill's read, an allocation's write, then a replay or scan read. While a scan or replay read waits, one cycle in three is kept for it, scan first, and fills and allocations wait that cycle. Otherwise fills and allocations at one miss a cycle would take every cycle, and a replay or a shootdown scan would wait without bound. The 256 scan reads then take at most 768 cycles.
+The replay-queue SRAM serves, in order, a fill's read, an allocation's write, then a replay or scan read. While a scan or replay read waits, one cycle in three is kept for it, scan first, and fills and allocations wait that cycle. Otherwise fills and allocations at one miss a cycle would take every cycle, and a replay or a shootdown scan would wait without bound. A fill read and a scan read both claim the miss unit's response register for the cycle after the read, so a fill every cycle could still keep the scan out of its reserved cycle. The pipeline model found that trace. So a scan counts as waiting whenever it has a slot to read, the reservation holds until the scan is granted, and no fill is read in the cycle before the reserved one. A scan read is then granted within 3 cycles, and the 256 scan reads take at most 768 cycles while the engines take their responses.
 
 Shootdown
 ---------

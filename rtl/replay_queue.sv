@@ -106,6 +106,8 @@ module replay_queue
   // SRAM port
   logic [1:0] wait_count;
   logic reserved;
+  logic before_reserved;
+  logic scan_pending;
   logic grant_scan;
   logic grant_replay;
   logic sram_ce;
@@ -134,22 +136,28 @@ module replay_queue
   logic [SLOTS-1:0] released;
 
   // SRAM port
-  assign scan_want = scan_active && scan_needs_read && response_open;
+  // A scan waits whenever it has a slot to read, even while the response register
+  // is taken, and no fill is read just before the reserved cycle. Otherwise a
+  // fill every cycle keeps the response register busy and the scan never reads.
+  assign scan_pending = scan_active && scan_needs_read;
+  assign scan_want = scan_pending && response_open;
   assign replay_want = issue_eligible != '0;
-  assign reserved = wait_count == 2'd2 && (scan_want || replay_want);
+  assign reserved = wait_count == 2'd2 && (scan_pending || replay_want);
+  assign before_reserved = wait_count == 2'd1 && scan_pending;
 
-  assign fill_read_grant = fill_read_request && !reserved;
-  assign allocate_grant = allocate_request && !fill_read_request && !reserved;
-  assign grant_scan = scan_want && (reserved || (!fill_read_request && !allocate_request));
-  assign grant_replay = replay_want && !grant_scan && (reserved || (!fill_read_request && !allocate_request));
+  assign fill_read_grant = fill_read_request && !reserved && !before_reserved;
+  assign allocate_grant = allocate_request && !fill_read_grant && !reserved;
+  assign grant_scan = scan_want && (reserved || (!fill_read_grant && !allocate_grant));
+  assign grant_replay = replay_want && !grant_scan && (reserved || (!fill_read_grant && !allocate_grant));
   assign response_claim = fill_read_grant || grant_scan;
 
+  // The count stops at the reserved cycle until a waiting read is granted
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_count <= '0;
-    end else if (grant_scan || grant_replay || !(scan_want || replay_want)) begin
+    end else if (grant_scan || grant_replay || !(scan_pending || replay_want)) begin
       wait_count <= '0;
-    end else begin
+    end else if (wait_count != 2'd2) begin
       wait_count <= wait_count + 1'b1;
     end
   end
