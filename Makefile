@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 all: check
 
 # What CI runs on every landing
-check: bench floorplan-check early
+check: bench mutants floorplan-check floorplan-check-fails early
 
 bench:
 	$(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
@@ -21,7 +21,7 @@ coverage:
 	$(SIGNOFF) -j $(THREADS) --only coverage --out build/signoff/coverage
 
 early: place
-	$(SIGNOFF) -j $(THREADS) --early build/flow/place/place.odb --out build/signoff/early
+	$(SIGNOFF) -j $(THREADS) --early build/flow/5_place.odb --out build/signoff/early
 
 model:
 	$(MAKE) -C model

@@ -1,0 +1,179 @@
+Floorplan, pins and power grid
+==============================
+
+tonlesap_mmu is a 2:1 rectangle with its long edges north and south. The ten SRAMs stand upright in one row across the middle of the core. The logic fills a band above the row, a band below it, the channels between the SRAMs and the two ends of the row. Engines 0 to 7 enter on the north edge and engines 8 to 15 on the south edge, so each half of the request crossbar sits in its own band. The page walker and the invalidate bus enter on the west edge, next to the replay queue and the fault buffer, and the AHB-Lite slave, the TAP and the scan ports on the east edge.
+
+``flow/floorplan.tcl`` builds all of this from the synthesized netlist, and every size below is computed there from the netlist and from ``flow/settings.tcl``. The worked figures are those of the present netlist, with 16,708 um2 of standard cells.
+
+Die and core
+------------
+
+The core is sized for a starting utilization of 48%, counted as the synthesized cells and the ten SRAMs over the core area:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + 10 \times 16.72 \times 84}{0.48} = \frac{16{,}708 + 14{,}045}{0.48} = 64{,}069\ \mu m^2
+
+The die is exactly twice as wide as it is tall, and the core sits 2.16 um inside it on every side, which leaves room for the pin shapes (0.4 um long) and for the row ends. With a margin *m*, the die height *H* follows from (2H - 2m)(H - 2m) = A_core, which gives 182.22 um. We round *H* up to a multiple of 1.08 um (four rows of 0.27 um), so that the core holds whole rows and the SRAM row can sit on the M4 track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 365.04 x 182.52 um
+   * - core
+     - 360.72 x 178.20 um, from (2.16, 2.16)
+   * - starting utilization
+     - 47.8%
+
+Taps (TAPCELL_ASAP7_75t_L) are placed every 25 um along each row and at both ends of every row segment, which keeps every cell well inside the kit's 30 um tap distance.
+
+SRAM row
+--------
+
+Each TLB bank is a pair of SRAMs. Way 0 is mirrored (MY) and way 1 is upright (R0), so both pin edges face a 20 um channel between them that holds the bank's pipeline. The replay queue (MY) and the fault buffer (R0) form a pair of the same shape at the west end of the row, so that their channel lies beside the walker and shootdown logic. Pairs stand back to back with a gap of two halos between them, and the banks follow from west to east in order, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair, west to east
+     - west member
+     - east member
+   * - queues
+     - ``u_replay_queue.u_store.u_macro`` (MY)
+     - ``u_fault_buffer.u_store.u_macro`` (R0)
+   * - bank B = 0 to 3
+     - ``gen_bank[B].u_bank.u_way0.u_macro`` (MY)
+     - ``gen_bank[B].u_bank.u_way1.u_macro`` (R0)
+
+The row is 10 x 16.72 + 5 x 20 + 4 x 2.16 = 275.84 um wide, and it is centred in the core, which leaves 42.4 um of logic at the west end for the walker port and 42.5 um at the east end for the AHB slave, BIST and the TAP. The row's bottom edge is the multiple of 2.16 um nearest below the centred position (47.52 um). A multiple of 2.16 um lies on both the row grid (0.27 um) and the M4 track grid (0.048 um), so every SRAM pin, which is on M4 at its long edge, lands on a track. The north band is then 47.8 um tall above the halo and the south band 44.3 um.
+
+Each SRAM has a halo of 1.08 um, in which rows are cut, so no cell sits on an SRAM edge. A channel therefore holds rows 17.84 um (330 sites) wide. The fakeram view blocks M1 to M4 over the whole macro, so signals cross the row on M5 and above.
+
+Keep-out
+--------
+
+The chip places a thermal sensor and a process monitor in a 20 x 20 um square centred 35 um east of the die centre. We put it in the north band, centred between the SRAM halo and the core's top edge, at (207.52, 146.48) to (227.52, 166.48). It carries a hard placement blockage and routing blockages on M1, M2 and M3. The rows under it are cut as well, because a placement blockage alone would leave the M1 and M2 rails of the grid running through it. M4 and above stay open, so the crossbars on M4 and M6 and the straps from M5 up pass over it.
+
+Pins
+----
+
+Pins are placed by ``flow/floorplan.tcl``, which finds the ports by name and spreads each group evenly over the tracks of its stretch of edge. North and south pins are on M5 (vertical) and east and west pins on M4 (horizontal). Each pin is 0.4 um long and as wide as its layer's minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - count
+     - pitch
+   * - north
+     - ``eng0_*`` to ``eng7_*``, west to east, each in its own eighth of the core's width
+     - 8 x 116
+     - 0.336 um
+   * - south
+     - ``eng8_*`` to ``eng15_*``, west to east, the same way
+     - 8 x 116
+     - 0.336 um
+   * - west
+     - ``ptw_req_*``, ``inv_*``, ``mclk``, ``mrst_n``, ``ptw_fill_*``, south to north
+     - 255
+     - 0.672 um
+   * - east
+     - AHB inputs, ``hclk``, ``hresetn``, AHB outputs and ``ahb_irq``, TAP, ``scan_*``, south to north
+     - 170
+     - 1.008 um
+
+An engine's 116 pins (request, ready, valid and response) take 39 um of its 45.1 um slice, so each port's logic is placed under its own pins. ``mclk`` and ``hclk`` sit near the middle of their edges, which shortens the longest branch of each clock tree. Signal routing is limited to M2 to M7 (clocks M4 to M7). M1 holds the cell pins and the rails, and M8 and M9 carry the supplies alone.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid with pdngen. Current enters at the bumps on M9 and goes down through M8, M7, M6 and M5 to the M2 and M1 rails of the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - core straps, 0.072 um apart
+   * - M5 over SRAMs
+     - vertical
+     - 0.12 um
+     - 2.16 um
+     - reach the SRAM supply pins on M4
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - core straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - core straps
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 5.2 um
+     - mesh, alternating VDD and VSS
+   * - M9
+     - vertical
+     - 1.6 um
+     - 5.2 um
+     - mesh, alternating VDD and VSS
+
+The M7 pair takes about 20 of the 169 M7 tracks in every 10.8 um, which is 12%, and leaves the rest to the crossbars and the channel mouths. On M8 and M9 a strap wider than 1 um needs 1.0 um of spacing. Straps of 2 um at a 5 um pitch per pair would break that rule, so we take 1.6 um straps 1.0 um apart, a 5.2 um pitch for each net, which covers 62% of the layer. The SRAM grid puts eight M5 straps of each net over every SRAM, and each crosses the SRAM's M4 supply pins every 0.768 um.
+
+pdngen's vias between M6 and M7 stand too close for the kit's V6 spacing, so that connection is built with a cut pitch of 0.34 x 0.08 um. The vias between M8 and M9 use a cut pitch of 0.114 um for the same reason.
+
+Bumps
+-----
+
+The bumps sit on a 50 um pitch with their first centre 25 um in from the die's south-west corner, VDD and VSS alternating as on a checkerboard (VDD where the row and column add up to an even number). A bump is kept when its whole 16 um pad lies over the core. With this die that gives 7 columns (x = 25 to 325 um) and 3 rows (y = 25 to 125 um), so 11 VDD and 10 VSS bumps.
+
+A pad is 16 um wide and the straps of one net are 5.2 um apart, so every pad lies over three M9 straps of its net. Each of those straps is fed at the bump's height. ``flow/pdn.tcl`` writes the map to ``build/flow/bumps.csv``, one row for each point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - bump
+     - ``bump_rROW_cCOLUMN``, from the south-west corner
+   * - net
+     - VDD or VSS
+   * - bump_x, bump_y
+     - bump centre in um
+   * - layer, point_x, point_y
+     - M9 and the point on the strap's centre line
+
+The same points are written to ``build/flow/power_sources.toml`` as a ``[power]`` table with ``sources.VDD`` and ``sources.VSS``, ready for sign-off's static IR analysis.
+
+Checks
+------
+
+The flow stops on any of these, so CI fails on them:
+
+- more than 35% of the synthesized cells in SLVT, counted in ``build/flow/reports/synth_cells.rpt``;
+- a name in the SDC that matches nothing, since ``flow/place.tcl`` counts every warning raised while the SDC is read;
+- an unconstrained endpoint, an unclocked register or a port without a delay, from ``check_setup``;
+- an SRAM off the manufacturing grid, outside the core, unplaced, without a halo or overlapping another's halo, checked after the SRAMs are placed and again after placement;
+- a supply pin that is unconnected or on the wrong net, checked after the grid, after the scan swap and after placement, and a grid that ``check_power_grid`` finds broken;
+- an illegal placement, from ``check_placement``.
+
+``make floorplan-check`` then holds the placed design and the flow settings to the targets. It checks the starting utilization (48% within one point) and a placed utilization of at most 58%, the 2:1 die, the SRAM row (order, orientation and channel width of every pair), the keep-out (its size and place, routing blockages on M1 to M3, and no cell, row or supply shape below M4 inside it), the side and layer of every pin and the order of the engines along their edges, and the routing layers (signals up to M7, nothing but supply straps on M8 and M9). ``make floorplan-check-fails`` mirrors way 1 of bank 2 in a copy of the placed design and passes only when the check rejects it.

@@ -1,0 +1,24 @@
+# ORFS settings for synthesis, the only stock stage that the flow uses
+
+export DESIGN_NAME     = tonlesap_mmu
+export DESIGN_NICKNAME = tonlesap_mmu
+export PLATFORM        = asap7
+
+export VERILOG_FILES      = $(RTL_FILES)
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Library and corner
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Mapping
+# ABC maps for mclk's period. It is set here rather than left to ORFS, which
+# takes the first -period in the SDC text, whatever clock that is.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0

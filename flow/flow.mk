@@ -1,0 +1,104 @@
+# Flow through placement: ORFS synthesis, then the project's own stages
+
+FLOW_DIR     := build/flow
+FLOW_STAMPS  := $(FLOW_DIR)/stamps
+FLOW_THREADS := 8
+DESIGN_JSON  ?= design.json
+FLOW_RTL     := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
+FLOW_SDC     := constraints/func.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/interfaces.sdc constraints/crossings.sdc
+FLOW_TCL     := flow/settings.tcl flow/common.tcl
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on
+# make's command line. DFFHQx4 is barred because it has no scan twin.
+FLOW_SYNTH_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
+  PROJECT_ROOT=$(CURDIR) \
+  RTL_FILES="$(abspath $(FLOW_RTL))" \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+FLOW_ORFS_NETLIST := $(CURDIR)/$(FLOW_DIR)/orfs/results/asap7/tonlesap_mmu/base/1_2_yosys.v
+FLOW_ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/asap7/tonlesap_mmu/base
+
+FLOW_OPENROAD = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
+  $(3) FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FLOW_SDC) QT_QPA_PLATFORM=offscreen \
+  /usr/bin/time -f '%e s elapsed, %M KB peak' -o $(FLOW_DIR)/reports/$(1).time \
+  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
+
+.PHONY: synth floorplan pdn scan place floorplan-check floorplan-check-fails flow-inputs
+
+synth: $(FLOW_DIR)/synth/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan: $(FLOW_DIR)/4_scan.odb
+place: $(FLOW_DIR)/5_place.odb
+
+# Content stamps
+# Each stamp holds a hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on a change of content and never on a date.
+flow-inputs:
+	@test -n "$(FLOW_RTL)" || { echo "no RTL files listed in $(DESIGN_JSON)"; exit 1; }
+
+define flow_stamp
+$(FLOW_STAMPS)/$(1).hash: flow-inputs $(2)
+	@mkdir -p $$(@D)
+	@cat $(2) > $$@.in
+	@echo '$(3)' >> $$@.in
+	@sha256sum < $$@.in > $$@.new
+	@rm $$@.in
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_stamp,synth,$(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_report.tcl flow/settings.tcl,$(FLOW_SYNTH_ARGS)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash flow/floorplan.tcl $(FLOW_TCL),))
+$(eval $(call flow_stamp,pdn,$(FLOW_STAMPS)/floorplan.hash flow/pdn.tcl $(FLOW_TCL),))
+$(eval $(call flow_stamp,scan,$(FLOW_STAMPS)/pdn.hash flow/scan_swap.tcl $(FLOW_TCL),))
+$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/scan.hash flow/place.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
+
+# Synthesis
+$(FLOW_DIR)/synth/1_synth.v: $(FLOW_STAMPS)/synth.hash
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/synth
+	rm -f $@
+	/usr/bin/time -f '%e s elapsed, %M KB peak' -o $(FLOW_DIR)/reports/1_synth.time \
+	  $(MAKE) -C $(FLOW_HOME) $(FLOW_SYNTH_ARGS) clean_synth $(FLOW_ORFS_NETLIST) \
+	  > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/logs/1_synth.log; echo "synthesis failed, see $(FLOW_DIR)/logs/1_synth.log"; exit 1; }
+	cp $(FLOW_ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
+	cp $(FLOW_ORFS_NETLIST) $@.new
+	$(call FLOW_OPENROAD,1_synth_report,flow/synth_report.tcl,NETLIST=$@.new)
+	mv $@.new $@
+
+# Stages after synthesis
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash | $(FLOW_DIR)/synth/1_synth.v
+	rm -f $@
+	$(call FLOW_OPENROAD,2_floorplan,flow/floorplan.tcl)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_STAMPS)/pdn.hash | $(FLOW_DIR)/2_floorplan.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,3_pdn,flow/pdn.tcl)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_STAMPS)/scan.hash | $(FLOW_DIR)/3_pdn.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,4_scan,flow/scan_swap.tcl)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_STAMPS)/place.hash | $(FLOW_DIR)/4_scan.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,5_place,flow/place.tcl)
+
+# Floorplan targets
+floorplan-check: $(FLOW_DIR)/5_place.odb
+	CHECK_ODB=$(FLOW_DIR)/5_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must reject a placed design whose way 1 of bank 2 is mirrored.
+floorplan-check-fails: $(FLOW_DIR)/5_place.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit tests/cases/floorplan_mirrored_way.tcl \
+	  > $(FLOW_DIR)/cases/mirrored_way.log 2>&1
+	@if CHECK_ODB=$(FLOW_DIR)/cases/mirrored_way.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/mirrored_way.check 2>&1; then \
+	  echo "the floorplan check passed a mirrored way 1"; exit 1; \
+	fi
+	@grep -q 'gen_bank\[2\].*orientation' $(FLOW_DIR)/cases/mirrored_way.check \
+	  || { cat $(FLOW_DIR)/cases/mirrored_way.check; echo "the floorplan check failed for another reason"; exit 1; }
+	@echo "the floorplan check rejects the mirrored way, as it must"

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at SS in func mode, with 5% OCV and the specification's uncertainty; before the clock tree the clocks are ideal. Hold is at the same corner until the tree exists. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - a6f2ac9
+     - placement
+     - -319.7
+     - -1,581.8
+     - +31
+     - not routed
+     - not routed
+     - 19,085
+     - ``r01_trial_placement.rst``
