@@ -8,9 +8,11 @@ Clocks and environment
 
 mclk takes its period from ``+period_ns``. hclk runs at 2.5 ns and tck at 20 ns, and the three clocks start at offsets of 0.37 mclk periods, 0.913 ns and 3.131 ns, so their edges never coincide. ``scan_en`` is held at 0 in every run.
 
-The bench samples the outputs of each domain at its rising edge and drives its inputs 0.2 periods later, so it never races the design, gated clocks included. The TAP inputs ``tms`` and ``tdi`` change 1 ns after the falling edge of ``tck``, and ``tdo`` is sampled at the rising edge. Nothing is judged before the mclk reset has been asserted for 5 cycles, because gate-level runs start from random state.
+The bench samples the outputs of each domain at its rising edge and drives its inputs 0.2 periods later, so it never races the design, gated clocks included. The TAP inputs ``tms`` and ``tdi`` change 1 ns after the falling edge of ``tck``, and ``tdo`` is sampled at the rising edge.
 
-The engine models share ``mrst_n`` with the unit. While it is low they present nothing and refuse responses, and after it rises they wait 4 cycles before they present again. A retry response is sent again with a fresh tag. The walker model takes walk requests, answers them after a latency drawn from a range, and drops every walk and unpresented fill when ``mrst_n`` falls or the BIST select is set.
+Every run starts with all three resets asserted, and ``mrst_n`` is held low for 20 mclk cycles. No mclk output is judged, and no transfer is counted, before the fifth mclk edge of that reset, because gate-level runs start from random state and the unit's reset needs up to 4 cycles to act. Every run also passes from random and all-ones initial states in Verilator (``+verilator+rand+reset+2`` with seeds 11 to 13, and ``+verilator+rand+reset+1``).
+
+The engine models share ``mrst_n`` with the unit. While it is low they present nothing and refuse responses, and after it rises they wait 4 cycles before they present again. A retry response is sent again with a fresh tag. The walker model takes walk requests, answers them after a latency drawn from a range, and drops every walk and unpresented fill when ``mrst_n`` falls or the BIST select is set. This includes a walk taken at the first edge that sees ``mrst_n`` low, which can happen because ``ptw_req_ready`` was driven before the reset.
 
 Reference model
 ---------------
@@ -59,6 +61,8 @@ Scoreboard rules
      - an ERROR has its first cycle with ``ahb_hreadyout`` low, and a transfer never waits more than 400 hclk cycles
    * - unknowns
      - no control output is unknown once reset has acted
+   * - ECC_COUNT
+     - at the end of every run that wrote no ECC_INJECT, ECC_COUNT reads zero, so an entry stored with a wrong check code shows up as a corrected error
 
 We allow 4 mclk edges after ``mrst_n`` falls before the outputs must be low, which covers the reset synchronizer and one register. The engines stop issuing requests to a space before its invalidate, but a request they already present is held until it is taken.
 
@@ -79,7 +83,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Hit and miss, Fills, Shootdown, Meeting on one resource (banks)
      - DR-13
    * - ``+test=latency``
-     - One hit per bank on four engines, alone (``hit_latency_cycles``, checked equal to 6). A read-only page is then written and executed, and each hit without the permission must walk. Engines 3 and 4 finally hold ``engN_rsp_ready`` low most of the time.
+     - One hit per bank on four engines, alone (``hit_latency_cycles``, checked equal to 6). A read-only page is then written and executed, and each hit without the permission must walk. In all 1,024 sets, pages A and B are installed, A is hit and C is filled, so A must hit while B walks, and then the same with the ways swapped. A hit in the other way of set 0 (then set 1) is the last lookup of each bank before C, so an update of the wrong set shows. The sets go in groups of 32 so that the misses never use up the walk slots. A write to a read-only page of a set that also holds another page removes only the read-only entry, in every bank. Engines 3 and 4 finally hold ``engN_rsp_ready`` low most of the time.
      - Hit and miss, Ports (valid/ready)
      - second review case 4
    * - ``+test=mclk_reset``
@@ -95,15 +99,15 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Registers, Shootdown step 5, Fills
      - DR-6
    * - ``+test=faults``
-     - Replayable, fatal and good fills on one engine, FAULT interrupt, records read twice and popped. Four faults on one engine are replayed ahead of a new request, in fault order and under their old walk IDs. A second replayable fault parks again. A shootdown cancels a parked request and marks the head record. 258 fatal faults fill the buffer and set OVERFLOW.
+     - Replayable, fatal and good fills on one engine, FAULT interrupt, records read twice and popped. Four faults on one engine are replayed ahead of a new request, in fault order and under their old walk IDs. A second replayable fault parks again. A shootdown cancels a parked request and marks the head record. 258 fatal faults fill the buffer and set OVERFLOW. A shootdown then marks all 256 records cancelled, and each pop is followed by a new fault that takes the freed position while the buffer is full again. HEAD_CANCELLED is read for every record, the new ones included, so each of the 256 positions is checked after the wrap.
      - Fills, Replay, Fault record, Registers
      - DR-1
    * - ``+test=replay``
-     - REPLAY while another request of the engine still walks, then its tag is reused. 64 parked requests are installed by other ports and replayed as hits while every port streams. A shootdown removes one space from the middle of an engine's list and new faults reuse the freed slots before the replay. REPLAY during a shootdown.
+     - REPLAY while another request of the engine still walks, then its tag is reused. 64 parked requests are installed by other ports and replayed as hits while every port streams. REPLAY during a shootdown. Finally every engine parks 15 requests in two spaces taken in turn (240 slots), a shootdown removes the head, the middle entries and the tail of every list, and 7 new faults per engine take freed slots. The replay must walk each engine's survivors and new faults in exactly their fault order, each under the walk ID it was parked with.
      - Replay, Meeting on one resource (replay, REPLAY during a shootdown)
      - DR-1, DR-2, DR-3
    * - ``+test=shootdown``
-     - Two SHOOTDOWN writes on consecutive transfers (OKAY, then ERROR). A shootdown with misses and fills in flight, acknowledgments early, doubled and held back (BUSY and no DONE until the last one, DROP_COUNT counts 3). A shootdown and a REPLAY under a miss load on every port.
+     - Two SHOOTDOWN writes on consecutive transfers (OKAY, then ERROR). A shootdown with misses and fills in flight, acknowledgments early, doubled and held back (BUSY and no DONE until the last one, DROP_COUNT counts 3). STATUS.LAST_SPACE keeps the space of the previous shootdown until done. A shootdown and a REPLAY under a miss load on every port.
      - Shootdown, Meeting on one resource (fill and shootdown, second shootdown)
      - DR-4, DR-13, second review case 2
    * - ``+test=cold_start``

@@ -55,6 +55,8 @@ class ref_model;
   int responses_by_status [4];
 
   function new();
+    walks_seen = 0;
+    foreach (responses_by_status[i]) responses_by_status[i] = 0;
     reset();
   endfunction
 
@@ -258,23 +260,23 @@ class ref_model;
     return fill;
   endfunction
 
-  // A fill for an outstanding walk with a matching request is taken by the unit
-  function automatic void fill_taken(fill_t fill);
+  // A fill for an outstanding walk with a matching request answers that walk
+  function automatic bit fill_taken(fill_t fill);
     key_t key = key_of(fill.space, fill.vpn);
     request_t word = walk_request[fill.walk_id];
     expected_record_t entry;
     int owners = 0;
-    if (!walk_busy[fill.walk_id] || word.space != fill.space || word.vpn != fill.vpn) return;
+    if (!walk_busy[fill.walk_id] || word.space != fill.space || word.vpn != fill.vpn) return 0;
     walk_busy[fill.walk_id] = 0;
     walks_outstanding--;
     if (fill.fault_code == 0) begin
       given[key].push_back({fill.ppn, fill.perm});
-      return;
+      return 1;
     end
     if (fill.fault_code >= 8) fatal_given[key] = 1;
     if (shootdown_active && fill.space == shootdown_space) begin
       records_uncertain = 1;
-      return;
+      return 1;
     end
     entry.record = '0;
     entry.record.vpn = fill.vpn;
@@ -293,6 +295,7 @@ class ref_model;
     entry.owner_known = owners == 1;
     if (records.size() >= FAULT_RECORDS) overflow = 1;
     else records.push_back(entry);
+    return 1;
   endfunction
 
   function automatic string check_record(fault_record_t record);

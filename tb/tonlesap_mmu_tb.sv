@@ -208,9 +208,13 @@ module tonlesap_mmu_tb;
   bit fill_presenting = 0;
   request_t walk_log [$];
   bit [7:0] walk_id_log [$];
+  int walk_count [bit [SPACE_BITS+VPN_BITS-1:0]];
   bit log_walks = 0;
   longint fills_taken = 0;
   longint last_fill_hclk = 0;
+  request_t fault_log [$];
+  bit [7:0] fault_id_log [$];
+  bit ecc_injected = 0;
 
   // Invalidate and acknowledgments
   int ack_delay_max = 30;
@@ -225,6 +229,7 @@ module tonlesap_mmu_tb;
   bit bist_select_model = 0;
   bit reset_request_q = 1;
   bit mclk_reset_seen = 0;
+  bit reset_acted = 0;
   int edges_since_assert = 0;
   int edges_since_release = 0;
   bit quiet_window = 0;
@@ -368,6 +373,7 @@ module tonlesap_mmu_tb;
     reset_request_q = reset_request;
     quiet_window = mclk_reset_seen && edges_since_assert >= 5 && (reset_request || edges_since_release <= 16);
     if (mclk_reset_seen && edges_since_assert == 5) begin
+      reset_acted = 1;
       model.reset();
       foreach (retry_queue[e]) retry_queue[e].delete();
       foreach (ack_due[e]) ack_due[e] = -1;
@@ -375,7 +381,7 @@ module tonlesap_mmu_tb;
     if (!mrst_n) engine_hold_edges = 4;
     else if (engine_hold_edges > 0) engine_hold_edges--;
 
-    if (mclk_reset_seen && edges_since_assert >= 5) begin
+    if (reset_acted && edges_since_assert >= 5) begin
 
       // No unknowns on control outputs
       foreach (req_ready[e]) begin
@@ -413,7 +419,7 @@ module tonlesap_mmu_tb;
         ready_rise_transfer[e] = req_valid[e];
         awaiting_first_ready[e] = 0;
       end
-      if (req_valid[e] && req_ready[e] && !quiet_window) begin
+      if (req_valid[e] && req_ready[e] && reset_acted && !quiet_window) begin
         request = req_data[e];
         if (ready_seen_low[e]) first_ready_transfers++;
         ready_seen_low[e] = 0;
@@ -432,7 +438,7 @@ module tonlesap_mmu_tb;
 
     // Responses
     foreach (rsp_valid[e]) begin
-      if (rsp_valid[e] && rsp_ready[e] && mclk_reset_seen && !quiet_window) begin
+      if (rsp_valid[e] && rsp_ready[e] && reset_acted && !quiet_window) begin
         response = rsp_data[e];
         message = model.respond(e, response, cycle, answered);
         if (message != "") fail(message);
@@ -448,16 +454,22 @@ module tonlesap_mmu_tb;
     end
 
     // Walk requests
-    if (ptw_req_valid && ptw_req_ready && !quiet_window && mclk_reset_seen) begin
+    if (ptw_req_valid && ptw_req_ready && reset_acted && !quiet_window) begin
       request = ptw_req_data;
       message = model.walk(request, cycle);
       if (message != "") fail(message);
       if (log_walks) begin
         walk_log.push_back(request);
         walk_id_log.push_back(request.tag);
+        if (walk_count.exists({request.space, request.vpn})) walk_count[{request.space, request.vpn}]++;
+        else walk_count[{request.space, request.vpn}] = 1;
       end
-      walker_queue.push_back('{id: request.tag,
-                               due: cycle + longint'($urandom_range(walker_latency_max, walker_latency_min))});
+
+      // A walk taken at the first edge of a reset is dropped too, because ptw_req_ready was driven before it
+      if (!reset_request) begin
+        walker_queue.push_back('{id: request.tag,
+                                 due: cycle + longint'($urandom_range(walker_latency_max, walker_latency_min))});
+      end
     end
     ptw_req_valid_q = ptw_req_valid;
     ptw_req_ready_q = ptw_req_ready;
@@ -467,7 +479,10 @@ module tonlesap_mmu_tb;
     if (ptw_fill_valid && ptw_fill_ready) begin
       fill = ptw_fill_data;
       if (!presenting_injected) begin
-        model.fill_taken(fill);
+        if (model.fill_taken(fill) && fill.fault_code inside {[1:7]}) begin
+          fault_log.push_back(model.walk_request[fill.walk_id]);
+          fault_id_log.push_back(fill.walk_id);
+        end
         fills_taken++;
         last_fill_hclk = hclk_cycle;
       end
@@ -476,7 +491,7 @@ module tonlesap_mmu_tb;
     end
 
     // Invalidates
-    if (inv_valid && mclk_reset_seen && !quiet_window) begin
+    if (inv_valid && reset_acted && !quiet_window) begin
       last_invalidate = inv_data;
       invalidates_seen++;
       invalidate_cycle = cycle;
@@ -865,15 +880,26 @@ module tonlesap_mmu_tb;
     end
   endtask
 
+  function automatic void compare_count(bit [31:0] count, string what);
+    check(count[8:0] == model.records.size(), $sformatf("%s: FAULT_COUNT %0d records, expected %0d", what, count[8:0],
+                                                        model.records.size()));
+    check(count[16] == model.overflow, $sformatf("%s: OVERFLOW flag %b", what, count[16]));
+    check(count[24] == model.head_cancelled(), $sformatf("%s: HEAD_CANCELLED %b, expected %b", what, count[24],
+                                                         model.head_cancelled()));
+  endfunction
+
+  task automatic check_count(string what);
+    bit [31:0] count;
+    read_register(REG_FAULT_COUNT, count);
+    compare_count(count, what);
+  endtask
+
   task automatic check_head(string what);
     fault_record_t record;
     bit [31:0] count;
     string message;
     read_head(record, count);
-    check(count[8:0] == model.records.size(), $sformatf("%s: FAULT_COUNT %0d records, expected %0d", what, count[8:0],
-                                                        model.records.size()));
-    check(count[16] == model.overflow, $sformatf("%s: OVERFLOW flag %b", what, count[16]));
-    check(count[24] == model.head_cancelled(), $sformatf("%s: HEAD_CANCELLED %b", what, count[24]));
+    compare_count(count, what);
     if (model.records.size() > 0) begin
       message = model.check_record(record);
       if (message != "") fail({what, ": ", message});
@@ -933,11 +959,106 @@ module tonlesap_mmu_tb;
 
   function automatic int walks_for(bit [SPACE_BITS-1:0] space, bit [VPN_BITS-1:0] vpn);
     int count = 0;
-    foreach (walk_log[i]) begin
-      if (walk_log[i].space == space && walk_log[i].vpn == vpn) count++;
-    end
+    if (walk_count.exists({space, vpn})) count = walk_count[{space, vpn}];
     return count;
   endfunction
+
+  function automatic bit [VPN_BITS-1:0] page_in_set(int bank, int set, int page);
+    return {VPN_BITS'(page), 8'(set), 2'(bank)};
+  endfunction
+
+  // Lookups sent back to back on one engine, each answered ok after a walk or without one
+  task automatic probe(int engine, bit [SPACE_BITS-1:0] space, bit [VPN_BITS-1:0] vpn [], bit [ACCESS_BITS-1:0] access,
+                       bit walk_expected [], string what);
+    int walks [];
+    bit [7:0] tag;
+    int ok_before = answered_count[engine][STATUS_OK];
+    walks = new[vpn.size()];
+    foreach (vpn[i]) begin
+      walks[i] = walks_for(space, vpn[i]);
+      void'(take_tag(engine, tag));
+      send(engine, make_request(space, vpn[i], access, tag));
+    end
+    settle(1000, 0, what);
+    check(answered_count[engine][STATUS_OK] == ok_before + vpn.size(), $sformatf("%s: not every lookup answered ok", what));
+    foreach (vpn[i]) begin
+      if (walk_expected[i]) check(walks_for(space, vpn[i]) == walks[i] + 1, $sformatf("%s: page %h hit, expected a walk",
+                                                                                     what, vpn[i]));
+      else check(walks_for(space, vpn[i]) == walks[i], $sformatf("%s: page %h walked, expected a hit", what, vpn[i]));
+    end
+  endtask
+
+  // One lookup in every set of every bank, page `regular` except in `special_set`, four engines per bank.
+  // The sets go in groups of 32, so that the misses of a group never use up the walk slots.
+  task automatic sweep(bit [SPACE_BITS-1:0] space, int regular, int special_set, int special, bit walk_expected,
+                       bit special_walk_expected, string what);
+    bit [VPN_BITS-1:0] vpn;
+    int walks [BANKS][SETS];
+    int status_before;
+    bit [7:0] tag;
+    status_before = 0;
+    foreach (answered_count[e]) status_before += answered_count[e][STATUS_OK];
+    for (int set = 0; set < SETS; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        vpn = page_in_set(bank, set, set == special_set ? special : regular);
+        walks[bank][set] = walks_for(space, vpn);
+        void'(take_tag(bank + BANKS * (set % 4), tag));
+        send(bank + BANKS * (set % 4), make_request(space, vpn, 3'b000, tag));
+      end
+      if (set % 32 == 31) settle(2000, 0, what);
+    end
+    foreach (answered_count[e]) status_before -= answered_count[e][STATUS_OK];
+    check(status_before == -BANKS * SETS, $sformatf("%s: %0d lookups not answered ok", what, BANKS * SETS + status_before));
+    for (int set = 0; set < SETS; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        vpn = page_in_set(bank, set, set == special_set ? special : regular);
+        if ((set == special_set ? special_walk_expected : walk_expected) != (walks_for(space, vpn) > walks[bank][set])) begin
+          fail($sformatf("%s: bank %0d set %02h page %0d %s", what, bank, set, set == special_set ? special : regular,
+                         walks_for(space, vpn) > walks[bank][set] ? "walked, expected a hit" : "hit, expected a walk"));
+        end
+      end
+    end
+  endtask
+
+  // Replacement of the less recently used entry in every set, and permission misses in every bank
+  task automatic check_replacement();
+    bit [SPACE_BITS-1:0] space = 16'h0055;
+    bit [VPN_BITS-1:0] p, q;
+    int engine;
+    string what;
+
+    // Pages 1 and 2 everywhere and page 1 hit, then page 2 of set 0 is the last hit of each bank
+    sweep(space, 1, -1, 0, 1, 1, "replacement, first page");
+    sweep(space, 2, -1, 0, 1, 1, "replacement, second page");
+    sweep(space, 1, -1, 0, 0, 0, "replacement, hit");
+    for (int bank = 0; bank < BANKS; bank++) probe(bank, space, '{page_in_set(bank, 0, 2)}, 3'b000, '{0}, "last hit");
+    sweep(space, 3, -1, 0, 1, 1, "replacement, third page");
+    sweep(space, 1, 0, 2, 0, 0, "replacement, recently hit page kept");
+    sweep(space, 2, 0, 1, 1, 1, "replacement, older page replaced");
+
+    // The same with the ways swapped, and page 1 of set 1 as the last hit
+    sweep(space, 1, -1, 0, 0, 0, "replacement, hit on the older page");
+    sweep(space, 2, -1, 0, 0, 0, "replacement, hit on the newer page");
+    for (int bank = 0; bank < BANKS; bank++) probe(bank, space, '{page_in_set(bank, 1, 1)}, 3'b000, '{0}, "last hit");
+    sweep(space, 3, -1, 0, 1, 1, "replacement, third page again");
+    sweep(space, 2, 1, 1, 0, 0, "replacement, recently hit page kept again");
+    sweep(space, 1, 1, 2, 1, 1, "replacement, older page replaced again");
+
+    // A write to a read-only page removes that entry alone
+    for (int bank = 0; bank < BANKS; bank++) begin
+      engine = (3 * bank + 1) % ENGINES;
+      what = $sformatf("bank %0d permission miss", bank);
+      p = page_in_set(bank, 8'h42 + 8 * bank, 4);
+      q = page_in_set(bank, 8'h42 + 8 * bank, 5);
+      model.set_page(space, p, 28'h0555_000 + 28'(bank), 2'b00, 0);
+      probe(engine, space, '{p}, 3'b000, '{1}, what);
+      probe(engine, space, '{q}, 3'b000, '{1}, what);
+      model.set_page(space, p, 28'h0555_000 + 28'(bank), 2'b01, 0);
+      probe(engine, space, '{p}, 3'b001, '{1}, what);
+      probe(engine, space, '{q}, 3'b000, '{0}, {what, ", other page of the set"});
+      probe(engine, space, '{p}, 3'b001, '{0}, {what, ", upgraded page"});
+    end
+  endtask
 
   task automatic set_stream(int engine, bit [SPACE_BITS-1:0] space, bit [VPN_BITS-1:0] base, int length,
                             traffic_t kind = TRAFFIC_STREAM);
@@ -1032,6 +1153,7 @@ module tonlesap_mmu_tb;
     int walks;
 
     log_walks = 1;
+    check_replacement();
     for (int b = 0; b < BANKS; b++) begin
       engine = (b * 5) % ENGINES;
       request = make_request(16'h0033, VPN_BITS'(45'h1230 + b), 3'b000, 8'(b));
@@ -1333,6 +1455,7 @@ module tonlesap_mmu_tb;
     expect_read(REG_IRQ_ENABLE, 32'hF, 32'h5, "IRQ_ENABLE");
     expect_write(REG_IRQ_ENABLE, 32'h0, AHB_OKAY, "IRQ_ENABLE");
     expect_read(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS idle");
+    ecc_injected = 1;
     expect_write(REG_ECC_INJECT, 32'h0002_4A05, AHB_OKAY, "ECC_INJECT");
     expect_read(REG_ECC_INJECT, 32'h0003_7F7F, 32'h0002_4A05, "ECC_INJECT");
     expect_read(REG_REPLAY, 32'hFFFF_FFFF, 32'h0, "REPLAY");
@@ -1530,6 +1653,31 @@ module tonlesap_mmu_tb;
     check_head("head at overflow");
     repeat (3) pop_head("pop at overflow");
     check_head("head after pops");
+
+    // Full buffer, every record cancelled
+    for (int i = 0; i < 3; i++) begin
+      model.set_page(16'h0504, VPN_BITS'(45'h1200 + i), 28'h40, 2'b01, 4'd12);
+      expect_lookup(i, make_request(16'h0504, VPN_BITS'(45'h1200 + i), 3'b000, 8'h10), STATUS_FAULT, "refill");
+    end
+    check_count("full buffer");
+    shootdown_quick(16'h0504, "shootdown of a full fault buffer");
+
+    // Each freed position takes a new record while the rest are still cancelled
+    for (int i = 0; i < FAULT_RECORDS; i++) begin
+      check_count("cancelled record");
+      pop_head("pop of a cancelled record");
+      model.set_page(16'h0505, VPN_BITS'(45'h2000 + i), 28'h41, 2'b01, 4'd13);
+      expect_lookup(i % ENGINES, make_request(16'h0505, VPN_BITS'(45'h2000 + i), 3'b000, 8'(i / ENGINES)), STATUS_FAULT,
+                    "fault into a freed position");
+    end
+
+    // None of the new records is cancelled
+    for (int i = 0; i < FAULT_RECORDS; i++) begin
+      if (i % 64 == 0) check_head("record after the wrap");
+      else check_count("record after the wrap");
+      pop_head("pop after the wrap");
+    end
+    check_head("empty buffer");
     wait_fault_status();
     expect_write(REG_IRQ_STATUS, 32'hF, AHB_OKAY, "clear");
     wait_hclk(1);
@@ -1592,25 +1740,6 @@ module tonlesap_mmu_tb;
     stop_traffic();
     settle(2000, 0, "replay under load");
 
-    // Shootdown of a space in the middle of an engine's list, and slot reuse
-    walker_in_order = 1;
-    for (int i = 0; i < 6; i++) begin
-      model.set_page(16'h0620 + 16'(i % 2), VPN_BITS'(45'h3000 + 4 * i), 28'h100 + 28'(i), 2'b01, 4'd1);
-      send(6, make_request(16'h0620 + 16'(i % 2), VPN_BITS'(45'h3000 + 4 * i), 3'b000, 8'(i)));
-    end
-    settle(1000, 1, "interleaved list");
-    shootdown_quick(16'h0621, "shootdown in the middle of a list");
-    check(answered_count[6][STATUS_CANCELLED] == 3, "middle of the list not cancelled");
-    for (int i = 0; i < 3; i++) begin
-      model.set_page(16'h0630, VPN_BITS'(45'h3100 + 4 * i), 28'h200 + 28'(i), 2'b01, 4'd1);
-      send(7, make_request(16'h0630, VPN_BITS'(45'h3100 + 4 * i), 3'b000, 8'(i)));
-    end
-    settle(1000, 1, "faults in the freed slots");
-    check(model.outstanding == 6, $sformatf("%0d parked, expected 6", model.outstanding));
-    replay_all("replay after the list shootdown");
-    check(answered_count[6][STATUS_OK] >= 3 && answered_count[7][STATUS_OK] >= 3, "list replay lost a request");
-    pop_all("list records");
-
     // REPLAY during a shootdown: the space goes cancelled, the rest replays
     for (int i = 0; i < 4; i++) begin
       model.set_page(16'h0640 + 16'(i % 2), VPN_BITS'(45'h4000 + 4 * i), 28'h300 + 28'(i), 2'b01, 4'd1);
@@ -1625,6 +1754,98 @@ module tonlesap_mmu_tb;
     wait_done(16'h0641, "shootdown with replay");
     settle(1000, 0, "replay during a shootdown");
     pop_all("records");
+
+    check_long_lists();
+  endtask
+
+  // Pages of the long lists, every engine in one bank so that its walks keep its replay order
+  function automatic bit [VPN_BITS-1:0] list_page(int engine, int position);
+    return VPN_BITS'(45'h6000 + 128 * engine + 4 * position + engine % BANKS);
+  endfunction
+
+  function automatic int list_engine(bit [VPN_BITS-1:0] vpn);
+    int engine = -1;
+    if (vpn >= 45'h6000 && vpn < 45'h6000 + 128 * ENGINES) engine = int'((vpn - 45'h6000) / 128);
+    return engine;
+  endfunction
+
+  function automatic int cancelled_total();
+    int count = 0;
+    foreach (answered_count[e]) count += answered_count[e][STATUS_CANCELLED];
+    return count;
+  endfunction
+
+  // Every engine's list loses its head, middle and tail to a shootdown, new faults take the freed slots,
+  // and the replay must follow the fault order of what is left
+  task automatic check_long_lists();
+    bit [SPACE_BITS-1:0] space;
+    bit [VPN_BITS-1:0] vpn;
+    int first_fault;
+    int first_walk;
+    int cancelled_before;
+    request_t expected [ENGINES][$];
+    bit [7:0] expected_id [ENGINES][$];
+    int position [ENGINES];
+
+    walker_in_order = 1;
+    walker_latency_min = 20;
+    walker_latency_max = 20;
+    first_fault = fault_log.size();
+    for (int i = 0; i < 15; i++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        space = 16'h0660 + 16'(i % 2);
+        model.set_page(space, list_page(e, i), 28'h400 + 28'(32 * e + i), 2'b01, 4'd1 + 4'(i % 7));
+        send(e, make_request(space, list_page(e, i), 3'b000, 8'(i)));
+      end
+    end
+    settle(3000, 1, "long lists");
+    check(model.outstanding == 240, $sformatf("%0d parked in the long lists, expected 240", model.outstanding));
+
+    cancelled_before = cancelled_total();
+    shootdown_quick(16'h0660, "shootdown of every other list entry");
+    check(cancelled_total() == cancelled_before + 128, $sformatf("%0d list entries cancelled, expected 128",
+                                                                  cancelled_total() - cancelled_before));
+
+    for (int i = 15; i < 22; i++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        model.set_page(16'h0662, list_page(e, i), 28'h400 + 28'(32 * e + i), 2'b01, 4'd2);
+        send(e, make_request(16'h0662, list_page(e, i), 3'b000, 8'(i)));
+      end
+    end
+    settle(3000, 1, "faults in the freed slots");
+    check(model.outstanding == 224, $sformatf("%0d parked after the refill, expected 224", model.outstanding));
+
+    // Expected replay order per engine
+    for (int k = first_fault; k < fault_log.size(); k++) begin
+      if (fault_log[k].space == 16'h0660 || list_engine(fault_log[k].vpn) < 0) continue;
+      expected[list_engine(fault_log[k].vpn)].push_back(fault_log[k]);
+      expected_id[list_engine(fault_log[k].vpn)].push_back(fault_id_log[k]);
+    end
+
+    model.fix_faults();
+    first_walk = walk_log.size();
+    expect_write(REG_REPLAY, 1, AHB_OKAY, "replay of the long lists");
+    settle(4000, 0, "replay of the long lists");
+
+    foreach (position[e]) position[e] = 0;
+    for (int k = first_walk; k < walk_log.size(); k++) begin
+      automatic int e = list_engine(walk_log[k].vpn);
+      if (e < 0 || !(walk_log[k].space inside {16'h0661, 16'h0662})) continue;
+      if (position[e] < expected[e].size()) begin
+        check(walk_log[k].space == expected[e][position[e]].space && walk_log[k].vpn == expected[e][position[e]].vpn,
+              $sformatf("engine %0d replay walk %0d for page %h, expected %h in fault order", e, position[e],
+                        walk_log[k].vpn, expected[e][position[e]].vpn));
+        check(walk_id_log[k] == expected_id[e][position[e]],
+              $sformatf("engine %0d replay walk %0d under walk ID %02h, parked under %02h", e, position[e],
+                        walk_id_log[k], expected_id[e][position[e]]));
+      end
+      position[e]++;
+    end
+    foreach (position[e]) begin
+      check(expected[e].size() == 14 && position[e] == 14,
+            $sformatf("engine %0d: %0d faults and %0d replay walks, expected 14 of each", e, expected[e].size(),
+                      position[e]));
+    end
   endtask
 
   // Shootdown rules
@@ -1663,6 +1884,7 @@ module tonlesap_mmu_tb;
     space_paused[16'h0712] = 1;
     ack_hold[15] = 1;
     ack_hold[3] = 1;
+    expect_read(REG_STATUS, 32'hFFFF_0001, 32'h0701_0001, "LAST_SPACE during the sweep");
     wait_invalidate(count_before, 3000, "shootdown with fills");
     print_figure("sweep_cycles_miss_load", real'(invalidate_cycle - model.shootdown_write_cycle), 1);
     wait_cycles(50);
@@ -1670,7 +1892,7 @@ module tonlesap_mmu_tb;
     wait_cycles(2);
     ack_extra[3] = 1;
     wait_cycles(150);
-    expect_read(REG_STATUS, 32'h1, 32'h1, "BUSY while one acknowledgment is missing");
+    expect_read(REG_STATUS, 32'hFFFF_0001, 32'h0701_0001, "BUSY and the previous LAST_SPACE while one acknowledgment is missing");
     expect_read(REG_IRQ_STATUS, 32'h1, 32'h0, "DONE while one acknowledgment is missing");
     ack_hold[15] = 0;
     wait_done(16'h0712, "shootdown with fills");
@@ -1776,6 +1998,7 @@ module tonlesap_mmu_tb;
     int walks;
 
     log_walks = 1;
+    ecc_injected = 1;
 
     // One flipped bit is corrected on every hit
     expect_write(REG_ECC_INJECT, 32'h0001_0005, AHB_OKAY, "single-bit injection");
@@ -1858,7 +2081,7 @@ module tonlesap_mmu_tb;
     trst_n = 1;
     #(0.71 * HCLK_PERIOD);
     hresetn = 1;
-    wait_cycles(4);
+    wait_cycles(8);
     #(0.43 * mclk_period);
     mrst_n = 1;
     wait_cycles(24);
@@ -1881,6 +2104,7 @@ module tonlesap_mmu_tb;
 
     stop_traffic();
     settle(3000, 0, "end of test");
+    if (!ecc_injected) expect_read(REG_ECC_COUNT, 32'hFFFF_FFFF, 32'h0, "ECC_COUNT with nothing injected");
     $display("INFO %0d mclk cycles, %0d requests accepted, %0d walks", cycle, accepted_total, model.walks_seen);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
