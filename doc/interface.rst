@@ -224,6 +224,8 @@ Hit and miss
 
 The unit holds up to 2,048 translations. A request hits when a valid entry has its space and vpn. A hit whose entry has the permission that the access needs is answered with status ok, the entry's ppn and its perm. Without contention, the response is valid in the sixth cycle after the request's transfer (the transfer's edge ends cycle 0, and ``engN_rsp_valid`` is high in cycle 6). The limit is 8 cycles.
 
+The entry of a page lives in bank ``vpn[1:0]`` and set ``vpn[9:2]``, and each set holds two entries. A fill installs its entry in an empty place of the set if there is one, else in place of the entry of the set that was hit or installed less recently. So after pages A and B of one set are installed and A is hit, a fill of a third page C of that set replaces B, and a later request for A hits while one for B walks. A shootdown, an mclk reset, BIST, an uncorrectable error or a permission miss empties places.
+
 A hit without the needed permission removes every matching entry and is handled as a miss. A miss sends a walk request to the walker, unless the unit has no free walk slot (of 256) or no room to queue the miss. It then answers with status retry, and the engine may send the request again later.
 
 Fills
