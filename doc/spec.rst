@@ -130,13 +130,13 @@ The bank of a request is ``vpn[1:0]`` and its set is ``vpn[9:2]``, so a stream o
      - per-bank grant, request selected and registered at the channel mouth (north or south half)
    * - 2
      - address
-     - halves merged, SRAM address and chip enable for both ways, valid bits of the set registered
+     - halves merged, SRAM address and chip enable for both ways
    * - 3
      - read
-     - SRAM data out (218 ps typical), syndromes registered
+     - SRAM data out (218 ps typical), syndromes registered, valid bits of the set read, space checked against the blocked space
    * - 4
      - compare
-     - correct, compare vpn tag and space, check permission, pick the way, outcome registered
+     - correct, compare vpn tag and space, check permission, pick the way, outcome and valid and replacement changes registered
    * - 5
      - return
      - response crossbar, registered into the port's response queue
@@ -162,6 +162,8 @@ At compare, in order of precedence:
 
 A replayed request that ends at compare with a response frees its slot in the replay queue.
 
+The valid and replacement bits are written at the end of the cycle after the decision, from registers, so that no compare result drives the 768 bit enables directly. Compare registers its clears and its replacement update, and a fill's address stage registers its valid bit and replacement bit. Every reader forwards these registered changes, and a fill's set wins over a clear of the same way at the same edge. A lookup therefore sees every change decided before its own compare. Lookups and sweeps read the valid bits in the read stage, one cycle after the SRAM read, so a fill written in the address stage ahead of them is already in the bits. A fill's victim is read from the valid and replacement bits in the cycle the fill is taken, and the address stage forwards the changes of the next edge. It does not see a clear decided at compare in its own cycle, so it can replace the way that the replacement bit names while the other way is being cleared. The blocked-space check of a lookup is made in the read stage, so at compare a lookup follows the block as it stood one cycle earlier.
+
 Entries and SEC-DED
 -------------------
 
@@ -172,11 +174,11 @@ The victim of a fill is the first invalid way of the set, else the way that the 
 Miss, fill and replay
 ---------------------
 
-The miss unit drains the four bank miss queues round-robin, one miss a cycle. A miss for a blocked space is answered cancelled. A new miss takes the lowest free slot of 256 (state walking), writes its request and engine into the slot's SRAM word, and sends a walk request with the slot as walk ID. With no free slot it is answered retry. A replayed miss keeps its slot and walks again under the same walk ID. Walk requests wait in a two-entry queue for ``ptw_req_ready``, and the miss unit stops draining while that queue is full.
+The miss unit drains the four bank miss queues round-robin, one miss a cycle, into a holding queue of two misses. It pops a miss queue whenever the holding queue has room at the start of the cycle, so the pop never waits for the outcome of the miss ahead of it. A miss for a blocked space is answered cancelled. A new miss takes the lowest free slot of 256 (state walking), writes its request and engine into the slot's SRAM word, and sends a walk request with the slot as walk ID. With no free slot it is answered retry. A replayed miss keeps its slot and walks again under the same walk ID. Walk requests wait in a two-entry queue for ``ptw_req_ready``, and the miss unit stops draining while that queue is full.
 
 Slot states are free, walking, stale, faulted and replaying. The SRAM word of a slot is written once, when it is allocated. State and each engine's list of faulted slots (head, tail and a next pointer per slot) are flip-flops.
 
-A fill first reads its slot's word. It is accepted when the slot is walking or stale and the fill's space and vpn equal the word's, and dropped and counted otherwise.
+A fill first reads its slot's word. The slot's state is looked up beside the read and registered with it, so the check in the next cycle starts from flip-flops. It is accepted when the slot is walking or stale and the fill's space and vpn equal the word's, and dropped and counted otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +207,10 @@ A write of a space ID to SHOOTDOWN starts a shootdown. The busy state lives in h
 
 1. Block the space. From here every lookup, replay or fill for the space ends with a cancelled response, and no walk starts for it.
 2. Wait 8 cycles for the bank pipelines, and for the miss unit to finish what it held when the block rose, so that no lookup for the space is between compare and the replay queue.
-3. Sweep all 256 sets in the four banks at once, clearing valid bits of the space's entries. In parallel, scan the replay queue and the fault buffer. A faulted slot of the space is answered cancelled, leaves its engine's list and is freed. A walking slot of the space becomes stale and is answered cancelled now. It is freed when its fill returns and is dropped. A replaying slot is left alone, since its lookup will be cancelled. A fault record of the space is marked cancelled.
+3. Sweep all 256 sets in the four banks at once, clearing valid bits of the space's entries. In parallel, scan the replay queue and the fault buffer. A faulted slot of the space is answered cancelled, leaves its engine's list and is freed. A walking slot of the space becomes stale and is answered cancelled now. It is freed when its fill returns and is dropped. A replaying slot is left alone, since its lookup will be cancelled. A fault record of the space is marked cancelled. A record that still waits for its SRAM write is skipped, because it was made during the block and so cannot be of the space.
 4. Wait until every response that was in a port's response queue when this step began has left.
 5. Send the invalidate on ``inv_data`` with ``inv_valid`` for one cycle.
-6. Collect one ``inv_ack`` pulse from each of the 16 engines. Other pulses are ignored and counted.
+6. Collect one ``inv_ack`` pulse from each of the 16 engines. Other pulses are ignored and counted. The pulses arrive late in the cycle, so they are registered first and counted one cycle after they arrive.
 7. Unblock the space, and return done with the space to hclk, which clears busy, sets DONE and raises ``ahb_irq`` if enabled.
 
 At 3 sweep reads in every 8 cycles, 256 sets take 683 cycles, plus about 10 for the pipeline and the drain. The scans run at the same time and take at most 768 cycles, so step 3 ends within about 780 cycles, against the 1,100 allowed from the write to the invalidate. Lookups to other spaces keep at least 4 slots in 8 in every bank, two a cycle over the four banks.

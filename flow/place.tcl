@@ -79,6 +79,16 @@ foreach tie {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} {
 estimate_parasitics -placement
 repair_design
 
+# Setup repair
+# Repair works on the func paths, so the mode nets are held as the func SDC
+# holds them and freed again afterwards.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 $bist_select
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_utilization 70
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis $bist_select
+
 # Legalization
 detailed_placement
 check_placement -verbose

@@ -1,8 +1,9 @@
 // Engine port: buffers one engine's requests, presents one lookup a cycle to the
 // request crossbar, and queues the responses from the banks and the miss unit.
 // Every lookup presented needs a free credit of the 4-entry response queue, which the
-// grant takes and the bank's response or credit return gives back, so a response
-// never waits outside the queue. The replay register is presented ahead of the buffer.
+// grant takes and the bank's response or credit return gives back. The replay register
+// goes ahead of the buffer, and whether a lookup is presented next cycle, and to which
+// bank, is decided a cycle early into flops, so the crossbar starts from registers.
 module eng_port
   import tonlesap_pkg::*;
 #(
@@ -36,6 +37,7 @@ module eng_port
 
   input  logic      miss_rsp_valid,
   input  response_t miss_rsp,
+  input  logic      miss_rsp_waiting,
   output logic      miss_rsp_credit,
 
   input  logic      drain_mark,
@@ -44,32 +46,55 @@ module eng_port
 
   localparam int QUEUE_DEPTH = 4;
   localparam int BUFFER_COUNT_BITS = $clog2(REQ_BUFFER_DEPTH + 1);
+  localparam int BUFFER_INDEX_BITS = REQ_BUFFER_DEPTH > 1 ? $clog2(REQ_BUFFER_DEPTH) : 1;
 
   logic gated_clk;
   logic clock_enable;
 
   request_t buffer [REQ_BUFFER_DEPTH];
+  logic [BUFFER_INDEX_BITS-1:0] buffer_read;
+  logic [BUFFER_INDEX_BITS-1:0] buffer_write;
+  logic [BUFFER_INDEX_BITS-1:0] buffer_second;
   logic [BUFFER_COUNT_BITS-1:0] buffer_count;
+  logic [BUFFER_COUNT_BITS-1:0] buffer_count_pushed;
   logic [BUFFER_COUNT_BITS-1:0] buffer_count_next;
   logic buffer_push;
   logic buffer_pop;
   logic ready_register;
 
   logic replay_full;
+  logic replay_full_next;
   request_t replay_held;
   logic [SLOT_BITS-1:0] replay_slot_held;
+
+  logic present_valid;
+  logic [BANK_BITS-1:0] present_bank;
+  logic [BANK_BITS-1:0] head_bank_next;
+  logic [BANK_BITS-1:0] replay_bank_next;
+  logic credit_next;
 
   response_t queue [QUEUE_DEPTH];
   logic [1:0] read_pointer;
   logic [1:0] write_pointer;
+  logic [1:0] miss_slot;
   logic [2:0] queue_count;
   logic [2:0] queue_count_next;
   logic [2:0] free_credits;
+  logic [2:0] credit_base;
+  logic [1:0] credits_taken;
   logic [2:0] drain_remaining;
+  logic [2:0] drain_base;
+  logic drain_load;
   logic response_valid;
   logic response_pop;
   logic miss_write;
-  logic replay_hold;
+
+  function automatic logic [BUFFER_INDEX_BITS-1:0] buffer_next(input logic [BUFFER_INDEX_BITS-1:0] index);
+    if (index == BUFFER_INDEX_BITS'(REQ_BUFFER_DEPTH - 1)) begin
+      return '0;
+    end
+    return index + 1'b1;
+  endfunction
 
   // Clock gate
   assign clock_enable = reset
@@ -77,11 +102,10 @@ module eng_port
                       || buffer_count != '0
                       || replay_full
                       || replay_valid
-                      || replay_pending
-                      || replay_hold
                       || free_credits != 3'(QUEUE_DEPTH)
                       || miss_rsp_valid
-                      || drain_mark;
+                      || drain_mark
+                      || drain_load;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -91,75 +115,88 @@ module eng_port
   );
 
   // Request buffer
+  // The entry at the write pointer is free while ready_register is high, so it takes
+  // req_data every cycle and only the pointer waits for req_valid, which arrives late.
   assign req_ready = ready_register && !reset;
   assign buffer_push = req_valid && req_ready;
   assign buffer_pop = lookup_grant && !replay_full;
-
-  always_comb begin
-    buffer_count_next = buffer_count;
-    if (buffer_push && !buffer_pop) begin
-      buffer_count_next = buffer_count + 1'b1;
-    end else if (buffer_pop && !buffer_push) begin
-      buffer_count_next = buffer_count - 1'b1;
-    end
-  end
+  assign buffer_second = buffer_next(buffer_read);
+  assign buffer_count_pushed = buffer_count + BUFFER_COUNT_BITS'(buffer_push);
+  assign buffer_count_next = buffer_pop ? buffer_count_pushed - 1'b1 : buffer_count_pushed;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       buffer_count <= '0;
+      buffer_read <= '0;
+      buffer_write <= '0;
       ready_register <= 1'b1;
     end else begin
       buffer_count <= buffer_count_next;
-      ready_register <= buffer_count_next < BUFFER_COUNT_BITS'(REQ_BUFFER_DEPTH);
+      ready_register <= buffer_count_next != BUFFER_COUNT_BITS'(REQ_BUFFER_DEPTH);
+      if (buffer_pop) begin
+        buffer_read <= buffer_second;
+      end
+      if (buffer_push) begin
+        buffer_write <= buffer_next(buffer_write);
+      end
     end
   end
 
-  // The head is always entry 0, so the lookup leaves straight from a flop
   always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < REQ_BUFFER_DEPTH; i++) begin
-      if (buffer_pop) begin
-        if (buffer_push && BUFFER_COUNT_BITS'(i + 1) == buffer_count) begin
-          buffer[i] <= req_data;
-        end else if (i + 1 < REQ_BUFFER_DEPTH) begin
-          buffer[i] <= buffer[i + 1];
-        end
-      end else if (buffer_push && BUFFER_COUNT_BITS'(i) == buffer_count) begin
-        buffer[i] <= req_data;
-      end
+    if (ready_register) begin
+      buffer[buffer_write] <= req_data;
     end
   end
 
   // Replay register
   assign replay_ready = !replay_full;
+  assign replay_full_next = replay_full ? !lookup_grant : replay_valid;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       replay_full <= 1'b0;
-    end else if (replay_valid && replay_ready) begin
-      replay_full <= 1'b1;
-    end else if (lookup_grant) begin
-      replay_full <= 1'b0;
+    end else begin
+      replay_full <= replay_full_next;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (replay_valid && replay_ready) begin
+    if (!replay_full) begin
       replay_held <= replay_request;
       replay_slot_held <= replay_slot;
     end
   end
 
-  // New requests wait while the engine has replays queued, so that replays go first
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      replay_hold <= 1'b0;
+  // Next lookup
+  // New requests wait while the engine has replays queued, so that replays go first.
+  assign credits_taken = 2'(lookup_grant) + 2'(miss_write);
+  assign credit_next = free_credits > 3'(credits_taken) || port_credit_return || response_pop;
+  assign replay_bank_next = replay_full ? bank_of(replay_held.vpn) : bank_of(replay_request.vpn);
+
+  always_comb begin
+    if (buffer_count == '0 || (buffer_count == BUFFER_COUNT_BITS'(1) && buffer_pop)) begin
+      head_bank_next = bank_of(req_data.vpn);
+    end else if (buffer_pop) begin
+      head_bank_next = bank_of(buffer[buffer_second].vpn);
     end else begin
-      replay_hold <= replay_pending;
+      head_bank_next = bank_of(buffer[buffer_read].vpn);
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      present_valid <= 1'b0;
+    end else begin
+      present_valid <= (replay_full_next || (buffer_count_next != '0 && !replay_pending)) && credit_next && !miss_rsp_waiting;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    present_bank <= replay_full_next ? replay_bank_next : head_bank_next;
+  end
+
   // Lookup to the crossbar
-  assign lookup_valid = (replay_full || (buffer_count != '0 && !replay_hold)) && free_credits != '0;
+  assign lookup_valid = present_valid;
 
   always_comb begin
     if (replay_full) begin
@@ -167,32 +204,32 @@ module eng_port
       lookup.replay = 1'b1;
       lookup.slot = replay_slot_held;
     end else begin
-      lookup.request = buffer[0];
+      lookup.request = buffer[buffer_read];
       lookup.replay = 1'b0;
       lookup.slot = '0;
     end
+    lookup.request.vpn[BANK_BITS-1:0] = present_bank;
   end
 
   // Credits
   // A miss-unit write must leave a credit for a grant that can come in the same cycle.
-  assign miss_rsp_credit = free_credits >= 3'd2 || (free_credits == 3'd1 && !lookup_valid);
+  // The grant comes last and only selects between two sums.
+  assign miss_rsp_credit = free_credits >= 3'd2 || (free_credits == 3'd1 && !present_valid);
   assign miss_write = miss_rsp_valid;
   assign response_pop = response_valid && rsp_ready;
+  assign credit_base = free_credits + 3'(port_credit_return) + 3'(response_pop) - 3'(miss_write);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       free_credits <= 3'(QUEUE_DEPTH);
     end else begin
-      free_credits <= free_credits
-                    - 3'(lookup_grant)
-                    - 3'(miss_write)
-                    + 3'(port_credit_return)
-                    + 3'(response_pop);
+      free_credits <= lookup_grant ? credit_base - 1'b1 : credit_base;
     end
   end
 
   // Response queue
   assign queue_count_next = queue_count + 3'(port_rsp_valid) + 3'(miss_write) - 3'(response_pop);
+  assign miss_slot = write_pointer + 2'(port_rsp_valid);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -202,19 +239,23 @@ module eng_port
       response_valid <= 1'b0;
     end else begin
       read_pointer <= read_pointer + 2'(response_pop);
-      write_pointer <= write_pointer + 2'(port_rsp_valid) + 2'(miss_write);
+      write_pointer <= miss_slot + 2'(miss_write);
       queue_count <= queue_count_next;
-      response_valid <= queue_count_next != '0;
+      response_valid <= port_rsp_valid
+                     || miss_write
+                     || queue_count >= 3'd2
+                     || (queue_count == 3'd1 && !response_pop);
     end
   end
 
-  // The bank response takes the first free entry when both write in one cycle
+  // The bank response takes the first free entry, the miss unit's the next. The miss
+  // entry is written whenever it is free and only the pointer waits for miss_rsp_valid.
   always_ff @(posedge gated_clk) begin
     if (port_rsp_valid) begin
       queue[write_pointer] <= port_rsp;
     end
-    if (miss_write) begin
-      queue[write_pointer + 2'(port_rsp_valid)] <= miss_rsp;
+    if (queue_count + 3'(port_rsp_valid) < 3'(QUEUE_DEPTH)) begin
+      queue[miss_slot] <= miss_rsp;
     end
   end
 
@@ -222,18 +263,20 @@ module eng_port
   assign rsp_data = response_valid ? queue[read_pointer] : '0;
 
   // Drain count
-  // The count includes responses written at the mark's edge. Entries leave in order,
-  // so counting pops is exact.
+  // A mark counts every entry queued at its edge, which is the queue count in the cycle
+  // after it. Entries leave in order, so counting pops from there is exact.
+  assign drain_base = drain_load ? queue_count : drain_remaining;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
+      drain_load <= 1'b0;
       drain_remaining <= '0;
-    end else if (drain_mark) begin
-      drain_remaining <= queue_count_next;
-    end else if (response_pop && drain_remaining != '0) begin
-      drain_remaining <= drain_remaining - 1'b1;
+    end else begin
+      drain_load <= drain_mark;
+      drain_remaining <= drain_base - 3'(response_pop && drain_base != '0);
     end
   end
 
-  assign drain_done = drain_remaining == '0;
+  assign drain_done = drain_base == '0;
 
 endmodule

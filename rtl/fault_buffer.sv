@@ -3,6 +3,7 @@
 // when it arrives and waits in a write register for its SRAM cycle, which comes first
 // unless a waiting scan read has its reserved cycle. During a shootdown the scan reads
 // the space of every held record and marks the records of the blocked space cancelled.
+// Flag updates land one cycle after the event that causes them, from registers.
 module fault_buffer
   import tonlesap_pkg::*;
 (
@@ -51,6 +52,11 @@ module fault_buffer
   logic overflow_event;
   logic pop;
 
+  // Flag updates
+  logic clear_pending;
+  logic mark_valid;
+  logic [7:0] mark_index;
+
   // Write register
   logic write_pending;
   logic [7:0] write_address;
@@ -71,6 +77,7 @@ module fault_buffer
   logic scan_reserved;
   logic scan_decide;
   logic [7:0] scan_decide_index;
+  logic scan_finished;
   fault_record_t scanned;
 
   // SRAM port
@@ -108,16 +115,31 @@ module fault_buffer
   assign fault_recorded = accept;
   assign fault_overflowed = overflow_event;
   assign fault_count = count;
-  assign fault_head_cancelled = count != '0 && cancelled[get_pointer];
+  assign fault_head_cancelled = count != '0 && cancelled[get_pointer]
+                             && !(clear_pending && write_address == get_pointer);
 
   // Cancelled flags
-  // A new record clears its flag even when a scan decision lands on the same entry,
-  // because the scan read the record that the new one replaces.
+  // A new record clears its flag even when a scan mark lands on the same entry in that
+  // cycle, because the scan read the record that the new one replaces.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_pending <= 1'b0;
+      mark_valid <= 1'b0;
+    end else begin
+      clear_pending <= accept;
+      mark_valid <= scan_decide && scanned.space == block_space;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_index <= scan_decide_index;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < FAULT_RECORDS; i++) begin
-      if (accept && put_pointer == 8'(i)) begin
+      if (clear_pending && write_address == 8'(i)) begin
         cancelled[i] <= 1'b0;
-      end else if (scan_decide && scan_decide_index == 8'(i) && scanned.space == block_space) begin
+      end else if (mark_valid && mark_index == 8'(i)) begin
         cancelled[i] <= 1'b1;
       end
     end
@@ -134,8 +156,9 @@ module fault_buffer
     end
   end
 
+  // Loaded while empty, which is whenever the miss unit may send
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!write_pending) begin
       write_address <= put_pointer;
       write_record <= record;
     end
@@ -167,31 +190,35 @@ module fault_buffer
   assign fault_read_data = sram_rdata[32 * read_word +: 32];
 
   // Scan over the held records
+  // A record still in the write register is skipped. It was made while the space was
+  // blocked, so it is never of that space, and the SRAM still holds the old record.
   assign scan_offset = scan_index - get_pointer;
-  assign scan_held = 9'(scan_offset) < count;
+  assign scan_held = 9'(scan_offset) < count && !(write_pending && write_address == scan_index);
   assign scan_want = scan_active && scan_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_active <= 1'b0;
       scan_index <= '0;
-      scan_done <= 1'b0;
+      scan_finished <= 1'b0;
       scan_decide <= 1'b0;
     end else begin
       scan_decide <= grant_scan;
       if (sweep_start) begin
         scan_active <= 1'b1;
         scan_index <= '0;
-        scan_done <= 1'b0;
+        scan_finished <= 1'b0;
       end else if (scan_active && (grant_scan || !scan_held)) begin
         scan_index <= scan_index + 1'b1;
         if (scan_index == 8'(FAULT_RECORDS - 1)) begin
           scan_active <= 1'b0;
-          scan_done <= 1'b1;
+          scan_finished <= 1'b1;
         end
       end
     end
   end
+
+  assign scan_done = scan_finished && !scan_decide && !mark_valid;
 
   always_ff @(posedge clk) begin
     if (grant_scan) begin

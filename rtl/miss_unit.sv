@@ -1,6 +1,6 @@
 // Miss and fill unit. The drain takes one miss a cycle from the four bank miss queues in
-// round-robin order into a holding register, where it is cancelled, retried, walked again
-// in its own slot or given a new slot, and its walk request joins a two-entry queue.
+// round-robin order into a two-entry holding queue, whose head is cancelled, retried, walked
+// again in its own slot or given a new slot, and its walk request joins a two-entry queue.
 // A fill is held, its slot's word is read from the replay queue, and the next cycle decides
 // its outcome: an install, a response, a fault record and the slot's new state.
 // Responses leave through one register, written only when it will be free.
@@ -34,6 +34,7 @@ module miss_unit
 
   // Responses to the engine ports
   output logic [ENGINES-1:0] miss_rsp_valid,
+  output logic [ENGINES-1:0] miss_rsp_waiting,
   output response_t miss_rsp,
   input  logic [ENGINES-1:0] miss_rsp_credit,
 
@@ -86,6 +87,9 @@ module miss_unit
   logic drain_pop;
   logic held_valid;
   miss_t held;
+  logic spare_valid;
+  miss_t spare;
+  logic held_load;
   logic held_blocked;
   logic held_cancel;
   logic held_rewalk;
@@ -123,7 +127,7 @@ module miss_unit
 
   // Response register
   logic response_valid;
-  logic [ENGINE_BITS-1:0] response_port;
+  logic [ENGINES-1:0] response_port;
   logic response_send;
   logic response_free;
   logic decision_pending;
@@ -135,7 +139,8 @@ module miss_unit
   logic install_marked;
   logic response_marked;
 
-  // Drain: round-robin pick among the miss queues, one miss a cycle into the holding register
+  // Drain: round-robin pick among the miss queues, one miss a cycle into the holding queue
+  // The pop looks only at registers, so it never waits on the head's outcome in the same cycle.
   always_comb begin
     drain_bank = drain_last;
     for (int i = BANKS; i >= 1; i--) begin
@@ -145,32 +150,35 @@ module miss_unit
     end
   end
 
-  assign drain_pop = miss_valid != '0 && (!held_valid || held_done) && walk_count != 2'(WALK_DEPTH) && !reset;
+  assign drain_pop = miss_valid != '0 && !spare_valid && walk_count != 2'(WALK_DEPTH) && !reset;
 
   always_comb begin
     miss_ready = '0;
     miss_ready[drain_bank] = drain_pop;
   end
 
+  assign held_load = spare_valid ? held_done : drain_pop && (!held_valid || held_done);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_last <= '0;
       held_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (drain_pop) begin
         drain_last <= drain_bank;
       end
-      if (drain_pop) begin
-        held_valid <= 1'b1;
-      end else if (held_done) begin
-        held_valid <= 1'b0;
-      end
+      held_valid <= spare_valid || drain_pop || (held_valid && !held_done);
+      spare_valid <= (spare_valid || drain_pop) && held_valid && !held_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_pop) begin
-      held <= miss[drain_bank];
+    if (held_load) begin
+      held <= spare_valid ? spare : miss[drain_bank];
+    end
+    if (!spare_valid) begin
+      spare <= miss[drain_bank];
     end
   end
 
@@ -318,8 +326,10 @@ module miss_unit
     end
   end
 
+  // The fields follow the checked fill while the register is empty, so only the valid bit
+  // waits for the outcome.
   always_ff @(posedge clk) begin
-    if (check_install) begin
+    if (!install_valid) begin
       install_bank <= bank_of(checked.vpn);
       fill_vpn <= checked.vpn;
       fill_space <= checked.space;
@@ -356,9 +366,13 @@ module miss_unit
   // Response register
   // A fill or scan read claims the register for the cycle of its decision, so the drain
   // answers only in cycles that no decision and no claim take.
-  assign response_send = response_valid && miss_rsp_credit[response_port];
+  assign response_send = response_valid && (miss_rsp_credit & response_port) != '0;
   assign response_free = !response_valid || response_send;
   assign response_open = response_free && !decision_pending;
+
+  // A port stops presenting lookups while a response waits for it here. Otherwise a
+  // port that keeps one credit in use by lookups never lets this register drain.
+  assign miss_rsp_waiting = response_valid ? response_port : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -404,15 +418,15 @@ module miss_unit
 
   always_ff @(posedge clk) begin
     if (response_load) begin
-      response_port <= load_port;
+      response_port <= ENGINES'(1) << load_port;
       miss_rsp <= load_response;
     end
   end
 
   always_comb begin
     miss_rsp_valid = '0;
-    if (response_send && !reset) begin
-      miss_rsp_valid[response_port] = 1'b1;
+    if (response_valid && !reset) begin
+      miss_rsp_valid = miss_rsp_credit & response_port;
     end
   end
 

@@ -3,6 +3,8 @@
 // The SRAM serves a fill read, an allocation write, then a scan or replay read, and a
 // waiting scan or replay read takes every third cycle. Every read is acted on in the next
 // cycle, so fill checks, scan steps and replay issues change states and lists one at a time.
+// The state of the slot read, its one-hot address and, for a scan, its predecessor in the
+// list are registered along with the read, so the decision starts from flip-flops.
 module replay_queue
   import tonlesap_pkg::*;
 (
@@ -85,14 +87,25 @@ module replay_queue
   logic [ENGINES-1:0][LENGTH_BITS-1:0] queued;
 
   // Lowest free slot
-  logic [SLOTS-1:0] free_vector;
-  logic [SLOT_BITS-1:0] lowest_free;
+  logic [SLOTS-1:0] free_any;
+  logic [SLOTS-1:0] free_other;
+  logic [SLOTS-1:0] free_onehot;
+  logic [SLOT_BITS:0] lowest_any;
+  logic [SLOT_BITS:0] lowest_other;
 
   // Scan
   logic scan_active;
   logic [SLOT_BITS-1:0] scan_index;
   logic scan_needs_read;
   logic scan_want;
+  logic scan_advance;
+  logic needs_same;
+  logic needs_following;
+  logic needs_first;
+  logic scan_advanced;
+  logic scan_restarted;
+  logic [SLOTS-1:0] scan_predecessor;
+  logic [SLOT_BITS-1:0] scan_predecessor_index;
 
   // Replay issue
   logic [ENGINES-1:0] issue_eligible;
@@ -113,27 +126,56 @@ module replay_queue
   logic sram_ce;
   logic [SLOT_BITS-1:0] sram_address;
   logic [WORD_BITS-1:0] sram_rdata;
+  slot_state_t read_state;
 
   // Decision stage, one cycle after the read
   logic decide_fill;
   logic decide_scan;
   logic decide_replay;
   logic [SLOT_BITS-1:0] decide_slot;
+  logic [SLOTS-1:0] decide_onehot;
   logic [ENGINE_BITS-1:0] decide_engine;
+  slot_state_t read_state_held;
   slot_state_t decide_state;
   logic [SLOT_BITS-1:0] decide_next;
+  logic predecessor_held;
+  logic [SLOT_BITS-1:0] predecessor_index;
+  logic predecessor_found;
   logic in_space;
   logic scan_stale;
   logic scan_remove;
+  logic decide_free;
   logic append;
   logic pop;
   logic [ENGINE_BITS-1:0] list_engine;
-  logic [SLOTS-1:0] predecessor;
-  logic [SLOT_BITS-1:0] predecessor_index;
+  logic list_empty;
+  logic [SLOT_BITS-1:0] list_tail;
   logic remove_tail;
+
+  // Events of the read cycle that the held state must follow
+  logic rewalk_seen;
+  logic [SLOT_BITS-1:0] rewalk_seen_slot;
+  logic command_seen;
+  logic pop_seen;
+  logic [SLOT_BITS-1:0] pop_seen_slot;
 
   // Bank releases as one vector
   logic [SLOTS-1:0] released;
+
+  // Found flag and index of the lowest set bit, by a tree of pairs
+  function automatic logic [SLOT_BITS:0] lowest_set(input logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] found;
+    logic [SLOTS-1:0][SLOT_BITS-1:0] index;
+    found = vector;
+    index = '0;
+    for (int level = 0; level < SLOT_BITS; level++) begin
+      for (int n = 0; n < (SLOTS >> (level + 1)); n++) begin
+        index[n] = found[2 * n] ? index[2 * n] : index[2 * n + 1] | SLOT_BITS'(1 << level);
+        found[n] = found[2 * n] || found[2 * n + 1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
 
   // SRAM port
   // A scan waits whenever it has a slot to read, even while the response register
@@ -192,7 +234,11 @@ module replay_queue
     .bist_fail(bist_fail)
   );
 
-  // Decision stage
+  // Read stage
+  // Only fill and scan decisions look at the state. Both addresses are registers, so the
+  // lookup runs beside the arbiter, and a replay read always finds its slot queued.
+  assign read_state = fill_read_grant ? state[fill_read_slot] : state[scan_index];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       decide_fill <= 1'b0;
@@ -209,12 +255,50 @@ module replay_queue
     if (sram_ce) begin
       decide_slot <= sram_address;
       decide_engine <= issue_engine;
+      read_state_held <= read_state;
+      for (int j = 0; j < SLOTS; j++) begin
+        decide_onehot[j] <= sram_address == SLOT_BITS'(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewalk_seen <= 1'b0;
+      command_seen <= 1'b0;
+      pop_seen <= 1'b0;
+    end else begin
+      rewalk_seen <= rewalk_valid;
+      command_seen <= replay_command;
+      pop_seen <= decide_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rewalk_seen_slot <= rewalk_slot;
+    pop_seen_slot <= decide_slot;
+  end
+
+  // Decision stage
+  // Claims never come in consecutive cycles, so in the read cycle only a replay pop, a
+  // rewalk or a REPLAY write can change what was read. The first two are caught here.
+  always_comb begin
+    decide_state = read_state_held;
+    if (rewalk_seen && rewalk_seen_slot == decide_slot && read_state_held == SLOT_REPLAYING) begin
+      decide_state = SLOT_WALKING;
+    end else if (command_seen && read_state_held == SLOT_FAULTED) begin
+      decide_state = SLOT_QUEUED;
+    end
+  end
+
+  always_comb begin
+    decide_next = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      decide_next = decide_next | (decide_onehot[j] ? next_slot[j] : '0);
     end
   end
 
   assign stored_word = parked_t'(sram_rdata);
-  assign decide_state = state[decide_slot];
-  assign decide_next = next_slot[decide_slot];
   assign stored_walking = decide_state == SLOT_WALKING;
   assign stored_stale = decide_state == SLOT_STALE;
 
@@ -225,37 +309,43 @@ module replay_queue
   assign scan_response_port = stored_word.engine;
   assign scan_response_tag = stored_word.request.tag;
 
+  assign decide_free = (decide_fill && fill_free) || scan_remove;
   assign append = decide_fill && fill_park;
   assign pop = decide_replay;
   assign list_engine = decide_replay ? decide_engine : stored_word.engine;
+  assign list_empty = length[list_engine] == '0;
+  assign list_tail = tail[list_engine];
 
-  // Predecessor of the removed slot
-  // Every tail points at itself, so the only linked slot that points at the removed
-  // slot is its predecessor, and no match means that it is the head.
+  // Predecessor of the slot the scan reads next
+  // Every tail points at itself, so the only linked slot that points at the scanned slot
+  // is its predecessor, and no match means that it is the head. A pop in the read cycle
+  // unlinks the old head, which then no longer counts.
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      predecessor[j] = (state[j] == SLOT_FAULTED || state[j] == SLOT_QUEUED)
-                    && next_slot[j] == decide_slot
-                    && decide_slot != SLOT_BITS'(j);
+      scan_predecessor[j] = (state[j] == SLOT_FAULTED || state[j] == SLOT_QUEUED)
+                         && next_slot[j] == scan_index
+                         && scan_index != SLOT_BITS'(j);
+    end
+    scan_predecessor_index = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      scan_predecessor_index = scan_predecessor_index | (scan_predecessor[j] ? SLOT_BITS'(j) : '0);
     end
   end
 
-  always_comb begin
-    predecessor_index = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      predecessor_index = predecessor_index | (predecessor[j] ? SLOT_BITS'(j) : '0);
-    end
+  always_ff @(posedge clk) begin
+    predecessor_held <= scan_predecessor != '0;
+    predecessor_index <= scan_predecessor_index;
   end
 
+  assign predecessor_found = predecessor_held && !(pop_seen && pop_seen_slot == predecessor_index);
   assign remove_tail = decide_next == decide_slot;
 
   // Links
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
-      if (append && (decide_slot == SLOT_BITS'(j)
-                     || (length[list_engine] != '0 && tail[list_engine] == SLOT_BITS'(j)))) begin
+      if (append && (decide_onehot[j] || (!list_empty && list_tail == SLOT_BITS'(j)))) begin
         next_slot[j] <= decide_slot;
-      end else if (scan_remove && predecessor[j]) begin
+      end else if (scan_remove && predecessor_found && predecessor_index == SLOT_BITS'(j)) begin
         next_slot[j] <= remove_tail ? SLOT_BITS'(j) : decide_next;
       end
     end
@@ -270,7 +360,7 @@ module replay_queue
             head[e] <= decide_slot;
           end
         end else if (scan_remove) begin
-          if (predecessor == '0) begin
+          if (!predecessor_found) begin
             head[e] <= decide_next;
           end
           if (remove_tail) begin
@@ -293,12 +383,12 @@ module replay_queue
         logic here;
         logic [LENGTH_BITS-1:0] kept;
         here = list_engine == ENGINE_BITS'(e);
-        kept = length[e] - LENGTH_BITS'(here && (scan_remove || pop));
-        length[e] <= kept + LENGTH_BITS'(here && append);
+        kept = (here && (scan_remove || pop)) ? length[e] - 1'b1 : length[e];
+        length[e] <= (here && append) ? length[e] + 1'b1 : kept;
         if (replay_command) begin
           queued[e] <= kept;
-        end else begin
-          queued[e] <= queued[e] - LENGTH_BITS'(here && pop);
+        end else if (here && pop) begin
+          queued[e] <= queued[e] - 1'b1;
         end
       end
     end
@@ -314,25 +404,27 @@ module replay_queue
     end
   end
 
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      free_onehot[j] = free_slot == SLOT_BITS'(j);
+    end
+  end
+
+  // A decision only moves a slot out of walking, stale, faulted or queued, so the other
+  // transitions of the same slot can never coincide with one.
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
       if (reset) begin
         state[j] <= SLOT_FREE;
-      end else if ((decide_fill || decide_scan || decide_replay) && decide_slot == SLOT_BITS'(j)) begin
-        if (decide_fill && fill_free) begin
-          state[j] <= SLOT_FREE;
-        end else if (decide_fill && fill_park) begin
-          state[j] <= SLOT_FAULTED;
-        end else if (scan_stale) begin
-          state[j] <= SLOT_STALE;
-        end else if (scan_remove) begin
-          state[j] <= SLOT_FREE;
-        end else if (decide_replay) begin
-          state[j] <= SLOT_REPLAYING;
-        end else if (replay_command && state[j] == SLOT_FAULTED) begin
-          state[j] <= SLOT_QUEUED;
-        end
-      end else if (allocate_grant && free_slot == SLOT_BITS'(j)) begin
+      end else if (decide_onehot[j] && decide_free) begin
+        state[j] <= SLOT_FREE;
+      end else if (decide_onehot[j] && append) begin
+        state[j] <= SLOT_FAULTED;
+      end else if (decide_onehot[j] && scan_stale) begin
+        state[j] <= SLOT_STALE;
+      end else if (decide_onehot[j] && decide_replay) begin
+        state[j] <= SLOT_REPLAYING;
+      end else if (allocate_grant && free_onehot[j]) begin
         state[j] <= SLOT_WALKING;
       end else if (state[j] == SLOT_REPLAYING) begin
         if (rewalk_valid && rewalk_slot == SLOT_BITS'(j)) begin
@@ -347,32 +439,62 @@ module replay_queue
   end
 
   // Lowest free slot, one cycle behind the states
+  // Both candidates are searched, with and without the slot on offer, and the grant
+  // only picks one of them.
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      free_vector[j] = state[j] == SLOT_FREE && !(allocate_grant && free_slot == SLOT_BITS'(j));
+      free_any[j] = state[j] == SLOT_FREE;
     end
-    lowest_free = '0;
-    for (int j = SLOTS - 1; j >= 0; j--) begin
-      if (free_vector[j]) begin
-        lowest_free = SLOT_BITS'(j);
-      end
-    end
+    free_other = free_any & ~free_onehot;
+    lowest_any = lowest_set(free_any);
+    lowest_other = lowest_set(free_other);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_slot_valid <= 1'b0;
+    end else if (allocate_grant) begin
+      free_slot_valid <= lowest_other[SLOT_BITS];
     end else begin
-      free_slot_valid <= free_vector != '0;
+      free_slot_valid <= lowest_any[SLOT_BITS];
     end
   end
 
   always_ff @(posedge clk) begin
-    free_slot <= lowest_free;
+    free_slot <= allocate_grant ? lowest_other[SLOT_BITS-1:0] : lowest_any[SLOT_BITS-1:0];
   end
 
   // Shootdown scan
-  assign scan_needs_read = state[scan_index] == SLOT_WALKING || state[scan_index] == SLOT_FAULTED;
+  // Whether a slot needs a read is taken from the states of the cycle before, for the
+  // slot the scan is on and the one after it. A slot that changes in that cycle is never
+  // of the blocked space, so reading it needlessly or skipping it does no harm.
+  always_ff @(posedge clk) begin
+    needs_same <= state[scan_index] == SLOT_WALKING || state[scan_index] == SLOT_FAULTED;
+    needs_following <= state[scan_index + 1'b1] == SLOT_WALKING || state[scan_index + 1'b1] == SLOT_FAULTED;
+    needs_first <= state[0] == SLOT_WALKING || state[0] == SLOT_FAULTED;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_advanced <= 1'b0;
+      scan_restarted <= 1'b0;
+    end else begin
+      scan_advanced <= scan_advance;
+      scan_restarted <= sweep_start;
+    end
+  end
+
+  always_comb begin
+    if (scan_restarted) begin
+      scan_needs_read = needs_first;
+    end else if (scan_advanced) begin
+      scan_needs_read = needs_following;
+    end else begin
+      scan_needs_read = needs_same;
+    end
+  end
+
+  assign scan_advance = scan_active && !sweep_start && (grant_scan || !scan_needs_read);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -383,7 +505,7 @@ module replay_queue
       scan_active <= 1'b1;
       scan_index <= '0;
       scan_done <= 1'b0;
-    end else if (scan_active && (grant_scan || !scan_needs_read)) begin
+    end else if (scan_advance) begin
       scan_index <= scan_index + 1'b1;
       if (scan_index == SLOT_BITS'(SLOTS - 1)) begin
         scan_active <= 1'b0;

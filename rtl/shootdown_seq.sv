@@ -53,20 +53,35 @@ module shootdown_seq
   logic [ENGINES-1:0] acked;
   logic [ENGINES-1:0] accepted;
   logic [ENGINES-1:0] ignored;
+  logic [ENGINES-1:0] ack_sample;
   logic collecting;
+  logic collect_window;
 
   assign shootdown_active = step != STEP_IDLE;
 
   // Acknowledgments
-  // Pulses in the invalidate's own cycle cannot answer it, so collection starts one cycle later.
+  // The pulses arrive late in the cycle, so they are registered first, together with
+  // whether their cycle was open for them. Pulses in the invalidate's own cycle cannot
+  // answer it.
   assign collecting = step == STEP_COLLECT && !inv_valid;
-  assign accepted = collecting ? inv_ack & ~acked : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_sample <= '0;
+      collect_window <= 1'b0;
+    end else begin
+      ack_sample <= inv_ack;
+      collect_window <= collecting;
+    end
+  end
+
+  assign accepted = collect_window && step == STEP_COLLECT ? ack_sample & ~acked : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ignored <= '0;
     end else begin
-      ignored <= inv_ack & ~accepted;
+      ignored <= ack_sample & ~accepted;
     end
   end
 

@@ -3,7 +3,8 @@
 // Each cycle the bank's slot goes to a waiting fill, else to a lookup, and during a
 // sweep to an 8-cycle frame of 3 sweep reads, 4 lookups and one fill or lookup.
 // Compare corrects each way, decides the outcome by the specification's precedence and
-// registers one response or credit return for every lookup.
+// registers one response or credit return for every lookup. Valid and replacement bit
+// changes are registered too and written a cycle later, and every reader forwards them.
 module tlb_bank
   import tonlesap_pkg::*;
 #(
@@ -81,15 +82,27 @@ module tlb_bank
   logic [SET_BITS-1:0] fill_set;
   entry_t fill_entry;
   ecc_flip_t fill_flip_held;
+  logic [WAYS-1:0] fill_way_valid;
+  logic fill_replacement;
   logic sweep_read_pending;
   logic [SET_BITS-1:0] sweep_read_set;
   logic sweep_read_last;
+
+  // Valid and replacement updates, written at the end of the cycle after their decision
+  logic update_fill;
+  logic update_fill_way;
+  logic [SET_BITS-1:0] update_fill_set;
+  logic [WAYS-1:0] update_clear;
+  logic update_touch;
+  logic update_touch_way;
+  logic [SET_BITS-1:0] update_set;
 
   // Address stage
   lookup_t address_lookup;
   logic address_read;
   logic [SET_BITS-1:0] address_set;
-  logic [WAYS-1:0] address_way_valid;
+  logic [WAYS-1:0] fill_valid_now;
+  logic fill_replacement_now;
   logic fill_victim;
   logic [WORD_BITS-1:0] fill_word;
   logic [WAYS-1:0] sram_ce;
@@ -104,6 +117,7 @@ module tlb_bank
   lookup_t read_lookup;
   logic [ENGINE_BITS-1:0] read_port;
   logic [WAYS-1:0] read_way_valid;
+  logic [SET_BITS-1:0] fill_read_set;
 
   // Compare stage
   logic compare_valid;
@@ -113,10 +127,13 @@ module tlb_bank
   lookup_t compare_lookup;
   logic [ENGINE_BITS-1:0] compare_port;
   logic [WAYS-1:0] compare_way_valid;
+  logic [WAYS-1:0] compare_cleared;
+  logic compare_blocked;
   logic [WAYS-1:0][DATA_BITS-1:0] compare_data;
   logic [WAYS-1:0][secded_pkg::HAMMING_BITS:0] compare_syndrome;
 
   entry_t [WAYS-1:0] way_entry;
+  logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_bad;
   logic [WAYS-1:0] way_match;
   logic [WAYS-1:0] way_hit;
@@ -132,6 +149,8 @@ module tlb_bank
 
   // Miss queue
   miss_t miss_entries [MISS_DEPTH];
+  logic [1:0] miss_read;
+  logic [1:0] miss_write;
   logic [2:0] miss_count;
   logic miss_pop;
 
@@ -149,6 +168,9 @@ module tlb_bank
                       || slot_release_valid
                       || ecc_corrected
                       || ecc_uncorrectable
+                      || update_fill
+                      || update_clear != '0
+                      || update_touch
                       || miss_count != '0;
 
   clock_gate u_clock_gate (
@@ -196,9 +218,30 @@ module tlb_bank
     end
   end
 
+  // Fill preparation
+  // The victim's inputs are read here from fill_vpn, as they stand after this edge's
+  // updates, so that the address stage only forwards the updates of the next edge.
+  assign fill_read_set = set_of(fill_vpn);
+
   always_ff @(posedge gated_clk) begin
     if (fill_take) begin
-      fill_set <= set_of(fill_vpn);
+      for (int w = 0; w < WAYS; w++) begin
+        fill_way_valid[w] <= (update_fill && update_fill_way == w[0] && update_fill_set == fill_read_set)
+                          || (valid_bits[w][fill_read_set] && !(update_clear[w] && update_set == fill_read_set));
+      end
+      if (update_fill && update_fill_set == fill_read_set) begin
+        fill_replacement <= !update_fill_way;
+      end else if (update_touch && update_set == fill_read_set) begin
+        fill_replacement <= !update_touch_way;
+      end else begin
+        fill_replacement <= replacement[fill_read_set];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fill_take) begin
+      fill_set <= fill_read_set;
       fill_entry.zero <= '0;
       fill_entry.perm <= fill_perm;
       fill_entry.ppn <= fill_ppn;
@@ -211,8 +254,6 @@ module tlb_bank
   end
 
   // Address stage
-  // A clear registered at compare in this cycle also applies to the captured valid bits,
-  // so a lookup right behind it does not see the removed entry again.
   assign address_lookup = bank_lookup_port[ENGINE_BITS-1] ? bank_lookup_south : bank_lookup_north;
   assign address_read = bank_lookup_valid || sweep_read_pending;
 
@@ -226,24 +267,31 @@ module tlb_bank
     end
   end
 
+  // Fill victim and word
+  // A clear decided at compare in this cycle is not seen here. It lands a cycle later, and
+  // a fill into the same way at this edge wins over it.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      address_way_valid[w] = valid_bits[w][address_set];
-      if (way_clear[w] && compare_set == address_set) begin
-        address_way_valid[w] = 1'b0;
-      end
+      fill_valid_now[w] = (update_fill && update_fill_way == w[0] && update_fill_set == fill_set)
+                       || (fill_way_valid[w] && !(update_clear[w] && update_set == fill_set));
+    end
+    if (update_fill && update_fill_set == fill_set) begin
+      fill_replacement_now = !update_fill_way;
+    end else if (update_touch && update_set == fill_set) begin
+      fill_replacement_now = !update_touch_way;
+    end else begin
+      fill_replacement_now = fill_replacement;
     end
   end
 
-  // Fill victim and word
   always_comb begin
     logic [WORD_BITS-1:0] flip_mask;
-    if (!address_way_valid[0]) begin
+    if (!fill_valid_now[0]) begin
       fill_victim = 1'b0;
-    end else if (!address_way_valid[1]) begin
+    end else if (!fill_valid_now[1]) begin
       fill_victim = 1'b1;
     end else begin
-      fill_victim = replacement[address_set];
+      fill_victim = fill_replacement_now;
     end
 
     flip_mask = '0;
@@ -259,7 +307,7 @@ module tlb_bank
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       sram_we[w] = fill_pending && fill_victim == w[0];
-      sram_ce[w] = address_read || sram_we[w];
+      sram_ce[w] = address_read || fill_pending;
     end
   end
 
@@ -309,10 +357,17 @@ module tlb_bank
     read_set <= address_set;
     read_lookup <= address_lookup;
     read_port <= bank_lookup_port;
-    read_way_valid <= address_way_valid;
   end
 
   // Read stage
+  // Lookups and sweeps read the valid bits here, a stage after the SRAM, so a fill is
+  // already in them and the clears of the last compare are forwarded.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      read_way_valid[w] = valid_bits[w][read_set] && !(update_clear[w] && update_set == read_set);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       compare_valid <= 1'b0;
@@ -327,8 +382,10 @@ module tlb_bank
     compare_set <= read_set;
     compare_lookup <= read_lookup;
     compare_port <= read_port;
+    compare_blocked <= block_valid && read_lookup.request.space == block_space;
     for (int w = 0; w < WAYS; w++) begin
-      compare_way_valid[w] <= read_way_valid[w] && !(way_clear[w] && compare_set == read_set);
+      compare_way_valid[w] <= read_way_valid[w];
+      compare_cleared[w] <= way_clear[w] && compare_set == read_set;
       compare_data[w] <= sram_rdata[w][DATA_BITS-1:0];
       compare_syndrome[w] <= secded_pkg::syndrome(sram_rdata[w]);
     end
@@ -337,15 +394,16 @@ module tlb_bank
   // Compare stage
   assign compare_lookup_valid = compare_valid && !compare_is_sweep;
   assign compare_sweep_valid = compare_valid && compare_is_sweep;
-  assign blocked = block_valid && compare_lookup.request.space == block_space;
+  assign blocked = compare_blocked;
 
   always_comb begin
     logic permitted;
     for (int w = 0; w < WAYS; w++) begin
+      way_valid[w] = compare_way_valid[w] && !compare_cleared[w];
       way_entry[w] = entry_t'(secded_pkg::correct(compare_data[w], compare_syndrome[w]));
-      way_bad[w] = compare_way_valid[w] && secded_pkg::uncorrectable(compare_syndrome[w]);
-      way_in_space[w] = compare_way_valid[w] && !way_bad[w] && way_entry[w].space == block_space;
-      way_match[w] = compare_way_valid[w]
+      way_bad[w] = way_valid[w] && secded_pkg::uncorrectable(compare_syndrome[w]);
+      way_in_space[w] = way_valid[w] && !way_bad[w] && way_entry[w].space == block_space;
+      way_match[w] = way_valid[w]
                   && !way_bad[w]
                   && way_entry[w].space == compare_lookup.request.space
                   && way_entry[w].vpn_tag == vpn_tag_of(compare_lookup.request.vpn);
@@ -425,13 +483,32 @@ module tlb_bank
   // A fill's set wins over a clear at the same edge, since the clear was decided on the old entry.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
+      update_fill <= 1'b0;
+      update_clear <= '0;
+      update_touch <= 1'b0;
+    end else begin
+      update_fill <= fill_pending;
+      update_clear <= way_clear;
+      update_touch <= compare_lookup_valid && !blocked && hit;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    update_fill_way <= fill_victim;
+    update_fill_set <= fill_set;
+    update_touch_way <= hit_way;
+    update_set <= compare_set;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
       valid_bits <= '0;
     end else begin
       for (int w = 0; w < WAYS; w++) begin
         for (int s = 0; s < SETS; s++) begin
-          if (fill_pending && fill_victim == w[0] && fill_set == SET_BITS'(s)) begin
+          if (update_fill && update_fill_way == w[0] && update_fill_set == SET_BITS'(s)) begin
             valid_bits[w][s] <= 1'b1;
-          end else if (way_clear[w] && compare_set == SET_BITS'(s)) begin
+          end else if (update_clear[w] && update_set == SET_BITS'(s)) begin
             valid_bits[w][s] <= 1'b0;
           end
         end
@@ -441,41 +518,37 @@ module tlb_bank
 
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SETS; s++) begin
-      if (fill_pending && fill_set == SET_BITS'(s)) begin
-        replacement[s] <= !fill_victim;
-      end else if (compare_lookup_valid && !blocked && hit && compare_set == SET_BITS'(s)) begin
-        replacement[s] <= !hit_way;
+      if (update_fill && update_fill_set == SET_BITS'(s)) begin
+        replacement[s] <= !update_fill_way;
+      end else if (update_touch && update_set == SET_BITS'(s)) begin
+        replacement[s] <= !update_touch_way;
       end
     end
   end
 
   // Miss queue
+  // The entry at the write pointer is written by every lookup at compare while the queue
+  // has room, so only the pointers wait for the late push and pop decisions.
   assign miss_valid = miss_count != '0;
-  assign miss = miss_entries[0];
+  assign miss = miss_entries[miss_read];
   assign miss_pop = miss_valid && miss_ready;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       miss_count <= '0;
+      miss_read <= '0;
+      miss_write <= '0;
     end else begin
       miss_count <= miss_count + 3'(miss_push) - 3'(miss_pop);
+      miss_read <= miss_read + 2'(miss_pop);
+      miss_write <= miss_write + 2'(miss_push);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    miss_t pushed;
-    pushed.lookup = compare_lookup;
-    pushed.port = compare_port;
-    for (int i = 0; i < MISS_DEPTH; i++) begin
-      if (miss_pop) begin
-        if (miss_push && 3'(i + 1) == miss_count) begin
-          miss_entries[i] <= pushed;
-        end else if (i + 1 < MISS_DEPTH) begin
-          miss_entries[i] <= miss_entries[i + 1];
-        end
-      end else if (miss_push && 3'(i) == miss_count) begin
-        miss_entries[i] <= pushed;
-      end
+    if (compare_lookup_valid && miss_count != 3'(MISS_DEPTH)) begin
+      miss_entries[miss_write].lookup <= compare_lookup;
+      miss_entries[miss_write].port <= compare_port;
     end
   end
 

@@ -225,6 +225,7 @@ module tonlesap_mmu
   logic      [ENGINES-1:0] miss_rsp_valid;
   response_t miss_rsp;
   logic      [ENGINES-1:0] miss_rsp_credit;
+  logic      [ENGINES-1:0] miss_rsp_waiting;
 
   // Replay
   logic      [ENGINES-1:0] replay_valid;
@@ -443,6 +444,7 @@ module tonlesap_mmu
       .port_credit_return(port_credit_return[e]),
       .miss_rsp_valid(miss_rsp_valid[e]),
       .miss_rsp(miss_rsp),
+      .miss_rsp_waiting(miss_rsp_waiting[e]),
       .miss_rsp_credit(miss_rsp_credit[e]),
       .drain_mark(drain_mark),
       .drain_done(drain_done[e])
@@ -574,6 +576,7 @@ module tonlesap_mmu
     .fill_flip(fill_flip),
     .fill_ready(fill_ready),
     .miss_rsp_valid(miss_rsp_valid),
+    .miss_rsp_waiting(miss_rsp_waiting),
     .miss_rsp(miss_rsp),
     .miss_rsp_credit(miss_rsp_credit),
     .free_slot_valid(free_slot_valid),
