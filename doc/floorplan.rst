@@ -176,4 +176,6 @@ The flow stops on any of these, so CI fails on them:
 - a supply pin that is unconnected or on the wrong net, checked after the grid, after the scan swap and after placement, and a grid that ``check_power_grid`` finds broken;
 - an illegal placement, from ``check_placement``.
 
+The second to the fifth were each seen to stop the flow once, on a copy broken on purpose: an SDC naming a register that no longer exists, an SDC with no port delays, an SRAM moved onto its neighbour's halo, and a VDD pin cut from its net. The SLVT count and the placement check have not been seen to fail. The broken copies are not kept, so only the floorplan check below has a failing case that CI repeats.
+
 ``make floorplan-check`` then holds the placed design and the flow settings to the targets. It checks the starting utilization (48% within one point) and a placed utilization of at most 58%, the 2:1 die, the SRAM row (order, orientation and channel width of every pair), the keep-out (its size and place, routing blockages on M1 to M3, and no cell, row or supply shape below M4 inside it), the side and layer of every pin and the order of the engines along their edges, and the routing layers (signals up to M7, nothing but supply straps on M8 and M9). ``make floorplan-check-fails`` mirrors way 1 of bank 2 in a copy of the placed design and passes only when the check rejects it.

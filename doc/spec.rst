@@ -146,7 +146,7 @@ The bank of a request is ``vpn[1:0]`` and its set is ``vpn[9:2]``, so a stream o
 
 A hit therefore reaches the engine 6 cycles after acceptance, against the limit of 8. The two spare cycles are kept for repeater stages on the crossbars, if placement shows that they are needed.
 
-A port presents one request a cycle: its replay register when full, else the oldest entry of its buffer. It presents only while it holds a response credit. The port's response queue has 4 entries. A credit is taken when a bank grants the port's request, and before the miss unit writes a response. A granted request that leaves the bank without a response (a miss) returns its credit through the response crossbar. So a response never waits inside a bank, and the miss unit's response waits in its own output register until the port has a credit.
+A port presents one request a cycle: its replay register when full, else the oldest entry of its buffer. It presents only while it holds a response credit. The port's response queue has 4 entries. A credit is taken when a bank grants the port's request, and before the miss unit writes a response. A granted request that leaves the bank without a response (a miss) returns its credit through the response crossbar. So a response never waits inside a bank, and the miss unit's response waits in its own output register until the port has a credit. While that register holds a response for a port, the port presents no lookup, so the response takes the next free credit. Without that, a port that kept one credit busy with lookups could hold the register, and with it every fill, for ever.
 
 Each bank's arbiter grants once a cycle among the ports whose presented request maps to the bank, in round-robin order starting after the last port granted. The grant goes back to the port in the same cycle, so a bank takes back-to-back requests from different ports. A port whose request waits blocks its later requests (head-of-line blocking). With the bank of each request drawn at random, a cycle model of the 16 ports and 4 banks gives about 3.6 lookups a cycle. With streams of consecutive pages it gives 4.0, which is the workload of the throughput figure.
 
