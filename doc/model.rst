@@ -159,7 +159,7 @@ Pipeline contents
    * - spaces, VPNs
      - 1, 2 (VPN 0 writable, VPN 1 read-only)
    * - replay-queue slots
-     - 1
+     - 1, and 2 slots of other requests that the scan must read
    * - bank miss queue
      - 1
    * - response queue per port
@@ -173,11 +173,13 @@ Pipeline contents
 
 The walker answers any outstanding walk in any cycle with a good fill, a replayable fault or a fatal fault. In any cycle in which the fill register is free it may also present a foreign fill, which stands for the walks of the requests that are not modelled. A foreign fill takes the fill register, an SRAM read and the response register like any other fill and is then dropped. This is how the checker covers a fill arriving in every cycle.
 
+The scan works in the same way. Ahead of the modelled slot it reads two slots that stand for the walking slots of other spaces. Each takes an SRAM read and the response register for its decision like any other scan read, and its decision changes nothing. So the checker sees three scan reads in every shootdown, enough for the fill's turn to come round once.
+
 Engines take a response in the cycle it reaches the head of their queue. If an engine could hold ``rsp_ready`` low, no bound on the scan would hold, because the scan's cancelled response waits in the response register for that engine's credit.
 
 The model leaves out the following, mostly to stay inside the time limit:
 
-* A second slot, because a run with two slots did not finish in time (see `Pipeline results`_). So back-to-back scan reads, a faulted list of two entries and the order of replays across engines are not exercised.
+* A second slot, because a run with two slots did not finish in time (see `Pipeline results`_). So a faulted list of two entries and the order of replays across engines are not exercised, and back-to-back scan reads only through the slots of other requests.
 * A second bank, so the check that a port never takes two bank responses in one cycle holds trivially here.
 * More than one outstanding request per engine, and engines that stall responses. Credits therefore never run short, and a grant and a miss-unit response never compete for the last credit of a port.
 * A second space, the replacement state (one way per set), ECC errors, the fault buffer, the two-entry walk request queue (the walker is always ready), the mclk reset and the hclk side. The message model covers the replacement state, ECC errors, the fault buffer and the reset at the message level.
@@ -203,16 +205,18 @@ Pipeline properties
    * - drain
      - At the end of step 2, no lookup granted before the block is left in the bank pipeline.
    * - bounds
-     - In step 3 the sweep is finished by cycle 4 and the scan, decision included, by cycle 3 (cycles of step 3 counted from 0).
+     - In step 3 the sweep is finished by cycle 4 and the scan, decision included, by cycle 8 (cycles of step 3 counted from 0).
+   * - fill share
+     - While a fill waits for the SRAM with the response register open, at most two scan reads are granted ahead of it.
    * - progress
      - From every state, a state with no waiting request and no running shootdown can be reached (rumur ``liveness``).
 
-The bounds follow from the frame and the SRAM port. The sweep takes the first slot of each frame, so its two sets are swept in cycles 0 and 4, which is (sets - 1) x frame. A scan read waits at most two cycles, takes the third and is decided in the fourth. At full size this gives 683 cycles for the sweep and 3 cycles for every slot the scan reads, 768 cycles in all, as the specification states. The checker shows that both bounds are tight, since a sweep bound of 3 and a scan bound of 2 fail.
+The bounds follow from the frame and the SRAM port. The sweep takes the first slot of each frame, so its two sets are swept in cycles 0 and 4, which is (sets - 1) x frame. Cycle 0 of the scan can be the decision cycle of a fill read, with the response register closed. After that, every scan read and its decision take two cycles, and a fill read and its decision take two more after every second scan read. For r reads the last decision comes in cycle 2r + 2 floor((r - 1) / 2), which is cycle 8 for the three reads of the model. At full size this gives 683 cycles for the sweep and cycle 766 for the last of 256 scan reads, within the 768 cycles that the specification states. The checker shows that both bounds are tight, since a sweep bound of 3 and a scan bound of 7 fail.
 
 Pipeline results
 ~~~~~~~~~~~~~~~~
 
-``make model`` runs ``pipeline`` after the two builds of the message model, with the same compiler options, two threads and 300 s time-out, and fails if it reports an error. ``make -C model reservation-rule`` builds ``pipeline_no_reserve``, which has no reserved cycle on the SRAM port, and passes only when the checker reports that the scan ran past its bound. The whole of ``make model`` takes about three minutes.
+``make model`` runs ``pipeline`` after the two builds of the message model, with the same compiler options, two threads and 300 s time-out, and fails if it reports an error. ``make -C model reservation-rule`` builds ``pipeline_no_reserve``, in which fills keep their place ahead of the scan on the SRAM port, and passes only when the checker reports that the scan ran past its bound. The whole of ``make model`` with that target takes about four minutes.
 
 .. list-table::
    :header-rows: 1
@@ -223,40 +227,35 @@ Pipeline results
      - time
      - result
    * - ``pipeline``
-     - 4,611,412
-     - 10,804,548
-     - 103 s
+     - 4,774,280
+     - 10,822,252
+     - 121 s
      - no error, liveness holds
-   * - SRAM port as planned
-     - 1,368,812
-     - 3,007,807
-     - 11 s
-     - scan runs past 12 cycles
-   * - first part of the fix only
-     - 189,313
-     - 388,480
-     - 1 s
-     - scan runs past 3 cycles
    * - ``pipeline_no_reserve``
-     - 263,323
-     - 548,642
+     - 320,920
+     - 662,734
+     - 3 s
+     - scan runs past its bound (expected)
+   * - scan ahead of fills
+     - 65,291
+     - 137,185
+     - 1 s
+     - fill passed over by more scan reads than its share (expected)
+   * - scan bound 7
+     - 269,122
+     - 523,114
      - 2 s
      - scan runs past its bound (expected)
-   * - scan bound 2
-     - 69,965
-     - 135,044
-     - under 1 s
-     - scan runs past its bound (expected)
    * - sweep bound 3
-     - 1,849
-     - 2,982
+     - 8,203
+     - 13,892
      - under 1 s
      - sweep runs past its bound (expected)
    * - ``pipeline`` with 2 slots
-     - over 22,600,000
-     - over 25,000,000
-     - stopped at 98 s
-     - not finished, 2,400,000 states still queued, so cut to 1 slot
+     - over 21,800,000
+     - over 23,900,000
+     - stopped at 100 s
+     - not finished, 2,500,000 states still queued, so cut to 1 slot
 
 Pipeline findings
 ~~~~~~~~~~~~~~~~~
@@ -268,11 +267,13 @@ The planned replay-queue SRAM port lets fills starve the shootdown scan. The sho
 3. From here the walker presents a foreign fill in every cycle. A fill read claims the response register for its decision in the next cycle. In that cycle neither a fill nor the scan can read, and in the cycle after it the next fill wins the port again.
 4. The scan counts as waiting only in the cycles in which the response register is open, and its wait count is cleared in every decision cycle. It never reaches the reserved cycle, so step 3 does not end.
 
-The reservation only works if it counts every cycle in which a scan has a slot to read, so we changed the port in two places. First, a scan waits, and its wait count rises, whether or not the response register is open, and the reserved cycle holds fills and allocations until the scan read is granted. With only this change, a scan read still took four cycles, because the fill read granted in the cycle before the reserved one left its decision pending. Second, while a scan waits, no fill is read in the cycle before the reserved cycle, although an allocation may take it. With both changes a scan read is granted within three cycles and the scan meets the 768-cycle figure of the specification.
+Our first fix reserved every third cycle for a scan with a slot to read, held the reservation until the scan was granted, and kept fills out of the cycle before it. That met the scan bound, but in a model whose scan reads once it could not show what it did to fills. With many slots to read, the only cycle left for a fill is the scan's decision cycle, in which the response register is closed. So no fill is read while the scan has slots to read, and the walker stalls for most of every shootdown. The top-level testbench showed it in its workload run, with 26 fills taken in the 708 cycles from the SHOOTDOWN write to the invalidate.
 
-Bench test: write a shootdown of a space with one walking slot while the walker offers a fill with an unused walk ID in every cycle, and check that the slot's cancelled response and then the invalidate come out within 1,100 cycles of the write.
+We replaced the reservation by a share of the read opportunities, the cycles in which the response register is open. While the scan has a slot to read it takes them, except that a waiting fill takes the one after every two scan reads. Allocations and replays, which need no response register, take the cycles left over, including every decision cycle. The two slots of other requests were added to the model at the same time, so that the fill's turn comes round inside one shootdown, and the fill share property was added to check the fill's side.
 
-We then removed the reserved cycle once (``pipeline_no_reserve``). The checker again finds a scan starved by a fill read in every other cycle, after 263,323 states, which shows that the bound check is not empty. The same bench test covers it. The model was then restored.
+Bench test: write a shootdown of a space with one walking slot while the walker offers a fill with an unused walk ID in every cycle, and check that the slot's cancelled response and then the invalidate come out within 1,100 cycles of the write. A second test runs a shootdown while other ports miss heavily and checks that fills keep being taken until the invalidate.
+
+Two faulty versions show that both checks are not empty. Without the share (``pipeline_no_reserve``, with fills ahead of the scan in the fixed order), the checker finds a scan starved by a fill read in every other cycle. With the scan ahead of fills in every open cycle, the fill share check fails. The model was then restored.
 
 No other property failed at these sizes.
 
@@ -283,8 +284,9 @@ These points are not fixed in the specification and the pipeline model relies on
 
 * The miss unit has one response register. A fill read and a scan read each claim it for their decision cycle, and the drain answers cancelled or retry only in a cycle with no claim and no pending decision.
 * The fill register is freed when its SRAM read is granted, so a new fill can be taken in the same cycle.
+* A fill with a fault code is read even while the install register is full, since it never installs. Foreign fills wait in the model like good ones. At one slot the case is not reached.
 * The address stage samples the set's valid bit and the read stage samples the word, and compare uses both. A fill or a valid-bit clear in between is therefore seen in the word only, which gives no wrong hit.
 * Compare sends a miss to the retry path when the miss queue was full at the start of the cycle, even if the miss unit drains it in that cycle.
 * A port's grant and the miss unit's response both look at the port's credits from the start of the cycle. The model flags a credit taken twice, but at these sizes the case is not reached.
 * Step 2 also waits until the miss unit's holding, decision, install and response registers hold nothing from before the block. A good fill accepted before the block must be installed before the sweep passes its set, and its ok response must be in a port queue before step 4 marks the queues.
-* While a scan waits, the reserved cycle goes to a replay read only when the scan cannot use it (scan first).
+* While a scan has a slot to read, a waiting replay's reserved cycle holds only allocations, and the replay read takes the first cycle that neither the scan nor a fill takes.

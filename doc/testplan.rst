@@ -111,7 +111,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Shootdown, Meeting on one resource (fill and shootdown, second shootdown)
      - DR-4, DR-13, second review case 2
    * - ``+test=cold_start``
-     - All 16 ports miss at once while the walker holds ``ptw_req_ready`` low, and retries must appear. Two ports miss on one page and must walk separately. The walker then takes a walk in about 30% of cycles, at random.
+     - All 16 ports miss at once while the walker holds ``ptw_req_ready`` low, and retries must appear. Two ports miss on one page and must walk separately. The walker then takes a walk in about 30% of cycles, at random. Finally sets 0 to 255 of all four banks miss at once (1,024 requests, 64 on each engine, each engine on one bank) with the walker always ready, and every accepted request must be answered within the miss bound below. Retries are sent again until all 1,024 are answered ok.
      - Hit and miss (retry), Meeting on one resource (two misses)
      - DR-5
    * - ``+test=bist``
@@ -126,6 +126,11 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Random pages shared by all ports, mixed access types, back-pressure on every response port and on the walker, replayable faults, a REPLAY and a shootdown after a remap.
      - Translation, Meeting on one resource
      - DR-1, DR-2
+
+Miss bound
+----------
+
+The interface gives no latency limit for a miss, so the burst in ``+test=cold_start`` uses a bound built from the limits it does give. A missing request waits at most for 256 walk requests ahead of it at one per cycle, the walker's latency (at most 40 cycles in that run), 256 fills ahead of its own at one per cycle, 64 responses ahead of it on its engine's port and the 8-cycle hit limit. So every accepted request must be answered within 256 + 40 + 256 + 64 + 8 = 624 mclk cycles. A retry response counts as the answer, and the request sent again is a new one. The bench checks the age of every unanswered request in every cycle of the burst, and on the first one over the bound it prints the request, the walks outstanding and the state of the walker ports.
 
 Findings that the bench cannot observe
 --------------------------------------

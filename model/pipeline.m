@@ -11,8 +11,11 @@ const
   FRAME: 4;
   DRAIN_WAIT: 4;
   SWEEP_BOUND: 4;
-  SCAN_BOUND: 3;
+  OTHER_SLOTS: 2;
+  SCAN_LENGTH: OTHER_SLOTS + SLOTS;
+  SCAN_BOUND: 8;
   SCAN_RESERVE: 1;
+  SCAN_SHARE: 2;
 
 type
   Engine: scalarset(ENGINES);
@@ -24,7 +27,7 @@ type
   Status: enum { OK, FAULT, CANCELLED, RETRY };
   SlotState: enum { FREE, WALKING, STALE, FAULTED, REPLAYING };
   Outcome: enum { GOOD, REPLAYABLE, FATAL };
-  Read: enum { NONE, FILL, SCAN, REPLAY };
+  Read: enum { NONE, FILL, SCAN, SCAN_OTHER, REPLAY };
   Step: enum { IDLE, DRAIN, SWEEP, RESPONSES, COLLECT };
 
   Request: record
@@ -128,7 +131,7 @@ type
     wait: 0..DRAIN_WAIT;
     phase: 0..FRAME-1;
     sweep_set: 0..VPNS;
-    scan_index: 0..SLOTS;
+    scan_index: 0..SCAN_LENGTH;
     cycles: 0..SWEEP_BOUND + SCAN_BOUND;
     acked: array[Engine] of boolean;
     snapshot: array[Vpn] of Version;
@@ -159,6 +162,8 @@ var
   slot: array[Slot] of SlotEntry;
   faulted: array[Engine] of FaultList;
   wait_count: 0..2;
+  share: 0..SCAN_SHARE;
+  fill_passed: 0..SCAN_SHARE + 1;
   issue_last: Engine;
 
   seq: Sequencer;
@@ -328,10 +333,14 @@ end;
 
 function ScanNeedsRead(): boolean;
 begin
-  if seq.step != SWEEP | seq.scan_index >= SLOTS then
+  if seq.step != SWEEP | seq.scan_index >= SCAN_LENGTH then
     return false;
   endif;
-  return slot[seq.scan_index].state = WALKING | slot[seq.scan_index].state = FAULTED;
+  if seq.scan_index < OTHER_SLOTS then
+    return true;
+  endif;
+  return slot[seq.scan_index - OTHER_SLOTS].state = WALKING
+         | slot[seq.scan_index - OTHER_SLOTS].state = FAULTED;
 end;
 
 function Early(l: Lookup): boolean;
@@ -462,6 +471,8 @@ begin
     undefine walker[k].version;
   endfor;
   wait_count := 0;
+  share := 0;
+  fill_passed := 0;
 
   undefine seq;
   seq.step := IDLE;
@@ -672,6 +683,7 @@ var
   scan_want: boolean;
   replay_want: boolean;
   reserved: boolean;
+  fill_turn: boolean;
   fill_read_grant: boolean;
   allocate_grant: boolean;
   grant_scan: boolean;
@@ -736,8 +748,17 @@ begin
   endif;
 
   -- replay-queue SRAM port requests
-  response_open := response_free & old_decision.read != FILL & old_decision.read != SCAN;
-  fill_read_request := fill_held.valid & !install.valid & response_open;
+  response_open := response_free & old_decision.read != FILL
+                   & old_decision.read != SCAN & old_decision.read != SCAN_OTHER;
+  -- A fill with a fault code needs no install register
+  fill_read_request := fill_held.valid & response_open;
+  if fill_held.valid & install.valid then
+    if fill_held.foreign then
+      fill_read_request := false;
+    elsif fill_held.outcome = GOOD then
+      fill_read_request := false;
+    endif;
+  endif;
   allocate_request := false;
   if held.valid then
     allocate_request := !Blocked(held.request.space) & !held.replay & FreeSlotExists();
@@ -751,22 +772,44 @@ begin
     endif;
   endfor;
 
-  -- Fixed order, with one cycle in three for a waiting scan or replay.
-  -- A scan counts as waiting even while the response register is taken.
-  -- No fill is read in the cycle before the reserved one, so that the
-  -- register is free for the scan when its cycle comes.
-  reserved := SCAN_RESERVE = 1 & wait_count = 2 & (scan_pending | replay_want);
-  fill_read_grant := fill_read_request & !reserved
-                     & !(SCAN_RESERVE = 1 & wait_count = 1 & scan_pending);
-  allocate_grant := allocate_request & !fill_read_grant & !reserved;
-  grant_scan := scan_want & (reserved | (!fill_read_grant & !allocate_grant));
-  grant_replay := replay_want & !grant_scan
-                  & ((reserved & !scan_pending) | (!fill_read_grant & !allocate_grant));
+  -- While a scan has a slot to read, it takes every cycle in which the
+  -- response register is open, except that a waiting fill takes the one
+  -- after every two scan reads. Allocations and replays use the cycles
+  -- left, which include every decision cycle. Otherwise the fixed order
+  -- holds, with one cycle in three for a waiting replay.
+  reserved := wait_count = 2 & replay_want;
+  fill_turn := SCAN_RESERVE = 0 | share = SCAN_SHARE;
+  if scan_pending then
+    fill_read_grant := fill_read_request & fill_turn;
+  else
+    fill_read_grant := fill_read_request & !reserved;
+  endif;
+  if SCAN_RESERVE = 1 then
+    grant_scan := scan_want & !fill_read_grant;
+    allocate_grant := allocate_request & !fill_read_grant & !grant_scan & !reserved;
+  else
+    allocate_grant := allocate_request & !fill_read_grant & !reserved;
+    grant_scan := scan_want & !fill_read_grant & !allocate_grant;
+  endif;
+  grant_replay := replay_want & !fill_read_grant & !grant_scan & !allocate_grant;
   claim := fill_read_grant | grant_scan;
-  if grant_scan | grant_replay | !(scan_pending | replay_want) then
+  if grant_replay | !replay_want then
     wait_count := 0;
   elsif wait_count < 2 then
     wait_count := wait_count + 1;
+  endif;
+  if seq.step != SWEEP | fill_read_grant then
+    share := 0;
+  elsif grant_scan & share < SCAN_SHARE then
+    share := share + 1;
+  endif;
+
+  -- Scan reads that pass a fill waiting for the SRAM
+  if seq.step != SWEEP | fill_read_grant then
+    fill_passed := 0;
+  elsif grant_scan & fill_read_request then
+    fill_passed := fill_passed + 1;
+    assert fill_passed <= SCAN_SHARE "fill passed over by more scan reads than its share";
   endif;
 
   -- decision on last cycle's read
@@ -872,8 +915,12 @@ begin
     decision.early := false;
     ClearFill(fill_held);
   elsif grant_scan then
-    decision.read := SCAN;
-    decision.slot := seq.scan_index;
+    if seq.scan_index < OTHER_SLOTS then
+      decision.read := SCAN_OTHER;
+    else
+      decision.read := SCAN;
+      decision.slot := seq.scan_index - OTHER_SLOTS;
+    endif;
     decision.early := false;
   elsif grant_replay then
     issue_engine := issue_last;
@@ -890,7 +937,7 @@ begin
     decision.early := false;
     PopFaulted(issue_engine);
   endif;
-  if seq.step = SWEEP & seq.scan_index < SLOTS & (grant_scan | !scan_pending) then
+  if seq.step = SWEEP & seq.scan_index < SCAN_LENGTH & (grant_scan | !scan_pending) then
     seq.scan_index := seq.scan_index + 1;
   endif;
 
@@ -993,9 +1040,11 @@ begin
     endif;
   elsif seq.step = SWEEP then
     assert seq.sweep_set = VPNS | seq.cycles < SWEEP_BOUND "sweep runs past its bound";
-    assert (seq.scan_index = SLOTS & decision.read != SCAN) | seq.cycles < SCAN_BOUND "scan runs past its bound";
+    assert (seq.scan_index = SCAN_LENGTH & decision.read != SCAN & decision.read != SCAN_OTHER)
+           | seq.cycles < SCAN_BOUND "scan runs past its bound";
     seq.cycles := seq.cycles + 1;
-    if seq.sweep_set = VPNS & seq.scan_index = SLOTS & decision.read != SCAN then
+    if seq.sweep_set = VPNS & seq.scan_index = SCAN_LENGTH
+       & decision.read != SCAN & decision.read != SCAN_OTHER then
       seq.step := RESPONSES;
       undefine seq.phase;
       undefine seq.sweep_set;

@@ -252,7 +252,12 @@ module miss_unit
   end
 
   // Slot read, only when every place the outcome can go is free in the next cycle
-  assign fill_read_request = fill_held_valid && !install_valid && record_ready && response_open;
+  // An install that the bank takes in this cycle leaves its register free in time, so good
+  // fills can follow each other every two cycles rather than three. A fill with a fault code
+  // never installs, so it need not wait for the bank's fill slot, one in eight during a sweep.
+  assign fill_read_request = fill_held_valid
+                          && (!install_valid || install_taken || fill_held.fault_code != '0)
+                          && record_ready && response_open;
   assign fill_read_slot = fill_held.walk_id;
 
   always_ff @(posedge clk) begin

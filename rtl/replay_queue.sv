@@ -1,8 +1,10 @@
 // Replay queue: 256 walk slots whose parked requests sit in one SRAM, written once at
 // allocation, while slot states and the per-engine lists of faulted slots are flip-flops.
-// The SRAM serves a fill read, an allocation write, then a scan or replay read, and a
-// waiting scan or replay read takes every third cycle. Every read is acted on in the next
-// cycle, so fill checks, scan steps and replay issues change states and lists one at a time.
+// The SRAM serves a fill read, an allocation write, then a replay read, and a waiting replay
+// read takes every third cycle. A scan with a slot to read takes the cycles in which the miss
+// unit's response register is open, leaving one in three of them to a waiting fill. Every read
+// is acted on in the next cycle, so fill checks, scan steps and replay issues change states
+// and lists one at a time.
 // The state of the slot read, its one-hot address and, for a scan, its predecessor in the
 // list are registered along with the read, so the decision starts from flip-flops.
 module replay_queue
@@ -119,7 +121,8 @@ module replay_queue
   // SRAM port
   logic [1:0] wait_count;
   logic reserved;
-  logic before_reserved;
+  logic [1:0] share_count;
+  logic fill_turn;
   logic scan_pending;
   logic grant_scan;
   logic grant_replay;
@@ -178,29 +181,39 @@ module replay_queue
   endfunction
 
   // SRAM port
-  // A scan waits whenever it has a slot to read, even while the response register
-  // is taken, and no fill is read just before the reserved cycle. Otherwise a
-  // fill every cycle keeps the response register busy and the scan never reads.
+  // Fill and scan reads both claim the response register for their decision cycle, so
+  // they share the cycles in which it is open: two scan reads, then a waiting fill. With
+  // plain priority either one can starve the other. Allocations and replays take the
+  // cycles left over, which include every decision cycle.
   assign scan_pending = scan_active && scan_needs_read;
   assign scan_want = scan_pending && response_open;
   assign replay_want = issue_eligible != '0;
-  assign reserved = wait_count == 2'd2 && (scan_pending || replay_want);
-  assign before_reserved = wait_count == 2'd1 && scan_pending;
+  assign reserved = wait_count == 2'd2 && replay_want;
+  assign fill_turn = share_count == 2'd2;
 
-  assign fill_read_grant = fill_read_request && !reserved && !before_reserved;
-  assign allocate_grant = allocate_request && !fill_read_grant && !reserved;
-  assign grant_scan = scan_want && (reserved || (!fill_read_grant && !allocate_grant));
-  assign grant_replay = replay_want && !grant_scan && (reserved || (!fill_read_grant && !allocate_grant));
+  assign fill_read_grant = fill_read_request && (scan_pending ? fill_turn : !reserved);
+  assign grant_scan = scan_want && !fill_read_grant;
+  assign allocate_grant = allocate_request && !fill_read_grant && !grant_scan && !reserved;
+  assign grant_replay = replay_want && !fill_read_grant && !grant_scan && !allocate_grant;
   assign response_claim = fill_read_grant || grant_scan;
 
-  // The count stops at the reserved cycle until a waiting read is granted
+  // The count stops at the reserved cycle until the replay read is granted
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_count <= '0;
-    end else if (grant_scan || grant_replay || !(scan_pending || replay_want)) begin
+    end else if (grant_replay || !replay_want) begin
       wait_count <= '0;
     end else if (wait_count != 2'd2) begin
       wait_count <= wait_count + 1'b1;
+    end
+  end
+
+  // Scan reads since the last fill read
+  always_ff @(posedge clk) begin
+    if (reset || sweep_start || fill_read_grant) begin
+      share_count <= '0;
+    end else if (grant_scan && !fill_turn) begin
+      share_count <= share_count + 1'b1;
     end
   end
 

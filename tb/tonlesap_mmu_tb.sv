@@ -1920,6 +1920,107 @@ module tonlesap_mmu_tb;
     replay_all("replay after the miss load");
   endtask
 
+  // Sets 0 to 255 of every bank missed at once, 64 requests per engine, each engine on one bank
+  task automatic miss_burst(bit [SPACE_BITS-1:0] space, int limit, string what);
+    int bound = 2 * SLOTS + walker_latency_max + SETS / 4 + 8;
+    int engine;
+    int ok_before = 0;
+    int retries_before = 0;
+    int ok_count = 0;
+    int retry_count = 0;
+    int oldest;
+    int oldest_engine;
+    int oldest_tag;
+    int worst = 0;
+    int late = 0;
+    int fill_wait = 0;
+    int longest_fill_wait = 0;
+    longint fill_wait_start = 0;
+    longint start = cycle;
+    bit [7:0] tag;
+    bit done = 0;
+    bit [ENGINES-1:0] ready_vector;
+    bit late_requests [bit [75:0]];
+    int late_walked = 0;
+    int fill_offered = 0;
+    int fills_before = fills_taken;
+
+    foreach (answered_count[e]) begin
+      ok_before += answered_count[e][STATUS_OK];
+      retries_before += answered_count[e][STATUS_RETRY];
+    end
+    for (int set = 0; set < SETS; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        engine = bank + BANKS * (set % 4);
+        void'(take_tag(engine, tag));
+        send(engine, make_request(space, page_in_set(bank, set, 1), 3'b000, tag));
+      end
+    end
+
+    for (int i = 0; i < limit && !done; i++) begin
+      wait_cycles(1);
+
+      // Fill held at the port
+      if (ptw_fill_valid) fill_offered++;
+      if (ptw_fill_valid && !ptw_fill_ready) begin
+        if (fill_wait == 0) fill_wait_start = cycle;
+        fill_wait++;
+        if (fill_wait > longest_fill_wait) longest_fill_wait = fill_wait;
+      end else begin
+        fill_wait = 0;
+      end
+
+      // Oldest unanswered request
+      oldest = 0;
+      oldest_engine = -1;
+      oldest_tag = -1;
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int t = 0; t < 256; t++) begin
+          if (model.busy[e][t] && int'(cycle - model.accepted_at[e][t]) > bound) begin
+            late_requests[{4'(e), 8'(t), model.accepted_at[e][t]}] = model.walked[e][t];
+          end
+          if (model.busy[e][t] && int'(cycle - model.accepted_at[e][t]) > oldest) begin
+            oldest = int'(cycle - model.accepted_at[e][t]);
+            oldest_engine = e;
+            oldest_tag = t;
+          end
+        end
+      end
+      if (oldest > worst) worst = oldest;
+      if (oldest > bound && late == 0) begin
+        foreach (req_ready[e]) ready_vector[e] = req_ready[e];
+        fail($sformatf("%s: engine %0d tag %02h (vpn %h) accepted at cycle %0d and unanswered after %0d cycles",
+                       what, oldest_engine, oldest_tag, model.pending[oldest_engine][oldest_tag].vpn,
+                       model.accepted_at[oldest_engine][oldest_tag], bound));
+        $display("INFO %s: walk seen %b, %0d walks of the page, engine %0d rsp_valid %b rsp_ready %b", what,
+                 model.walked[oldest_engine][oldest_tag],
+                 walks_for(space, model.pending[oldest_engine][oldest_tag].vpn), oldest_engine,
+                 rsp_valid[oldest_engine], rsp_ready[oldest_engine]);
+        $display("INFO %s: %0d requests and %0d walks outstanding, %0d walks queued at the walker", what,
+                 model.outstanding, model.walks_outstanding, walker_queue.size());
+        $display("INFO %s: ptw_fill_valid %b, ptw_fill_ready %b (low with a fill for %0d cycles), ptw_req_valid %b, req_ready %04h",
+                 what, ptw_fill_valid, ptw_fill_ready, fill_wait, ptw_req_valid, ready_vector);
+      end
+      if (oldest > bound) late++;
+      done = engines_quiet() && model.outstanding == 0 && walker_queue.size() == 0 && !ptw_fill_valid;
+    end
+
+    foreach (answered_count[e]) begin
+      ok_count += answered_count[e][STATUS_OK];
+      retry_count += answered_count[e][STATUS_RETRY];
+    end
+    ok_count -= ok_before;
+    retry_count -= retries_before;
+    foreach (late_requests[key]) late_walked += late_requests[key];
+    $display("INFO %s: %0d cycles, %0d ok, %0d retries, oldest request %0d cycles (bound %0d)", what, cycle - start,
+             ok_count, retry_count, worst, bound);
+    $display("INFO %s: %0d requests over the bound (%0d of them walked) in %0d cycles, longest fill wait %0d cycles",
+             what, late_requests.size(), late_walked, late, longest_fill_wait);
+    $display("INFO %s: %0d fills taken in %0d cycles with a fill presented", what, fills_taken - fills_before, fill_offered);
+    check(done, $sformatf("%s: %0d requests still unanswered after %0d cycles", what, model.outstanding, limit));
+    check(ok_count == BANKS * SETS, $sformatf("%s: %0d of %0d lookups answered ok", what, ok_count, BANKS * SETS));
+  endtask
+
   // Cold start with every port missing and the walker stalled
   task automatic test_cold_start();
     int retries;
@@ -1948,6 +2049,9 @@ module tonlesap_mmu_tb;
     wait_cycles(1500);
     stop_traffic();
     settle(6000, 0, "walker back-pressure");
+
+    walker_ready_percent = 100;
+    miss_burst(16'h0803, 6000, "miss burst");
   endtask
 
   // Memory BIST in mid-traffic through the TAP
