@@ -173,7 +173,7 @@ Pipeline contents
 
 The walker answers any outstanding walk in any cycle with a good fill, a replayable fault or a fatal fault. In any cycle in which the fill register is free it may also present a foreign fill, which stands for the walks of the requests that are not modelled. A foreign fill takes the fill register, an SRAM read and the response register like any other fill and is then dropped. This is how the checker covers a fill arriving in every cycle.
 
-The scan works in the same way. Ahead of the modelled slot it reads two slots that stand for the walking slots of other spaces. Each takes an SRAM read and the response register for its decision like any other scan read, and its decision changes nothing. So the checker sees three scan reads in every shootdown, enough for the fill's turn to come round once.
+The scan works in the same way. It reads two slots that stand for the walking slots of other spaces, one before the modelled slot and one after it. Each takes an SRAM read and the response register for its decision like any other scan read, and its decision changes nothing. So the checker sees three scan reads in a shootdown when the modelled slot needs one, enough for the fill's turn to come round once. When the modelled slot needs no read, the scan skips it in one cycle and is then ahead of three cycles a slot, which is the common case at full size.
 
 Engines take a response in the cycle it reaches the head of their queue. If an engine could hold ``rsp_ready`` low, no bound on the scan would hold, because the scan's cancelled response waits in the response register for that engine's credit.
 
@@ -211,7 +211,9 @@ Pipeline properties
    * - progress
      - From every state, a state with no waiting request and no running shootdown can be reached (rumur ``liveness``).
 
-The bounds follow from the frame and the SRAM port. The sweep takes the first slot of each frame, so its two sets are swept in cycles 0 and 4, which is (sets - 1) x frame. Cycle 0 of the scan can be the decision cycle of a fill read, with the response register closed. After that, every scan read and its decision take two cycles, and a fill read and its decision take two more after every second scan read. For r reads the last decision comes in cycle 2r + 2 floor((r - 1) / 2), which is cycle 8 for the three reads of the model. At full size this gives 683 cycles for the sweep and cycle 766 for the last of 256 scan reads, within the 768 cycles that the specification states. The checker shows that both bounds are tight, since a sweep bound of 3 and a scan bound of 7 fail.
+The bounds follow from the frame and the SRAM port. The sweep takes the first slot of each frame, so its two sets are swept in cycles 0 and 4, which is (sets - 1) x frame. Cycle 0 of the scan can be the decision cycle of a fill read, with the response register closed. After that, every scan read and its decision take two cycles, and a fill read and its decision take two more after every second scan read. For r reads the last decision comes in cycle 2r + 2 floor((r - 1) / 2), which is cycle 8 for the three reads of the model. At full size this gives 683 cycles for the sweep and cycle 766 for the last of 256 scan reads, within the 768 cycles that the specification states.
+
+A fill can also go first while the scan is ahead of three cycles a slot. We call 3s - t the scan's lead, for s slots passed in cycle t, and a fill may go first when the lead is at least 2. Take the last such fill, read in cycle t with s slots passed, and let r reads and k skipped slots remain. Its decision cycle plays the part of cycle 0 above, so the last decision comes by cycle t + 1 + 2r + 2 floor((r - 1) / 2) + k. With t at most 3s - 2, this is at most three cycles for each slot of the scan, less 2. That is cycle 766 at full size again, and cycle 7 in the model, one less than the share alone allows. The checker shows that both bounds are tight, since a sweep bound of 3 and a scan bound of 7 fail.
 
 Pipeline results
 ~~~~~~~~~~~~~~~~
@@ -227,28 +229,38 @@ Pipeline results
      - time
      - result
    * - ``pipeline``
-     - 4,774,280
-     - 10,822,252
-     - 121 s
+     - 5,257,940
+     - 12,122,016
+     - 124 s
      - no error, liveness holds
    * - ``pipeline_no_reserve``
-     - 320,920
-     - 662,734
-     - 3 s
+     - 168,810
+     - 334,068
+     - 1 s
      - scan runs past its bound (expected)
    * - scan ahead of fills
-     - 65,291
-     - 137,185
+     - 217,337
+     - 445,664
      - 1 s
      - fill passed over by more scan reads than its share (expected)
+   * - share only, no lead
+     - 4,892,322
+     - 11,120,124
+     - 123 s
+     - no error, fewer states than ``pipeline``
+   * - fill first at a lead of 0
+     - 291,829
+     - 606,616
+     - 3 s
+     - scan runs past its bound (expected)
    * - scan bound 7
-     - 269,122
-     - 523,114
+     - 205,033
+     - 412,141
      - 2 s
      - scan runs past its bound (expected)
    * - sweep bound 3
-     - 8,203
-     - 13,892
+     - 14,044
+     - 24,635
      - under 1 s
      - sweep runs past its bound (expected)
    * - ``pipeline`` with 2 slots
@@ -274,6 +286,29 @@ We replaced the reservation by a share of the read opportunities, the cycles in 
 Bench test: write a shootdown of a space with one walking slot while the walker offers a fill with an unused walk ID in every cycle, and check that the slot's cancelled response and then the invalidate come out within 1,100 cycles of the write. A second test runs a shootdown while other ports miss heavily and checks that fills keep being taken until the invalidate.
 
 Two faulty versions show that both checks are not empty. Without the share (``pipeline_no_reserve``, with fills ahead of the scan in the fixed order), the checker finds a scan starved by a fill read in every other cycle. With the scan ahead of fills in every open cycle, the fill share check fails. The model was then restored.
+
+The share held fills to one read opportunity in three while the scan had slots to read, which is one fill every six cycles. In the workload run of the testbench this came to 97 fills in the 708 cycles from the SHOOTDOWN write to the invalidate, short of the more than 100 that the run requires. Yet the scan passes a slot that needs no read in one cycle, so it is usually well ahead of three cycles a slot and needs the share only near that schedule. A waiting fill therefore also goes first while the scan's lead is at least 2, as derived under `Pipeline properties`_. At the same time the modelled slot was moved between the two slots of other requests, since with both of them ahead of it the lead reaches 2 only at the fill's own turn, and the checker found exactly the states of the share alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload run
+     - share only
+     - share and lead
+   * - fills during the sweep
+     - 97
+     - 137
+   * - ``sweep_cycles``
+     - 708
+     - 790
+   * - ``sweep_lookups_per_cycle``
+     - 2.305
+     - 2.415
+   * - ``lookups_per_cycle``
+     - 4.000
+     - 4.000
+
+The shootdown takes longer because the scan now leaves more of its read opportunities to fills, and it stays within the specification's limits. Two further versions were run once (see `Pipeline results`_). Without the lead the checker finds fewer states, so the lead rule is reached, and a fill that goes first at a lead of 0 instead of 2 runs the scan past its bound.
 
 No other property failed at these sizes.
 

@@ -198,9 +198,9 @@ A fill first reads its slot's word. The slot's state is looked up beside the rea
 
 A write to REPLAY moves every faulted slot to replaying. Each engine's list is issued head first into that engine's port replay register, one slot a cycle over all engines, each word read from the SRAM.
 
-The replay-queue SRAM has one port, shared by fill reads, allocation writes, replay reads and shootdown scan reads. A fill read and a scan read both claim the miss unit's response register for the cycle after the read, their decision cycle, so they can only be granted in a cycle in which that register is open. We call such a cycle a read opportunity. While the scan has a slot to read, it takes every read opportunity except one in three, which goes to a waiting fill. A counter of scan reads is cleared at sweep start and by every fill read, and a waiting fill wins once it reaches two. Allocation writes and replay reads need no response register, so they take the cycles left over, which include every decision cycle. Outside a scan the order is a fill read, an allocation write, then a replay read, and a waiting replay read is given one cycle in three, in which fills and allocations wait. During a scan that cycle holds only allocations, so the replay read takes the first cycle that neither the scan nor a fill takes. With plain priority either side can starve the other. Fills at one a cycle would keep the scan out for ever (the pipeline model found that trace), and a scan that took every cycle the fills could use would hold the walker for most of a shootdown.
+The replay-queue SRAM has one port, shared by fill reads, allocation writes, replay reads and shootdown scan reads. A fill read and a scan read both claim the miss unit's response register for the cycle after the read, their decision cycle, so they can only be granted in a cycle in which that register is open. We call such a cycle a read opportunity. While the scan has a slot to read, it takes every read opportunity that a waiting fill is not given. A counter of scan reads is cleared at sweep start and by every fill read, and a waiting fill wins once it reaches two, so it gets at least one opportunity in three. A waiting fill also wins every read opportunity while the scan is ahead of a schedule of three cycles a slot by at least two cycles. We call three times the number of slots passed, less the cycles since sweep start, the scan's lead, with the cycle after sweep start as cycle 0, and the fill wins while the lead is 2 or more. The scan passes a slot that needs no read in one cycle, so it is usually ahead. Such a fill costs the scan two cycles and leaves it no later than the schedule, and from there the share alone keeps it within three cycles a slot, so the bound below still holds. Allocation writes and replay reads need no response register, so they take the cycles left over, which include every decision cycle. Outside a scan the order is a fill read, an allocation write, then a replay read, and a waiting replay read is given one cycle in three, in which fills and allocations wait. During a scan that cycle holds only allocations, so the replay read takes the first cycle that neither the scan nor a fill takes. With plain priority either side can starve the other. Fills at one a cycle would keep the scan out for ever (the pipeline model found that trace), and a scan that took every cycle the fills could use would hold the walker for most of a shootdown.
 
-A scan read and its decision take two cycles, and a fill read takes two more after every two scan reads. So the 256 scan reads end by cycle 766 after sweep start, within 768 cycles, while the engines take their responses. A waiting fill is passed over by at most two scan reads, so it gets one read opportunity in three, which is one read every six cycles. A good fill can be read in the cycle in which the bank takes the install ahead of it, so outside a scan good fills run at one every two cycles. A fill with a fault code never installs, so it is read without waiting for the install register, which during a sweep empties only in the banks' fill slot, one cycle in eight.
+A scan read and its decision take two cycles, and a fill read takes two more after every two scan reads. So the 256 scan reads end by cycle 766 after sweep start, within 768 cycles, while the engines take their responses. A waiting fill is passed over by at most two scan reads, so it gets at least one read opportunity in three, which is one read every six cycles. A good fill can be read in the cycle in which the bank takes the install ahead of it, so outside a scan good fills run at one every two cycles. A fill with a fault code never installs, so it is read without waiting for the install register, which during a sweep empties only in the banks' fill slot, one cycle in eight.
 
 Shootdown
 ---------

@@ -12,6 +12,7 @@ const
   DRAIN_WAIT: 4;
   SWEEP_BOUND: 4;
   OTHER_SLOTS: 2;
+  OTHER_BEFORE: 1;
   SCAN_LENGTH: OTHER_SLOTS + SLOTS;
   SCAN_BOUND: 8;
   SCAN_RESERVE: 1;
@@ -331,16 +332,22 @@ begin
   return slot[faulted[e].list[0]].state = REPLAYING;
 end;
 
+-- The modelled slots sit between the slots of other requests
+function ScanOther(): boolean;
+begin
+  return seq.scan_index < OTHER_BEFORE | seq.scan_index >= OTHER_BEFORE + SLOTS;
+end;
+
 function ScanNeedsRead(): boolean;
 begin
   if seq.step != SWEEP | seq.scan_index >= SCAN_LENGTH then
     return false;
   endif;
-  if seq.scan_index < OTHER_SLOTS then
+  if ScanOther() then
     return true;
   endif;
-  return slot[seq.scan_index - OTHER_SLOTS].state = WALKING
-         | slot[seq.scan_index - OTHER_SLOTS].state = FAULTED;
+  return slot[seq.scan_index - OTHER_BEFORE].state = WALKING
+         | slot[seq.scan_index - OTHER_BEFORE].state = FAULTED;
 end;
 
 function Early(l: Lookup): boolean;
@@ -683,6 +690,7 @@ var
   scan_want: boolean;
   replay_want: boolean;
   reserved: boolean;
+  scan_ahead: boolean;
   fill_turn: boolean;
   fill_read_grant: boolean;
   allocate_grant: boolean;
@@ -774,11 +782,16 @@ begin
 
   -- While a scan has a slot to read, it takes every cycle in which the
   -- response register is open, except that a waiting fill takes the one
-  -- after every two scan reads. Allocations and replays use the cycles
-  -- left, which include every decision cycle. Otherwise the fixed order
-  -- holds, with one cycle in three for a waiting replay.
+  -- after every two scan reads, and any one while the scan is at least
+  -- two cycles ahead of three cycles a slot. Allocations and replays use
+  -- the cycles left, which include every decision cycle. Otherwise the
+  -- fixed order holds, with one cycle in three for a waiting replay.
   reserved := wait_count = 2 & replay_want;
-  fill_turn := SCAN_RESERVE = 0 | share = SCAN_SHARE;
+  scan_ahead := false;
+  if seq.step = SWEEP then
+    scan_ahead := 3 * seq.scan_index >= seq.cycles + 2;
+  endif;
+  fill_turn := SCAN_RESERVE = 0 | share = SCAN_SHARE | scan_ahead;
   if scan_pending then
     fill_read_grant := fill_read_request & fill_turn;
   else
@@ -915,11 +928,11 @@ begin
     decision.early := false;
     ClearFill(fill_held);
   elsif grant_scan then
-    if seq.scan_index < OTHER_SLOTS then
+    if ScanOther() then
       decision.read := SCAN_OTHER;
     else
       decision.read := SCAN;
-      decision.slot := seq.scan_index - OTHER_SLOTS;
+      decision.slot := seq.scan_index - OTHER_BEFORE;
     endif;
     decision.early := false;
   elsif grant_replay then

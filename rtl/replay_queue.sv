@@ -2,9 +2,9 @@
 // allocation, while slot states and the per-engine lists of faulted slots are flip-flops.
 // The SRAM serves a fill read, an allocation write, then a replay read, and a waiting replay
 // read takes every third cycle. A scan with a slot to read takes the cycles in which the miss
-// unit's response register is open, leaving one in three of them to a waiting fill. Every read
-// is acted on in the next cycle, so fill checks, scan steps and replay issues change states
-// and lists one at a time.
+// unit's response register is open, leaving one in three of them to a waiting fill, and all
+// of them while the scan is ahead of three cycles a slot. Every read is acted on in the next
+// cycle, so fill checks, scan steps and replay issues change states and lists one at a time.
 // The state of the slot read, its one-hot address and, for a scan, its predecessor in the
 // list are registered along with the read, so the decision starts from flip-flops.
 module replay_queue
@@ -79,6 +79,7 @@ module replay_queue
   } slot_state_t;
 
   localparam int LENGTH_BITS = SLOT_BITS + 1;
+  localparam int LEAD_BITS = SLOT_BITS + 4;
 
   // Slot states and lists
   slot_state_t [SLOTS-1:0] state;
@@ -122,6 +123,8 @@ module replay_queue
   logic [1:0] wait_count;
   logic reserved;
   logic [1:0] share_count;
+  logic [LEAD_BITS-1:0] scan_lead;
+  logic scan_ahead;
   logic fill_turn;
   logic scan_pending;
   logic grant_scan;
@@ -185,11 +188,15 @@ module replay_queue
   // they share the cycles in which it is open: two scan reads, then a waiting fill. With
   // plain priority either one can starve the other. Allocations and replays take the
   // cycles left over, which include every decision cycle.
+  // A fill may also go first while the scan is at least two cycles ahead of three cycles
+  // a slot. It then costs the scan two cycles, leaves it on that schedule, and from there
+  // the share alone ends the scan within three cycles a slot.
   assign scan_pending = scan_active && scan_needs_read;
   assign scan_want = scan_pending && response_open;
   assign replay_want = issue_eligible != '0;
   assign reserved = wait_count == 2'd2 && replay_want;
-  assign fill_turn = share_count == 2'd2;
+  assign scan_ahead = !scan_lead[LEAD_BITS-1] && scan_lead[LEAD_BITS-2:1] != '0;
+  assign fill_turn = share_count == 2'd2 || scan_ahead;
 
   assign fill_read_grant = fill_read_request && (scan_pending ? fill_turn : !reserved);
   assign grant_scan = scan_want && !fill_read_grant;
@@ -212,8 +219,21 @@ module replay_queue
   always_ff @(posedge clk) begin
     if (reset || sweep_start || fill_read_grant) begin
       share_count <= '0;
-    end else if (grant_scan && !fill_turn) begin
+    end else if (grant_scan && share_count != 2'd2) begin
       share_count <= share_count + 1'b1;
+    end
+  end
+
+  // Scan lead, two's complement
+  // Three cycles for every slot passed, less the cycles since sweep start. It stops at its
+  // lowest value, which only a scan held off the port for over two thousand cycles reaches.
+  always_ff @(posedge clk) begin
+    if (reset || sweep_start) begin
+      scan_lead <= '0;
+    end else if (scan_advance) begin
+      scan_lead <= scan_lead + LEAD_BITS'(2);
+    end else if (scan_active && scan_lead != {1'b1, {(LEAD_BITS - 1){1'b0}}}) begin
+      scan_lead <= scan_lead - 1'b1;
     end
   end
 
