@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each flow run that decided something. Timing is at SS in func mode, with 5% OCV and the specification's uncertainty; before the clock tree the clocks are ideal. Hold is at the same corner until the tree exists. Area is standard-cell area without the SRAMs.
+One row for each flow run that decided something. Timing is at SS in func mode, with 5% OCV and the specification's uncertainty; before the clock tree the clocks are ideal. Hold is at the same corner until the tree exists; r02 and r03 did not report it. Area is standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -26,3 +26,23 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - 19,085
      - ``r01_trial_placement.rst``
+   * - r02
+     - 34966d9
+     - placement
+     - -12.8
+     - -0.46
+     - not timed
+     - not routed
+     - not routed
+     - 19,178
+     - ``r02_r03_timing_pass.rst``
+   * - r03
+     - dc9f79b
+     - placement
+     - -37.5
+     - -0.08
+     - not timed
+     - not routed
+     - not routed
+     - 19,313
+     - ``r02_r03_timing_pass.rst``
