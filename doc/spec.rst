@@ -240,6 +240,13 @@ Memories
 
 Each is ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge on M4, clock to output 218 ps, setup and hold 50 ps, typical view only) behind ``sram_256x128``. The wrapper holds the BIST multiplexer and a comparator with a sticky fail flag, so BIST sends the same address, write and a one-bit data background to all ten SRAMs and gets back one fail bit from each, not 1,280 read-data wires. Every timing figure that rests on this SRAM view is an estimate.
 
+Floorplan and sizes
+-------------------
+
+The die is a 2:1 rectangle sized for 48% starting utilization, 365.04 x 182.52 um with the present netlist. The ten SRAMs stand upright in one row across the middle, each bank a mirrored pair whose pins face a 20 um channel that holds the bank's pipeline, with the replay queue and fault buffer as a pair at the west end. Engines 0 to 7 enter on the north edge and 8 to 15 on the south edge, the walker and invalidate bus on the west and the AHB slave, scan and TAP on the east. The thermal-sensor keep-out, 20 x 20 um, sits in the north band 35 um east of the die centre. The derivation of every size, the pin plan, the power grid and the bump map are in the floorplan page (doc/floorplan.rst).
+
+``REQ_BUFFER_DEPTH`` is 2. The first synthesis gave 130,800 instances, with 19,000 registers, against the estimate of about 50,000, and one entry of every port's buffer moves the count by about 4,500 either way. Depth 1 would save 3% of the instances but leaves the workload at 3.960 lookups a cycle against the limit of 3.95, so we keep 2. The present netlist has 137,209 instances. The run records in ``runs/`` give the counts of each run.
+
 Test
 ----
 
