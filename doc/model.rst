@@ -1,7 +1,7 @@
 Protocol model
 ==============
 
-The translation, replay and shootdown protocol of tonlesap_mmu is checked in Murphi with rumur before the RTL of the miss unit, replay queue and shootdown sequencer is written. The model in ``model/messages.m`` works at the level of messages. Each rule takes one message or does one step of one unit, and every unit keeps its own tables (slot states, per-engine faulted lists, the set's valid bits and replacement state, the fault buffer and the sequencer's step). The walker is outside the unit and answers each walk with a good fill, a replayable fault or a fatal fault, in any order. A translation changes only when the driver remaps a page, which it follows with a shootdown of the space.
+The translation, replay and shootdown protocol of tonlesap_mmu is checked in Murphi with rumur. The message model below was checked before the RTL of the miss unit, replay queue and shootdown sequencer was written. The pipeline model came after their first RTL, and its finding changed the replay-queue SRAM port in the RTL and the specification. The model in ``model/messages.m`` works at the level of messages. Each rule takes one message or does one step of one unit, and every unit keeps its own tables (slot states, per-engine faulted lists, the set's valid bits and replacement state, the fault buffer and the sequencer's step). The walker is outside the unit and answers each walk with a good fill, a replayable fault or a fatal fault, in any order. A translation changes only when the driver remaps a page, which it follows with a shootdown of the space.
 
 Model contents
 --------------
