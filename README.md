@@ -19,7 +19,7 @@ The design is **not signed off**. It has reached placement; the clock tree, rout
 | starting utilization | 48% | 47.65% (die 365.04 x 182.52 um) | r03 |
 | SLVT share | at most 35% of cells | 10.7% | r03 synthesis |
 | keep-out, pin sides, SRAM orientation, routing layers | as planned | pass | `make floorplan-check`, r03 |
-| memory BIST | passes | passes on RTL (2,566 cycles) | bench `bist`; not run on a netlist |
+| memory BIST | passes in simulation on the final netlist | passes on RTL, done and no fail within 2,700 mclk cycles | bench `bist`; not yet run on a netlist |
 | static IR drop at the peak workload | at most 2.4% | not run | |
 | sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not run | |
 
