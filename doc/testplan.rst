@@ -103,7 +103,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Fills, Replay, Fault record, Registers
      - DR-1
    * - ``+test=replay``
-     - REPLAY while another request of the engine still walks, then its tag is reused. 64 parked requests are installed by other ports and replayed as hits while every port streams. REPLAY during a shootdown. Finally every engine parks 15 requests in two spaces taken in turn (240 slots), a shootdown removes the head, the middle entries and the tail of every list, and 7 new faults per engine take freed slots. The replay must walk each engine's survivors and new faults in exactly their fault order, each under the walk ID it was parked with.
+     - REPLAY while another request of the engine still walks, then its tag is reused. 64 parked requests are installed by other ports and replayed as hits while every port streams. REPLAY during a shootdown. Finally every engine parks 15 requests in two spaces taken in turn (240 slots), a shootdown removes the head, the middle entries and the tail of every list, and 7 new faults per engine take freed slots. The replay must walk each engine's survivors and new faults in exactly their fault order, each under the walk ID it was parked with. Single engines then park short lists in two spaces A and B in the orders ABABA, AAB, BAA, ABB, BBA and B, space B is shot down, two more faults in A follow, and the replay must again walk A's requests in fault order under their parked walk IDs. Last, a REPLAY is written while the walker still holds the fill of a third request that will fault, and that fill is released from 0 to 14 mclk cycles after the write starts. The two parked requests replay first, the third ends up parked (replayed by this write or not), and a second REPLAY completes it under its own walk ID.
      - Replay, Meeting on one resource (replay, REPLAY during a shootdown)
      - DR-1, DR-2, DR-3
    * - ``+test=shootdown``
@@ -111,16 +111,16 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Shootdown, Meeting on one resource (fill and shootdown, second shootdown)
      - DR-4, DR-13, second review case 2
    * - ``+test=cold_start``
-     - All 16 ports miss at once while the walker holds ``ptw_req_ready`` low, and retries must appear. Two ports miss on one page and must walk separately. The walker then takes a walk in about 30% of cycles, at random. Finally sets 0 to 255 of all four banks miss at once (1,024 requests, 64 on each engine, each engine on one bank) with the walker always ready, and every accepted request must be answered within the miss bound below. Retries are sent again until all 1,024 are answered ok.
-     - Hit and miss (retry), Meeting on one resource (two misses)
+     - All 16 ports miss at once while the walker holds ``ptw_req_ready`` low, and retries must appear. Two ports miss on one page and must walk separately. The walker then takes a walk in about 30% of cycles, at random. Finally sets 0 to 255 of all four banks miss at once (1,024 requests, 64 on each engine, each engine on one bank) with the walker always ready, and every accepted request must be answered within the miss bound below. Retries are sent again until all 1,024 are answered ok. The walker then holds every fill until all 256 walk slots are taken, and one more miss must be answered retry. It releases one fill at a time (walk IDs 0, 5, 63, 96, 97, 130, 200 and 255), and the next miss must walk under exactly the walk ID just freed, because no other slot is free.
+     - Hit and miss (retry, walk slots), Meeting on one resource (two misses)
      - DR-5
    * - ``+test=bist``
      - IDCODE, instruction capture and BYPASS, then BIST_CONTROL set in mid-traffic, MCLK_READY low and mclk reads refused, BIST_STATUS done with no fail after 2,700 cycles, and traffic again. Pages from before the test must walk.
      - Test access port, Resets (BIST)
      - DR-8
    * - ``+test=ecc``
-     - Single-bit injections are corrected on every hit with the latency unchanged and counted, and the injection disarms itself. A double-bit injection turns the hit into a walk and is counted. Single-bit injections in every bank under traffic.
-     - Registers (ECC_INJECT, ECC_COUNT)
+     - Single-bit injections are corrected on every hit with the latency unchanged and counted, and the injection disarms itself. A double-bit injection turns the hit into a walk and is counted. An injection followed by two fills in a row flips only the first entry, so a hit on it counts one corrected error and a hit on the second counts none. This is done for the bank pairs 0 and 1, 1 and 0, 2 and 3, 3 and 2, and 0 and 0. Single-bit injections in every bank under traffic. Finally both ways of one set are filled, once apart and once back to back, and both must hit without a walk, in every bank.
+     - Registers (ECC_INJECT, ECC_COUNT), Hit and miss (two entries per set)
      -
    * - ``+test=mixed``
      - Random pages shared by all ports, mixed access types, back-pressure on every response port and on the walker, replayable faults, a REPLAY and a shootdown after a remap.

@@ -1756,6 +1756,13 @@ module tonlesap_mmu_tb;
     pop_all("records");
 
     check_long_lists();
+    check_list_surgery(9, "ABABA", 16'h0670, 16'h0671);
+    check_list_surgery(10, "AAB", 16'h0672, 16'h0673);
+    check_list_surgery(11, "BAA", 16'h0674, 16'h0675);
+    check_list_surgery(12, "ABB", 16'h0676, 16'h0677);
+    check_list_surgery(13, "BBA", 16'h0678, 16'h0679);
+    check_list_surgery(9, "B", 16'h067A, 16'h067B);
+    check_replay_race();
   endtask
 
   // Pages of the long lists, every engine in one bank so that its walks keep its replay order
@@ -1845,6 +1852,234 @@ module tonlesap_mmu_tb;
       check(expected[e].size() == 14 && position[e] == 14,
             $sformatf("engine %0d: %0d faults and %0d replay walks, expected 14 of each", e, expected[e].size(),
                       position[e]));
+    end
+  endtask
+
+  // Held fills leave only when released by walk ID
+  function automatic void release_walk(bit [7:0] id);
+    foreach (walker_queue[i]) if (walker_queue[i].id == id) walker_queue[i].due = cycle;
+  endfunction
+
+  function automatic void release_all_walks();
+    foreach (walker_queue[i]) walker_queue[i].due = cycle;
+  endfunction
+
+  // Every walk slot busy, then a freed slot is the only one the next miss can take
+  task automatic check_walk_slots();
+    bit [SPACE_BITS-1:0] space = 16'h0804;
+    bit [7:0] freed [] = '{8'd0, 8'd5, 8'd63, 8'd96, 8'd97, 8'd130, 8'd200, 8'd255};
+    bit [7:0] tag;
+    int page = 0;
+    int engine;
+    int walks_before;
+    int answers_before;
+    response_t response;
+    string what;
+
+    walker_latency_min = 1_000_000;
+    walker_latency_max = 1_000_000;
+    for (int i = 0; i < SLOTS; i++) begin
+      void'(take_tag(i % ENGINES, tag));
+      send(i % ENGINES, make_request(space, VPN_BITS'(45'h10000 + page), 3'b000, tag));
+      page++;
+    end
+    for (int i = 0; i < 4000 && (model.walks_outstanding < SLOTS || !engines_quiet()); i++) wait_cycles(1);
+    check(model.walks_outstanding == SLOTS && engines_quiet(),
+          $sformatf("%0d walks outstanding with the walker holding every fill, expected %0d", model.walks_outstanding,
+                    SLOTS));
+
+    resend_retries = 0;
+    void'(take_tag(0, tag));
+    lookup(0, make_request(space, VPN_BITS'(45'h10000 + page), 3'b000, tag), response);
+    page++;
+    check(response.status == STATUS_RETRY, $sformatf("miss with every walk slot busy answered %0d, expected retry",
+                                                     response.status));
+
+    foreach (freed[k]) begin
+      what = $sformatf("walk ID %02h freed", freed[k]);
+      release_walk(freed[k]);
+      for (int i = 0; i < 200 && model.walk_busy[freed[k]]; i++) wait_cycles(1);
+      check(!model.walk_busy[freed[k]], {what, ": fill not taken"});
+      wait_cycles(20);
+
+      engine = (3 * k + 1) % ENGINES;
+      walks_before = walk_log.size();
+      answers_before = answered_count[engine][STATUS_RETRY];
+      void'(take_tag(engine, tag));
+      send(engine, make_request(space, VPN_BITS'(45'h10000 + page), 3'b000, tag));
+      page++;
+      for (int i = 0; i < 200 && walk_log.size() == walks_before && answered_count[engine][STATUS_RETRY] == answers_before;
+           i++) wait_cycles(1);
+      check(answered_count[engine][STATUS_RETRY] == answers_before, {what, ": next miss answered retry"});
+      check(walk_log.size() == walks_before + 1, {what, ": next miss did not walk"});
+      if (walk_log.size() > walks_before) begin
+        check(walk_id_log[walks_before] == freed[k], $sformatf("%s: next miss walked under walk ID %02h", what,
+                                                               walk_id_log[walks_before]));
+      end
+    end
+
+    resend_retries = 1;
+    walker_latency_min = 8;
+    walker_latency_max = 40;
+    release_all_walks();
+    settle(3000, 0, "walk slots");
+  endtask
+
+  // Both ways of one set filled one after the other and back to back, then both hit, in every bank
+  task automatic check_both_ways();
+    bit [SPACE_BITS-1:0] space = 16'h0A03;
+    string what;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      what = $sformatf("bank %0d", bank);
+      probe(bank, space, '{page_in_set(bank, 8'h21, 1)}, 3'b000, '{1}, {what, " first way"});
+      probe(bank, space, '{page_in_set(bank, 8'h21, 2)}, 3'b000, '{1}, {what, " second way"});
+      probe(bank, space, '{page_in_set(bank, 8'h21, 1), page_in_set(bank, 8'h21, 2)}, 3'b000, '{0, 0},
+            {what, " both ways hit"});
+      probe(bank, space, '{page_in_set(bank, 8'h37, 1), page_in_set(bank, 8'h37, 2)}, 3'b000, '{1, 1},
+            {what, " two fills of one set in a row"});
+      probe(bank, space, '{page_in_set(bank, 8'h37, 2), page_in_set(bank, 8'h37, 1)}, 3'b000, '{0, 0},
+            {what, " both ways hit after fills in a row"});
+    end
+  endtask
+
+  // One engine's faults in spaces A and B in the order of the pattern, B shot down, two more faults in A,
+  // then the replay must follow the fault order of what is left, under the original walk IDs
+  task automatic check_list_surgery(int engine, string pattern, bit [SPACE_BITS-1:0] space_a,
+                                    bit [SPACE_BITS-1:0] space_b);
+    bit [SPACE_BITS-1:0] space;
+    bit [VPN_BITS-1:0] vpn;
+    int first_fault = fault_log.size();
+    int first_walk;
+    int faults;
+    int count_b = 0;
+    int cancelled_before;
+    int position = 0;
+    request_t expected [$];
+    bit [7:0] expected_id [$];
+    string what = $sformatf("list %s on engine %0d", pattern, engine);
+
+    walker_in_order = 1;
+    walker_latency_min = 20;
+    walker_latency_max = 20;
+    for (int i = 0; i < pattern.len() + 2; i++) begin
+      space = (i < pattern.len() && pattern[i] == "B") ? space_b : space_a;
+      if (space == space_b) count_b++;
+      vpn = list_page(engine, 24 + i);
+      model.set_page(space, vpn, 28'h500 + 28'(32 * engine + i), 2'b01, 4'd1 + 4'(i % 7));
+      faults = fault_log.size();
+      send(engine, make_request(space, vpn, 3'b000, 8'(40 + i)));
+      for (int k = 0; k < 300 && fault_log.size() == faults; k++) wait_cycles(1);
+      check(fault_log.size() == faults + 1, $sformatf("%s: no fault for position %0d", what, i));
+
+      if (i == pattern.len() - 1) begin
+        cancelled_before = cancelled_total();
+        shootdown_quick(space_b, what);
+        check(cancelled_total() == cancelled_before + count_b,
+              $sformatf("%s: %0d cancelled by the shootdown, expected %0d", what, cancelled_total() - cancelled_before,
+                        count_b));
+      end
+    end
+
+    for (int k = first_fault; k < fault_log.size(); k++) begin
+      if (fault_log[k].space != space_a || list_engine(fault_log[k].vpn) != engine) continue;
+      expected.push_back(fault_log[k]);
+      expected_id.push_back(fault_id_log[k]);
+    end
+    check(expected.size() == pattern.len() - count_b + 2, $sformatf("%s: %0d faults left in A", what, expected.size()));
+
+    model.fix_faults();
+    first_walk = walk_log.size();
+    expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+    settle(2000, 0, what);
+    for (int k = first_walk; k < walk_log.size(); k++) begin
+      if (list_engine(walk_log[k].vpn) != engine) continue;
+      if (position < expected.size()) begin
+        check(walk_log[k].space == expected[position].space && walk_log[k].vpn == expected[position].vpn,
+              $sformatf("%s: replay walk %0d for space %04h page %h, expected page %h", what, position,
+                        walk_log[k].space, walk_log[k].vpn, expected[position].vpn));
+        check(walk_id_log[k] == expected_id[position],
+              $sformatf("%s: replay walk %0d under walk ID %02h, parked under %02h", what, position, walk_id_log[k],
+                        expected_id[position]));
+      end
+      position++;
+    end
+    check(position == expected.size(), $sformatf("%s: %0d replay walks, expected %0d", what, position, expected.size()));
+  endtask
+
+  // REPLAY written while the fill of a request that faults is still held by the walker, released at
+  // several offsets around the write
+  task automatic check_replay_race();
+    bit [SPACE_BITS-1:0] space = 16'h0680;
+    int engine = 14;
+    bit [VPN_BITS-1:0] pages [3];
+    bit [7:0] ids [3];
+    int first_fault;
+    int first_walk;
+    int position;
+    int late_walks;
+    string what;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      what = $sformatf("REPLAY with a fill released %0d cycles after the write starts", 2 * trial);
+      walker_in_order = 0;
+      walker_latency_min = 20;
+      walker_latency_max = 20;
+      foreach (pages[i]) pages[i] = VPN_BITS'(45'h7000 + 16 * trial + 4 * i + engine % BANKS);
+      first_fault = fault_log.size();
+      for (int i = 0; i < 2; i++) begin
+        model.set_page(space, pages[i], 28'h600 + 28'(4 * trial + i), 2'b01, 4'd3);
+        send(engine, make_request(space, pages[i], 3'b000, 8'(60 + i)));
+      end
+      for (int k = 0; k < 300 && fault_log.size() < first_fault + 2; k++) wait_cycles(1);
+      check(fault_log.size() == first_fault + 2, {what, ": first two faults not seen"});
+      for (int i = 0; i < 2; i++) ids[i] = fault_id_log[first_fault + i];
+
+      model.set_page(space, pages[2], 28'h600 + 28'(4 * trial + 2), 2'b01, 4'd4);
+      walker_latency_min = 1_000_000;
+      walker_latency_max = 1_000_000;
+      first_walk = walk_log.size();
+      send(engine, make_request(space, pages[2], 3'b000, 8'd62));
+      for (int k = 0; k < 100 && walk_log.size() == first_walk; k++) wait_cycles(1);
+      check(walk_log.size() == first_walk + 1, {what, ": third request did not walk"});
+      ids[2] = walk_id_log[first_walk];
+      walker_latency_min = 20;
+      walker_latency_max = 20;
+
+      for (int i = 0; i < 2; i++) model.set_page(space, pages[i], 28'h600 + 28'(4 * trial + i), 2'b01, 4'd0);
+      first_walk = walk_log.size();
+      fork
+        expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+        begin
+          wait_cycles(2 * trial);
+          release_walk(ids[2]);
+        end
+      join
+      settle(1000, 1, what);
+      check(model.outstanding == 1, $sformatf("%s: %0d requests left, expected the third parked", what,
+                                              model.outstanding));
+
+      model.set_page(space, pages[2], 28'h600 + 28'(4 * trial + 2), 2'b01, 4'd0);
+      expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+      settle(1000, 0, what);
+
+      position = 0;
+      late_walks = 0;
+      for (int k = first_walk; k < walk_log.size(); k++) begin
+        if (walk_log[k].space != space) continue;
+        if (position < 2) begin
+          check(walk_log[k].vpn == pages[position] && walk_id_log[k] == ids[position],
+                $sformatf("%s: replay walk %0d for page %h under walk ID %02h, expected page %h under %02h", what,
+                          position, walk_log[k].vpn, walk_id_log[k], pages[position], ids[position]));
+        end else begin
+          check(walk_log[k].vpn == pages[2] && walk_id_log[k] == ids[2],
+                $sformatf("%s: walk for page %h under walk ID %02h, expected page %h under %02h", what,
+                          walk_log[k].vpn, walk_id_log[k], pages[2], ids[2]));
+          late_walks++;
+        end
+        position++;
+      end
+      check(late_walks inside {[1:2]}, $sformatf("%s: %0d walks of the third request after the write", what,
+                                                 late_walks));
     end
   endtask
 
@@ -2052,6 +2287,7 @@ module tonlesap_mmu_tb;
 
     walker_ready_percent = 100;
     miss_burst(16'h0803, 6000, "miss burst");
+    check_walk_slots();
   endtask
 
   // Memory BIST in mid-traffic through the TAP
@@ -2100,6 +2336,10 @@ module tonlesap_mmu_tb;
     response_t response;
     request_t request;
     int walks;
+    int first_banks [] = '{0, 1, 2, 3, 0};
+    int second_banks [] = '{1, 0, 3, 2, 0};
+    bit [VPN_BITS-1:0] first_page;
+    bit [VPN_BITS-1:0] second_page;
 
     log_walks = 1;
     ecc_injected = 1;
@@ -2138,6 +2378,38 @@ module tonlesap_mmu_tb;
     check(walks_for(16'h0A00, 45'h42) == walks + 1, "new entry missed");
     check(last_response_cycle[2] - last_accept_cycle[2] == 6, "hit latency after the uncorrectable hit");
 
+    // Injection arms only the first of two fills in a row, over several bank pairs
+    walker_in_order = 1;
+    walker_latency_min = 20;
+    walker_latency_max = 20;
+    foreach (first_banks[k]) begin
+      first_page = page_in_set(first_banks[k], 8'h50 + 8'(k), 1);
+      second_page = page_in_set(second_banks[k], 8'h50 + 8'(k), 2);
+      expect_write(REG_ECC_INJECT, 32'h0001_0009 + 32'(k), AHB_OKAY, "injection before two fills");
+      walks = walk_log.size();
+      send(4, make_request(16'h0A02, first_page, 3'b000, 8'(8'h30 + k)));
+      wait_cycles(1);
+      send(5, make_request(16'h0A02, second_page, 3'b000, 8'(8'h30 + k)));
+      settle(600, 0, "two fills in a row");
+      check(walk_log.size() == walks + 2, $sformatf("banks %0d and %0d: two misses did not give two walks",
+                                                    first_banks[k], second_banks[k]));
+
+      // The fills leave in walk order, which the unit chooses
+      if (walk_log.size() == walks + 2 && walk_log[walks].vpn == second_page) begin
+        second_page = first_page;
+        first_page = walk_log[walks].vpn;
+      end
+      probe(6, 16'h0A02, '{first_page}, 3'b000, '{0}, "hit on the first of two fills");
+      expect_read(REG_ECC_COUNT, 32'hFFFF_FFFF, 32'h0001_0004 + 32'(k),
+                  $sformatf("ECC_COUNT after a hit on the first of two fills, page %h", first_page));
+      probe(6, 16'h0A02, '{second_page}, 3'b000, '{0}, "hit on the second of two fills");
+      expect_read(REG_ECC_COUNT, 32'hFFFF_FFFF, 32'h0001_0004 + 32'(k),
+                  $sformatf("ECC_COUNT after a hit on the second of two fills, page %h", second_page));
+    end
+    walker_in_order = 0;
+    walker_latency_min = 8;
+    walker_latency_max = 40;
+
     // Corrections on every bank under traffic
     for (int b = 0; b < BANKS; b++) begin
       expect_write(REG_ECC_INJECT, 32'h0001_0000 + 32'(b * 29 + 1), AHB_OKAY, "single-bit injection per bank");
@@ -2147,6 +2419,7 @@ module tonlesap_mmu_tb;
     wait_cycles(300);
     stop_traffic();
     settle(1000, 0, "ECC traffic");
+    check_both_ways();
   endtask
 
   // Random traffic on shared pages, with back-pressure everywhere
