@@ -23,6 +23,8 @@ The design is **not signed off**. It has reached placement; the clock tree, rout
 | static IR drop at the peak workload | at most 2.4% | not run | |
 | sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not run | |
 
+The bench passes `signoff run --only lock,design,bench` (17 of 17 items). Mutants: 24 of 30 over all modules (bar 26) and the control draw passes, listed in `signoff/pending`.
+
 The instance count is 2.7 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
 
 ## Using it
