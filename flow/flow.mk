@@ -3,6 +3,7 @@
 FLOW_DIR     := build/flow
 FLOW_STAMPS  := $(FLOW_DIR)/stamps
 FLOW_THREADS := 8
+ROUTE_THREADS := 12
 DESIGN_JSON  ?= design.json
 FLOW_RTL     := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC     := constraints/func.sdc
@@ -26,13 +27,17 @@ FLOW_OPENROAD = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
   openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
   || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
 
-.PHONY: synth floorplan pdn scan place floorplan-check floorplan-check-fails flow-inputs
+.PHONY: synth floorplan pdn scan place stitch cts grt route floorplan-check floorplan-check-fails flow-inputs
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 scan: $(FLOW_DIR)/4_scan.odb
 place: $(FLOW_DIR)/5_place.odb
+stitch: $(FLOW_DIR)/6_stitch.odb
+cts: $(FLOW_DIR)/7_cts.odb
+grt: $(FLOW_DIR)/8_grt.odb
+route: $(FLOW_DIR)/9_route.odb
 
 # Content stamps
 # Each stamp holds a hash of its stage's inputs and is rewritten only when that
@@ -50,11 +55,17 @@ $(FLOW_STAMPS)/$(1).hash: flow-inputs $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_report.tcl flow/settings.tcl,$(FLOW_SYNTH_ARGS)))
+# The synthesis stamp leaves out the build folder's path, so that a finished
+# build folder can be moved.
+$(eval $(call flow_stamp,synth,$(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_report.tcl flow/settings.tcl,$(filter-out WORK_HOME=% PROJECT_ROOT=% RTL_FILES=%,$(FLOW_SYNTH_ARGS))))
 $(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash flow/floorplan.tcl $(FLOW_TCL),))
 $(eval $(call flow_stamp,pdn,$(FLOW_STAMPS)/floorplan.hash flow/pdn.tcl $(FLOW_TCL),))
-$(eval $(call flow_stamp,scan,$(FLOW_STAMPS)/pdn.hash flow/scan_swap.tcl $(FLOW_TCL),))
-$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/scan.hash flow/place.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
+$(eval $(call flow_stamp,scan,$(FLOW_STAMPS)/pdn.hash flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_TCL),))
+$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/scan.hash flow/place.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
+$(eval $(call flow_stamp,stitch,$(FLOW_STAMPS)/place.hash flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_TCL),))
+$(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/stitch.hash flow/cts.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
+$(eval $(call flow_stamp,grt,$(FLOW_STAMPS)/cts.hash flow/grt.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
+$(eval $(call flow_stamp,route,$(FLOW_STAMPS)/grt.hash flow/drt.tcl $(FLOW_TCL),))
 
 # Synthesis
 $(FLOW_DIR)/synth/1_synth.v: $(FLOW_STAMPS)/synth.hash
@@ -85,6 +96,24 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_STAMPS)/scan.hash | $(FLOW_DIR)/3_pdn.odb
 $(FLOW_DIR)/5_place.odb: $(FLOW_STAMPS)/place.hash | $(FLOW_DIR)/4_scan.odb
 	rm -f $@
 	$(call FLOW_OPENROAD,5_place,flow/place.tcl)
+
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_STAMPS)/stitch.hash | $(FLOW_DIR)/5_place.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,6_stitch,flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_STAMPS)/cts.hash | $(FLOW_DIR)/6_stitch.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,7_cts,flow/cts.tcl)
+
+$(FLOW_DIR)/8_grt.odb: $(FLOW_STAMPS)/grt.hash | $(FLOW_DIR)/7_cts.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,8_grt,flow/grt.tcl)
+
+# Detailed routing takes most of the flow's time, and all its threads stay busy.
+$(FLOW_DIR)/9_route.odb: FLOW_THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/9_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_DIR)/8_grt.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,9_route,flow/drt.tcl)
 
 # Floorplan targets
 floorplan-check: $(FLOW_DIR)/5_place.odb

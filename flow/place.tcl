@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 
@@ -17,22 +18,7 @@ foreach flavour $vt_flavours {
 }
 read_liberty $sram_lib
 
-# Constraints
-# A get_* that matches nothing is only a warning in OpenSTA. We count the
-# warnings raised while the SDC is read and stop on any, so that a renamed
-# register cannot silently drop a constraint.
-set sdc_warnings {}
-rename ::sta::sta_warn ::sta::sta_warn_logged
-proc ::sta::sta_warn {id message} {
-  lappend ::sdc_warnings "STA-$id $message"
-  ::sta::sta_warn_logged $id $message
-}
-read_sdc $::env(SDC_FILE)
-rename ::sta::sta_warn ""
-rename ::sta::sta_warn_logged ::sta::sta_warn
-if {[llength $sdc_warnings]} {
-  error "reading the SDC raised warnings:\n  [join $sdc_warnings "\n  "]"
-}
+read_constraints $::env(SDC_FILE)
 
 source $platform_dir/setRC.tcl
 # Clock nets will run on M5, which has 19 ohm/um against the platform's 51.

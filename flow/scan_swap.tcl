@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_common.tcl]
 set flow_dir $::env(FLOW_DIR)
 
 read_db $flow_dir/3_pdn.odb
@@ -11,33 +12,6 @@ set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "no net scan_en"
-}
-
-# Clock source of a register, through buffers, inverters and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[$driver getInst] getMaster]
-    switch -regexp [$master getName] {
-      {^ICG}           { set input CLK }
-      {^(BUF|INV|HB)}  { set input A }
-      default          { return "" }
-    }
-    set net [[[$driver getInst] findITerm $input] getNet]
-  }
-  return ""
 }
 
 set swapped {mclk 0 hclk 0}

@@ -99,6 +99,7 @@ module ahb_regs
   logic                 overflow_seen;
 
   logic                 transfer;
+  logic                 transfer_taken;
   logic [3:0]           address_index;
   logic [REGISTERS-1:0] address_select;
   logic                 address_error;
@@ -215,12 +216,23 @@ module ahb_regs
                               !shootdown_refused;
   assign mclk_access = (address_select & (ahb_hwrite ? MCLK_WRITES : MCLK_READS)) != '0;
 
-  // Data phase. These flops have no reset, so that a transfer whose address phase falls
-  // in the last cycles of the synchronized hclk reset is still answered. The master drives
-  // IDLE while hresetn is low, so they settle to READY by themselves. A wait for mclk left
-  // over from before the reset is dropped once it is past its first cycle.
+  // Data phase. The reset holds these flops in READY, except in the cycle after an address
+  // phase, so that a transfer whose address phase falls in the last cycles of the
+  // synchronized hclk reset is still answered. The master drives IDLE while hresetn is low,
+  // so the flops are READY by the time it rises. A wait for mclk left over from before the
+  // reset is dropped once it is past its first cycle.
   always_ff @(posedge hclk) begin
-    case (phase)
+    transfer_taken <= transfer;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (reset && !transfer && !transfer_taken) begin
+      phase <= PHASE_READY;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      data_select <= '0;
+      data_write <= 1'b0;
+    end else case (phase)
       PHASE_ERROR_FIRST: begin
         phase <= PHASE_ERROR_SECOND;
         ahb_hreadyout <= 1'b1;

@@ -1,5 +1,5 @@
 # tonlesap_mmu: the implementation's part of the sign-off configuration
-include = "signoff/tonlesap_mmu.limits.toml"
+include = ["signoff/tonlesap_mmu.limits.toml", "signoff/tonlesap_mmu.sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,30 @@
+# Detailed routing and filler cells
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+read_db $flow_dir/8_grt.odb
+set block [ord::get_db_block]
+
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $reports/drt_violations.rpt -verbose 1
+
+# Filler cells
+# Decap is left out, since cells added after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supply_pins $block
+check_antennas -report_file $reports/drt_antennas.rpt
+
+write_db $flow_dir/9_route.odb
+
+# Picture
+gui::show [join [list \
+  "gui::fit" \
+  "gui::set_display_controls {Nets/Power} visible false" \
+  "gui::set_display_controls {Nets/Ground} visible false" \
+  "gui::set_display_controls {Misc/Instances/Names} visible false" \
+  "save_image -width 1000 $reports/route.png"] "; "] false

@@ -1,0 +1,68 @@
+# Global routing on M2 to M7, with repair on the routed estimates
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+read_db $flow_dir/7_cts.odb
+set block [ord::get_db_block]
+
+read_corner_libraries {slow SS fast FF}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Layers
+# M8 and M9 carry only the power grid.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary $reports/grt_before_repair.rpt
+
+# Repair
+# The mode nets are left free as in the earlier stages.
+set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis $bist_select
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 $bist_select
+
+check_placement -verbose
+global_connect
+check_supply_pins $block
+
+estimate_parasitics -global_routing
+report_timing_summary $reports/grt_timing.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 >> $reports/grt_timing.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 >> $reports/grt_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout >> $reports/grt_timing.rpt
+report_design_area >> $reports/grt_timing.rpt
+
+write_db $flow_dir/8_grt.odb
+
+# Picture
+gui::show [join [list \
+  "gui::fit" \
+  "gui::set_display_controls {Nets/Power} visible false" \
+  "gui::set_display_controls {Nets/Ground} visible false" \
+  "gui::set_display_controls {Misc/Instances/Names} visible false" \
+  "gui::set_display_controls {Heat Maps/Routing Congestion} visible true" \
+  "save_image -width 1000 $reports/grt_congestion.png"] "; "] false
