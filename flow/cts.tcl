@@ -35,7 +35,7 @@ foreach inst [sram_instances $block] {
 # Trees
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # SRAMs on the register tree
 # Each SRAM takes the input net of the leaf buffer nearest its clock pin, one
@@ -102,7 +102,9 @@ set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/Q
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis $bist_select
 repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 75
+# The first pass repairs the worst fifth of the failing endpoints only, which
+# bounds its run time; the rest is left to the routed figures.
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_utilization 75
 # Hold is repaired 10 ps beyond the SDC's own 8 ps, to leave room for the
 # routed parasitics.
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40

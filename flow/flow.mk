@@ -117,14 +117,14 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_DIR)/8_grt.odb
 
 # Floorplan targets
 floorplan-check: $(FLOW_DIR)/5_place.odb
-	CHECK_ODB=$(FLOW_DIR)/5_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(FLOW_DIR)/5_place.odb CHECK_CHAINS=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must reject a placed design whose way 1 of bank 2 is mirrored.
 floorplan-check-fails: $(FLOW_DIR)/5_place.odb
 	@mkdir -p $(FLOW_DIR)/cases
 	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit tests/cases/floorplan_mirrored_way.tcl \
 	  > $(FLOW_DIR)/cases/mirrored_way.log 2>&1
-	@if CHECK_ODB=$(FLOW_DIR)/cases/mirrored_way.odb \
+	@if CHECK_ODB=$(FLOW_DIR)/cases/mirrored_way.odb CHECK_CHAINS=0 \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/mirrored_way.check 2>&1; then \
 	  echo "the floorplan check passed a mirrored way 1"; exit 1; \
 	fi

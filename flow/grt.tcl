@@ -35,7 +35,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -max_utilization 75
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement

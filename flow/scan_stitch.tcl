@@ -12,6 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Scan flops by clock
 set flops {mclk {} hclk {}}
 set partners {}
+set first_stages {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
@@ -20,10 +21,38 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   dict lappend flops $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set name [$inst getName]
-  if {[string first first_stage $name] >= 0} {
-    dict set partners $name [string map {first_stage second_stage} $name]
+  if {[string first first_stage [$inst getName]] >= 0} {
+    lappend first_stages $inst
   }
+}
+
+# A synchronizer's second stage is the flop whose D the first stage drives,
+# through the inverters that the QN outputs bring.
+proc second_stage {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* [[$load getMaster] getName]] && $pin eq "D"} {
+          return $load
+        }
+        if {[regexp {^(INV|BUF)} [[$load getMaster] getName]] && $pin eq "A"} {
+          set output [[$load findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  error "synchronizer [$inst getName] has no second stage"
+}
+foreach inst $first_stages {
+  dict set partners [$inst getName] [[second_stage $inst] getName]
 }
 
 # A synchronizer's first stage is always followed by its own second stage, so
@@ -37,11 +66,7 @@ proc chain_order {members} {
     if {$name in $followers} continue
     lappend ordered [lindex $member 0]
     if {[dict exists $partners $name]} {
-      set follower [$block findInst [dict get $partners $name]]
-      if {$follower eq "NULL"} {
-        error "synchronizer $name has no second stage"
-      }
-      lappend ordered $follower
+      lappend ordered [$block findInst [dict get $partners $name]]
     }
   }
   return $ordered
@@ -81,7 +106,7 @@ proc port_net {name} {
 proc chain_head {name} {
   set net [port_net $name]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set output [[[lindex $loads 0] getInst] findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL"} {
@@ -100,7 +125,7 @@ proc connect_tail {name tail_net} {
   set block [ord::get_db_block]
   set net [port_net $name]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     set old [$input getNet]
     $input disconnect

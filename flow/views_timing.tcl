@@ -6,7 +6,8 @@ set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 
 # One corner a session, since with several loaded the fast model takes the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. The SRAM's typical view serves at every
+# corner, so arcs through the SRAMs are estimates.
 read_db $::env(FLOW_DIR)/final/final.odb
 read_corner_libraries [list $corner [string toupper $corner]]
 read_spef $views_dir/tonlesap_mmu.$corner.spef
