@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 all: check
 
 # What CI runs on every landing
-check: bench mutants coverage floorplan-check floorplan-check-fails stitch-check layout-check-fails early
+check: stitch-check floorplan-check floorplan-check-fails layout-check-fails early bench mutants coverage
 
 bench:
 	$(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/bench

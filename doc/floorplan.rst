@@ -178,4 +178,25 @@ The flow stops on any of these, so CI fails on them:
 
 The second to the fifth were each seen to stop the flow once, on a copy broken on purpose: an SDC naming a register that no longer exists, an SDC with no port delays, an SRAM moved onto its neighbour's halo, and a VDD pin cut from its net. The SLVT count and the placement check have not been seen to fail. The broken copies are not kept, so only the floorplan check below has a failing case that CI repeats.
 
-``make floorplan-check`` then holds the placed design and the flow settings to the targets. It checks the starting utilization (48% within one point) and a placed utilization of at most 58%, the 2:1 die, the SRAM row (order, orientation and channel width of every pair), the keep-out (its size and place, routing blockages on M1 to M3, and no cell, row or supply shape below M4 inside it), the side and layer of every pin and the order of the engines along their edges, and the routing layers (signals up to M7, nothing but supply straps on M8 and M9). ``make floorplan-check-fails`` mirrors way 1 of bank 2 in a copy of the placed design and passes only when the check rejects it.
+``scripts/check_floorplan.tcl`` holds any stage's database and the flow settings to the targets. It checks the starting utilization (48% within one point) and the final one (cells, taps and SRAMs at most 75% of the core, fill and decap left out, since they only take the space that is left), the 2:1 die, the SRAM row (order, orientation and channel width of every pair), the keep-out (its size and place, routing blockages on M1 to M3, and no cell, row, pin, signal wire or supply shape below M4 inside it), the side and layer of every pin and the order of the engines along their edges, the routing layers (signal and clock wires up to M7, nothing but supply straps on M8 and M9), the SLVT share (at most 35% of the logic cells), the scan chains and the instance count. ``make floorplan-check`` runs it on the placed design, ``make stitch-check`` on the stitched one and ``make layout-check`` on the final one. A target that misses and is listed in ``signoff/pending`` under ``layout_TARGET`` is printed as a listed miss; a listed target that no longer misses fails the check.
+
+Each target has a failing case. ``make floorplan-check-fails`` mirrors way 1 of bank 2 in a copy of the placed design, and ``make layout-check-fails`` builds eight more bad copies (a cell and a wire in the keep-out, a signal wire on M8, SLVT above 35%, utilization above 75%, a cut chain, a chain with an hclk flop, a chain that ends on a synchronizer's first stage). Each passes only when the check rejects its copy with the expected message.
+
+Scan chains
+-----------
+
+``flow/scan_swap.tcl`` swaps every mclk and hclk flip-flop for its scan twin before placement, and ``flow/scan_stitch.tcl`` stitches them by location after it. The mclk flops are cut into 23 columns of equal count from west to east, and each column is walked from south to north; the 162 hclk flops make the 24th chain. A synchronizer's first stage is always followed on its chain by its own second stage, so no chain ends on a first stage. The TAP's flops stay off the chains. The ASAP7 scan flop has only an inverted output, so every stage of a chain inverts. ``build/flow/scan_chains.csv`` lists each chain with its length, its first and its last flop.
+
+The chain check in ``scripts/check_floorplan.tcl`` traces every chain from its ``scan_in`` port through the SI pins to its ``scan_out`` port, and fails on a broken chain, a chain that mixes clocks or ends on a first stage, a TAP flop on a chain, a scan flop on no chain, or more than 24 chains. ``make scan-shift`` simulates the final netlist in shift mode and flushes a pattern through every chain.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` builds the trees of mclk, hclk and tck with BUFx4 to BUFx12 buffers, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from a macro tree of their own, well ahead of the flops around them. Each SRAM is then hung on the input net of the leaf buffer nearest its clock pin, one level above its neighbouring flops. The earlier edge helps both the read path and the 50 ps hold at the SRAM inputs, and the address stage has slack to give. ``build/flow/reports/cts_sram_clocks.rpt`` names the net of each SRAM.
+
+After the tree, the SDC is read again with propagated clocks, and setup and hold are repaired at the SS and FF corners together. scan_en and the BIST select are left free during repair, so that the shift and BIST paths get their hold repair too. Hold is repaired to 10 ps beyond the SDC's 8 ps of uncertainty, to leave room for the routed parasitics.
+
+Routing
+-------
+
+``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs on the routed estimates. ``flow/drt.tcl`` routes in detail on the same layers and fills the rows with filler cells; M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.

@@ -52,4 +52,4 @@ Supply enters only from bumps on a 50 um pitch, alternating VDD and VSS, the fir
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, the netlist, SPEF and Liberty at the slow and fast corners, the SDC of each mode, the bump-to-grid map and the IR report at the peak workload into ``build/handoff/``.
+``make final`` writes the routed database, its DEF, netlist and GDS into ``build/flow/final/``. ``make views`` writes the hand-off views into ``build/views/``: the LEF abstract, the netlist, SPEF and Liberty timing models at the SS, TT and FF corners, the SDC of each mode, the bump-to-grid map and the feed points. Each Liberty model is written in a session with only its own corner loaded, from an SDC without a driving cell on the inputs, so that its clock-to-output figures are that corner's own. The SRAM view is typical only, so every figure that rests on it is an estimate, and the platform's extraction rules have one RC set, so the three SPEF files are the same. The IR report at the peak workload comes from the sign-off run (``build/signoff/tonlesap_mmu/ir/``).
