@@ -96,10 +96,11 @@ close $sram_file
 report_timing_summary $reports/cts_before_repair.rpt
 
 # Repair
-# As in placement, scan_en and the BIST select are left free during repair, so
-# that the shift and BIST paths get their hold repair too.
+# The BIST select is left free during repair, so that the BIST paths are
+# repaired with the functional ones. scan_en stays low: the SE pins switch only
+# in shift at 100 MHz, and the SI pins' setup and hold checks in the kit's
+# Liberty do not depend on SE, so the shift paths get their hold repair anyway.
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
-unset_case_analysis [get_ports scan_en]
 unset_case_analysis $bist_select
 repair_design
 # The first pass repairs the worst fifth of the failing endpoints only, which
@@ -108,7 +109,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 20 -max_utilization 75
 # Hold is repaired 10 ps beyond the SDC's own 8 ps, to leave room for the
 # routed parasitics.
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 $bist_select
 
 # Legalization

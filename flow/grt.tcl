@@ -25,9 +25,8 @@ estimate_parasitics -global_routing
 report_timing_summary $reports/grt_before_repair.rpt
 
 # Repair
-# The mode nets are left free as in the earlier stages.
+# The mode nets are held and freed as in the clock tree stage.
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
-unset_case_analysis [get_ports scan_en]
 unset_case_analysis $bist_select
 repair_design
 global_route -start_incremental
@@ -40,7 +39,6 @@ repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 $bist_select
 
 check_placement -verbose

@@ -119,3 +119,105 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement"
+
+# Clock-domain crossings
+
+# Chain ends
+# Outside shift, scan_out carries no functional data. The SDC times the port
+# against mclk only in func and bist, so the hclk chain's last flop shows up as
+# a crossing there.
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.*"]
+to = ["scan_out"]
+reason = "scan_out ends the hclk scan chain and is read by the tester only in shift, with hclk as the shift clock; in functional mode and memory BIST it carries no data"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+to = ["u_reset_ctrl.u_reset_sync.first_stage"]
+modes = ["func"]
+reason = "mrst_n is asynchronous and goes through a two-stage synchronizer in mclk, then the 16-cycle stretch"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_regs.u_reset_sync.first_stage"]
+modes = ["func"]
+reason = "hresetn is asynchronous and goes through a two-stage synchronizer in hclk"
+
+# Memory BIST keeps scan_en low, so the reset synchronizers work as in func.
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n", "hresetn"]
+to = ["u_reset_ctrl.u_reset_sync.first_stage", "u_ahb_regs.u_reset_sync.first_stage"]
+modes = ["bist"]
+reason = "in memory BIST the raw resets reach the same two-stage synchronizers as in functional mode, with the chains off"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP's flip-flops asynchronously so that the TAP clears with tck stopped, as IEEE 1149.1 requires; the TAP is off the scan chains"
+
+# Levels and toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.command_request", "u_ahb_regs.shootdown_request"]
+reason = "command and shootdown requests are levels held until acknowledged, into the register bridge's two-stage synchronizers in mclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.command_acknowledge", "u_reg_bridge.shootdown_acknowledge", "u_reg_bridge.shootdown_running", "u_reg_bridge.shootdown_finished_toggle", "u_reg_bridge.fault_toggle", "u_reg_bridge.overflow_toggle", "u_reset_ctrl.reset"]
+reason = "acknowledgments, the running level, the done and fault toggles and the stretched mclk reset cross as levels into the AHB slave's two-stage synchronizers in hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_select"]
+to = ["u_reset_ctrl.u_bist_sync.first_stage"]
+reason = "the BIST select is a level set through the TAP and held for the whole test, synchronized into mclk by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.fail_status"]
+to = ["u_tap.u_status_sync.first_stage"]
+reason = "BIST done and fail flags are levels held until the select falls, and the fail flags settle two cycles before done; the TAP synchronizes them into tck by two stages"
+
+# Held words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.command_index", "u_ahb_regs.command_data", "u_ahb_regs.shootdown_request_space"]
+to = ["u_reg_bridge.command_index_held", "u_reg_bridge.command_data_held", "u_reg_bridge.shootdown_space"]
+reason = "command index, command data and shootdown space are held in hclk while their request is high; mclk captures them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.command_response", "u_reg_bridge.shootdown_finished_space", "u_reg_bridge.shootdown_space"]
+to = ["u_ahb_regs.response_held", "u_ahb_regs.last_space", "u_ahb_regs.shootdown_request_space"]
+reason = "the command response, the finished space and the running space are held in mclk; hclk captures them on the synchronized acknowledge, done toggle and running level"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes only ahb_haddr[7:0]; ahb_hsel selects it"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "bursts are taken as a series of single transfers, and ahb_hburst and ahb_hprot are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only ahb_htrans[1] is decoded: NONSEQ and SEQ are served alike, and IDLE and BUSY get a zero-wait OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable field above bit 17"
+
+[[allow]]
+what = "unread_input"
+names = ["ptw_fill_data[0]", "ptw_fill_data[1]", "ptw_fill_data[2]", "ptw_fill_data[3]", "ptw_fill_data[4]", "ptw_fill_data[5]", "ptw_fill_data[6]", "ptw_fill_data[7]", "ptw_fill_data[8]", "ptw_fill_data[9]", "ptw_fill_data[10]", "ptw_fill_data[11]", "ptw_fill_data[12]", "ptw_fill_data[13]", "ptw_fill_data[14]", "ptw_fill_data[15]", "ptw_fill_data[16]", "ptw_fill_data[17]", "ptw_fill_data[18]", "ptw_fill_data[19]", "ptw_fill_data[20]", "ptw_fill_data[21]", "ptw_fill_data[22]", "ptw_fill_data[23]", "ptw_fill_data[24]"]
+reason = "bits 24:0 of the fill are reserved and ignored"
