@@ -8,6 +8,9 @@ export TMPDIR := /tmp
 
 all: check
 
+include flow/flow.mk
+include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk
+
 # What CI runs on every landing
 check: stitch-check floorplan-check floorplan-check-fails layout-check-fails early bench mutants coverage
 
@@ -37,7 +40,8 @@ sources-check: $(FLOW_DIR)/3_pdn.odb
 	  || { echo "signoff/tonlesap_mmu.sources.toml differs from the built grid's feed points: run make sources"; exit 1; }
 
 # The whole sign-off: the flow to GDS, the views, the command and the own scripts
-own-checks: layout-check layout-check-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-fails
+own-checks: layout-check layout-check-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-fails \
+  final-gds-check-fails views-model-check-fails
 
 signoff: final views sources-check
 	$(SIGNOFF) -j $(THREADS) --out build/signoff/tonlesap_mmu; status=$$?; \
@@ -46,5 +50,3 @@ signoff: final views sources-check
 clean:
 	rm -rf build/flow build/signoff build/model build/views
 
-include flow/flow.mk
--include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk
