@@ -130,7 +130,7 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 scheme = "other"
 from = ["u_ahb_regs.*"]
 to = ["scan_out"]
-reason = "scan_out ends the hclk scan chain and is read by the tester only in shift, with hclk as the shift clock; in functional mode and memory BIST it carries no data"
+reason = "scan_out ends the hclk scan chain and is read by the tester only in shift, with hclk as the shift clock, so in functional mode and memory BIST it carries no data"
 
 # Raw resets
 [[crossing]]
@@ -158,7 +158,7 @@ reason = "in memory BIST the raw resets reach the same two-stage synchronizers a
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n resets the TAP's flip-flops asynchronously so that the TAP clears with tck stopped, as IEEE 1149.1 requires; the TAP is off the scan chains"
+reason = "trst_n resets the TAP flip-flops asynchronously, so that the TAP and the BIST select clear with tck stopped as IEEE 1149.1 requires, and the TAP is off the scan chains"
 
 # Levels and toggles
 [[crossing]]
@@ -181,26 +181,26 @@ reason = "the BIST select is a level set through the TAP and held for the whole 
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.fail_status"]
 to = ["u_tap.u_status_sync.first_stage"]
-reason = "BIST done and fail flags are levels held until the select falls, and the fail flags settle two cycles before done; the TAP synchronizes them into tck by two stages"
+reason = "BIST done and fail flags are levels held until the select falls, and the fail flags settle two cycles before done, so the TAP samples them through two-stage synchronizers in tck"
 
 # Held words
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.command_index", "u_ahb_regs.command_data", "u_ahb_regs.shootdown_request_space"]
 to = ["u_reg_bridge.command_index_held", "u_reg_bridge.command_data_held", "u_reg_bridge.shootdown_space"]
-reason = "command index, command data and shootdown space are held in hclk while their request is high; mclk captures them only once the synchronized request is seen"
+reason = "command index, command data and shootdown space are held in hclk while their request is high, and mclk captures them only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.command_response", "u_reg_bridge.shootdown_finished_space", "u_reg_bridge.shootdown_space"]
 to = ["u_ahb_regs.response_held", "u_ahb_regs.last_space", "u_ahb_regs.shootdown_request_space"]
-reason = "the command response, the finished space and the running space are held in mclk; hclk captures them on the synchronized acknowledge, done toggle and running level"
+reason = "the command response, the finished space and the running space are held in mclk, and hclk captures them on the synchronized acknowledge, done toggle and running level"
 
 # Unread inputs
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
-reason = "the slave decodes only ahb_haddr[7:0]; ahb_hsel selects it"
+reason = "the slave decodes only ahb_haddr[7:0], and the interconnect selects it with ahb_hsel"
 
 [[allow]]
 what = "unread_input"
@@ -210,7 +210,7 @@ reason = "bursts are taken as a series of single transfers, and ahb_hburst and a
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
-reason = "only ahb_htrans[1] is decoded: NONSEQ and SEQ are served alike, and IDLE and BUSY get a zero-wait OKAY"
+reason = "bursts are taken as single transfers, so NONSEQ and SEQ are served alike and only ahb_htrans[1] is decoded, while IDLE and BUSY get a zero-wait OKAY"
 
 [[allow]]
 what = "unread_input"
@@ -220,4 +220,4 @@ reason = "no register has a writable field above bit 17"
 [[allow]]
 what = "unread_input"
 names = ["ptw_fill_data[0]", "ptw_fill_data[1]", "ptw_fill_data[2]", "ptw_fill_data[3]", "ptw_fill_data[4]", "ptw_fill_data[5]", "ptw_fill_data[6]", "ptw_fill_data[7]", "ptw_fill_data[8]", "ptw_fill_data[9]", "ptw_fill_data[10]", "ptw_fill_data[11]", "ptw_fill_data[12]", "ptw_fill_data[13]", "ptw_fill_data[14]", "ptw_fill_data[15]", "ptw_fill_data[16]", "ptw_fill_data[17]", "ptw_fill_data[18]", "ptw_fill_data[19]", "ptw_fill_data[20]", "ptw_fill_data[21]", "ptw_fill_data[22]", "ptw_fill_data[23]", "ptw_fill_data[24]"]
-reason = "bits 24:0 of the fill are reserved and ignored"
+reason = "bits 24:0 of the fill word are reserved and ignored"
