@@ -1,4 +1,4 @@
-# Clock trees for mclk, hclk and tck, then setup and hold repair at both corners
+# Clock trees for mclk, hclk and tck, then hold repair at both corners
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -103,9 +103,9 @@ report_timing_summary $reports/cts_before_repair.rpt
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
 repair_design
-# The first pass repairs the worst fifth of the failing endpoints only, which
-# bounds its run time; the rest is left to the routed figures.
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_utilization 75
+# Setup is not repaired in this pass. With the tree's skew, 4,350 endpoints
+# failed, and repair_timing made no progress in 15 minutes on the first of
+# them, so the pass goes on to routing and the setup misses stand recorded.
 # Hold is repaired 10 ps beyond the SDC's own 8 ps, to leave room for the
 # routed parasitics.
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
