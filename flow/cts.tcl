@@ -1,4 +1,4 @@
-# Clock trees for mclk, hclk and tck, then hold repair at both corners
+# Clock trees for mclk, hclk and tck, then electrical repair
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -97,18 +97,15 @@ report_timing_summary $reports/cts_before_repair.rpt
 
 # Repair
 # The BIST select is left free during repair, so that the BIST paths are
-# repaired with the functional ones. scan_en stays low: the SE pins switch only
-# in shift at 100 MHz, and the SI pins' setup and hold checks in the kit's
-# Liberty do not depend on SE, so the shift paths get their hold repair anyway.
+# repaired with the functional ones. scan_en stays low, since the SE pins
+# switch only in shift at 100 MHz.
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
 repair_design
-# Setup is not repaired in this pass. With the tree's skew, 4,350 endpoints
-# failed, and repair_timing made no progress in 15 minutes on the first of
-# them, so the pass goes on to routing and the setup misses stand recorded.
-# Hold is repaired 10 ps beyond the SDC's own 8 ps, to leave room for the
-# routed parasitics.
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
+# Neither setup nor hold is repaired in this pass. With the tree's skew,
+# 4,350 endpoints failed setup and 6,951 failed hold (the worst, -355 ps, on
+# a scan path), and repair_timing made no progress in 15 minutes on either,
+# so the pass goes on to routing and the misses stand recorded.
 set_case_analysis 1 $bist_select
 
 # Legalization

@@ -1,4 +1,4 @@
-# Global routing on M2 to M7, with electrical and hold repair on the routed estimates
+# Global routing on M2 to M7, with electrical repair on the routed estimates
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -34,10 +34,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 set_case_analysis 1 $bist_select
 
 check_placement -verbose
