@@ -8,8 +8,8 @@ set reports $flow_dir/reports
 read_db $flow_dir/8_grt.odb
 set block [ord::get_db_block]
 
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $reports/drt_violations.rpt -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/drt_violations.rpt -verbose 1
 
 # Filler cells
 # Decap is left out, since cells added after routing can break spacing to wires.
