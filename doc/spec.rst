@@ -243,9 +243,14 @@ Each is ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge on M4, clock t
 Floorplan and sizes
 -------------------
 
-The die is a 2:1 rectangle sized for 48% starting utilization, 365.04 x 182.52 um with the present netlist. The ten SRAMs stand upright in one row across the middle, each bank a mirrored pair whose pins face a 20 um channel that holds the bank's pipeline, with the replay queue and fault buffer as a pair at the west end. Engines 0 to 7 enter on the north edge and 8 to 15 on the south edge, the walker and invalidate bus on the west and the AHB slave, scan and TAP on the east. The thermal-sensor keep-out, 20 x 20 um, sits in the north band 35 um east of the die centre. The derivation of every size, the pin plan, the power grid and the bump map are in the floorplan page (doc/floorplan.rst).
+The die is a 2:1 rectangle sized for 48% starting utilization, 369.36 x 184.68 um (68,213 um2) with the frozen RTL in run r04, around a core of 365.04 x 180.36 um. The ten SRAMs stand upright in one row across the middle, each bank a mirrored pair whose pins face a 20 um channel that holds the bank's pipeline, with the replay queue and fault buffer as a pair at the west end. Engines 0 to 7 enter on the north edge and 8 to 15 on the south edge, the walker and invalidate bus on the west and the AHB slave, scan and TAP on the east. The thermal-sensor keep-out, 20 x 20 um, sits in the north band 35 um east of the die centre. The derivation of every size, the pin plan, the power grid and the bump map are in the floorplan page (doc/floorplan.rst).
 
-``REQ_BUFFER_DEPTH`` is 2. The first synthesis gave 130,800 instances, with 19,000 registers, against the estimate of about 50,000, and one entry of every port's buffer moves the count by about 4,500 either way. Depth 1 would save 3% of the instances but leaves the workload at 3.960 lookups a cycle against the limit of 3.95, so we keep 2. The present netlist has 137,209 instances. The run records in ``runs/`` give the counts of each run.
+``REQ_BUFFER_DEPTH`` is 2. The first synthesis gave 130,800 instances, with 19,000 registers, against the estimate of about 50,000, and one entry of every port's buffer moves the count by about 4,500 either way. Depth 1 would save 3% of the instances but leaves the workload at 3.960 lookups a cycle against the limit of 3.95, so we keep 2. The netlist of the frozen RTL has 137,326 instances after synthesis and 145,548 after placement and scan stitching (run r04). The run records in ``runs/`` give the counts of each run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f532afc, the last change that the first full pass (run r04) called for: the AHB slave's data-phase flops take the synchronized hclk reset, so that no control output is unknown after reset in a four-state simulation of the netlist. The setup and hold misses of r04 come from the clock tree's skew, since the same netlist placed with ideal clocks reached -44.5 ps, so they are left to the flow. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Test
 ----
