@@ -41,13 +41,7 @@ global_connect
 check_supply_pins $block
 
 estimate_parasitics -global_routing
-report_timing_summary $reports/grt_timing.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 >> $reports/grt_timing.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -digits 1 >> $reports/grt_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout >> $reports/grt_timing.rpt
-report_design_area >> $reports/grt_timing.rpt
+report_stage_timing $reports/grt_timing.rpt
 
 write_db $flow_dir/8_grt.odb
 

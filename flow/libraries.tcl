@@ -41,3 +41,14 @@ proc report_timing_summary {file} {
   report_worst_slack -min -digits 1 >> $file
   report_tns -min -digits 1 >> $file
 }
+
+# A stage's closing report: the summary, the worst paths and the electrical misses
+proc report_stage_timing {file} {
+  report_timing_summary $file
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+  report_design_area >> $file
+}

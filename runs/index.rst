@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each flow run that decided something. Timing is at SS in func mode, with 5% OCV and the specification's uncertainty; before the clock tree the clocks are ideal. Hold is at the same corner until the tree exists; r02 and r03 did not report it. Area is standard-cell area without the SRAMs.
+One row for each flow run that decided something. Timing is at SS in func mode, with 5% OCV and the specification's uncertainty; before the clock tree the clocks are ideal. Hold is at the same corner until the tree exists; r02 and r03 did not report it. From r04 on, the flow's figures are over SS and FF together, with propagated clocks and parasitics estimated from global routing. Area is standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - 19,313
      - ``r02_r03_timing_pass.rst``
+   * - r04
+     - f532afc
+     - global route (detailed route stopped)
+     - -736.0
+     - -464.9
+     - -393.5
+     - 0
+     - 72,357 after the first pass
+     - 19,896
+     - ``r04_first_full_pass.rst``

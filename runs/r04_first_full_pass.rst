@@ -1,11 +1,11 @@
 r04: first pass through the clock tree, routing and GDS
 =======================================================
 
-r04 takes the RTL of commit f532afc through every stage of the flow: synthesis, floorplan, power grid, scan swap, placement, scan stitching, clock trees, global and detailed routing, the final stage and GDS, and then the whole sign-off run. The pass was run to give every check a figure, not to close timing, and it is dirty in the ways listed below. All stages ran with ``make route`` at 8 threads, detailed routing at 12.
+r04 takes the RTL of commit f532afc through every stage of the flow: synthesis, floorplan, power grid, scan swap, placement, scan stitching, clock trees, global and detailed routing, the final stage and GDS, and then the whole sign-off run. The pass was run to give every check a figure, not to close timing, and it is dirty in the ways listed below. It reached global routing; detailed routing did not finish. All stages ran with ``make route`` at 8 threads, detailed routing at 12.
 
-.. image:: r04_route.png
+.. image:: r04_grt.png
 
-The picture shows the routed die, without the supply nets.
+The picture shows the globally routed die, without the supply nets. The band south of the row's western SRAMs carries the most wire.
 
 What changed before the run
 ---------------------------
@@ -55,3 +55,59 @@ Global routing ended with no overflow after 18 extra iterations (16 minutes), us
    M7             1121960         63024            5.62%             0 /  0 /  0
    Total          8423058       2461759           29.23%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 1716512 um
+
+Detailed routing did not finish. Its first pass over the die took 47 minutes on 12 threads and left 72,357 violations, and the router's memory reached 47.8 GB, the whole of the machine's 48 GB, so the second pass ran on swap. We stopped it 10 minutes into the second pass, at 20% of the die with no fewer violations, since it could not end in time for a sign-off run in this session. The next pass must route with fewer threads and a lower memory peak. From the first pass's pace we expect detailed routing alone to take about three hours at this size.
+
+.. code-block:: text
+
+   Completing 100% with 56318 violations.
+   [INFO DRT-0199]   Number of violations = 72357.
+   [INFO DRT-0267] cpu time = 08:32:52, elapsed time = 00:46:44, memory = 45247.11 (MB), peak = 47787.58 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 20% with 72357 violations.
+
+Sign-off run s01
+----------------
+
+With no detailed routing, we ran the final stage on the globally routed database (``make final FINAL_INPUT=build/flow/8_grt.odb``, one minute) and the whole sign-off on it, ``signoff run signoff/tonlesap_mmu.toml -j 12 --record``, so that every check that does not need routed wires has a figure. The run took about RUNTIME_PLACEHOLDER. Its verdict is SIGNOFF OPEN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in s01
+   * - lock, design, bench, size, coverage
+     - pass (bench 17 of 17, coverage 3 of 3)
+   * - gatesim
+     - pass, all twelve runs on the synthesized and the final netlist from three random starts and from all ones, memory BIST included
+   * - equiv
+     - pass, final netlist against the synthesized one, with scan_en at 0
+   * - rtl
+     - RTL_RESULT_PLACEHOLDER
+   * - structure, crossings
+     - pass (71 unread inputs listed, 15 crossings judged)
+   * - placement, macros, grid, antenna
+     - pass (the kit has no antenna rules)
+   * - drc
+     - pass on 141 of the die's 703 windows, without signal wires
+   * - mutants
+     - 24 of 30 over all modules (bar 26); the control draw passes
+   * - routing
+     - 143,357 of 143,429 signal nets open
+   * - lvs
+     - the same opens, and 36,398 n-wells that reach no tap, since filler cells are placed only after detailed routing
+   * - parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, power, ir
+     - cannot run: extraction finds no routed net
+
+Each check that failed stands in ``signoff/pending`` with its figure. Those that passed had their rows removed, so they now count at every run. The early run on the placed database (``make early``) passes all its checks.
+
+What failed or went unchecked
+-----------------------------
+
+- Detailed routing, and with it every figure that needs extracted parasitics: timing at every corner, clock and electrical checks, power and IR drop at the peak workload.
+- Timing repair after the clock tree. The tree builder's separate tree for the clock gates and its balancing leave about 200 ps of skew, which is the first thing to fix.
+- The SRAM clock hookup: the nearest leaf buffer was too far for banks 2 and 3, which breaks the clock slew limit.
+- The scan stitching orders flops by place only, so a chain's neighbours can sit on different branches of the tree; the worst hold miss is on such a scan path.
+- The func SDC times ``scan_in[23]`` against mclk, though its chain runs on hclk.
+- The hand-off views (``make views``) were not built from this database.
+- The layout check's reading of ``signoff/pending`` was seen to fail once, on a row for a target that did not miss (the SLVT share); that case is not yet a make target.

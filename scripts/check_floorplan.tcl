@@ -518,37 +518,7 @@ dict for {layer count} $supply_on {
 }
 
 # Scan chains
-# A net is followed back through buffers and inverters, and for clocks also
-# through clock gates, to a port or to the output pin that drives it.
-proc source_of {net passes} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return {none}
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return {none}
-    }
-    set inst [$driver getInst]
-    set input ""
-    dict for {pattern pin} $passes {
-      if {[regexp $pattern [[$inst getMaster] getName]]} {
-        set input $pin
-        break
-      }
-    }
-    if {$input eq ""} {
-      return [list pin [$inst getName] [[$driver getMTerm] getName]]
-    }
-    set net [[$inst findITerm $input] getNet]
-  }
-  return {none}
-}
+source [file join [file dirname [info script]] net_source.tcl]
 set buffer_passes {{^(BUF|INV|HB)} A}
 set clock_passes {{^ICG} CLK {^(BUF|INV|HB)} A}
 

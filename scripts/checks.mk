@@ -3,6 +3,7 @@
 FLOW_DIR ?= build/flow
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 CHECK_SCRIPT := scripts/check_floorplan.tcl
+CHECK_SCRIPT_FILES := $(CHECK_SCRIPT) scripts/net_source.tcl
 CHECK_CASES := $(FLOW_DIR)/cases
 
 .PHONY: layout-check stitch-check layout-check-fails
@@ -22,13 +23,13 @@ CHECK_PLACED := $(FLOW_DIR)/5_place.odb
 CHECK_STITCHED := $(FLOW_DIR)/6_stitch.odb
 
 # Checks of the two source databases, which may fail for their own reasons
-$(CHECK_CASES)/source_place.check: $(CHECK_PLACED) $(CHECK_SCRIPT)
+$(CHECK_CASES)/source_place.check: $(CHECK_PLACED) $(CHECK_SCRIPT_FILES)
 	@mkdir -p $(@D)
 	@CHECK_ODB=$< CHECK_CHAINS=0 CHECK_REPORT=$(@:.check=.rpt) $(CHECK_OPENROAD) $(CHECK_SCRIPT) > $@.new 2>&1 || true
 	@grep -q '^layout check: ' $@.new || { cat $@.new; echo "the layout check did not finish on $<"; exit 1; }
 	@mv $@.new $@
 
-$(CHECK_CASES)/source_stitch.check: $(CHECK_STITCHED) $(CHECK_SCRIPT)
+$(CHECK_CASES)/source_stitch.check: $(CHECK_STITCHED) $(CHECK_SCRIPT_FILES)
 	@mkdir -p $(@D)
 	@CHECK_ODB=$< CHECK_CHAINS=1 CHECK_REPORT=$(@:.check=.rpt) $(CHECK_OPENROAD) $(CHECK_SCRIPT) > $@.new 2>&1 || true
 	@grep -q '^layout check: ' $@.new || { cat $@.new; echo "the layout check did not finish on $<"; exit 1; }

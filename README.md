@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Placed design, run r04](runs/r04_place.png)
 
-The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) through synthesis, floorplan, power grid, scan, placement, scan stitching, clock trees and global routing; `runs/r04_first_full_pass.rst` records it and what it left open. Every check of `signoff` that needs a routed database stands open in `signoff/pending` with its reason. Figures below are from run r04 unless stated.
+The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) through synthesis, floorplan, power grid, scan, placement, scan stitching, clock trees and global routing; detailed routing did not finish (72,357 violations after its first pass, with the router at the machine's 48 GB). The whole sign-off run s01 on the globally routed database gives SIGNOFF OPEN: every check that does not need routed wires passes except mutants, and every miss stands in `signoff/pending` with its figure. `runs/r04_first_full_pass.rst` records the run and what it left open. Figures below are from r04 and s01 unless stated.
 
 ## Targets
 
@@ -24,24 +24,29 @@ The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) t
 | global routing overflow | none | 0 on M2 to M7 | r04 |
 | keep-out, pin sides, SRAM orientation, routing layers | as planned | pass | `make stitch-check`, r04 |
 | no control output unknown after reset | four-state simulation | passes on RTL and on the synthesized netlist | `make xcheck`, `make xcheck-netlist` |
-| memory BIST | passes in simulation on the final netlist | passes in gate simulation on the stitched netlist (4 starts each) | `signoff --only gatesim` on 6_stitch.odb |
-| static IR drop at the peak workload | at most 2.4% | not run | |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not run: no routed database yet | |
+| memory BIST | passes in simulation on the final netlist | passes in gate simulation on the netlist of the globally routed database, from 4 starts | sign-off `gatesim`, s01 |
+| static IR drop at the peak workload | at most 2.4% | not run: needs extracted parasitics | sign-off `ir`, s01 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | SIGNOFF OPEN: no detailed routing, so routing, LVS, extraction, timing, power and IR stay open; DRC passes on 141 of 703 windows without signal wires | s01 |
 
-The bench passes `signoff run --only lock,design,bench` (17 of 17 items), coverage passes (lines 98.8%, branches 96.4%), and mutants catch 24 of 30 over all modules (bar 26), which stands in `signoff/pending`.
+In s01 the bench passes (17 of 17 items), coverage, gate simulation, equivalence, structure, crossings, placement, macros and the grid pass, and mutants catch 24 of 30 over all modules (bar 26), which stands in `signoff/pending`.
 
 The instance count is 2.7 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
 
 ## Using it
 
-Tools: the machine's `signoff` command, which is the project's sign-off and the only judge of it; OpenROAD and OpenROAD-flow-scripts; Yosys with `read_slang`; Verilator; rumur (Debian package, for `make model`); jq.
+Tools: the machine's `signoff` command, which is the project's sign-off and the only judge of it; OpenROAD and OpenROAD-flow-scripts; Yosys with `read_slang`; Verilator; Icarus Verilog (for `make xcheck`); KLayout with its Python module (for the GDS); rumur (Debian package, for `make model`); jq.
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs: bench, mutants, the flow through placement, the floorplan check and its failing case, and the early sign-off run |
+| `make check` | what CI runs: bench, mutants and coverage; the flow through scan stitching; the layout checks on the placed and the stitched design with their failing cases; the early sign-off run |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/flow/` |
+| `make place`, `make stitch`, `make cts`, `make grt`, `make route` | the flow up to that stage into `build/flow/`, each stage saving a database and rerun only when its inputs' content changes |
+| `make final`, `make views` | the final database, netlist and GDS; the hand-off views in `build/views/` |
+| `make signoff` | the flow to GDS, the views, the whole `signoff run` in every mode and corner, then the project's own scripts (`own-checks`) |
+| `make layout-check`, `make scan-shift`, `make xcheck`, `make xcheck-netlist` | the own scripts: layout targets, the scan shift simulation of every chain, the four-state simulation after reset; each has a `-fails` target that must see it fail |
 | `make model` | the two Murphi models of the protocol (outside CI) |
+
+The own scripts stand in for what `signoff` does not measure. A target that misses stands in `signoff/pending` under a key without a colon, such as `layout_instances`.
 
 `build/` is a scratch folder and can be a link to a larger disk.
 
