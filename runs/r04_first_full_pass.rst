@@ -69,7 +69,7 @@ Detailed routing did not finish. Its first pass over the die took 47 minutes on 
 Sign-off run s01
 ----------------
 
-With no detailed routing, we ran the final stage on the globally routed database (``make final FINAL_INPUT=build/flow/8_grt.odb``, one minute) and the whole sign-off on it, ``signoff run signoff/tonlesap_mmu.toml -j 12 --record``, so that every check that does not need routed wires has a figure. The run took about RUNTIME_PLACEHOLDER. Its verdict is SIGNOFF OPEN:
+With no detailed routing, we ran the final stage on the globally routed database (``make final FINAL_INPUT=build/flow/8_grt.odb``, one minute) and the whole sign-off on it, ``signoff run signoff/tonlesap_mmu.toml -j 12 --record``, so that every check that does not need routed wires has a figure. The run took 69 minutes, 63 of them in the check ``rtl``. It ended SIGNOFF FAIL only because nine checks passed under rows of ``signoff/pending`` that still called them open; with those rows removed, what is left is open:
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ With no detailed routing, we ran the final stage on the globally routed database
    * - equiv
      - pass, final netlist against the synthesized one, with scan_en at 0
    * - rtl
-     - RTL_RESULT_PLACEHOLDER
+     - open: 32 outputs (``ahb_hrdata``) and 64 registers differ, 12,813 registers unmatched; every differing register is in the AHB slave's data phase, which synthesis recoded one-hot. The same netlist passes gate simulation and ``equiv``, so we suspect the check cannot match the recoded phase, which is not yet shown
    * - structure, crossings
      - pass (71 unread inputs listed, 15 crossings judged)
    * - placement, macros, grid, antenna
@@ -110,4 +110,6 @@ What failed or went unchecked
 - The scan stitching orders flops by place only, so a chain's neighbours can sit on different branches of the tree; the worst hold miss is on such a scan path.
 - The func SDC times ``scan_in[23]`` against mclk, though its chain runs on hclk.
 - The hand-off views (``make views``) were not built from this database.
+- The check ``rtl`` on the AHB slave's data phase (above).
+- ``runs/signoff.csv`` is written by this run's ``--record``, so its wire length of 0 belongs to the unrouted database; the next whole run records again.
 - The layout check's reading of ``signoff/pending`` was seen to fail once, on a row for a target that did not miss (the SLVT share); that case is not yet a make target.

@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Placed design, run r04](runs/r04_place.png)
 
-The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) through synthesis, floorplan, power grid, scan, placement, scan stitching, clock trees and global routing; detailed routing did not finish (72,357 violations after its first pass, with the router at the machine's 48 GB). The whole sign-off run s01 on the globally routed database gives SIGNOFF OPEN: every check that does not need routed wires passes except mutants, and every miss stands in `signoff/pending` with its figure. `runs/r04_first_full_pass.rst` records the run and what it left open. Figures below are from r04 and s01 unless stated.
+The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) through synthesis, floorplan, power grid, scan, placement, scan stitching, clock trees and global routing; detailed routing did not finish (72,357 violations after its first pass, with the router at the machine's 48 GB). The whole sign-off run s01 on the globally routed database gives SIGNOFF OPEN: every check that does not need routed wires passes except mutants (24 of 30) and `rtl` (the AHB slave's data phase, which synthesis recoded, is not matched to the RTL), and every miss stands in `signoff/pending` with its figure. `runs/r04_first_full_pass.rst` records the run and what it left open. Figures below are from r04 and s01 unless stated.
 
 ## Targets
 
@@ -28,7 +28,7 @@ The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) t
 | static IR drop at the peak workload | at most 2.4% | not run: needs extracted parasitics | sign-off `ir`, s01 |
 | sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | SIGNOFF OPEN: no detailed routing, so routing, LVS, extraction, timing, power and IR stay open; DRC passes on 141 of 703 windows without signal wires | s01 |
 
-In s01 the bench passes (17 of 17 items), coverage, gate simulation, equivalence, structure, crossings, placement, macros and the grid pass, and mutants catch 24 of 30 over all modules (bar 26), which stands in `signoff/pending`.
+In s01 the bench passes (17 of 17 items), coverage, gate simulation, equivalence with the synthesized netlist, structure, crossings, placement, macros and the grid pass, and mutants catch 24 of 30 over all modules (bar 26), which stands in `signoff/pending`.
 
 The instance count is 2.7 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
 
