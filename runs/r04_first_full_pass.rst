@@ -110,6 +110,7 @@ What failed or went unchecked
 - The scan stitching orders flops by place only, so a chain's neighbours can sit on different branches of the tree; the worst hold miss is on such a scan path.
 - The func SDC times ``scan_in[23]`` against mclk, though its chain runs on hclk.
 - The hand-off views (``make views``) were not built from this database.
+- The own scripts on the final netlist of this database: ``make scan-shift`` passes on all 24 chains (1,140 shift cycles), but ``make xcheck-netlist`` fails with 20 outputs unknown. Eighteen are ``scan_out`` bits, whose chains end on data flops without reset, so they stay unknown with ``scan_en`` low; the other two are ``ahb_hreadyout`` and ``ahb_hresp`` on the first hclk edge only, before the synchronized reset is asserted, because the new ``transfer_taken`` flop has no reset. The synthesized netlist passes. Both stand in ``signoff/pending`` as ``xcheck_netlist``.
 - The check ``rtl`` on the AHB slave's data phase (above).
 - ``runs/signoff.csv`` is written by this run's ``--record``, so its wire length of 0 belongs to the unrouted database; the next whole run records again.
 - The layout check's reading of ``signoff/pending`` was seen to fail once, on a row for a target that did not miss (the SLVT share); that case is not yet a make target.
