@@ -20,10 +20,10 @@ The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) t
 | starting utilization | 48% | 47.62% (die 369.36 x 184.68 um, 68,213 um2) | r04 floorplan |
 | final utilization | at most 75% (cells, taps, SRAMs) | 50.62% after stitching | `make stitch-check`, r04 |
 | SLVT share | at most 35% of logic cells | 6.50% | `make stitch-check`, r04 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 162 to 844 flops; shift simulation passes on every chain | `make stitch-check`, `make scan-shift` |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 162 to 844 flops; shift simulation passes on every chain of the final netlist | `make stitch-check`, `make scan-shift`, r04 |
 | global routing overflow | none | 0 on M2 to M7 | r04 |
 | keep-out, pin sides, SRAM orientation, routing layers | as planned | pass | `make stitch-check`, r04 |
-| no control output unknown after reset | four-state simulation | passes on RTL and on the synthesized netlist | `make xcheck`, `make xcheck-netlist` |
+| no control output unknown after reset | four-state simulation | passes on RTL and on the synthesized netlist; on the final netlist 20 outputs are unknown (18 `scan_out` bits, and the AHB ready and response on the first hclk edge): **missed**, listed | `make xcheck`, `make xcheck-netlist`, r04 |
 | memory BIST | passes in simulation on the final netlist | passes in gate simulation on the netlist of the globally routed database, from 4 starts | sign-off `gatesim`, s01 |
 | static IR drop at the peak workload | at most 2.4% | not run: needs extracted parasitics | sign-off `ir`, s01 |
 | sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | SIGNOFF OPEN: no detailed routing, so routing, LVS, extraction, timing, power and IR stay open; DRC passes on 141 of 703 windows without signal wires | s01 |
