@@ -8,15 +8,20 @@ set reports $flow_dir/reports
 read_db $flow_dir/8_grt.odb
 set block [ord::get_db_block]
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/drt_violations.rpt -verbose 1
-
-# Filler cells
-# Decap is left out, since cells added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler cells go in before routing, so that every gap in a row carries the
+# n-well on to a tap cell and the router sees the final cell rows. The placer
+# fills next to each cell with the filler of the same threshold voltage, so
+# all three flavours are offered. Decap is left out.
+filler_placement [concat {*}[lmap vt $vt_flavours {
+  list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
 check_placement -verbose
 global_connect
 check_supply_pins $block
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/drt_violations.rpt -verbose 1
+
 check_antennas -report_file $reports/drt_antennas.rpt
 
 write_db $flow_dir/9_route.odb

@@ -3,7 +3,7 @@
 FLOW_DIR     := build/flow
 FLOW_STAMPS  := $(FLOW_DIR)/stamps
 FLOW_THREADS := 8
-ROUTE_THREADS := 12
+ROUTE_THREADS := 10
 DESIGN_JSON  ?= design.json
 FLOW_RTL     := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC     := constraints/func.sdc
