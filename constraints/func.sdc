@@ -30,7 +30,20 @@ source [file join [file dirname [info script]] crossings.sdc]
 # Scan ports
 # Outside shift the scan inputs only reach SI pins, whose checks scan_en turns
 # off, so we keep the engine budget on them for the sake of a clean setup check.
-set_input_delay {*}$mclk_edge -max 500 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$mclk_edge -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$mclk_edge -max 500 [get_ports scan_out*]
-set_output_delay {*}$mclk_edge -min 0 [get_ports scan_out*]
+# Chains 0 to 22 run on mclk and chain 23 on hclk (the stitching stage's
+# order), so each chain's ports are timed against its own clock, with the AHB
+# budget on the hclk one.
+set mclk_scan_in {}
+set mclk_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend mclk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend mclk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$mclk_edge -max 500 [concat [get_ports scan_en] $mclk_scan_in]
+set_input_delay {*}$mclk_edge -min 0 [concat [get_ports scan_en] $mclk_scan_in]
+set_output_delay {*}$mclk_edge -max 500 $mclk_scan_out
+set_output_delay {*}$mclk_edge -min 0 $mclk_scan_out
+set_input_delay {*}$hclk_edge -max 1000 [get_ports {scan_in[23]}]
+set_input_delay {*}$hclk_edge -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$hclk_edge -max 1000 [get_ports {scan_out[23]}]
+set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[23]}]
