@@ -189,16 +189,19 @@ module tonlesap_mmu_xcheck;
     if (tap_shifting)
       note(TDO, tdo, "rising tck");
 
-  // The mclk logic resets within 4 cycles of mrst_n falling and ahb_irq is
-  // low from the second hclk edge, so checking starts a little later.
+  // The mclk logic resets within 4 cycles of mrst_n falling, and the hclk
+  // flops take their reset values at the third hclk edge, two synchronizer
+  // stages on. The flags are set without blocking, so that the checks at that
+  // same edge still see them low whatever order the simulator picks, and the
+  // first check is on the following falling edge.
   initial begin
     repeat (6) @(posedge mclk);
-    mclk_armed = 1'b1;
+    mclk_armed <= 1'b1;
   end
 
   initial begin
     repeat (3) @(posedge hclk);
-    hclk_armed = 1'b1;
+    hclk_armed <= 1'b1;
   end
 
   // Reset release, a quarter period after an edge
