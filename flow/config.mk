@@ -20,5 +20,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # takes the first -period in the SDC text, whatever clock that is.
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+# The state machines keep their RTL encoding. Recoded one-hot, the AHB slave's
+# data phase had codes that never returned to READY, which the RTL's default
+# branch does, and the netlist no longer matched the RTL from every start.
+export SYNTH_ARGS             = -noabc -nofsm
 export SYNTH_HIERARCHICAL     = 0
