@@ -1,4 +1,4 @@
-# Scan stitching by location: 23 mclk chains and one hclk chain
+# Scan stitching by clock branch and location: 23 mclk chains and one hclk chain
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -9,8 +9,31 @@ read_db $flow_dir/5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Scan flops by clock
+# Scan flops by clock and clock branch
+# A branch is the clock gate that clocks the flop, or the port for flops on the
+# free tree. Each branch gets a tree of its own, so hold between branches
+# carries their difference in latency, and the chains leave a branch as
+# seldom as they can.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock branch found for [[$iterm getInst] getName]"
+}
 set flops {mclk {} hclk {}}
+set branches {}
 set partners {}
 set first_stages {}
 foreach inst [$block getInsts] {
@@ -20,7 +43,9 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$root'"
   }
   set box [$inst getBBox]
-  dict lappend flops $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set member [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend flops $root $member
+  dict lappend branches [list $root [clock_branch [$inst findITerm CLK]]] $member
   if {[string first first_stage [$inst getName]] >= 0} {
     lappend first_stages $inst
   }
@@ -58,10 +83,10 @@ foreach inst $first_stages {
 # A synchronizer's first stage is always followed by its own second stage, so
 # no chain ends on a first stage and its output feeds no other flop in shift.
 set followers [dict values $partners]
-proc chain_order {members} {
+proc pair_order {ordered_members} {
   global partners followers block
   set ordered {}
-  foreach member [lsort -integer -index 2 $members] {
+  foreach member $ordered_members {
     set name [[lindex $member 0] getName]
     if {$name in $followers} continue
     lappend ordered [lindex $member 0]
@@ -72,20 +97,58 @@ proc chain_order {members} {
   return $ordered
 }
 
-# Chains
-# mclk flops are cut into 23 columns of equal count from west to east, and each
-# column is walked from south to north. The hclk flops all sit at the east end
-# and make the last chain.
-set mclk_chains 23
-set columns [lsort -integer -index 1 [dict get $flops mclk]]
-set count [llength $columns]
-set chains {}
-for {set chain 0} {$chain < $mclk_chains} {incr chain} {
-  set first [expr {$chain * $count / $mclk_chains}]
-  set last [expr {($chain + 1) * $count / $mclk_chains - 1}]
-  lappend chains [list mclk [chain_order [lrange $columns $first $last]]]
+# A branch is walked in columns of about 100 flops from west to east, south to
+# north and back in turn.
+set column_size 100
+proc branch_walk {members} {
+  global column_size
+  set members [lsort -integer -index 1 $members]
+  set count [llength $members]
+  set columns [expr {max(1, ($count + $column_size / 2) / $column_size)}]
+  set walk {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set slice [lrange $members [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+    if {$column % 2} {
+      lappend walk {*}[lsort -integer -decreasing -index 2 $slice]
+    } else {
+      lappend walk {*}[lsort -integer -index 2 $slice]
+    }
+  }
+  return $walk
 }
-lappend chains [list hclk [chain_order [dict get $flops hclk]]]
+
+# Chains
+# The mclk branches are taken from west to east by their mean x, each walked
+# whole, and the walk is cut into 23 chains of equal count. A cut never falls
+# between a first stage and its second. The hclk flops make the last chain.
+set mclk_chains 23
+set branch_list {}
+dict for {key members} $branches {
+  lassign $key root branch
+  if {$root ne "mclk"} continue
+  set sum 0
+  foreach member $members { incr sum [lindex $member 1] }
+  lappend branch_list [list $branch [expr {$sum / [llength $members]}] $members]
+}
+set walk {}
+foreach entry [lsort -integer -index 1 $branch_list] {
+  lappend walk {*}[branch_walk [lindex $entry 2]]
+}
+set walk [pair_order $walk]
+set first_stage_names [lmap inst $first_stages {$inst getName}]
+set count [llength $walk]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $mclk_chains} {incr chain} {
+  set last [expr {($chain + 1) * $count / $mclk_chains - 1}]
+  if {$last < $count - 1 && [[lindex $walk $last] getName] in $first_stage_names} {
+    incr last
+  }
+  lappend chains [list mclk [lrange $walk $first $last]]
+  set first [expr {$last + 1}]
+}
+lappend chains [list hclk [pair_order [branch_walk [dict get $flops hclk]]]]
+set branch_count [llength $branch_list]
 
 # Head and tail nets
 # A port buffer, where placement added one, stays between the port and its chain.
@@ -159,6 +222,7 @@ proc output_net {inst} {
 }
 
 # Stitching
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set table [open $flow_dir/scan_chains.csv w]
 puts $table "chain,clock,length,scan_in,scan_out,first,last"
 set index 0
@@ -171,7 +235,17 @@ foreach entry $chains {
     $scan_input connect $previous
     set previous [output_net $inst]
   }
-  connect_tail "scan_out\[$index\]" $previous
+  # Outside shift the last flop of most chains holds no reset value, so each
+  # scan output is held low by scan_en.
+  set tail [lindex $members end]
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+  $gate setLocation {*}[$tail getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$tail findITerm SE] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
+  connect_tail "scan_out\[$index\]" $gated
   puts $table [join [list $index $clock [llength $members] "scan_in\[$index\]" "scan_out\[$index\]" \
     [[lindex $members 0] getName] [[lindex $members end] getName]] ","]
   incr index
@@ -191,6 +265,8 @@ foreach clock {mclk hclk} {
   }
 }
 
+detailed_placement
+check_placement -verbose
 global_connect
 check_supply_pins $block
 
@@ -198,6 +274,7 @@ set report [open $flow_dir/reports/scan_stitch.rpt w]
 set lengths [lmap entry $chains {llength [lindex $entry 1]}]
 puts $report "chains: $index ([llength [dict get $flops mclk]] mclk flops in $mclk_chains, [llength [dict get $flops hclk]] hclk flops in 1)"
 puts $report "lengths: [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts $report "mclk branches: $branch_count"
 close $report
 
 write_db $flow_dir/6_stitch.odb

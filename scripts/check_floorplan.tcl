@@ -559,6 +559,14 @@ if {!$check_chains} {
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
     lassign [source_of [$bterm getNet] $buffer_passes] kind from pin
+    # A scan output may be held low outside shift by an AND gate with scan_en
+    if {$kind eq "pin" && $pin eq "Y"} {
+      set gate [$block findInst $from]
+      if {[string match AND2* [[$gate getMaster] getName]] &&
+          [source_of [[$gate findITerm B] getNet] $buffer_passes] eq {port scan_en}} {
+        lassign [source_of [[$gate findITerm A] getNet] $buffer_passes] kind from pin
+      }
+    }
     if {$kind eq "pin" && [dict exists $sources $from] && $pin eq "QN"} {
       dict set tails $from $chain
     }

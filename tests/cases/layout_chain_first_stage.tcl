@@ -18,7 +18,8 @@ if {$moved eq ""} {
   error "no synchronizer first stage inside a chain"
 }
 
-# The scan_out port hangs on the last flop's QN, directly or through buffers.
+# The scan_out port hangs on the last flop's QN, directly or through buffers
+# and the AND gate that holds it low outside shift.
 set last_output [[$last findITerm QN] getNet]
 set port [$block findBTerm "scan_out\[$chain\]"]
 set net [$port getNet]
@@ -28,7 +29,7 @@ if {$net eq $last_output} {
 }
 for {set depth 0} {$depth < 16 && $tail eq ""} {incr depth} {
   set driver [[$net getFirstOutput] getInst]
-  if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+  if {![regexp {^(BUF|INV|HB|AND2)} [[$driver getMaster] getName]]} break
   set input [$driver findITerm A]
   set net [$input getNet]
   if {$net eq $last_output} {
