@@ -87,8 +87,8 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Hit and miss, Ports (valid/ready)
      - second review case 4
    * - ``+test=mclk_reset``
-     - ``mrst_n`` in mid-traffic with walks held by the walker, then a request on every port waiting for the first ready cycle. Counters read zero, and a stale fill and a fill for the wrong page are dropped and counted. A shootdown is cut by a reset (STATUS, ABORTED, MCLK_READY, ERROR on mclk reads and on SHOOTDOWN), and a new one is accepted with sequence number 0. Banks 1 to 3 sit idle while bank 0 runs, and after a reset their entries must walk. Six 2-cycle pulses hit waiting FAULT_COUNT reads.
-     - Resets (mclk), Fills, Invalidate, Registers
+     - ``mrst_n`` in mid-traffic with walks held by the walker, then a request on every port waiting for the first ready cycle. Counters read zero, and a stale fill and a fill for the wrong page are dropped and counted. A shootdown is cut by a reset (STATUS, ABORTED, MCLK_READY, ERROR on mclk reads and on SHOOTDOWN), and a new one is accepted with sequence number 0. Banks 1 to 3 sit idle while bank 0 runs, and after a reset their entries must walk. Six 2-cycle pulses hit waiting FAULT_COUNT reads. Last, pages 1 and 2 are installed in every set of every bank (ways 0 and 1), the unit is reset, page 3 is filled into every set, and then page 2 must walk everywhere. The reset leaves the SRAM words in place, so a fill into way 0 that also validated way 1 would bring back the old page 2.
+     - Resets (mclk), Fills, Invalidate, Registers, Hit and miss
      - DR-6, DR-7, DR-9, second review cases 1, 3 and 5
    * - ``+test=hclk_tap_reset``
      - ``hresetn`` in mid-traffic with an ID read in the first cycle after it, then during a shootdown that waits for acknowledgments (SHOOTDOWN refused, BUSY reloaded within 8 hclk cycles, exactly one invalidate) and during a sweep. A waiting mclk read is cut by ``hresetn``. ``trst_n`` in the middle of a DR shift, then IDCODE, and ``trst_n`` with tck stopped while the BIST select holds the mclk logic.
@@ -103,8 +103,8 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Fills, Replay, Fault record, Registers
      - DR-1
    * - ``+test=replay``
-     - REPLAY while another request of the engine still walks, then its tag is reused. 64 parked requests are installed by other ports and replayed as hits while every port streams. REPLAY during a shootdown. Finally every engine parks 15 requests in two spaces taken in turn (240 slots), a shootdown removes the head, the middle entries and the tail of every list, and 7 new faults per engine take freed slots. The replay must walk each engine's survivors and new faults in exactly their fault order, each under the walk ID it was parked with. Single engines then park short lists in two spaces A and B in the orders ABABA, AAB, BAA, ABB, BBA and B, space B is shot down, two more faults in A follow, and the replay must again walk A's requests in fault order under their parked walk IDs. Last, a REPLAY is written while the walker still holds the fill of a third request that will fault, and that fill is released from 0 to 14 mclk cycles after the write starts. The two parked requests replay first, the third ends up parked (replayed by this write or not), and a second REPLAY completes it under its own walk ID.
-     - Replay, Meeting on one resource (replay, REPLAY during a shootdown)
+     - REPLAY while another request of the engine still walks, then its tag is reused. 64 parked requests are installed by other ports and replayed as hits while every port streams. REPLAY during a shootdown. Finally every engine parks 15 requests in two spaces taken in turn (240 slots), a shootdown removes the head, the middle entries and the tail of every list, and 7 new faults per engine take freed slots. The replay must walk each engine's survivors and new faults in exactly their fault order, each under the walk ID it was parked with. Single engines then park short lists in two spaces A and B in the orders ABABA, AAB, BAA, ABB, BBA and B, space B is shot down, two more faults in A follow, and the replay must again walk A's requests in fault order under their parked walk IDs. Then a REPLAY is written while the walker still holds the fill of a third request that will fault, and that fill is released at every offset from 0 to 15 mclk cycles after the write starts, so that in one of the trials the fill is checked in the cycle in which the command arrives. The two parked requests replay first, the third ends up parked (replayed by this write or not), and a second REPLAY completes it under its own walk ID. Last, engine 0 takes all 256 walk slots with the walker holding every fill, and on the idle unit its k-th miss must walk under walk ID k, the lowest free slot. The fills then park the 256 requests in two spaces taken in turn. The kept slots come in the order x, 255 - x, x + 1, 254 - x and so on, so every link that the shootdown rewrites points far from its own slot (in the first round x runs from 0 to 63, in the second from 64 to 127). The other space is shot down (128 cancelled), engine 1 installs the kept pages, and the REPLAY must answer all 128 kept requests with a hit and no walk. The first round starts the list with a kept entry and the second with a removed one. The second round and a third set of 256 misses must again find every slot free, each walking under the lowest free slot.
+     - Replay, Meeting on one resource (replay, REPLAY during a shootdown), Hit and miss (walk slots)
      - DR-1, DR-2, DR-3
    * - ``+test=shootdown``
      - Two SHOOTDOWN writes on consecutive transfers (OKAY, then ERROR). A shootdown with misses and fills in flight, acknowledgments early, doubled and held back (BUSY and no DONE until the last one, DROP_COUNT counts 3). STATUS.LAST_SPACE keeps the space of the previous shootdown until done. A shootdown and a REPLAY under a miss load on every port.

@@ -1328,6 +1328,22 @@ module tonlesap_mmu_tb;
       join
       wait_cycles(30);
     end
+
+    check_stale_ways();
+  endtask
+
+  // An mclk reset leaves the SRAM words in place, so a fill into way 0 must not bring back the old
+  // entry of way 1, in any set
+  task automatic check_stale_ways();
+    bit [SPACE_BITS-1:0] space = 16'h0330;
+    assert_mrst(3);
+    wait_cycles(25);
+    sweep(space, 1, -1, 0, 1, 1, "stale ways, first page");
+    sweep(space, 2, -1, 0, 1, 1, "stale ways, second page");
+    assert_mrst(3);
+    wait_cycles(25);
+    sweep(space, 3, -1, 0, 1, 1, "stale ways, fill after the reset");
+    sweep(space, 2, -1, 0, 1, 1, "stale ways, second page after the reset");
   endtask
 
   // hclk and TAP resets alone
@@ -1763,6 +1779,7 @@ module tonlesap_mmu_tb;
     check_list_surgery(13, "BBA", 16'h0678, 16'h0679);
     check_list_surgery(9, "B", 16'h067A, 16'h067B);
     check_replay_race();
+    check_every_slot();
   endtask
 
   // Pages of the long lists, every engine in one bank so that its walks keep its replay order
@@ -2007,7 +2024,7 @@ module tonlesap_mmu_tb;
   endtask
 
   // REPLAY written while the fill of a request that faults is still held by the walker, released at
-  // several offsets around the write
+  // every offset from 0 to 15 cycles after the write starts
   task automatic check_replay_race();
     bit [SPACE_BITS-1:0] space = 16'h0680;
     int engine = 14;
@@ -2019,8 +2036,8 @@ module tonlesap_mmu_tb;
     int late_walks;
     string what;
 
-    for (int trial = 0; trial < 8; trial++) begin
-      what = $sformatf("REPLAY with a fill released %0d cycles after the write starts", 2 * trial);
+    for (int trial = 0; trial < 16; trial++) begin
+      what = $sformatf("REPLAY with a fill released %0d cycles after the write starts", trial);
       walker_in_order = 0;
       walker_latency_min = 20;
       walker_latency_max = 20;
@@ -2050,7 +2067,7 @@ module tonlesap_mmu_tb;
       fork
         expect_write(REG_REPLAY, 1, AHB_OKAY, what);
         begin
-          wait_cycles(2 * trial);
+          wait_cycles(trial);
           release_walk(ids[2]);
         end
       join
@@ -2081,6 +2098,135 @@ module tonlesap_mmu_tb;
       check(late_walks inside {[1:2]}, $sformatf("%s: %0d walks of the third request after the write", what,
                                                  late_walks));
     end
+  endtask
+
+  // Every-slot lists: one engine and one bank keep the misses in order, so on an idle unit the
+  // k-th miss takes slot k
+  bit [7:0] every_slot_id [SLOTS];
+
+  function automatic bit [VPN_BITS-1:0] slot_page(int round, int request);
+    return page_in_set(2, request, 16 + round);
+  endfunction
+
+  // Kept requests come in pairs of a slot and its complement, so that every link written by the
+  // removal of an entry points far away from its own slot
+  function automatic int chain_request(int round, int position);
+    int slot = 64 * round + position / 2;
+    return position % 2 == 0 ? slot : 255 - slot;
+  endfunction
+
+  function automatic bit request_kept(int round, int request);
+    return (request < 128 ? request : 255 - request) / 64 == round;
+  endfunction
+
+  function automatic bit [SPACE_BITS-1:0] request_space(int round, int request);
+    if (round >= 2) return 16'h06A4;
+    return 16'h06A0 + 16'(2 * round) + 16'(!request_kept(round, request));
+  endfunction
+
+  // 256 misses on engine 0 with the walker holding every fill, and every one of them must walk
+  task automatic take_every_slot(int round, bit [FAULT_CODE_BITS-1:0] fault_code, string what);
+    int first_walk = walk_log.size();
+    int walked [bit [VPN_BITS-1:0]];
+    bit [SPACE_BITS-1:0] space;
+
+    walker_latency_min = 1_000_000;
+    walker_latency_max = 1_000_000;
+    for (int k = 0; k < SLOTS; k++) begin
+      space = request_space(round, k);
+      model.set_page(space, slot_page(round, k), 28'h700 + 28'(k), 2'b01, fault_code == 0 ? 4'd0 : 4'd1 + 4'(k % 7));
+      send(0, make_request(space, slot_page(round, k), 3'b000, 8'(k)));
+      wait_cycles(2);
+    end
+    for (int i = 0; i < 1000 && walk_log.size() < first_walk + SLOTS; i++) wait_cycles(1);
+    check(walk_log.size() == first_walk + SLOTS, $sformatf("%s: %0d of %0d misses walked with every slot free", what,
+                                                         walk_log.size() - first_walk, SLOTS));
+    for (int k = first_walk; k < walk_log.size(); k++) walked[walk_log[k].vpn] = walk_id_log[k];
+    for (int k = 0; k < SLOTS; k++) begin
+      every_slot_id[k] = walked.exists(slot_page(round, k)) ? 8'(walked[slot_page(round, k)]) : 8'(k);
+    end
+    walker_latency_min = 8;
+    walker_latency_max = 40;
+  endtask
+
+  // One engine parks all 256 slots, kept and removed requests taken in turn, and the removed space is
+  // shot down. Engine 1 then installs the kept pages, so the replay answers every kept request with a
+  // hit, and the next round must find all 256 slots free again.
+  task automatic check_every_slot();
+    int kept [$];
+    int removed [$];
+    int order [$];
+    bit [7:0] id;
+    bit [7:0] tag;
+    int first_fault;
+    int first_walk;
+    int cancelled_before;
+    int ok_before;
+    int walks;
+    string what;
+
+    walker_in_order = 0;
+    for (int round = 0; round < 2; round++) begin
+      what = $sformatf("every slot, round %0d", round);
+      take_every_slot(round, 1, what);
+
+      // Fault order, starting with a kept request in round 0 and a removed one in round 1
+      kept.delete();
+      removed.delete();
+      order.delete();
+      for (int i = 0; i < SLOTS / 2; i++) kept.push_back(chain_request(round, i));
+      for (int k = 0; k < SLOTS; k++) if (!request_kept(round, k)) removed.push_back(k);
+      for (int i = 0; i < SLOTS / 2; i++) begin
+        if (round == 0) begin
+          order.push_back(kept[i]);
+          order.push_back(removed[i]);
+        end else begin
+          order.push_back(removed[i]);
+          order.push_back(kept[i]);
+        end
+      end
+      first_fault = fault_log.size();
+      foreach (order[position]) begin
+        id = every_slot_id[order[position]];
+        foreach (walker_queue[i]) if (walker_queue[i].id == id) walker_queue[i].due = cycle + 1 + position;
+      end
+      for (int i = 0; i < 3000 && fault_log.size() < first_fault + SLOTS; i++) wait_cycles(1);
+      check(fault_log.size() == first_fault + SLOTS, $sformatf("%s: %0d of %0d faults seen", what,
+                                                             fault_log.size() - first_fault, SLOTS));
+
+      cancelled_before = cancelled_total();
+      shootdown_quick(request_space(round, removed[0]), what);
+      check(cancelled_total() == cancelled_before + SLOTS / 2,
+            $sformatf("%s: %0d cancelled by the shootdown, expected %0d", what, cancelled_total() - cancelled_before,
+                      SLOTS / 2));
+
+      // Engine 1 installs the kept pages
+      model.fix_faults();
+      ok_before = answered_count[1][STATUS_OK];
+      foreach (kept[i]) begin
+        void'(take_tag(1, tag));
+        send(1, make_request(request_space(round, kept[i]), slot_page(round, kept[i]), 3'b000, tag));
+      end
+      for (int i = 0; i < 3000 && answered_count[1][STATUS_OK] < ok_before + SLOTS / 2; i++) wait_cycles(1);
+      check(answered_count[1][STATUS_OK] == ok_before + SLOTS / 2,
+            $sformatf("%s: %0d of %0d kept pages installed", what, answered_count[1][STATUS_OK] - ok_before, SLOTS / 2));
+
+      first_walk = walk_log.size();
+      ok_before = answered_count[0][STATUS_OK];
+      expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+      settle(3000, 0, what);
+      check(answered_count[0][STATUS_OK] == ok_before + SLOTS / 2,
+            $sformatf("%s: %0d of %0d replayed requests answered ok", what, answered_count[0][STATUS_OK] - ok_before,
+                      SLOTS / 2));
+      walks = 0;
+      for (int k = first_walk; k < walk_log.size(); k++) if (walk_log[k].space == request_space(round, kept[0])) walks++;
+      check(walks == 0, $sformatf("%s: %0d replayed requests walked, expected every one to hit", what, walks));
+    end
+
+    // The slots freed by the replayed hits of round 1
+    take_every_slot(2, 0, "every slot after the replayed hits");
+    release_all_walks();
+    settle(3000, 0, "every slot after the replayed hits");
   endtask
 
   // Shootdown rules
