@@ -185,18 +185,22 @@ Each target has a failing case. ``make floorplan-check-fails`` mirrors way 1 of 
 Scan chains
 -----------
 
-``flow/scan_swap.tcl`` swaps every mclk and hclk flip-flop for its scan twin before placement, and ``flow/scan_stitch.tcl`` stitches them by location after it. The mclk flops are cut into 23 columns of equal count from west to east, and each column is walked from south to north; the 162 hclk flops make the 24th chain. A synchronizer's first stage is always followed on its chain by its own second stage, so no chain ends on a first stage. The TAP's flops stay off the chains. The ASAP7 scan flop has only an inverted output, so every stage of a chain inverts. ``build/flow/scan_chains.csv`` lists each chain with its length, its first and its last flop.
+``flow/scan_swap.tcl`` swaps every mclk and hclk flip-flop for its scan twin before placement, and ``flow/scan_stitch.tcl`` stitches them after it, by clock branch and then by location. A branch is one clock gate's flops, or the flops on the free mclk tree. Each branch gets a tree of its own, so a scan path from one branch to another carries the difference in their latencies as a hold risk. The stitcher therefore takes the 21 mclk branches from west to east by their mean position, walks each one whole in columns of about 100 flops (south to north, then back), and cuts the walk into 23 chains of equal count. A chain then leaves a branch only at the few points where the walk does. The 162 hclk flops make the 24th chain. A synchronizer's first stage is always followed on its chain by its own second stage, so no chain ends on a first stage. The TAP's flops stay off the chains. The ASAP7 scan flop has only an inverted output, so every stage of a chain inverts.
 
-The chain check in ``scripts/check_floorplan.tcl`` traces every chain from its ``scan_in`` port through the SI pins to its ``scan_out`` port, and fails on a broken chain, a chain that mixes clocks or ends on a first stage, a TAP flop on a chain, a scan flop on no chain, or more than 24 chains. ``make scan-shift`` simulates the final netlist in shift mode and flushes a pattern through every chain.
+Most chains end on a data flop without a reset, so each ``scan_out`` goes through an AND gate with ``scan_en`` and stays low outside shift. ``build/flow/scan_chains.csv`` lists each chain with its length, its first and its last flop.
+
+The chain check in ``scripts/check_floorplan.tcl`` traces every chain from its ``scan_in`` port through the SI pins and the output gate to its ``scan_out`` port, and fails on a broken chain, a chain that mixes clocks or ends on a first stage, a TAP flop on a chain, a scan flop on no chain, or more than 24 chains. ``make scan-shift`` simulates the final netlist in shift mode and flushes a pattern through every chain.
 
 Clock trees
 -----------
 
-``flow/cts.tcl`` builds the trees of mclk, hclk and tck with BUFx4 to BUFx12 buffers, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from a macro tree of their own, well ahead of the flops around them. Each SRAM is then hung on the input net of the leaf buffer nearest its clock pin, one level above its neighbouring flops. The earlier edge helps both the read path and the 50 ps hold at the SRAM inputs, and the address stage has slack to give. ``build/flow/reports/cts_sram_clocks.rpt`` names the net of each SRAM.
+``flow/cts.tcl`` builds the trees of mclk, hclk and tck with BUFx4 to BUFx12 buffers, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The tree builder treats the 20 clock gates as macro sinks: it builds a tree under each gate, puts the gates on a tree of their own and balances that against the tree of the free flops with delay buffers. At the SS corner the branches' mean latencies then lie within 60 ps of each other (421 to 479 ps in run r04).
 
-After the tree, the SDC is read again with propagated clocks, and setup and hold are repaired at the SS and FF corners together. scan_en and the BIST select are left free during repair, so that the shift and BIST paths get their hold repair too. Hold is repaired to 10 ps beyond the SDC's 8 ps of uncertainty, to leave room for the routed parasitics.
+The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed from that leaf buffer's input net, so it is clocked at the level of its neighbouring flops. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM.
+
+After the tree, the SDC is read again with propagated clocks and electrical rules are repaired at the SS and FF corners together. Timing repair is not in the flow yet. In run r05, setup repair of the worst 5% of 4,525 failing endpoints had not ended after 50 minutes. The BIST select is left free during repair, so that the BIST paths are repaired with the functional ones. scan_en stays low, because with it free the repair timed every SE pin. The Liberty's checks at the SI pins do not depend on scan_en, so the shift paths still get their hold repair.
 
 Routing
 -------
 
-``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs on the routed estimates. ``flow/drt.tcl`` routes in detail on the same layers and fills the rows with filler cells; M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
+``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules on the routed estimates. ``flow/drt.tcl`` first fills the rows with filler cells, so that every gap carries the n-well on to a tap, and then routes in detail on the same layers. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.

@@ -38,9 +38,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # SRAMs on the register tree
-# Each SRAM takes the input net of the leaf buffer nearest its clock pin, one
-# level above its neighbouring flops. The read path and the SRAM input hold
-# both gain from the earlier edge, and the address stage has slack to give.
+# Each SRAM gets a clock buffer of its own, placed at the leaf buffer of the
+# free tree nearest its clock pin and fed from that leaf buffer's input net,
+# so that it is clocked at the level of the flops around it. Hung straight on
+# that net, the SRAM's pin and its wire loaded a net of the tree's upper
+# levels: the input slew of the leaf buffer there reached 806 ps and its flops
+# came 300 ps late.
 set leaf_buffers {}
 set frontier [list [$block findNet mclk]]
 while {[llength $frontier]} {
@@ -65,7 +68,9 @@ while {[llength $frontier]} {
 if {![llength $leaf_buffers]} {
   error "the mclk tree has no leaf buffers"
 }
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_clock_report {}
+set index 0
 foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set nearest ""
@@ -78,10 +83,18 @@ foreach pin $sram_clock_pins {
       set best $distance
     }
   }
-  set net [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clkbuf_$index"]
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clknet_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  lappend sram_clock_report [format "%s/clk on %s (leaf buffer %s, %.1f um away)" \
-    [[$pin getInst] getName] [$net getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  lappend sram_clock_report [format "%s/clk on %s by %s beside leaf buffer %s, %.1f um away" \
+    [[$pin getInst] getName] [$net getName] [$buffer getName] [$nearest getName] \
+    [expr {$best / double($dbu)}]]
+  incr index
 }
 
 # Propagated clocks
@@ -95,6 +108,46 @@ puts $sram_file [join $sram_clock_report "\n"]
 close $sram_file
 report_timing_summary $reports/cts_before_repair.rpt
 
+# Latency of each mclk branch
+# A branch is a clock gate's flops, or the free tree's flops and SRAMs. The
+# figures are the slow corner's rising arrivals at the clock pins.
+proc branch_sinks {net branch} {
+  global sinks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        branch_sinks $output $branch
+      }
+    } elseif {[string match ICG* $master]} {
+      branch_sinks [[$inst findITerm GCLK] getNet] [$inst getName]
+    } else {
+      dict lappend sinks $branch "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+proc report_branch_latency {block file} {
+  global sinks
+  set sinks {}
+  branch_sinks [$block findNet mclk] mclk
+  set report [open $file w]
+  puts $report [format "%-44s %6s %8s %8s %8s" branch sinks min mean max]
+  dict for {branch pins} $sinks {
+    set arrivals [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    puts $report [format "%-44s %6d %8.1f %8.1f %8.1f" $branch [llength $arrivals] \
+      [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+  close $report
+}
+report_branch_latency $block $reports/cts_branches.rpt
+
 # Repair
 # The BIST select is left free during repair, so that the BIST paths are
 # repaired with the functional ones. scan_en stays low, since the SE pins
@@ -102,10 +155,9 @@ report_timing_summary $reports/cts_before_repair.rpt
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
 repair_design
-# Neither setup nor hold is repaired in this pass. With the tree's skew,
-# 4,350 endpoints failed setup and 6,951 failed hold (the worst, -355 ps, on
-# a scan path), and repair_timing made no progress in 15 minutes on either,
-# so the pass goes on to routing and the misses stand recorded.
+# No timing repair yet. In run r05, setup repair of the worst 5% of 4,525
+# failing endpoints had not ended after 50 minutes, and hold repair waits
+# behind it.
 set_case_analysis 1 $bist_select
 
 # Legalization
@@ -117,5 +169,6 @@ check_supply_pins $block
 
 estimate_parasitics -placement
 report_stage_timing $reports/cts_timing.rpt
+report_branch_latency $block $reports/cts_branches_repaired.rpt
 
 write_db $flow_dir/7_cts.odb

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 
 # Filler cells go in before routing, so that every gap in a row carries the
 # n-well on to a tap cell and the router sees the final cell rows. The placer
-# fills next to each cell with the filler of the same threshold voltage, so
-# all three flavours are offered. Decap is left out.
+# stops (DPL-0050) unless it has a filler for each threshold voltage that the
+# rows hold, so all three flavours are offered. Decap is left out.
 filler_placement [concat {*}[lmap vt $vt_flavours {
   list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }]]

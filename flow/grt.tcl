@@ -28,8 +28,8 @@ report_timing_summary $reports/grt_before_repair.rpt
 # The mode nets are held and freed as in the clock tree stage.
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
