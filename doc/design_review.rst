@@ -64,17 +64,17 @@ First review
      - The keep-out in the macro row left too little room for two bank pairs east of it.
      - high
      - The keep-out sits in the north band, 35 um east of the centre, and bars only cells and M1 to M3.
-     - floorplan check in CI; run r04: no cell, pin or supply shape below M4 in the keep-out after stitching (``make stitch-check``); routed wires not yet checked
+     - floorplan check in CI; run r04: no cell, pin, supply shape or routed wire below M4 in the keep-out on the routed database (layout check on the final stage, 143,357 routed nets)
    * - DR-11
      - A 16:1 selector inside each bank channel brought about 637 wires into a 20 um mouth.
      - high
      - The selector is split into two 8:1 halves registered at the north and south mouths.
-     - run r04: global routing with no overflow on any layer, M2 at 42% and M3 at 37% of its derated tracks (``runs/r04_first_full_pass.rst``)
+     - run r04: global routing with no overflow on any layer, M2 at 42% and M3 at 37% of its derated tracks, and detailed routing ended with no violation (``runs/r04_first_full_pass.rst``)
    * - DR-12
      - One strap per bump line gave 2.5 to 5.6% of drop against 2.4%.
      - high
      - M8 and M9 are covered with alternating VDD and VSS straps, fed at every strap under each bump pad.
-     - sign-off ``ir`` at the peak workload, fed at the bumps' strap points (``signoff/tonlesap_mmu.sources.toml``); not run yet, since r04 has no routed database
+     - sign-off ``ir`` at the peak workload, fed at the bumps' strap points (``signoff/tonlesap_mmu.sources.toml``); no figure yet, since sign-off run s02 on r04's routed database was stopped while the analysis ran
    * - DR-13
      - With fills first and the sweep in alternate cycles, a stream of fills could stop a sweep.
      - high
@@ -84,7 +84,7 @@ First review
      - The bank channel was 88% full with the valid arrays inside, and hold buffers for the SRAM inputs were not counted.
      - medium
      - Valid and replacement bits sit at the channel mouths, hold buffers are counted, and SRAM clock pins may be taken early on the tree.
-     - run r04: placement at 50.6% of the core after stitching; no hold buffers yet, since hold was not repaired in r04 (worst hold -393.5 ps at global route), so the count is still open
+     - run r04: 51.6% of the core on the routed database (cells, taps and SRAMs); no hold buffers yet, since hold was not repaired in r04 or r05, so the count is still open. In r05 each SRAM has a clock buffer of its own at the level of its neighbouring flops (``runs/r05_clock_branches.rst``)
 
 Second review
 -------------

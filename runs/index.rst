@@ -48,11 +48,21 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - ``r02_r03_timing_pass.rst``
    * - r04
      - f532afc
-     - global route (detailed route stopped)
+     - detailed route, GDS, sign-off run s02 (timing at global route)
      - -736.0
      - -464.9
      - -393.5
      - 0
-     - 72,357 after the first pass
+     - 0 after 13 passes
      - 19,896
      - ``r04_first_full_pass.rst``
+   * - r05
+     - d83275b (RTL f532afc)
+     - clock tree, before timing repair
+     - -175.0
+     - -87.8
+     - -98.1
+     - not routed
+     - not routed
+     - not read
+     - ``r05_clock_branches.rst``

@@ -1,7 +1,7 @@
 r04: first pass through the clock tree, routing and GDS
 =======================================================
 
-r04 takes the RTL of commit f532afc through every stage of the flow: synthesis, floorplan, power grid, scan swap, placement, scan stitching, clock trees, global and detailed routing, the final stage and GDS, and then the whole sign-off run. The pass was run to give every check a figure, not to close timing, and it is dirty in the ways listed below. It reached global routing; detailed routing did not finish. All stages ran with ``make route`` at 8 threads, detailed routing at 12.
+r04 takes the RTL of commit f532afc through every stage of the flow: synthesis, floorplan, power grid, scan swap, placement, scan stitching, clock trees, global and detailed routing, the final stage and GDS, and then the whole sign-off run. The pass was run to give every check a figure, not to close timing, and it is dirty in the ways listed below. The stages up to global routing ran with ``make grt`` at 8 threads. Detailed routing was stopped in its second pass at first, and later ran to the end on the same globally routed database with the detailed route stage of commit 14383f3 (filler cells placed before routing, 10 threads).
 
 .. image:: r04_grt.png
 
@@ -56,15 +56,20 @@ Global routing ended with no overflow after 18 extra iterations (16 minutes), us
    Total          8423058       2461759           29.23%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 1716512 um
 
-Detailed routing did not finish. Its first pass over the die took 47 minutes on 12 threads and left 72,357 violations, and the router's memory reached 47.8 GB, the whole of the machine's 48 GB, so the second pass ran on swap. We stopped it 10 minutes into the second pass, at 20% of the die with no fewer violations, since it could not end in time for a sign-off run in this session. The next pass must route with fewer threads and a lower memory peak. From the first pass's pace we expect detailed routing alone to take about three hours at this size.
+The first attempt at detailed routing did not finish. Its first pass over the die took 47 minutes on 12 threads and left 72,357 violations, and the router's memory reached 47.8 GB, the whole of the machine's 48 GB, so the second pass ran on swap. We stopped it 10 minutes into the second pass.
+
+The second attempt placed the filler cells first (1,026,615 of them, in all three threshold voltages) and routed on 10 threads. The router's memory grows with the routed wire rather than with the threads: it reached 46 GB halfway through the first pass, and the process held up to 20 GB of swap from then on, which slowed each of the first three passes to about 70 minutes. After the third pass the violations fell quickly, and the thirteenth ended with none. Detailed routing took 3 hours 46 minutes (14,484 s with the fill and the report), and ``check_antennas`` found no violation.
 
 .. code-block:: text
 
-   Completing 100% with 56318 violations.
-   [INFO DRT-0199]   Number of violations = 72357.
-   [INFO DRT-0267] cpu time = 08:32:52, elapsed time = 00:46:44, memory = 45247.11 (MB), peak = 47787.58 (MB)
-   [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 20% with 72357 violations.
+   pass               0       1       2      3     4     5    6    7 to 12   13
+   violations    72,280  16,431  14,324  1,010   213   108   44   26 to 6     0
+   [INFO DRT-0267] cpu time = 32:10:52, elapsed time = 03:45:34, memory = 43184.04 (MB), peak = 47658.12 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+.. image:: r04_route.png
+
+The routed wire is 1.43 m long, most of it on M3 (0.41 m) and M4 (0.36 m), with 1.84 million vias.
 
 Sign-off run s01
 ----------------
@@ -101,16 +106,47 @@ With no detailed routing, we ran the final stage on the globally routed database
 
 Each check that failed stands in ``signoff/pending`` with its figure. Those that passed had their rows removed, so they now count at every run. The early run on the placed database (``make early``) passes all its checks.
 
+Sign-off run s02
+----------------
+
+Once detailed routing had ended, we ran the final stage and the GDS on ``9_route.odb`` (about two minutes together) and the whole sign-off again, ``signoff run signoff/tonlesap_mmu.toml -j 12 --record``, on commit d83275b. The database was the one that r04's stages wrote, so the stages were run by hand with the commands of ``flow/final.mk``: ``make final`` would have rebuilt the flow from placement, since the stamps of the scripts that changed since (report procedures only, and the scan ports' constraints) no longer matched. The GDS check found the 21 vias of the DEF in the GDS, with a clean log.
+
+The run was stopped after 110 minutes, at the end of this session's work, while its last timing corner (func at SS), its routing check and its IR analysis were still running. What it had reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in s02
+   * - lock, design, bench, size, structure, coverage
+     - pass (bench 17 of 17)
+   * - placement, equiv, gatesim, grid, macros
+     - pass; gatesim runs the bench and the memory BIST on the routed netlist
+   * - mutants
+     - pass, 29 of 30 over all modules and 18 of 20 in control logic
+   * - drc
+     - pass, 3 of 3, with the routed wires
+   * - lvs
+     - pass (the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins); the n-wells without a tap of s01 are gone with the fill placed before routing
+   * - power
+     - pass at the peak workload (activity without cell delays, SRAM power from Liberty only)
+   * - rtl
+     - open, as in s01 (82 minutes)
+   * - timing (8 of 9 mode and corner reports written)
+     - setup WNS -460 ps at SS in BIST mode (5,168 endpoints, TNS -574 ns); hold WNS -336 ps at FF in func (4,870 endpoints, TNS -186 ns) and -397 ps at SS, the worst on scan paths into ``u_miss_unit.fill_flip``; shift mode meets setup with 7.3 ns to spare and misses output hold at ``scan_out[23]`` by 237 ps
+   * - routing, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, ir, crossings, goals
+     - not ended when the run was stopped; the routing check was re-checking one tile with spacing markers on M2 and M3
+
+The timing figures are read from the reports that s02 wrote under its ``timing`` folder, not from a verdict of the check.
+
+The own scripts on the same database: the layout check passes with its one listed miss (140,707 logic cells; 51.6% of the core, SLVT 6.4%, no routed wire below M4 in the keep-out), ``make scan-shift`` passes on all 24 chains, and the four-state check finds the ``scan_out`` of 18 chains unknown, which is now the only miss there (the AHB outputs of the earlier run came from a race in the check, fixed in commit 3a9715d).
+
 What failed or went unchecked
 -----------------------------
 
-- Detailed routing, and with it every figure that needs extracted parasitics: timing at every corner, clock and electrical checks, power and IR drop at the peak workload.
-- Timing repair after the clock tree. The tree builder's separate tree for the clock gates and its balancing leave about 200 ps of skew, which is the first thing to fix.
-- The SRAM clock hookup: the nearest leaf buffer was too far for banks 2 and 3, which breaks the clock slew limit.
-- The scan stitching orders flops by place only, so a chain's neighbours can sit on different branches of the tree; the worst hold miss is on such a scan path.
-- The func SDC times ``scan_in[23]`` against mclk, though its chain runs on hclk.
+- Timing repair after the clock tree, and with it the timing checks of s02 (above). Run r05 fixes the SRAM clock hookup and the scan ports' clock, and stitches by clock branch, but its timing repair did not end in time either (``runs/r05_clock_branches.rst``).
 - The hand-off views (``make views``) were not built from this database.
-- The own scripts on the final netlist of this database: ``make scan-shift`` passes on all 24 chains (1,140 shift cycles), but ``make xcheck-netlist`` fails with 20 outputs unknown. Eighteen are ``scan_out`` bits, whose chains end on data flops without reset, so they stay unknown with ``scan_en`` low; the other two are ``ahb_hreadyout`` and ``ahb_hresp`` on the first hclk edge only, before the synchronized reset is asserted, because the new ``transfer_taken`` flop has no reset. The synthesized netlist passes. Both stand in ``signoff/pending`` as ``xcheck_netlist``.
-- The check ``rtl`` on the AHB slave's data phase (above).
-- ``runs/signoff.csv`` is written by this run's ``--record``, so its wire length of 0 belongs to the unrouted database; the next whole run records again.
+- The check ``rtl`` on the AHB slave's data phase, which synthesis recoded. r05 keeps the state encoding, which leaves four unnamed bank flops to match.
+- The four-state check on the final netlist: the ``scan_out`` of 18 chains (r05 adds an output gate for each chain).
+- ``runs/signoff.csv`` is rewritten by s02's ``--record``.
 - The layout check's reading of ``signoff/pending`` was seen to fail once, on a row for a target that did not miss (the SLVT share); that case is not yet a make target.

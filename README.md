@@ -2,35 +2,34 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Placed design, run r04](runs/r04_place.png)
+![Routed design, run r04](runs/r04_route.png)
 
-The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) through synthesis, floorplan, power grid, scan, placement, scan stitching, clock trees and global routing; detailed routing did not finish (72,357 violations after its first pass, with the router at the machine's 48 GB). The whole sign-off run s01 on the globally routed database gives SIGNOFF OPEN: every check that does not need routed wires passes except mutants (24 of 30) and `rtl` (the AHB slave's data phase, which synthesis recoded, is not matched to the RTL), and every miss stands in `signoff/pending` with its figure. `runs/r04_first_full_pass.rst` records the run and what it left open. Figures below are from r04 and s01 unless stated.
+The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) through every stage of the flow to a routed database with no router violations and a GDS, and the whole sign-off run s02 judged it until it was stopped at the end of this work, with its timing, routing and IR checks still running. DRC and LVS pass on the routed layout. What is open stands in `signoff/pending` with its figure: chiefly timing, since r04 has no timing repair after the clock tree (setup -460 ps at SS, hold -336 ps at FF in s02's timing reports). Run r05 reran the flow up to the clock tree with the fixes that r04 called for (state machines kept in synthesis, stitching by clock branch, a clock buffer for each SRAM). `runs/r04_first_full_pass.rst` and `runs/r05_clock_branches.rst` record both. Figures below are from r04 and s02 unless stated.
 
 ## Targets
 
 | target | specification | measured | from |
 |---|---|---|---|
-| lookups per cycle, 16 ports to 4 banks | at least 3.95 | 4.000 (3.615 with the bank of each request random) | bench `workload`, commit f532afc |
-| hit latency | at most 8 cycles | 6 | bench `latency` |
-| shootdown, write to invalidate | at most 1,100 cycles | 790 | bench `workload` |
-| lookups to other spaces during a sweep | at least 2.0 a cycle | 2.41 | bench `workload` |
-| instances | about 50,000 (bar 100,000 logic cells) | 145,548 after stitching, 137,451 logic cells: **missed** | `make stitch-check`, r04 |
-| setup at SS, func | WNS within about -50 ps after placement, 0 at sign-off | -44.5 ps placed (ideal clocks); -736 ps at global route, with the tree's skew: **missed** | r04 |
-| hold at FF | met at sign-off | -393.5 ps at global route, not repaired: **missed** | r04 |
+| lookups per cycle, 16 ports to 4 banks | at least 3.95 | 4.000 (3.615 with the bank of each request random) | bench `workload`, s02 |
+| hit latency | at most 8 cycles | 6 | bench `latency`, s02 |
+| shootdown, write to invalidate | at most 1,100 cycles | 790 | bench `workload`, s02 |
+| lookups to other spaces during a sweep | at least 2.0 a cycle | 2.41 | bench `workload`, s02 |
+| instances | about 50,000 (bar 100,000 logic cells) | 140,707 logic cells on the routed database: **missed** | layout check, r04 |
+| setup at SS, func | WNS within about -50 ps after placement, 0 at sign-off | -24.6 ps placed in r05 (ideal clocks); on the routed r04, -460 ps at SS in BIST mode (5,168 endpoints, TNS -574 ns), since r04 has no timing repair after the tree: **missed** | r05; sign-off timing reports of s02 |
+| hold at FF | met at sign-off | -336 ps at FF in func (4,870 endpoints, TNS -186 ns), the worst on scan paths into `u_miss_unit.fill_flip`: **missed** | sign-off timing reports of s02 |
 | starting utilization | 48% | 47.62% (die 369.36 x 184.68 um, 68,213 um2) | r04 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 50.62% after stitching | `make stitch-check`, r04 |
-| SLVT share | at most 35% of logic cells | 6.50% | `make stitch-check`, r04 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 162 to 844 flops; shift simulation passes on every chain of the final netlist | `make stitch-check`, `make scan-shift`, r04 |
-| global routing overflow | none | 0 on M2 to M7 | r04 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass | `make stitch-check`, r04 |
-| no control output unknown after reset | four-state simulation | passes on RTL and on the synthesized netlist; on the final netlist 20 outputs are unknown (18 `scan_out` bits, and the AHB ready and response on the first hclk edge): **missed**, listed | `make xcheck`, `make xcheck-netlist`, r04 |
-| memory BIST | passes in simulation on the final netlist | passes in gate simulation on the netlist of the globally routed database, from 4 starts | sign-off `gatesim`, s01 |
-| static IR drop at the peak workload | at most 2.4% | not run: needs extracted parasitics | sign-off `ir`, s01 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | SIGNOFF OPEN: no detailed routing, so routing, LVS, extraction, timing, power and IR stay open; DRC passes on 141 of 703 windows without signal wires | s01 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 51.55% on the routed database | layout check, r04 |
+| SLVT share | at most 35% of logic cells | 6.36% | layout check, r04 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 162 to 844 flops; shift simulation passes on every chain of the routed netlist | layout check, `make scan-shift`, r04 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations, 1.43 m of wire; sign-off's own routing check had not ended when s02 was stopped | r04, s02 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass, routed wires included | layout check, r04 |
+| no control output unknown after reset | four-state simulation | passes on RTL and the synthesized netlist; on the routed netlist the `scan_out` of 18 chains is unknown with `scan_en` low: **missed**, listed (r05 holds each `scan_out` low outside shift) | `make xcheck`, `make xcheck-netlist`, r04 |
+| memory BIST | passes in simulation on the final netlist | passes in gate simulation on the routed netlist, from 4 starts | sign-off `gatesim`, s02 |
+| static IR drop at the peak workload | at most 2.4% | not measured: s02 was stopped while the IR analysis ran | sign-off `ir`, s02 |
+| mutants | sign-off's bars: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off `mutants`, s02 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off. s02 passes lock, design, bench, size, structure, coverage, placement, equiv, gatesim, grid, mutants, DRC (3 of 3, routed), macros, LVS and power; `rtl` is open; s02 was stopped before its timing, routing and IR checks ended | s02 |
 
-In s01 the bench passes (17 of 17 items), coverage, gate simulation, equivalence with the synthesized netlist, structure, crossings, placement, macros and the grid pass, and mutants catch 24 of 30 over all modules (bar 26), which stands in `signoff/pending`.
-
-The instance count is 2.7 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
+The instance count is 2.8 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
 
 ## Using it
 
