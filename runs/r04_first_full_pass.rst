@@ -111,7 +111,7 @@ Sign-off run s02
 
 Once detailed routing had ended, we ran the final stage and the GDS on ``9_route.odb`` (about two minutes together) and the whole sign-off again, ``signoff run signoff/tonlesap_mmu.toml -j 12 --record``, on commit d83275b. The database was the one that r04's stages wrote, so the stages were run by hand with the commands of ``flow/final.mk``: ``make final`` would have rebuilt the flow from placement, since the stamps of the scripts that changed since (report procedures only, and the scan ports' constraints) no longer matched. The GDS check found the 21 vias of the DEF in the GDS, with a clean log.
 
-The run was stopped after 110 minutes, at the end of this session's work, while its last timing corner (func at SS), its routing check and its IR analysis were still running. What it had reached:
+The run was stopped after about 2 hours, at the end of this session's work, while its last timing corner (func at SS), its routing check and its IR analysis were still running. What it had reached:
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,9 @@ The run was stopped after 110 minutes, at the end of this session's work, while 
      - open, as in s01 (82 minutes)
    * - timing (8 of 9 mode and corner reports written)
      - setup WNS -460 ps at SS in BIST mode (5,168 endpoints, TNS -574 ns); hold WNS -336 ps at FF in func (4,870 endpoints, TNS -186 ns) and -397 ps at SS, the worst on scan paths into ``u_miss_unit.fill_flip``; shift mode meets setup with 7.3 ns to spare and misses output hold at ``scan_out[23]`` by 237 ps
-   * - routing, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, ir, crossings, goals
+   * - crossings
+     - 14 of 15: the listed crossing from the hclk chain's last flop to ``scan_out`` matched nothing, since the constraints now time ``scan_out[23]`` against hclk, its own clock. The entry is removed from ``signoff/tonlesap_mmu.toml``; the check has not been run again
+   * - routing, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, ir, goals
      - not ended when the run was stopped; the routing check was re-checking one tile with spacing markers on M2 and M3
 
 The timing figures are read from the reports that s02 wrote under its ``timing`` folder, not from a verdict of the check.

@@ -122,16 +122,6 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 
 # Clock-domain crossings
 
-# Chain ends
-# Outside shift, scan_out carries no functional data. The SDC times the port
-# against mclk only in func and bist, so the hclk chain's last flop shows up as
-# a crossing there.
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.*"]
-to = ["scan_out"]
-reason = "scan_out ends the hclk scan chain and is read by the tester only in shift, with hclk as the shift clock, so in functional mode and memory BIST it carries no data"
-
 # Raw resets
 [[crossing]]
 scheme = "reset"

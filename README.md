@@ -27,7 +27,7 @@ The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) t
 | memory BIST | passes in simulation on the final netlist | passes in gate simulation on the routed netlist, from 4 starts | sign-off `gatesim`, s02 |
 | static IR drop at the peak workload | at most 2.4% | not measured: s02 was stopped while the IR analysis ran | sign-off `ir`, s02 |
 | mutants | sign-off's bars: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off `mutants`, s02 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off. s02 passes lock, design, bench, size, structure, coverage, placement, equiv, gatesim, grid, mutants, DRC (3 of 3, routed), macros, LVS and power; `rtl` is open; s02 was stopped before its timing, routing and IR checks ended | s02 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off. s02 passes lock, design, bench, size, structure, coverage, placement, equiv, gatesim, grid, mutants, DRC (3 of 3, routed), macros, LVS and power; `rtl` is open; crossings failed on one listed entry that the new scan-port constraints made stale (removed, not rerun); s02 was stopped before its timing, routing and IR checks ended | s02 |
 
 The instance count is 2.8 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
 
