@@ -9,10 +9,11 @@ export TMPDIR := /tmp
 all: check
 
 include flow/flow.mk
-include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk
+include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk tests/formal.mk
 
 # What CI runs on every landing
-check: stitch-check floorplan-check floorplan-check-fails layout-check-fails early bench mutants coverage
+check: stitch-check floorplan-check floorplan-check-fails layout-check-fails early bench mutants coverage \
+  prove-clock-gate prove-clock-gate-fails
 
 bench:
 	$(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/bench

@@ -136,3 +136,12 @@ Findings that the bench cannot observe
 --------------------------------------
 
 DR-10, DR-11, DR-12 and DR-14 concern the floorplan, routing, the power grid and placement density. They are covered by the flow's own checks and by sign-off, not by this bench. DR-9 is also covered by gate-level runs from random state, which repeat every run above.
+
+Engine port clock gate
+----------------------
+
+One mutant of the sign-off run survives every bench run: the test enable of an engine port's clock gate held at 1, so that the port is clocked in every cycle. We show with a proof that this changes nothing the rest of the unit sees while ``scan_en`` is low. ``make prove-clock-gate`` (``tests/formal/``, SymbiYosys with k-induction over three mclk cycles, about 20 s) builds two copies of ``eng_port``, one behind the gate as written and one behind a gate held open, drives both with the same inputs and proves that their outputs are equal in every cycle after the first reset edge. The ``lookup`` payload is compared only while ``lookup_valid`` is high, since the request crossbar reads it only then.
+
+Not every register behind the gate holds while the enable is low. The request buffer entry at the write pointer, ``replay_held`` and ``replay_slot_held``, the free entries of the response queue and ``present_bank`` load at every edge of an open gate, and each of them is written again before it is read. The proof therefore compares the outputs, with invariants that tie the live registers of the two copies together.
+
+The proof assumes four things of the rest of the unit, which we take from the RTL and do not prove at the top level: reset is asserted at the first edge, a grant comes only while ``lookup_valid`` is high, bank responses and credit returns never outnumber the lookups granted, and a miss response comes only with ``miss_rsp_credit``. It covers the request buffer depth of 2 that the top uses. ``make prove-clock-gate-fails`` runs the same proof on a copy of the port whose clock enable leaves out the miss response term and must find a counterexample from reset (it fails at the third cycle).

@@ -1,0 +1,47 @@
+# Formal proof of the engine port's clock gate, in SymbiYosys
+
+FORMAL_DIR     ?= build/formal
+FORMAL_SBY     := tests/formal/clock_gate.sby
+FORMAL_SOURCES := $(FORMAL_SBY) tests/formal/eng_port_gate.sv tests/formal/formal_clock.v \
+  tests/xcheck/ICGx1_ASAP7_75t_R.v rtl/tonlesap_pkg.sv rtl/clock_gate.sv rtl/eng_port.sv
+FORMAL_TIMEOUT := 1800
+
+.PHONY: prove-clock-gate prove-clock-gate-fails
+
+# Run one .sby into a folder; the verdict is left to the caller.
+# sby exits 0 on a proof, 2 on a counterexample and 4 when induction is undecided.
+define formal_run
+	@mkdir -p $(dir $(2))
+	/usr/bin/time -f '%e s elapsed, %M KB peak' -o $(2).time \
+	  timeout $(FORMAL_TIMEOUT) sby -f -d $(2) $(1) > $(2).log 2>&1; echo $$? > $(2).exit_code
+	@grep -E 'summary: .*(returned|failed assertion)' $(2).log || tail -n 20 $(2).log
+	@echo "proof: $$(tail -n 1 $(2).time)"
+endef
+
+prove-clock-gate: $(FORMAL_SOURCES)
+	$(call formal_run,$(FORMAL_SBY),$(FORMAL_DIR)/clock_gate)
+	@test "$$(cat $(FORMAL_DIR)/clock_gate.exit_code)" = 0 \
+	  && grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/clock_gate.log \
+	  && grep -q 'returned pass for induction' $(FORMAL_DIR)/clock_gate.log \
+	  || { echo "PROOF FAIL: eng_port clock gate, see $(FORMAL_DIR)/clock_gate.log"; exit 1; }
+	@echo "PROOF PASS: eng_port clock gate, unbounded (k-induction)"
+
+# Failing case
+# A copy of the port whose clock enable leaves out the miss unit's write must give a
+# counterexample from reset, because that write then lands only in the open port.
+$(FORMAL_DIR)/bad/eng_port.sv: rtl/eng_port.sv
+	@mkdir -p $(@D)
+	sed '/^ *|| miss_rsp_valid$$/d' $< > $@
+	! cmp -s $< $@ || { echo "the miss write term was not found in the clock enable of $<"; exit 1; }
+
+$(FORMAL_DIR)/bad/clock_gate.sby: $(FORMAL_SBY) $(FORMAL_DIR)/bad/eng_port.sv
+	sed 's|^rtl/eng_port.sv$$|$(FORMAL_DIR)/bad/eng_port.sv|' $< > $@
+	! cmp -s $< $@ || { echo "rtl/eng_port.sv is not listed in $<"; exit 1; }
+
+prove-clock-gate-fails: $(FORMAL_DIR)/bad/clock_gate.sby $(FORMAL_SOURCES)
+	$(call formal_run,$<,$(FORMAL_DIR)/bad/clock_gate)
+	@test "$$(cat $(FORMAL_DIR)/bad/clock_gate.exit_code)" = 2 \
+	  && grep -q 'DONE (FAIL, rc=2)' $(FORMAL_DIR)/bad/clock_gate.log \
+	  && grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/bad/clock_gate.log \
+	  || { echo "prove-clock-gate-fails: the proof did not fail without the miss write in the clock enable"; exit 1; }
+	@echo "prove-clock-gate-fails: the proof failed without the miss write in the clock enable, as expected"
