@@ -23,5 +23,9 @@ export ADDER_MAP_FILE         =
 # The state machines keep their RTL encoding. Recoded one-hot, the AHB slave's
 # data phase had codes that never returned to READY, which the RTL's default
 # branch does, and the netlist no longer matched the RTL from every start.
-export SYNTH_ARGS             = -noabc -nofsm
+# Flip-flops stay out of memory read ports (-nordff). Otherwise each bank's
+# SWEEP_POSITIONS[frame_position] becomes a ROM that takes in frame_position's
+# register, and memory mapping leaves an unnamed register behind the ROM that
+# the RTL does not have, so the RTL comparison cannot partner it.
+export SYNTH_ARGS             = -noabc -nofsm -nordff
 export SYNTH_HIERARCHICAL     = 0

@@ -12,12 +12,13 @@ FLOW_TCL     := flow/settings.tcl flow/common.tcl
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on
 # make's command line. DFFHQx4 is barred because it has no scan twin.
+FLOW_SYNTH_SETTINGS := NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 FLOW_SYNTH_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
   PROJECT_ROOT=$(CURDIR) \
   RTL_FILES="$(abspath $(FLOW_RTL))" \
-  NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+  $(FLOW_SYNTH_SETTINGS)
 FLOW_ORFS_NETLIST := $(CURDIR)/$(FLOW_DIR)/orfs/results/asap7/tonlesap_mmu/base/1_2_yosys.v
 FLOW_ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/asap7/tonlesap_mmu/base
 
@@ -55,9 +56,9 @@ $(FLOW_STAMPS)/$(1).hash: flow-inputs $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# The synthesis stamp leaves out the build folder's path, so that a finished
-# build folder can be moved.
-$(eval $(call flow_stamp,synth,$(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_report.tcl flow/settings.tcl,$(filter-out WORK_HOME=% PROJECT_ROOT=% RTL_FILES=%,$(FLOW_SYNTH_ARGS))))
+# The synthesis stamp holds no path, so that a finished build folder can be
+# moved and a checkout elsewhere finds it current.
+$(eval $(call flow_stamp,synth,$(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_report.tcl flow/settings.tcl,$(FLOW_SYNTH_SETTINGS)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash flow/floorplan.tcl $(FLOW_TCL),))
 $(eval $(call flow_stamp,pdn,$(FLOW_STAMPS)/floorplan.hash flow/pdn.tcl $(FLOW_TCL),))
 $(eval $(call flow_stamp,scan,$(FLOW_STAMPS)/pdn.hash flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_TCL),))
