@@ -145,3 +145,10 @@ One mutant of the sign-off run survives every bench run: the test enable of an e
 Not every register behind the gate holds while the enable is low. The request buffer entry at the write pointer, ``replay_held`` and ``replay_slot_held``, the free entries of the response queue and ``present_bank`` load at every edge of an open gate, and each of them is written again before it is read. The proof therefore compares the outputs, with invariants that tie the live registers of the two copies together.
 
 The proof assumes four things of the rest of the unit, which we take from the RTL and do not prove at the top level: reset is asserted at the first edge, a grant comes only while ``lookup_valid`` is high, bank responses and credit returns never outnumber the lookups granted, and a miss response comes only with ``miss_rsp_credit``. It covers the request buffer depth of 2 that the top uses. ``make prove-clock-gate-fails`` runs the same proof on a copy of the port whose clock enable leaves out the miss response term and must find a counterexample from reset (it fails at the third cycle).
+
+Shootdown space multicycle path
+-------------------------------
+
+The constraints give the paths from ``u_shootdown_seq.block_space`` to the registers of the replay queue and the fault buffer two mclk cycles, because those modules compare the space only in their shootdown scans. ``make prove-block-space`` (``tests/formal/``, about 65 s) proves this on the sequencer, the replay queue and the fault buffer connected as in the top, with every other input free and the SRAMs' read data free. By k-induction, whenever ``block_space`` has changed at the last edge, neither ``decide_scan`` nor ``scan_decide`` is high, so no register takes the new value at that edge. Five invariants make the induction go through, and each is proved too. They say that ``sweep_start`` and both active scans occur only in the sweep step, and that each scan's done flag implies that the scan has stopped. A second proof shows that with ``decide_scan`` (or ``scan_decide``) held at 0, a different ``block_space`` changes no next state and no output of either module, from any state.
+
+The proof takes reset as asserted at the first edge and free afterwards. It does not cover the banks and the miss unit, which compare ``block_space`` together with ``block_valid`` in the cycle after it is loaded, so their paths keep one cycle. ``make prove-block-space-fails`` runs both proofs on broken copies (a sequencer that loads the space while busy, and a replay queue whose stale check is not gated) and must see both fail.

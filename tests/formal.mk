@@ -6,7 +6,7 @@ FORMAL_SOURCES := $(FORMAL_SBY) tests/formal/eng_port_gate.sv tests/formal/forma
   tests/xcheck/ICGx1_ASAP7_75t_R.v rtl/tonlesap_pkg.sv rtl/clock_gate.sv rtl/eng_port.sv
 FORMAL_TIMEOUT := 1800
 
-.PHONY: prove-clock-gate prove-clock-gate-fails
+.PHONY: prove-clock-gate prove-clock-gate-fails prove-block-space prove-block-space-fails
 
 # Run one .sby into a folder; the verdict is left to the caller.
 # sby exits 0 on a proof, 2 on a counterexample and 4 when induction is undecided.
@@ -45,3 +45,56 @@ prove-clock-gate-fails: $(FORMAL_DIR)/bad/clock_gate.sby $(FORMAL_SOURCES)
 	  && grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/bad/clock_gate.log \
 	  || { echo "prove-clock-gate-fails: the proof did not fail without the miss write in the clock enable"; exit 1; }
 	@echo "prove-clock-gate-fails: the proof failed without the miss write in the clock enable, as expected"
+
+# Shootdown space register, two-cycle path into the replay queue and the fault buffer
+BLOCK_SPACE_SBY     := tests/formal/block_space.sby
+BLOCK_PATHS_SBY     := tests/formal/block_space_paths.sby
+BLOCK_SPACE_SOURCES := $(BLOCK_SPACE_SBY) $(BLOCK_PATHS_SBY) tests/formal/block_space_capture.sv \
+  tests/formal/sram_256x128_free.v rtl/tonlesap_pkg.sv rtl/shootdown_seq.sv rtl/replay_queue.sv \
+  rtl/fault_buffer.sv
+BLOCK_SPACE_RUNS    := block_space block_space_queue block_space_faults
+
+prove-block-space: $(BLOCK_SPACE_SOURCES)
+	$(call formal_run,$(BLOCK_SPACE_SBY),$(FORMAL_DIR)/block_space)
+	$(call formal_run,$(BLOCK_PATHS_SBY) queue,$(FORMAL_DIR)/block_space_queue)
+	$(call formal_run,$(BLOCK_PATHS_SBY) faults,$(FORMAL_DIR)/block_space_faults)
+	@for run in $(BLOCK_SPACE_RUNS); do \
+	  test "$$(cat $(FORMAL_DIR)/$$run.exit_code)" = 0 \
+	    && grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/$$run.log \
+	    && grep -q 'returned pass for induction' $(FORMAL_DIR)/$$run.log \
+	    || { echo "PROOF FAIL: block_space, see $(FORMAL_DIR)/$$run.log"; exit 1; }; \
+	done
+	@echo "PROOF PASS: block_space two-cycle path, unbounded (k-induction), paths gated in both scanners"
+
+# Failing cases
+# A sequencer that loads the space on every start, busy or not, must give a counterexample
+# from reset, because the load can then land while a scan decides. A replay queue whose
+# stale check leaves out decide_scan must fail the path check.
+$(FORMAL_DIR)/bad/shootdown_seq.sv: rtl/shootdown_seq.sv
+	@mkdir -p $(@D)
+	sed 's/^    if (step == STEP_IDLE && shootdown_start) begin$$/    if (shootdown_start) begin/' $< > $@
+	! cmp -s $< $@ || { echo "the idle condition of the block_space load was not found in $<"; exit 1; }
+
+$(FORMAL_DIR)/bad/block_space.sby: $(BLOCK_SPACE_SBY) $(FORMAL_DIR)/bad/shootdown_seq.sv
+	sed 's|^rtl/shootdown_seq.sv$$|$(FORMAL_DIR)/bad/shootdown_seq.sv|' $< > $@
+	! cmp -s $< $@ || { echo "rtl/shootdown_seq.sv is not listed in $<"; exit 1; }
+
+$(FORMAL_DIR)/bad/replay_queue.sv: rtl/replay_queue.sv
+	@mkdir -p $(@D)
+	sed 's/^  assign scan_stale = decide_scan && in_space /  assign scan_stale = in_space /' $< > $@
+	! cmp -s $< $@ || { echo "the gated stale check was not found in $<"; exit 1; }
+
+$(FORMAL_DIR)/bad/block_space_paths.sby: $(BLOCK_PATHS_SBY) $(FORMAL_DIR)/bad/replay_queue.sv
+	sed 's|^rtl/replay_queue.sv$$|$(FORMAL_DIR)/bad/replay_queue.sv|' $< > $@
+	! cmp -s $< $@ || { echo "rtl/replay_queue.sv is not listed in $<"; exit 1; }
+
+prove-block-space-fails: $(FORMAL_DIR)/bad/block_space.sby $(FORMAL_DIR)/bad/block_space_paths.sby $(BLOCK_SPACE_SOURCES)
+	$(call formal_run,$(FORMAL_DIR)/bad/block_space.sby,$(FORMAL_DIR)/bad/block_space)
+	$(call formal_run,$(FORMAL_DIR)/bad/block_space_paths.sby queue,$(FORMAL_DIR)/bad/block_space_queue)
+	@for run in block_space block_space_queue; do \
+	  test "$$(cat $(FORMAL_DIR)/bad/$$run.exit_code)" = 2 \
+	    && grep -q 'DONE (FAIL, rc=2)' $(FORMAL_DIR)/bad/$$run.log \
+	    && grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/bad/$$run.log \
+	    || { echo "prove-block-space-fails: $$run did not fail on the broken copy, see $(FORMAL_DIR)/bad/$$run.log"; exit 1; }; \
+	done
+	@echo "prove-block-space-fails: both proofs failed on the broken copies, as expected"
