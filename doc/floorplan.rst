@@ -62,6 +62,8 @@ Pins
 
 Pins are placed by ``flow/floorplan.tcl``, which finds the ports by name and spreads each group evenly over the tracks of its stretch of edge. North and south pins are on M5 (vertical) and east and west pins on M4 (horizontal). Each pin is 0.4 um long and as wide as its layer's minimum.
 
+Every port that switches has a buffer of its own. Placement inserts them and, after global placement, moves each one back to the core edge beside its pin, because the placer pulls a port buffer toward its logic. In run r06 the buffer of ``eng15_req_valid`` sat 130 um from its pin, and the BUFx2 that the constraints assume outside the block drove that wire (104 ps). The stitching stage gives the scan ports their buffers, since placement leaves the unread ``scan_in`` and the tied ``scan_out`` ports of the RTL without one.
+
 .. list-table::
    :header-rows: 1
 
@@ -198,7 +200,7 @@ Clock trees
 
 The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed from that leaf buffer's input net, so it is clocked at the level of its neighbouring flops. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM.
 
-After the tree, the SDC is read again with propagated clocks and electrical rules are repaired at the SS and FF corners together. Timing repair is not in the flow yet. In run r05, setup repair of the worst 5% of 4,525 failing endpoints had not ended after 50 minutes. The BIST select is left free during repair, so that the BIST paths are repaired with the functional ones. scan_en stays low, because with it free the repair timed every SE pin. The Liberty's checks at the SI pins do not depend on scan_en, so the shift paths still get their hold repair.
+After the tree, the SDC is read again with propagated clocks and electrical rules are repaired at the SS and FF corners together. Setup repair then takes 30 passes on the worst endpoint, and hold repair follows with a 10 ps margin. Global routing repairs hold again on its own estimates. Setup repair is bounded because at this size each move takes 12 to 30 s, and a pass over every failing endpoint had not ended after 50 minutes in run r05 (``runs/r06_timing_repair.rst``). The BIST select is left free during repair, so that the BIST paths are repaired with the functional ones. scan_en stays low, because with it free the repair timed every SE pin. The Liberty's checks at the SI pins do not depend on scan_en, so the shift paths still get their hold repair.
 
 Routing
 -------

@@ -1,4 +1,4 @@
-# Clock trees for mclk, hclk and tck, then electrical repair
+# Clock trees for mclk, hclk and tck, then electrical and timing repair
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -155,9 +155,13 @@ report_branch_latency $block $reports/cts_branches.rpt
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
 repair_design
-# No timing repair yet. In run r05, setup repair of the worst 5% of 4,525
-# failing endpoints had not ended after 50 minutes, and hold repair waits
-# behind it.
+
+# Setup repair is bounded to 30 passes on the worst endpoint. With about 4,500
+# failing endpoints, most behind one high-fanout register, each move took 12 to
+# 30 s, and neither a pass over every endpoint nor the last-gasp pass had ended
+# after 50 minutes in run r05.
+repair_timing -setup -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 1 $bist_select
 
 # Legalization

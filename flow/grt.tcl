@@ -1,4 +1,4 @@
-# Global routing on M2 to M7, with electrical repair on the routed estimates
+# Global routing on M2 to M7, with electrical and hold repair on the routed estimates
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -30,6 +30,7 @@ set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/Q
 unset_case_analysis $bist_select
 global_route -start_incremental
 repair_design
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 

@@ -54,6 +54,31 @@ buffer_ports
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Port buffers at their pins
+# The placer pulls a port buffer toward its logic, so the SDC's driving cell was
+# left with the wire between (130 um and 104 ps on eng15_req_valid in run r06).
+# Each buffer goes back to the core edge beside its pin, for legalization to
+# settle.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      set pin [lindex [$net getBTerms] 0]
+    }
+  }
+  if {$pin eq ""} {
+    error "port buffer [$inst getName] reaches no port"
+  }
+  set box [$pin getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
+
 # Tie cells
 # Synthesis leaves one tie cell for each constant value, wired to loads all
 # over the die. Each load gets its own tie beside it.

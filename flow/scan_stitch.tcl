@@ -166,17 +166,37 @@ proc port_net {name} {
   return $net
 }
 
+# A scan port that placement left without a buffer gets one at its pin, since
+# the port would otherwise meet a scan flop or the output gate directly.
+proc port_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[string map {\[ _ \] {}} $name]_buffer"]
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc chain_head {name} {
   set net [port_net $name]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 0} {
+    set buffer [port_buffer $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_buffered"]
+    [$buffer findITerm Y] connect $net
+  } elseif {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set output [[[lindex $loads 0] getInst] findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create [ord::get_db_block] "${name}_buffered"]
       $output connect $net
     }
-  } elseif {[llength $loads] > 0} {
+  } else {
     error "scan input $name already has loads"
   }
   return $net
@@ -195,8 +215,12 @@ proc connect_tail {name tail_net} {
     $input connect $tail_net
   } else {
     set old $net
+    set buffer [port_buffer $name]
+    [$buffer findITerm A] connect $tail_net
+    set buffered [odb::dbNet_create $block "${name}_buffered"]
+    [$buffer findITerm Y] connect $buffered
     [$block findBTerm $name] disconnect
-    [$block findBTerm $name] connect $tail_net
+    [$block findBTerm $name] connect $buffered
   }
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
