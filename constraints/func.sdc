@@ -26,6 +26,7 @@ set_case_analysis 1 [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/
 
 source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] multicycle.sdc]
 
 # Scan ports
 # Outside shift the scan inputs only reach SI pins, whose checks scan_en turns

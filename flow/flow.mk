@@ -7,7 +7,7 @@ ROUTE_THREADS := 10
 DESIGN_JSON  ?= design.json
 FLOW_RTL     := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC     := constraints/func.sdc
-FLOW_SDC_FILES := $(FLOW_SDC) constraints/interfaces.sdc constraints/crossings.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/interfaces.sdc constraints/crossings.sdc constraints/multicycle.sdc
 FLOW_TCL     := flow/settings.tcl flow/common.tcl
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on
