@@ -138,3 +138,14 @@ proc place_edge_pins {names side low high width height} {
     incr index
   }
 }
+
+# A port buffer at the core edge beside its pin, for legalization to settle
+proc place_at_pin {inst pin} {
+  set box [$pin getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}

@@ -57,9 +57,6 @@ global_placement -timing_driven -density $place_density
 # Port buffers at their pins
 # The placer pulls a port buffer toward its logic, so the SDC's driving cell was
 # left with the wire between (130 um and 104 ps on eng15_req_valid in run r06).
-# Each buffer goes back to the core edge beside its pin, for legalization to
-# settle.
-set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
   set pin ""
@@ -72,11 +69,7 @@ foreach inst [$block getInsts] {
   if {$pin eq ""} {
     error "port buffer [$inst getName] reaches no port"
   }
-  set box [$pin getBBox]
-  set master [$inst getMaster]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
+  place_at_pin $inst $pin
 }
 
 # Tie cells

@@ -171,13 +171,7 @@ proc port_net {name} {
 proc port_buffer {name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[string map {\[ _ \] {}} $name]_buffer"]
-  set box [[$block findBTerm $name] getBBox]
-  set core [$block getCoreArea]
-  set master [$buffer getMaster]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_at_pin $buffer [$block findBTerm $name]
   return $buffer
 }
 
