@@ -74,7 +74,7 @@ First review
      - One strap per bump line gave 2.5 to 5.6% of drop against 2.4%.
      - high
      - M8 and M9 are covered with alternating VDD and VSS straps, fed at every strap under each bump pad.
-     - sign-off ``ir`` at the peak workload, fed at the bumps' strap points (``signoff/tonlesap_mmu.sources.toml``); no figure yet, since sign-off run s02 on r04's routed database was stopped while the analysis ran
+     - sign-off ``ir`` at the peak workload, fed at the bumps' strap points (``signoff/tonlesap_mmu.sources.toml``): 2.02% worst drop on VDD in sign-off run s03 on r04's routed database (12.7 mV of 630 mV, 0.109 W)
    * - DR-13
      - With fills first and the sweep in alternate cycles, a stream of fills could stop a sweep.
      - high
@@ -84,7 +84,7 @@ First review
      - The bank channel was 88% full with the valid arrays inside, and hold buffers for the SRAM inputs were not counted.
      - medium
      - Valid and replacement bits sit at the channel mouths, hold buffers are counted, and SRAM clock pins may be taken early on the tree.
-     - run r04: 51.6% of the core on the routed database (cells, taps and SRAMs); no hold buffers yet, since hold was not repaired in r04 or r05, so the count is still open. In r05 each SRAM has a clock buffer of its own at the level of its neighbouring flops (``runs/r05_clock_branches.rst``)
+     - run r04: 51.6% of the core on the routed database (cells, taps and SRAMs), without hold repair. Runs r06 and r07 repair hold after the tree with 6,619 and 7,106 hold buffers (1.4% and 1.5% more cell area), and r06 adds 0.6% at global route (``runs/r06_r07_timing_repair.rst``). From r05 each SRAM has a clock buffer of its own at the level of its neighbouring flops (``runs/r05_clock_branches.rst``)
 
 Second review
 -------------

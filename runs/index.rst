@@ -66,3 +66,23 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - not read
      - ``r05_clock_branches.rst``
+   * - r06
+     - 91d8719 and f52f0f4's tree and routing stages (RTL f532afc)
+     - global route
+     - -218.2
+     - -181.8
+     - -6.3
+     - 0
+     - not routed
+     - 19,327 (placed)
+     - ``r06_r07_timing_repair.rst``
+   * - r07
+     - 09fe42c without the scan port buffers (RTL f532afc)
+     - global route
+     - -172.1
+     - -217.9
+     - +0.4
+     - 0
+     - not routed
+     - 19,317 (placed)
+     - ``r06_r07_timing_repair.rst``
