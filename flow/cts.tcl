@@ -39,11 +39,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 
 # SRAMs on the register tree
 # Each SRAM gets a clock buffer of its own, placed at the leaf buffer of the
-# free tree nearest its clock pin and fed from that leaf buffer's input net,
-# so that it is clocked at the level of the flops around it. Hung straight on
-# that net, the SRAM's pin and its wire loaded a net of the tree's upper
-# levels: the input slew of the leaf buffer there reached 806 ps and its flops
-# came 300 ps late.
+# free tree nearest its clock pin and fed from the input net of that leaf
+# buffer's driver, one level up, so that the SRAM is clocked a little before
+# the flops its read data goes to. Fed at the leaf buffer's level, the replay
+# queue's SRAM came about 30 ps after those flops and started 2,165 of run
+# r07's failing paths. Hung straight on a tree net, the SRAM's pin and its wire
+# loaded the tree's upper levels: the input slew of the leaf buffer there
+# reached 806 ps and its flops came 300 ps late.
 set leaf_buffers {}
 set frontier [list [$block findNet mclk]]
 while {[llength $frontier]} {
@@ -86,7 +88,12 @@ foreach pin $sram_clock_pins {
   set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clkbuf_$index"]
   $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set feed [[$nearest findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block "sram_clknet_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
