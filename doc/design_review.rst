@@ -84,7 +84,7 @@ First review
      - The bank channel was 88% full with the valid arrays inside, and hold buffers for the SRAM inputs were not counted.
      - medium
      - Valid and replacement bits sit at the channel mouths, hold buffers are counted, and SRAM clock pins may be taken early on the tree.
-     - run r04: 51.6% of the core on the routed database (cells, taps and SRAMs), without hold repair. Runs r06 and r07 repair hold after the tree with 6,619 and 7,106 hold buffers (1.4% and 1.5% more cell area), and r06 adds 0.6% at global route (``runs/r06_r07_timing_repair.rst``). From r05 each SRAM has a clock buffer of its own at the level of its neighbouring flops (``runs/r05_clock_branches.rst``)
+     - run r04: 51.6% of the core on the routed database (cells, taps and SRAMs), without hold repair. Runs r06 and r07 repair hold after the tree with 6,619 and 7,106 hold buffers (1.4% and 1.5% more cell area), and r06 adds 0.6% at global route (``runs/r06_r08_timing_repair.rst``). From r05 each SRAM has a clock buffer of its own at the level of its neighbouring flops (``runs/r05_clock_branches.rst``)
 
 Second review
 -------------

@@ -75,7 +75,7 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0
      - not routed
      - 19,327 (placed)
-     - ``r06_r07_timing_repair.rst``
+     - ``r06_r08_timing_repair.rst``
    * - r07
      - 09fe42c without the scan port buffers (RTL f532afc)
      - global route
@@ -85,4 +85,4 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0
      - not routed
      - 19,317 (placed)
-     - ``r06_r07_timing_repair.rst``
+     - ``r06_r08_timing_repair.rst``

@@ -143,6 +143,41 @@ The timing figures are read from the reports that s02 wrote under its ``timing``
 
 The own scripts on the same database: the layout check passes with its one listed miss (140,707 logic cells; 51.6% of the core, SLVT 6.4%, no routed wire below M4 in the keep-out), ``make scan-shift`` passes on all 24 chains, and the four-state check finds the ``scan_out`` of 18 chains unknown, which is now the only miss there (the AHB outputs of the earlier run came from a race in the check, fixed in commit 3a9715d).
 
+Sign-off run s03
+----------------
+
+s03 ran the whole sign-off again on the same final database and GDS, ``signoff run signoff/tonlesap_mmu.toml -j 10 --record --out build/signoff/s03``, starting from commit f2e7423, which had dropped the stale crossing entry. Later commits of the same session changed the constraints while it ran (the shootdown space's two-cycle path, commit 09fe42c, sourced in func and BIST mode), so the checks that read the constraints after that point (noted below) saw them. Its timing sessions, the first to run, read the constraints of f2e7423.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in s03
+   * - lock, design, size, structure, bench, coverage, equiv, placement, gatesim, mutants, grid
+     - pass (bench 17 of 17, gatesim 24 of 24 with the memory BIST on the routed netlist)
+   * - drc, lvs, macros
+     - pass (drc 3 of 3 with the routed wires, 46 minutes; lvs traced metal and vias to the cells' pins)
+   * - crossings
+     - pass, 14 of 14, now that the stale entry is gone
+   * - power
+     - pass at the peak workload
+   * - corners, parasitics
+     - every item passes; the checks fail only on their rows in ``signoff/pending``, which are now removed
+   * - rtl
+     - open, as in s02 (77 minutes): r04 was synthesized before synthesis kept the state encoding and kept flops out of memory read ports
+   * - slack
+     - open, 54 of 72: setup -460 ps at SS in func and BIST (5,176 endpoints, TNS -575 ns), -47 ps at TT, met at FF; hold -397 ps at SS, -336 ps at FF (4,870 endpoints); output hold at ``scan_out[23]`` -237 ps in shift
+   * - electrical
+     - open, 9 of 19: 261 pins over the slew limit at SS, the worst at the leaf clock buffers beside the SRAMs of banks 2 and 3 (755 ps against 320 ps); 13 scan ports without a port buffer
+   * - ir
+     - VDD analysed: worst static drop 2.02% at the peak workload (12.7 mV of 630 mV, 0.109 W), against 2.4%; the VSS analysis had not run when the run was stopped, so the check has no verdict
+   * - routing
+     - no verdict: the check re-checked one tile (49 corner-spacing markers on M2 in its first pass) and its second pass was still queued when the run was stopped
+   * - sdc, constrained, exceptions, clocks, goals
+     - no verdict: the constraint audits of func and shift mode ended (about 70 minutes each, one at a time), and the BIST one was still running when the run was stopped, after about 5 h 40 min; the BIST audit read the constraints of commit 09fe42c
+
+The early run on run r07's placement with the current constraints passes lock, placement, exceptions, constrained and sdc.
+
 What failed or went unchecked
 -----------------------------
 
@@ -150,5 +185,4 @@ What failed or went unchecked
 - The hand-off views (``make views``) were not built from this database.
 - The check ``rtl`` on the AHB slave's data phase, which synthesis recoded. r05 keeps the state encoding, which leaves four unnamed bank flops to match.
 - The four-state check on the final netlist: the ``scan_out`` of 18 chains (r05 adds an output gate for each chain).
-- ``runs/signoff.csv`` is rewritten by s02's ``--record``.
 - The layout check's reading of ``signoff/pending`` was seen to fail once, on a row for a target that did not miss (the SLVT share); that case is not yet a make target.

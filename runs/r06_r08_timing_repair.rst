@@ -1,5 +1,5 @@
-r06 and r07: timing repair after the clock tree
-===============================================
+r06, r07 and r08: timing repair after the clock tree
+====================================================
 
 r06 reruns the flow from synthesis on the frozen RTL (f532afc) with the synthesis of commit 91d8719, which keeps flops out of memory read ports so that every flop carries an RTL name, and the clock tree and global route stages of commit f52f0f4, which end with bounded setup repair and hold repair. r07 starts again from r06's synthesis with two more changes: port buffers moved back beside their pins after global placement (f52f0f4), and a two-cycle path from the shootdown space to the replay queue and the fault buffer (``constraints/multicycle.sdc``, with its proof). r07's stitching predates the scan port buffers of f52f0f4. Both were judged at global route, since detailed routing takes about four hours at this size. The diagnosis below was made on run r05's tree, with the slow corner alone and placement parasitics, while sign-off run s03 judged r04.
 
@@ -41,6 +41,9 @@ Each was run on r05's tree and judged by the failing endpoints at SS.
    * - late leaf buffers fed from the nearest upper tree buffer within 110 um
      - ``block_space`` at 610 ps, TNS -386 ns, 4,581 endpoints
      - no
+   * - on r07's tree: each SRAM's clock buffer fed one tree level up, so that the SRAM is clocked before the flops its read data goes to
+     - after electrical repair 1,860 failing endpoints against 4,022, TNS -89 ns against -119 ns; the worst paths are now the bank gates' enables from the reset (-169 ps) and ``block_space`` into the replay queue SRAM's inputs (-138 ps), whose setup the earlier clock tightens
+     - yes, from commit 66c0e13 (run r08, below)
    * - ``repair_timing -setup`` over every endpoint
      - 230 moves in 50 minutes (about 13 s a move), WNS -79 ps, TNS -127 ns, not ended
      - no
@@ -119,10 +122,12 @@ In r07 at global route the worst paths stay inside the replay queue: a slot stat
 
 r07 ran with a multicycle exception whose endpoints also took the two registers inside the SRAM wrappers (``bist_fail``). No path leads there from ``block_space`` (report_checks finds none), and the committed constraints leave them out.
 
+r08 takes r07's placed database through the stitching and tree stages of commit 66c0e13, so it has the scan port buffers and the SRAM clocks one level up. After the tree stage's repair it has setup -98 ps and TNS -23 ns, against r07's -89 ps and -71 ns, with 1,874 failing endpoints after electrical repair against 4,022, and hold +2.2 ps with 6,647 hold buffers (26 minutes). Its global routing was still repairing hold when this work ended, so r08 has no figures at global route.
+
 The own scripts on r07's netlist after global routing (written from ``8_grt.odb``): the four-state check passes, every control output known on every edge up to 1,030 ns (43 s), so the ``scan_out`` gates of r05 work, and the scan shift simulation passes on all 24 chains (1,139 shift cycles).
 
 What is open
 ------------
 
-- Setup at SS: the bounded repair leaves about 3,400 failing endpoints after the tree. The next steps are the SRAM clock buffers about 30 ps earlier (useful skew toward the read data), a copy of the reset register for each region, and the port clock gate enables, whose gate is clocked about 240 ps before the mean arrival that the port budgets count from.
+- Setup at SS: the bounded repair leaves about 3,400 failing endpoints after the tree in r07. The next steps are a copy of the reset register for each region, whose one flop feeds every synchronous reset and the bank gates' enables, and the port clock gate enables, whose gate is clocked about 240 ps before the mean arrival that the port budgets count from. With the SRAMs clocked earlier, ``block_space`` into the replay queue SRAM's inputs fails too. The structural part of ``make prove-block-space`` treats the SRAM's pins as outputs of the replay queue, so the two-cycle exception can take those pins as well; it does not yet.
 - Neither run has been routed in detail, so sign-off has not judged them.
