@@ -86,3 +86,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - 19,317 (placed)
      - ``r06_r08_timing_repair.rst``
+   * - r08
+     - 66c0e13 from r07's placement (RTL f532afc)
+     - clock tree
+     - -98.0
+     - -22.8
+     - +2.2
+     - not routed
+     - not routed
+     - 19,317 (placed)
+     - ``r06_r08_timing_repair.rst``
