@@ -104,6 +104,57 @@ foreach pin $sram_clock_pins {
   incr index
 }
 
+# Early clock for the reset register
+# u_reset_ctrl.reset starts the synchronous resets of every unit and enters
+# the ready, valid and clock-enable logic at the head of long paths. In run r08
+# it hung on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after
+# the flops it feeds (500 ps), and it started 1,124 of the 1,488 failing
+# endpoints after the tree (placement parasitics, SS alone). It gets a clock
+# buffer of its own beside it, fed from the tree net two levels above its leaf
+# buffer's driver. Its own inputs come from the reset synchronizer and the
+# stretch counter a few cells away.
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+set early_registers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_reset_ctrl.reset$*} [$inst getName]]} {
+    lappend early_registers $inst
+  }
+}
+if {[llength $early_registers] != 1} {
+  error "expected one reset register, found [llength $early_registers]"
+}
+set index 0
+foreach inst $early_registers {
+  set pin [$inst findITerm CLK]
+  set leaf_net [$pin getNet]
+  set leaf [$leaf_net getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    error "[$inst getName]/CLK is not on a leaf buffer"
+  }
+  set feed [tree_net_above [[[$leaf getInst] findITerm A] getNet] 2]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "early_clkbuf_$index"]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block "early_clknet_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  lappend sram_clock_report [format "%s/CLK on %s by %s, fed from %s (was leaf buffer %s)" \
+    [$inst getName] [$net getName] [$buffer getName] [$feed getName] [[$leaf getInst] getName]]
+  incr index
+}
+
 # Propagated clocks
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
