@@ -189,7 +189,7 @@ Scan chains
 
 ``flow/scan_swap.tcl`` swaps every mclk and hclk flip-flop for its scan twin before placement, and ``flow/scan_stitch.tcl`` stitches them after it, by clock branch and then by location. A branch is one clock gate's flops, or the flops on the free mclk tree. Each branch gets a tree of its own, so a scan path from one branch to another carries the difference in their latencies as a hold risk. The stitcher therefore takes the 21 mclk branches from west to east by their mean position, walks each one whole in columns of about 100 flops (south to north, then back), and cuts the walk into 23 chains of equal count. A chain then leaves a branch only at the few points where the walk does. The 162 hclk flops make the 24th chain. A synchronizer's first stage is always followed on its chain by its own second stage, so no chain ends on a first stage. The TAP's flops stay off the chains. The ASAP7 scan flop has only an inverted output, so every stage of a chain inverts.
 
-Most chains end on a data flop without a reset, so each ``scan_out`` goes through an AND gate with ``scan_en`` and stays low outside shift. ``build/flow/scan_chains.csv`` lists each chain with its length, its first and its last flop.
+Most chains end on a data flop without a reset, so each ``scan_out`` goes through an AND gate with ``scan_en`` and stays low outside shift. The gate stands at the chain's tail. Its output and the scan enable tree carry a constant in functional mode, so the tree and global route stages free ``scan_en`` for their electrical repair; held low there, in run r08, chain 0's wire from its gate to its port buffer (about 350 um) had no buffer and 1,101 ps of slew at global route. Moving the gate to the port (run r10) only moved the long wire to its ``scan_en`` input (1,490 ps). ``build/flow/scan_chains.csv`` lists each chain with its length, its first and its last flop.
 
 The chain check in ``scripts/check_floorplan.tcl`` traces every chain from its ``scan_in`` port through the SI pins and the output gate to its ``scan_out`` port, and fails on a broken chain, a chain that mixes clocks or ends on a first stage, a TAP flop on a chain, a scan flop on no chain, or more than 24 chains. ``make scan-shift`` simulates the final netlist in shift mode and flushes a pattern through every chain.
 
@@ -198,9 +198,9 @@ Clock trees
 
 ``flow/cts.tcl`` builds the trees of mclk, hclk and tck with BUFx4 to BUFx12 buffers, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The tree builder treats the 20 clock gates as macro sinks: it builds a tree under each gate, puts the gates on a tree of their own and balances that against the tree of the free flops with delay buffers. At the SS corner the branches' mean latencies then lie within 60 ps of each other (421 to 479 ps in run r04).
 
-The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed one level above that leaf buffer, from the input net of its driver, so the SRAM is clocked a little before the flops that take its read data. Fed at the leaf buffer's own level in run r07, the replay queue's SRAM came about 30 ps after those flops and started 2,165 of the failing paths after the tree. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM.
+The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed one level above that leaf buffer, from the input net of its driver, so the SRAM is clocked a little before the flops that take its read data. Fed at the leaf buffer's own level in run r07, the replay queue's SRAM came about 30 ps after those flops and started 2,165 of the failing paths after the tree. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). The reset register ``u_reset_ctrl.reset`` starts the synchronous resets of every unit and enters the ready, valid and clock-enable logic at the head of long paths. The tree builder hung it on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after the flops it feeds, and after the tree it started 1,124 of run r08's 1,488 failing endpoints (SS alone, placement parasitics). It now gets a BUFx12 of its own beside it, fed from the tree net two levels above its leaf buffer's driver, and is clocked at 474 ps (run r09). Its own inputs come from the reset synchronizer and the stretch counter beside it. ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM and of the reset register.
 
-After the tree, the SDC is read again with propagated clocks and electrical rules are repaired at the SS and FF corners together. Setup repair then takes 30 passes on the worst endpoint, and hold repair follows with a 10 ps margin. Global routing repairs hold again on its own estimates. Setup repair is bounded because at this size each move takes 12 to 30 s, and a pass over every failing endpoint had not ended after 50 minutes in run r05 (``runs/r06_r08_timing_repair.rst``). The BIST select is left free during repair, so that the BIST paths are repaired with the functional ones. scan_en stays low, because with it free the repair timed every SE pin. The Liberty's checks at the SI pins do not depend on scan_en, so the shift paths still get their hold repair.
+After the tree, the SDC is read again with propagated clocks and electrical rules are repaired at the SS and FF corners together. Setup repair then takes 30 passes on the worst endpoint, and hold repair follows with a 10 ps margin. Global routing repairs hold again on its own estimates. Setup repair is bounded because at this size each move takes 12 to 30 s, and a pass over every failing endpoint had not ended after 50 minutes in run r05 (``runs/r06_r08_timing_repair.rst``). The BIST select is left free during repair, so that the BIST paths are repaired with the functional ones. scan_en stays low for timing repair, because with it free the repair timed every SE pin, and is freed for the electrical repair alone. The Liberty's checks at the SI pins do not depend on scan_en, so the shift paths still get their hold repair.
 
 Routing
 -------

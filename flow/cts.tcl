@@ -104,15 +104,20 @@ foreach pin $sram_clock_pins {
   incr index
 }
 
-# Early clock for the reset register
+# Early clocks
 # u_reset_ctrl.reset starts the synchronous resets of every unit and enters
 # the ready, valid and clock-enable logic at the head of long paths. In run r08
 # it hung on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after
 # the flops it feeds (500 ps), and it started 1,124 of the 1,488 failing
-# endpoints after the tree (placement parasitics, SS alone). It gets a clock
-# buffer of its own beside it, fed from the tree net two levels above its leaf
-# buffer's driver. Its own inputs come from the reset synchronizer and the
-# stretch counter a few cells away.
+# endpoints after the tree (placement parasitics, SS alone). The 16 flops of
+# u_shootdown_seq.block_space, the space being shot down, which every replay
+# queue slot and every bank compares, then started 293 (run r09, -73.7 ps).
+# Each group gets one clock buffer of its own at the group's centre, fed from
+# the tree net two levels above the leaf buffer's driver of the group's member
+# nearest that centre. One buffer a group, so that each group adds a single
+# load to the upper tree net. The groups' own inputs come from a few flops
+# nearby (the reset synchronizer and stretch counter, the shootdown's space
+# register).
 proc tree_net_above {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
@@ -123,36 +128,54 @@ proc tree_net_above {net levels} {
   }
   return $net
 }
-set early_registers {}
-foreach inst [$block getInsts] {
-  if {[string match {u_reset_ctrl.reset$*} [$inst getName]]} {
-    lappend early_registers $inst
+# The database escapes the brackets in instance names.
+set early_groups {
+  reset {^u_reset_ctrl\.reset\$} 1
+  block_space {^u_shootdown_seq\.block_space\\\[[0-9]+\\\]\$} 16
+}
+set inst_names [lmap inst [$block getInsts] {$inst getName}]
+foreach {group pattern count} $early_groups {
+  set members [lmap name [lsearch -all -inline -regexp $inst_names $pattern] {$block findInst $name}]
+  if {[llength $members] != $count} {
+    error "expected $count registers matching $pattern, found [llength $members]"
   }
-}
-if {[llength $early_registers] != 1} {
-  error "expected one reset register, found [llength $early_registers]"
-}
-set index 0
-foreach inst $early_registers {
-  set pin [$inst findITerm CLK]
-  set leaf_net [$pin getNet]
-  set leaf [$leaf_net getFirstOutput]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set nearest ""
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
   if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
-    error "[$inst getName]/CLK is not on a leaf buffer"
+    error "[$nearest getName]/CLK is not on a leaf buffer"
   }
   set feed [tree_net_above [[[$leaf getInst] findITerm A] getNet] 2]
-  set buffer [odb::dbInst_create $block $sram_buffer_master "early_clkbuf_$index"]
-  $buffer setLocation {*}[$inst getLocation]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "early_clkbuf_$group"]
+  $buffer setLocation $centre_x $centre_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
-  set net [odb::dbNet_create $block "early_clknet_$index"]
+  set net [odb::dbNet_create $block "early_clknet_$group"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $pin disconnect
-  $pin connect $net
-  lappend sram_clock_report [format "%s/CLK on %s by %s, fed from %s (was leaf buffer %s)" \
-    [$inst getName] [$net getName] [$buffer getName] [$feed getName] [[$leaf getInst] getName]]
-  incr index
+  foreach inst $members {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+  }
+  lappend sram_clock_report [format "%d registers matching %s on %s by %s, fed from %s (leaf buffer %s of %s)" \
+    $count $pattern [$net getName] [$buffer getName] [$feed getName] [[$leaf getInst] getName] [$nearest getName]]
 }
 
 # Propagated clocks
@@ -208,11 +231,17 @@ report_branch_latency $block $reports/cts_branches.rpt
 
 # Repair
 # The BIST select is left free during repair, so that the BIST paths are
-# repaired with the functional ones. scan_en stays low, since the SE pins
+# repaired with the functional ones. scan_en is left free for the electrical
+# repair alone, so that the nets that only shift uses (the scan enable tree,
+# each chain's gated output) get their buffers: held low, they carry a
+# constant and show no slew (run r08: 1,101 ps into chain 0's port buffer at
+# global route). It is held low again for timing repair, since the SE pins
 # switch only in shift at 100 MHz.
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair is bounded to 30 passes on the worst endpoint. With about 4,500
 # failing endpoints, most behind one high-fanout register, each move took 12 to

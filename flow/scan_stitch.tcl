@@ -254,14 +254,11 @@ foreach entry $chains {
     set previous [output_net $inst]
   }
   # Outside shift the last flop of most chains holds no reset value, so each
-  # scan output is held low by scan_en. The gate stands at the port: its output
-  # is constant in functional mode, where the flow repairs, so a long wire
-  # behind it would never get buffers (run r08: 1,101 ps of slew at chain 0's
-  # port buffer, 350 um from its tail). The tail's own net is live in
-  # functional mode and is buffered with the rest.
+  # scan output is held low by scan_en.
   set tail [lindex $members end]
   set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
-  place_at_pin $gate [$block findBTerm "scan_out\[$index\]"]
+  $gate setLocation {*}[$tail getLocation]
+  $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [[$tail findITerm SE] getNet]
   set gated [odb::dbNet_create $block "scan_out_gated_$index"]
