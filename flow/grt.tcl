@@ -29,8 +29,40 @@ report_timing_summary $reports/grt_before_repair.rpt
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
+
+# Hold endpoints that the repair leaves
+# In runs r08 and r09 the repair stopped with a few scan inputs still short
+# (-41.5 and -13.0 ps at FF), each behind a hold buffer of the tree stage that
+# it did not extend. Each such pin gets a BUFx2 of its own at its input, a
+# round at a time, while its setup slack at SS keeps 50 ps.
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set extra_hold_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -corner fast] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup > 50} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} break
+  foreach pin $short {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    insert_buffer -buffer_cell $hold_buffer_master -load_pins [list $pin] \
+      -location [lmap v [$inst getLocation] {expr {$v / double([$block getDbUnitsPerMicron])}}] \
+      -buffer_name hold_extra_$extra_hold_buffers -net_name hold_extra_net_$extra_hold_buffers
+    incr extra_hold_buffers
+  }
+  estimate_parasitics -global_routing
+}
+puts "extra hold buffers: $extra_hold_buffers"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
