@@ -73,18 +73,23 @@ if {![llength $leaf_buffers]} {
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_clock_report {}
 set index 0
-foreach pin $sram_clock_pins {
-  lassign [$pin getAvgXY] found x y
+# The instance of a list nearest a point, and its distance (Manhattan, DBU)
+proc nearest_instance {insts x y} {
   set nearest ""
   set best 0
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest $buffer
+      set nearest $inst
       set best $distance
     }
   }
+  return [list $nearest $best]
+}
+foreach pin $sram_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  lassign [nearest_instance $leaf_buffers $x $y] nearest best
   set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clkbuf_$index"]
   $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
@@ -148,15 +153,7 @@ foreach {group pattern count} $early_groups {
   }
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
-  set nearest ""
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $inst
-      set best $distance
-    }
-  }
+  set nearest [lindex [nearest_instance $members $centre_x $centre_y] 0]
   set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
   if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
     error "[$nearest getName]/CLK is not on a leaf buffer"
