@@ -88,11 +88,41 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - ``r06_r08_timing_repair.rst``
    * - r08
      - 66c0e13 from r07's placement (RTL f532afc)
+     - detailed route, GDS, sign-off groups s04 (timing at global route)
+     - -219.5
+     - -105.8
+     - -40.1
+     - 0
+     - 0 after 14 passes
+     - 20,490
+     - ``r06_r08_timing_repair.rst``, ``r08_r11_route.rst``
+   * - r09
+     - 2088145 from r08's stitched database (RTL f532afc)
+     - global route
+     - -210.0
+     - -96.7
+     - -13.2
+     - 0
+     - not routed
+     - 20,476
+     - ``r08_r11_route.rst``
+   * - r10
+     - 5ea10c7 and early block_space clocks, from r08's placement (RTL f532afc)
      - clock tree
-     - -98.0
-     - -22.8
+     - -77.0
+     - -12.5
      - +2.2
      - not routed
      - not routed
-     - 19,317 (placed)
-     - ``r06_r08_timing_repair.rst``
+     - 20,375
+     - ``r08_r11_route.rst``
+   * - r11
+     - 0f98428 from r08's stitched database (RTL f532afc)
+     - global route
+     - -287.5
+     - -92.0
+     - -2.8
+     - 0
+     - not routed
+     - 20,516
+     - ``r08_r11_route.rst``

@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design, run r04](runs/r04_route.png)
+![Routed design, run r08](runs/r08_route.png)
 
-The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) through every stage of the flow to a routed database with no router violations and a GDS. The whole sign-off run s03 judged it for about 5 h 40 min: DRC, LVS, power, crossings, gate simulation with the memory BIST, mutants, coverage and equivalence pass; timing (`slack`, `electrical`) and `rtl` miss; the routing check, the VSS half of the IR analysis and the constraint audits had not reported when it was stopped. Every miss stands in `signoff/pending` with its figure. r04 has no timing repair after the clock tree (setup -460 ps at SS, hold -397 ps). Runs r06 to r08 carry the fixes that r04 and s03 called for up to the clock tree or global route: synthesis that keeps every flop's RTL name, bounded timing repair after the tree, a proved two-cycle path from the shootdown space, port buffers beside their pins and earlier SRAM clocks (r08 after the tree: setup -98 ps, TNS -23 ns, hold met). None of them has been routed in detail yet. `runs/` records each run. Figures below are from r04 and s03 unless stated.
+The design is **not signed off**. Run r08 took the frozen RTL (commit f532afc) through the current flow's stages up to commit 66c0e13 (clock tree with timing repair, SRAMs clocked one tree level up) to a routed database with no router violations (4 h 7 min of detailed routing) and a GDS. Sign-off judged it in groups of checks (s04, partial runs, since a whole run takes longer than a working session at this size): placement, grid, macros, LVS, size, structure, equivalence, crossings and gate simulation with the memory BIST pass; the results of the timing, DRC, routing and RTL groups are in `runs/r08_r11_route.rst` and `signoff/pending` as far as they reported. The flow's own estimate at global route was setup -219.5 ps and hold -40.1 ps. Runs r09 to r11 carry the fixes found meanwhile up to global route: early clocks for the reset register and the shootdown space, electrical repair of the scan-only nets with `scan_en` free, and buffers for hold endpoints that the repair leaves (r11 after the tree: setup -75.6 ps, TNS -12.7 ns; at global route TNS -92.0 ns against r08's -105.8 ns, hold -2.8 ps). Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The design is **not signed off**. Run r04 took the frozen RTL (commit f532afc) t
 | hit latency | at most 8 cycles | 6 | bench `latency`, s03 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 | bench `workload`, s03 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.41 | bench `workload`, s03 |
-| instances | about 50,000 (bar 100,000 logic cells) | 140,707 logic cells on the routed database; 138,138 on r07's stitched one: **missed** | layout check, r04, r07 |
-| setup at SS, func | WNS within about -50 ps after placement, 0 at sign-off | on the routed r04, -460 ps (5,176 endpoints, TNS -575 ns), since r04 has no timing repair after the tree; -47 ps at TT; placed -11 ps in r07 (ideal clocks); after the tree's repair -98 ps, TNS -23 ns in r08: **missed** | sign-off `slack`, s03; r07, r08 |
-| hold | met at sign-off | on r04, -397 ps at SS and -336 ps at FF (4,870 endpoints), the worst on scan paths into `u_miss_unit.fill_flip`; r06 to r08 repair hold to +2 to +4 ps after the tree: **missed** | sign-off `slack`, s03; r06 to r08 |
+| instances | about 50,000 (bar 100,000 logic cells) | 149,685 logic cells on r08's routed database (35,497 of them buffers and inverters; 140,707 on r04's): **missed** | layout check, r08, r04 |
+| setup at SS, func | WNS within about -50 ps after placement, 0 at sign-off | on the routed r08, -285.4 ps (4,023 endpoints, TNS -194.9 ns), most from the replay queue's `decide_onehot` and the reset; the flow's estimate at global route was -219.5 ps; r11 after the tree -75.6 ps, TNS -12.7 ns, at global route TNS -92.0 ns: **missed** | sign-off STA, s04 group; r08, r11 |
+| hold | met at sign-off | on r08, -53.5 ps at FF in func (118 endpoints) and -271.4 ps in shift (each `scan_in` against the hclk budget of `constraints/shift.sdc`); r11 at global route -2.8 ps: **missed** | sign-off STA, s04 group; r11 |
 | starting utilization | 48% | 47.62% (die 369.36 x 184.68 um, 68,213 um2) | r04 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 51.55% on the routed database | layout check, r04 |
-| SLVT share | at most 35% of logic cells | 6.36% | layout check, r04 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 162 to 844 flops; shift simulation passes on every chain of the routed netlist | layout check, `make scan-shift`, r04 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations, 1.43 m of wire; sign-off's own routing check has no verdict yet | r04, s03 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass, routed wires included | layout check, r04 |
-| no control output unknown after reset | four-state simulation | passes on RTL and the synthesized netlist; on the routed netlist the `scan_out` of 18 chains is unknown with `scan_en` low: **missed**, listed (from r05 each `scan_out` is held low outside shift) | `make xcheck`, `make xcheck-netlist`, r04 |
-| memory BIST | passes in simulation on the final netlist | passes in gate simulation on the routed netlist, from 4 starts | sign-off `gatesim`, s03 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 52.45% on r08's routed database | layout check, r08 |
+| SLVT share | at most 35% of logic cells | 6.25% of logic cells (5.35% by area) | layout check, r08 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 843 flops; shift simulation passes on every chain of r08's routed netlist (1,139 shift cycles) | layout check, `make scan-shift`, r08 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 14 passes, 1.41 m of wire, nothing on M1, M8 or M9 | r08 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass, routed wires included | layout check, r08 |
+| no control output unknown after reset | four-state simulation | passes on the RTL and on r08's routed netlist, every control output known on every edge up to 1,030 ns (r04's left the `scan_out` of 18 chains unknown; each is now held low outside shift) | `make xcheck`, `make xcheck-netlist`, r08 |
+| memory BIST | passes in simulation on the final netlist | passes in gate simulation on r08's routed netlist, 24 of 24 runs | sign-off `gatesim`, s04 |
 | static IR drop at the peak workload | at most 2.4% | 2.02% on VDD; VSS not analysed before s03 was stopped | sign-off `ir`, s03 |
 | mutants | sign-off's bars: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20; the one survivor over all modules is proved equivalent (`make prove-clock-gate`) | sign-off `mutants`, s03 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; DRC 3 of 3 and LVS pass on r04, the rest as above and in `runs/r04_first_full_pass.rst` | s03 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on r08 the groups of s04 pass placement, grid, macros, LVS, size, structure, equiv, crossings and gatesim; the rest as in `runs/r08_r11_route.rst` and `signoff/pending` | s04 |
 
 The instance count is 2.8 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
 
