@@ -64,12 +64,12 @@ First review
      - The keep-out in the macro row left too little room for two bank pairs east of it.
      - high
      - The keep-out sits in the north band, 35 um east of the centre, and bars only cells and M1 to M3.
-     - floorplan check in CI; run r04: no cell, pin, supply shape or routed wire below M4 in the keep-out on the routed database (layout check on the final stage, 143,357 routed nets)
+     - floorplan check in CI; runs r04 and r08: no cell, pin, supply shape or routed wire below M4 in the keep-out on the routed database (layout check on the final stage; 152,334 routed nets in r08)
    * - DR-11
      - A 16:1 selector inside each bank channel brought about 637 wires into a 20 um mouth.
      - high
      - The selector is split into two 8:1 halves registered at the north and south mouths.
-     - run r04: global routing with no overflow on any layer, M2 at 42% and M3 at 37% of its derated tracks, and detailed routing ended with no violation (``runs/r04_first_full_pass.rst``)
+     - runs r04 and r08: global routing with no overflow on any layer (r08: M2 at 40.5% and M3 at 37.5% of their derated tracks), and detailed routing ended with no violation (``runs/r04_first_full_pass.rst``, ``runs/r08_r11_route.rst``)
    * - DR-12
      - One strap per bump line gave 2.5 to 5.6% of drop against 2.4%.
      - high
@@ -84,7 +84,7 @@ First review
      - The bank channel was 88% full with the valid arrays inside, and hold buffers for the SRAM inputs were not counted.
      - medium
      - Valid and replacement bits sit at the channel mouths, hold buffers are counted, and SRAM clock pins may be taken early on the tree.
-     - run r04: 51.6% of the core on the routed database (cells, taps and SRAMs), without hold repair. Runs r06 and r07 repair hold after the tree with 6,619 and 7,106 hold buffers (1.4% and 1.5% more cell area), and r06 adds 0.6% at global route (``runs/r06_r08_timing_repair.rst``). From r05 each SRAM has a clock buffer of its own at the level of its neighbouring flops (``runs/r05_clock_branches.rst``)
+     - run r08: 52.45% of the core on the routed database (cells, taps and SRAMs) with hold repair after the tree (6,647 hold buffers) and at global route (1,648); run r04 had 51.6% without hold repair. Runs r06 and r07 repair hold after the tree with 6,619 and 7,106 hold buffers (1.4% and 1.5% more cell area), and r06 adds 0.6% at global route (``runs/r06_r08_timing_repair.rst``). From r05 each SRAM has a clock buffer of its own at the level of its neighbouring flops (``runs/r05_clock_branches.rst``)
 
 Second review
 -------------
