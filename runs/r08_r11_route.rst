@@ -37,7 +37,7 @@ Sign-off on r08 (s04)
 
 A whole sign-off run takes longer than a working session at this size (run s03 on r04 had not ended after 5 h 40 min: its three constraint audits run one after another, about 70 minutes each). s04 therefore ran ``signoff run --only`` in four groups side by side on r08's final database, each with a folder of its own: layout (routing, antenna, drc, lvs, placement, macros, grid), timing (corners, parasitics, slack, electrical, power, ir), logic (rtl, equiv, structure, crossings, gatesim, size) and the audits (clocks, sdc, constrained, exceptions). A partial run gives no sign-off verdict; each check's own verdict is below, and what had not reported when this work ended is said so.
 
-Verdicts as reported: PASS placement (4 of 4), grid (7 of 7), macros (7 of 7), lvs (7 of 7; the kit has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins, with the SRAMs as their LEF pins), size, structure (7 of 7), equiv (6 of 6), crossings (14 of 14) and gatesim (24 of 24, the memory BIST among them); N/A antenna (the kit has no antenna rules).
+Verdicts as reported: PASS placement (4 of 4), grid (7 of 7), macros (7 of 7), lvs (7 of 7; the kit has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins, with the SRAMs as their LEF pins), size, structure (7 of 7), equiv (6 of 6), crossings (14 of 14), gatesim (24 of 24, the memory BIST among them) and rtl (every item; 37 minutes; 114 of 61,299 compare points, SRAM write data of bank 3, rest on 20,000 random cycles rather than a proof, and the scan outputs are compared only with ``scan_en`` low), whose pending row therefore goes; N/A antenna (the kit has no antenna rules).
 
 Timing from sign-off's own extraction and STA (its ``sta.tsv`` for each mode and corner, read as far as written):
 
@@ -168,5 +168,5 @@ What is open
 - Setup at SS: -285.4 ps on the routed r08. The registers that drive every slot of the replay queue (``decide_onehot``, ``scan_index``, ``rewalk_seen_slot``, ``pop_seen``) start most of it, and their fan-out grows slower with real wires than any repair after placement sees. Closing it needs a change in how the replay queue distributes its decision (a copy of the decision for each group of slots, or one more pipeline stage), which the RTL freeze admits with these reports as its reason; the flow alone moved TNS at global route from -105.8 to -92.0 ns (r08 to r11).
 - Hold: r08's leftover scan input (-53.5 ps at FF) is what the global route stage now repairs (r11: -2.8 ps at global route). The shift mode's scan inputs fail hold against the hclk budget that ``constraints/shift.sdc`` puts on every scan input (-271.4 ps); each chain's ``scan_in`` and ``scan_out`` should carry only its own clock's budget, as in ``constraints/func.sdc``.
 - r11's flow (commits a8d9e1c to 3d24faf) is not routed; detailed routing takes about four hours, and a whole sign-off run longer than a working session.
-- The routing, DRC, RTL, timing and audit groups of s04 are in ``signoff/pending`` as far as they reported.
+- The routing, DRC, timing and audit checks of s04 are in ``signoff/pending`` as far as they reported.
 - Instance count: 149,685 logic cells on r08 against the bar of 100,000; ABC mapping does not lower it.

@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Routed design, run r08](runs/r08_route.png)
 
-The design is **not signed off**. Run r08 took the frozen RTL (commit f532afc) through the current flow's stages up to commit 66c0e13 (clock tree with timing repair, SRAMs clocked one tree level up) to a routed database with no router violations (4 h 7 min of detailed routing) and a GDS. Sign-off judged it in groups of checks (s04, partial runs, since a whole run takes longer than a working session at this size): placement, grid, macros, LVS, size, structure, equivalence, crossings and gate simulation with the memory BIST pass; the results of the timing, DRC, routing and RTL groups are in `runs/r08_r11_route.rst` and `signoff/pending` as far as they reported. The flow's own estimate at global route was setup -219.5 ps and hold -40.1 ps. Runs r09 to r11 carry the fixes found meanwhile up to global route: early clocks for the reset register and the shootdown space, electrical repair of the scan-only nets with `scan_en` free, and buffers for hold endpoints that the repair leaves (r11 after the tree: setup -75.6 ps, TNS -12.7 ns; at global route TNS -92.0 ns against r08's -105.8 ns, hold -2.8 ps). Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. Run r08 took the frozen RTL (commit f532afc) through the current flow's stages up to commit 66c0e13 (clock tree with timing repair, SRAMs clocked one tree level up) to a routed database with no router violations (4 h 7 min of detailed routing) and a GDS. Sign-off judged it in groups of checks (s04, partial runs, since a whole run takes longer than a working session at this size): placement, grid, macros, LVS, size, structure, equivalence, the RTL comparison, crossings and gate simulation with the memory BIST pass; the results of the timing, DRC and routing checks are in `runs/r08_r11_route.rst` and `signoff/pending` as far as they reported. The flow's own estimate at global route was setup -219.5 ps and hold -40.1 ps. Runs r09 to r11 carry the fixes found meanwhile up to global route: early clocks for the reset register and the shootdown space, electrical repair of the scan-only nets with `scan_en` free, and buffers for hold endpoints that the repair leaves (r11 after the tree: setup -75.6 ps, TNS -12.7 ns; at global route TNS -92.0 ns against r08's -105.8 ns, hold -2.8 ps). Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -27,7 +27,7 @@ The design is **not signed off**. Run r08 took the frozen RTL (commit f532afc) t
 | memory BIST | passes in simulation on the final netlist | passes in gate simulation on r08's routed netlist, 24 of 24 runs | sign-off `gatesim`, s04 |
 | static IR drop at the peak workload | at most 2.4% | 2.02% on VDD; VSS not analysed before s03 was stopped | sign-off `ir`, s03 |
 | mutants | sign-off's bars: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20; the one survivor over all modules is proved equivalent (`make prove-clock-gate`) | sign-off `mutants`, s03 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on r08 the groups of s04 pass placement, grid, macros, LVS, size, structure, equiv, crossings and gatesim; the rest as in `runs/r08_r11_route.rst` and `signoff/pending` | s04 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on r08 the groups of s04 pass placement, grid, macros, LVS, size, structure, equiv, crossings, gatesim and rtl; the rest as in `runs/r08_r11_route.rst` and `signoff/pending` | s04 |
 
 The instance count is 2.8 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
 
