@@ -57,6 +57,8 @@ Timing from sign-off's own extraction and STA (its ``sta.tsv`` for each mode and
      - met
      - -271.4 ps, 24, -4.94 ns: each ``scan_in`` into its chain's first SI, timed against the hclk budget that ``constraints/shift.sdc`` puts on every scan input beside the mclk one; ``scan_out[23]`` output hold -28.2 ps
 
+Its slew reports show 160 pins over the 320 ps limit at SS in func and shift and 68 at FF, no capacitance miss: the 17 scan output port buffers (up to 944 ps), which r11's repair with ``scan_en`` free covers, and about 140 logic inputs.
+
 So the routed r08 is worse than the flow's estimate at global route (-219.5 ps, TNS -105.8 ns). By start register at SS: the replay queue's ``decide_onehot`` (1,960 endpoints, -149.0 ps, TNS -101.0 ns), the reset (928, -190.7 ps, -53.7 ns; r09 to r11 clock it earlier), the replay queue's ``rewalk_seen_slot`` (345), ``pop_seen`` (225) and ``scan_index`` (14, -285.4 ps).
 
 r09: an early clock for the reset register
