@@ -25,13 +25,20 @@ source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 
 # Scan ports
-# Chains run on mclk or on hclk, never on both, so each scan port carries a
-# budget against either shift clock.
-set_input_delay {*}$mclk_edge -max 2000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$mclk_edge -min 0 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$hclk_edge -max 2000 -add_delay [get_ports scan_in*]
-set_input_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$mclk_edge -max 2000 [get_ports scan_out*]
-set_output_delay {*}$mclk_edge -min 0 [get_ports scan_out*]
-set_output_delay {*}$hclk_edge -max 2000 -add_delay [get_ports scan_out*]
-set_output_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_out*]
+# Chains 0 to 22 shift on mclk and chain 23 on hclk (the stitching stage's
+# order), so each chain's ports carry a budget against their own clock only.
+# scan_en is held by case analysis and keeps the mclk budget.
+set mclk_scan_in {}
+set mclk_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend mclk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend mclk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$mclk_edge -max 2000 [concat [get_ports scan_en] $mclk_scan_in]
+set_input_delay {*}$mclk_edge -min 0 [concat [get_ports scan_en] $mclk_scan_in]
+set_output_delay {*}$mclk_edge -max 2000 $mclk_scan_out
+set_output_delay {*}$mclk_edge -min 0 $mclk_scan_out
+set_input_delay {*}$hclk_edge -max 2000 [get_ports {scan_in[23]}]
+set_input_delay {*}$hclk_edge -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$hclk_edge -max 2000 [get_ports {scan_out[23]}]
+set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[23]}]

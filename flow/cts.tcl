@@ -110,19 +110,15 @@ foreach pin $sram_clock_pins {
 }
 
 # Early clocks
-# u_reset_ctrl.reset starts the synchronous resets of every unit and enters
-# the ready, valid and clock-enable logic at the head of long paths. In run r08
-# it hung on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after
-# the flops it feeds (500 ps), and it started 1,124 of the 1,488 failing
-# endpoints after the tree (placement parasitics, SS alone). The 16 flops of
-# u_shootdown_seq.block_space, the space being shot down, which every replay
-# queue slot and every bank compares, then started 293 (run r09, -73.7 ps).
-# Each group gets one clock buffer of its own at the group's centre, fed from
-# the tree net two levels above the leaf buffer's driver of the group's member
-# nearest that centre. One buffer a group, so that each group adds a single
-# load to the upper tree net. The groups' own inputs come from a few flops
-# nearby (the reset synchronizer and stretch counter, the shootdown's space
-# register).
+# The 16 flops of u_shootdown_seq.block_space, the space being shot down, which
+# every replay queue slot and every bank compares, started 293 of the failing
+# endpoints after the tree in run r09 (-73.7 ps). They get one clock buffer of
+# their own at the group's centre, fed from the tree net two levels above the
+# leaf buffer's driver of the member nearest that centre. One buffer a group,
+# so that each group adds a single load to the upper tree net. The group's own
+# inputs come from the shootdown's space register nearby. The mclk reset had an
+# early clock of its own up to run r11; it is now a register for each unit,
+# clocked beside its loads.
 proc tree_net_above {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
@@ -135,7 +131,6 @@ proc tree_net_above {net levels} {
 }
 # The database escapes the brackets in instance names.
 set early_groups {
-  reset {^u_reset_ctrl\.reset\$} 1
   block_space {^u_shootdown_seq\.block_space\\\[[0-9]+\\\]\$} 16
 }
 set inst_names [lmap inst [$block getInsts] {$inst getName}]

@@ -5,8 +5,9 @@
 // unit's response register is open, leaving one in three of them to a waiting fill, and all
 // of them while the scan is ahead of three cycles a slot. Every read is acted on in the next
 // cycle, so fill checks, scan steps and replay issues change states and lists one at a time.
-// The state of the slot read, its one-hot address and, for a scan, its predecessor in the
-// list are registered along with the read, so the decision starts from flip-flops.
+// The state of the slot read, its one-hot address and, for a scan, its link and its
+// predecessor in the list are registered along with the read, so the decision starts from
+// flip-flops.
 module replay_queue
   import tonlesap_pkg::*;
 (
@@ -80,6 +81,9 @@ module replay_queue
 
   localparam int LENGTH_BITS = SLOT_BITS + 1;
   localparam int LEAD_BITS = SLOT_BITS + 4;
+  localparam int SCAN_GROUPS = 8;
+  localparam int GROUP_SLOTS = SLOTS / SCAN_GROUPS;
+  localparam int GROUP_BITS = SLOT_BITS - $clog2(SCAN_GROUPS);
 
   // Slot states and lists
   slot_state_t [SLOTS-1:0] state;
@@ -99,6 +103,8 @@ module replay_queue
   // Scan
   logic scan_active;
   logic [SLOT_BITS-1:0] scan_index;
+  logic [SLOT_BITS-1:0] scan_index_next;
+  logic [SCAN_GROUPS-1:0][SLOT_BITS-1:0] scan_index_copy;
   logic scan_needs_read;
   logic scan_want;
   logic scan_advance;
@@ -108,7 +114,10 @@ module replay_queue
   logic scan_advanced;
   logic scan_restarted;
   logic [SLOTS-1:0] scan_predecessor;
-  logic [SLOT_BITS-1:0] scan_predecessor_index;
+  logic [SLOTS-1:0] popping;
+  logic [SCAN_GROUPS-1:0] group_any;
+  logic [SCAN_GROUPS-1:0] group_found;
+  logic [SCAN_GROUPS-1:0][GROUP_BITS-1:0] group_index;
 
   // Replay issue
   logic [ENGINES-1:0] issue_eligible;
@@ -144,7 +153,7 @@ module replay_queue
   slot_state_t read_state_held;
   slot_state_t decide_state;
   logic [SLOT_BITS-1:0] decide_next;
-  logic predecessor_held;
+  logic [SLOT_BITS-1:0] scan_next;
   logic [SLOT_BITS-1:0] predecessor_index;
   logic predecessor_found;
   logic in_space;
@@ -160,10 +169,7 @@ module replay_queue
 
   // Events of the read cycle that the held state must follow
   logic rewalk_seen;
-  logic [SLOT_BITS-1:0] rewalk_seen_slot;
   logic command_seen;
-  logic pop_seen;
-  logic [SLOT_BITS-1:0] pop_seen_slot;
 
   // Bank releases as one vector
   logic [SLOTS-1:0] released;
@@ -295,21 +301,23 @@ module replay_queue
     end
   end
 
+  // A rewalk is matched against the fill or scan address here, since only those
+  // decisions look at the state.
   always_ff @(posedge clk) begin
     if (reset) begin
       rewalk_seen <= 1'b0;
       command_seen <= 1'b0;
-      pop_seen <= 1'b0;
     end else begin
-      rewalk_seen <= rewalk_valid;
+      rewalk_seen <= rewalk_valid && rewalk_slot == (fill_read_grant ? fill_read_slot : scan_index);
       command_seen <= replay_command;
-      pop_seen <= decide_replay;
     end
   end
 
+  // Link of the slot the scan reads
+  // A scan read is never next to another claim, so no append or removal can change the
+  // link between its read and its decision.
   always_ff @(posedge clk) begin
-    rewalk_seen_slot <= rewalk_slot;
-    pop_seen_slot <= decide_slot;
+    scan_next <= next_slot[scan_index];
   end
 
   // Decision stage
@@ -317,7 +325,7 @@ module replay_queue
   // rewalk or a REPLAY write can change what was read. The first two are caught here.
   always_comb begin
     decide_state = read_state_held;
-    if (rewalk_seen && rewalk_seen_slot == decide_slot && read_state_held == SLOT_REPLAYING) begin
+    if (rewalk_seen && read_state_held == SLOT_REPLAYING) begin
       decide_state = SLOT_WALKING;
     end else if (command_seen && read_state_held == SLOT_FAULTED) begin
       decide_state = SLOT_QUEUED;
@@ -352,26 +360,39 @@ module replay_queue
   // Predecessor of the slot the scan reads next
   // Every tail points at itself, so the only linked slot that points at the scanned slot
   // is its predecessor, and no match means that it is the head. A pop in the read cycle
-  // unlinks the old head, which then no longer counts.
+  // unlinks the old head, which then no longer counts. The search is registered for each
+  // group of slots, each group comparing against its own copy of the scan index.
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
       scan_predecessor[j] = (state[j] == SLOT_FAULTED || state[j] == SLOT_QUEUED)
-                         && next_slot[j] == scan_index
-                         && scan_index != SLOT_BITS'(j);
-    end
-    scan_predecessor_index = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      scan_predecessor_index = scan_predecessor_index | (scan_predecessor[j] ? SLOT_BITS'(j) : '0);
+                         && next_slot[j] == scan_index_copy[j / GROUP_SLOTS]
+                         && scan_index_copy[j / GROUP_SLOTS] != SLOT_BITS'(j);
+      popping[j] = decide_replay && decide_onehot[j];
     end
   end
 
   always_ff @(posedge clk) begin
-    predecessor_held <= scan_predecessor != '0;
-    predecessor_index <= scan_predecessor_index;
+    for (int g = 0; g < SCAN_GROUPS; g++) begin
+      logic [GROUP_BITS-1:0] index;
+      index = '0;
+      for (int k = 0; k < GROUP_SLOTS; k++) begin
+        index = index | (scan_predecessor[g * GROUP_SLOTS + k] ? GROUP_BITS'(k) : '0);
+      end
+      group_any[g] <= scan_predecessor[g * GROUP_SLOTS +: GROUP_SLOTS] != '0;
+      group_found[g] <= (scan_predecessor[g * GROUP_SLOTS +: GROUP_SLOTS] & ~popping[g * GROUP_SLOTS +: GROUP_SLOTS]) != '0;
+      group_index[g] <= index;
+    end
   end
 
-  assign predecessor_found = predecessor_held && !(pop_seen && pop_seen_slot == predecessor_index);
-  assign remove_tail = decide_next == decide_slot;
+  always_comb begin
+    predecessor_index = '0;
+    for (int g = 0; g < SCAN_GROUPS; g++) begin
+      predecessor_index = predecessor_index | (group_any[g] ? SLOT_BITS'(g * GROUP_SLOTS) | SLOT_BITS'(group_index[g]) : '0);
+    end
+  end
+
+  assign predecessor_found = group_found != '0;
+  assign remove_tail = scan_next == decide_slot;
 
   // Links
   always_ff @(posedge clk) begin
@@ -379,7 +400,7 @@ module replay_queue
       if (append && (decide_onehot[j] || (!list_empty && list_tail == SLOT_BITS'(j)))) begin
         next_slot[j] <= decide_slot;
       end else if (scan_remove && predecessor_found && predecessor_index == SLOT_BITS'(j)) begin
-        next_slot[j] <= remove_tail ? SLOT_BITS'(j) : decide_next;
+        next_slot[j] <= remove_tail ? SLOT_BITS'(j) : scan_next;
       end
     end
   end
@@ -394,7 +415,7 @@ module replay_queue
           end
         end else if (scan_remove) begin
           if (!predecessor_found) begin
-            head[e] <= decide_next;
+            head[e] <= scan_next;
           end
           if (remove_tail) begin
             tail[e] <= predecessor_index;
@@ -529,17 +550,38 @@ module replay_queue
 
   assign scan_advance = scan_active && !sweep_start && (grant_scan || !scan_needs_read);
 
+  always_comb begin
+    if (reset || sweep_start) begin
+      scan_index_next = '0;
+    end else if (scan_advance) begin
+      scan_index_next = scan_index + 1'b1;
+    end else begin
+      scan_index_next = scan_index;
+    end
+  end
+
+  // Copies of the scan index for the predecessor search
+  // One register could not reach all 2,048 comparators in a cycle. The copies share the
+  // next value of scan_index, and keep stops synthesis from merging them.
+  for (genvar group = 0; group < SCAN_GROUPS; group++) begin : gen_scan_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      scan_index_copy[group] <= scan_index_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_index <= scan_index_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_active <= 1'b0;
-      scan_index <= '0;
       scan_done <= 1'b0;
     end else if (sweep_start) begin
       scan_active <= 1'b1;
-      scan_index <= '0;
       scan_done <= 1'b0;
     end else if (scan_advance) begin
-      scan_index <= scan_index + 1'b1;
       if (scan_index == SLOT_BITS'(SLOTS - 1)) begin
         scan_active <= 1'b0;
         scan_done <= 1'b1;

@@ -177,8 +177,18 @@ module tonlesap_mmu
   output logic         tdo
 );
 
-  // mclk reset and BIST select
-  logic reset;
+  // mclk reset copies and BIST select
+  localparam int RESET_PORT = 0;
+  localparam int RESET_BANK = RESET_PORT + ENGINES;
+  localparam int RESET_REQ_XBAR = RESET_BANK + BANKS;
+  localparam int RESET_MISS_UNIT = RESET_REQ_XBAR + 1;
+  localparam int RESET_REPLAY_QUEUE = RESET_MISS_UNIT + 1;
+  localparam int RESET_FAULT_BUFFER = RESET_REPLAY_QUEUE + 1;
+  localparam int RESET_SHOOTDOWN = RESET_FAULT_BUFFER + 1;
+  localparam int RESET_REG_BRIDGE = RESET_SHOOTDOWN + 1;
+  localparam int RESET_AHB = RESET_REG_BRIDGE + 1;
+  localparam int RESET_COPIES = RESET_AHB + 1;
+  logic [RESET_COPIES-1:0] reset;
   logic bist_select;
   logic bist_active;
 
@@ -296,7 +306,9 @@ module tonlesap_mmu
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
-  mclk_reset_ctrl u_reset_ctrl (
+  mclk_reset_ctrl #(
+    .COPIES(RESET_COPIES)
+  ) u_reset_ctrl (
     .clk(mclk),
     .mrst_n(mrst_n),
     .bist_select(bist_select),
@@ -423,7 +435,7 @@ module tonlesap_mmu
       .REQ_BUFFER_DEPTH(2)
     ) u_port (
       .clk(mclk),
-      .reset(reset),
+      .reset(reset[RESET_PORT + e]),
       .scan_en(scan_en),
       .req_valid(engine_req_valid[e]),
       .req_ready(engine_req_ready[e]),
@@ -453,7 +465,7 @@ module tonlesap_mmu
 
   req_xbar u_req_xbar (
     .clk(mclk),
-    .reset(reset),
+    .reset(reset[RESET_REQ_XBAR]),
     .lookup_valid(lookup_valid),
     .lookup(lookup),
     .lookup_grant(lookup_grant),
@@ -470,7 +482,7 @@ module tonlesap_mmu
       .BANK_INDEX(b)
     ) u_bank (
       .clk(mclk),
-      .reset(reset),
+      .reset(reset[RESET_BANK + b]),
       .scan_en(scan_en),
       .bank_lookup_valid(bank_lookup_valid[b]),
       .bank_lookup_north(bank_lookup_north[b]),
@@ -558,7 +570,7 @@ module tonlesap_mmu
 
   miss_unit u_miss_unit (
     .clk(mclk),
-    .reset(reset),
+    .reset(reset[RESET_MISS_UNIT]),
     .miss_valid(miss_valid),
     .miss(miss),
     .miss_ready(miss_ready),
@@ -615,7 +627,7 @@ module tonlesap_mmu
 
   replay_queue u_replay_queue (
     .clk(mclk),
-    .reset(reset),
+    .reset(reset[RESET_REPLAY_QUEUE]),
     .free_slot_valid(free_slot_valid),
     .free_slot(free_slot),
     .allocate_request(allocate_request),
@@ -660,7 +672,7 @@ module tonlesap_mmu
 
   fault_buffer u_fault_buffer (
     .clk(mclk),
-    .reset(reset),
+    .reset(reset[RESET_FAULT_BUFFER]),
     .record_valid(record_valid),
     .record(record),
     .record_ready(record_ready),
@@ -689,7 +701,7 @@ module tonlesap_mmu
 
   shootdown_seq u_shootdown_seq (
     .clk(mclk),
-    .reset(reset),
+    .reset(reset[RESET_SHOOTDOWN]),
     .shootdown_start(shootdown_start),
     .shootdown_space(shootdown_space),
     .shootdown_active(shootdown_active),
@@ -713,7 +725,7 @@ module tonlesap_mmu
 
   reg_bridge u_reg_bridge (
     .clk(mclk),
-    .reset(reset),
+    .reset(reset[RESET_REG_BRIDGE]),
     .command_request(command_request),
     .command_index(command_index),
     .command_data(command_data),
@@ -767,7 +779,7 @@ module tonlesap_mmu
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
     .ahb_irq(ahb_irq),
-    .mclk_reset(reset),
+    .mclk_reset(reset[RESET_AHB]),
     .command_request(command_request),
     .command_index(command_index),
     .command_data(command_data),
