@@ -105,6 +105,12 @@ module replay_queue
   logic [SLOT_BITS-1:0] scan_index;
   logic [SLOT_BITS-1:0] scan_index_next;
   logic [SCAN_GROUPS-1:0][SLOT_BITS-1:0] scan_index_copy;
+  logic [SLOT_BITS-1:0] scan_following;
+  logic [SLOTS-1:0] slot_needs_read;
+  slot_state_t [SCAN_GROUPS-1:0] group_state;
+  logic [SCAN_GROUPS-1:0][SLOT_BITS-1:0] group_next;
+  logic [SCAN_GROUPS-1:0] group_needs_read;
+  slot_state_t scan_state;
   logic scan_needs_read;
   logic scan_want;
   logic scan_advance;
@@ -276,7 +282,7 @@ module replay_queue
   // Read stage
   // Only fill and scan decisions look at the state. Both addresses are registers, so the
   // lookup runs beside the arbiter, and a replay read always finds its slot queued.
-  assign read_state = fill_read_grant ? state[fill_read_slot] : state[scan_index];
+  assign read_state = fill_read_grant ? state[fill_read_slot] : scan_state;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -317,7 +323,7 @@ module replay_queue
   // A scan read is never next to another claim, so no append or removal can change the
   // link between its read and its decision.
   always_ff @(posedge clk) begin
-    scan_next <= next_slot[scan_index];
+    scan_next <= group_next[scan_index[SLOT_BITS-1:GROUP_BITS]];
   end
 
   // Decision stage
@@ -522,10 +528,16 @@ module replay_queue
   // Whether a slot needs a read is taken from the states of the cycle before, for the
   // slot the scan is on and the one after it. A slot that changes in that cycle is never
   // of the blocked space, so reading it needlessly or skipping it does no harm.
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_needs_read[j] = state[j] == SLOT_WALKING || state[j] == SLOT_FAULTED;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    needs_same <= state[scan_index] == SLOT_WALKING || state[scan_index] == SLOT_FAULTED;
-    needs_following <= state[scan_index + 1'b1] == SLOT_WALKING || state[scan_index + 1'b1] == SLOT_FAULTED;
-    needs_first <= state[0] == SLOT_WALKING || state[0] == SLOT_FAULTED;
+    needs_same <= group_needs_read[scan_index[SLOT_BITS-1:GROUP_BITS]];
+    needs_following <= slot_needs_read[scan_following];
+    needs_first <= slot_needs_read[0];
   end
 
   always_ff @(posedge clk) begin
@@ -560,18 +572,27 @@ module replay_queue
     end
   end
 
-  // Copies of the scan index for the predecessor search
-  // One register could not reach all 2,048 comparators in a cycle. The copies share the
-  // next value of scan_index, and keep stops synthesis from merging them.
+  // Copies of the scan index, one for each group of 32 slots
+  // One register could not reach the 2,048 comparators of the predecessor search and the
+  // multiplexers of the scanned slot's state and link in a cycle. Each group selects its
+  // own slot by its copy, and scan_index picks the group. The copies share the next value
+  // of scan_index, and keep stops synthesis from merging them.
   for (genvar group = 0; group < SCAN_GROUPS; group++) begin : gen_scan_copy
     (* keep *)
     always_ff @(posedge clk) begin
       scan_index_copy[group] <= scan_index_next;
     end
+
+    assign group_state[group] = state[group * GROUP_SLOTS + int'(scan_index_copy[group][GROUP_BITS-1:0])];
+    assign group_next[group] = next_slot[group * GROUP_SLOTS + int'(scan_index_copy[group][GROUP_BITS-1:0])];
+    assign group_needs_read[group] = slot_needs_read[group * GROUP_SLOTS + int'(scan_index_copy[group][GROUP_BITS-1:0])];
   end
+
+  assign scan_state = group_state[scan_index[SLOT_BITS-1:GROUP_BITS]];
 
   always_ff @(posedge clk) begin
     scan_index <= scan_index_next;
+    scan_following <= scan_index_next + 1'b1;
   end
 
   always_ff @(posedge clk) begin
