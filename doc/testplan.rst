@@ -107,7 +107,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Replay, Meeting on one resource (replay, REPLAY during a shootdown), Hit and miss (walk slots)
      - DR-1, DR-2, DR-3
    * - ``+test=shootdown``
-     - Two SHOOTDOWN writes on consecutive transfers (OKAY, then ERROR). A shootdown with misses and fills in flight, acknowledgments early, doubled and held back (BUSY and no DONE until the last one, DROP_COUNT counts 3). STATUS.LAST_SPACE keeps the space of the previous shootdown until done. A shootdown and a REPLAY under a miss load on every port.
+     - Two SHOOTDOWN writes on consecutive transfers (OKAY, then ERROR). A shootdown with misses and fills in flight, acknowledgments early, doubled and held back (BUSY and no DONE until the last one, DROP_COUNT counts 3). STATUS.LAST_SPACE keeps the space of the previous shootdown until done. A shootdown and a REPLAY under a miss load on every port. Sixteen shootdowns of four spaces that differ in every bit then have all 16 acknowledgments in one cycle, from the first cycle after ``inv_valid`` to the third, and then spread over those cycles, some with a REPLAY write of other data during the sweep: each must end with DONE and STATUS.LAST_SPACE equal to the space written, and no acknowledgment may be ignored. A shootdown cut by an mclk reset while it waits for its acknowledgments must leave LAST_SPACE at its own space with ABORTED and no DONE, and the next one starts again at sequence number 0.
      - Shootdown, Meeting on one resource (fill and shootdown, second shootdown)
      - DR-4, DR-13, second review case 2
    * - ``+test=cold_start``
@@ -119,7 +119,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Test access port, Resets (BIST)
      - DR-8
    * - ``+test=ecc``
-     - Single-bit injections are corrected on every hit with the latency unchanged and counted, and the injection disarms itself. A double-bit injection turns the hit into a walk and is counted. An injection followed by two fills in a row flips only the first entry, so a hit on it counts one corrected error and a hit on the second counts none. This is done for the bank pairs 0 and 1, 1 and 0, 2 and 3, 3 and 2, and 0 and 0. Single-bit injections in every bank under traffic. Finally both ways of one set are filled, once apart and once back to back, and both must hit without a walk, in every bank.
+     - Single-bit injections are corrected on every hit with the latency unchanged and counted, and the injection disarms itself. A double-bit injection turns the hit into a walk and is counted. An injection followed by two fills in a row flips only the first entry, so a hit on it counts one corrected error and a hit on the second counts none. This is done for the bank pairs 0 and 1, 1 and 0, 2 and 3, 3 and 2, and 0 and 0. Single-bit injections in every bank under traffic. In four rounds, ECC_INJECT is armed, a shootdown of another space starts, and seven misses on one engine, three of them fatal, get their fills back to back during the sweep, so that good installs wait for the banks' fill slot while the following fills are checked. Only the first good page in walk order may count a corrected error on its hit, and every other page none. Finally both ways of one set are filled, once apart and once back to back, and both must hit without a walk, in every bank.
      - Registers (ECC_INJECT, ECC_COUNT), Hit and miss (two entries per set)
      -
    * - ``+test=mixed``

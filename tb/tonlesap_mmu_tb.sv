@@ -217,6 +217,7 @@ module tonlesap_mmu_tb;
   bit ecc_injected = 0;
 
   // Invalidate and acknowledgments
+  int ack_delay_min = 2;
   int ack_delay_max = 30;
   longint ack_due [ENGINES];
   bit ack_hold [ENGINES];
@@ -499,7 +500,7 @@ module tonlesap_mmu_tb;
       fills_at_invalidate = fills_taken;
       message = model.invalidate(inv_data);
       if (message != "") fail(message);
-      foreach (ack_due[e]) ack_due[e] = cycle + 2 + longint'($urandom_range(ack_delay_max));
+      foreach (ack_due[e]) ack_due[e] = cycle + ack_delay_min + longint'($urandom_range(ack_delay_max));
     end
     inv_valid_q = inv_valid;
 
@@ -2299,6 +2300,60 @@ module tonlesap_mmu_tb;
     stop_traffic();
     settle(4000, 1, "miss load");
     replay_all("replay after the miss load");
+    check_last_space();
+  endtask
+
+  // STATUS.LAST_SPACE after shootdowns of spaces that differ in every bit, with every acknowledgment in one
+  // cycle from the first cycle after the invalidate on, a REPLAY write of other data during some of them,
+  // and an mclk reset while a shootdown waits for its acknowledgments
+  task automatic check_last_space();
+    bit [SPACE_BITS-1:0] spaces [] = '{16'h5A3C, 16'hA5C3, 16'h0FF0, 16'hF00F};
+    bit [SPACE_BITS-1:0] space;
+    bit [31:0] drops;
+    bit [31:0] value;
+    int count_before;
+    longint cycles;
+    string what;
+
+    read_register(REG_DROP_COUNT, drops);
+    for (int k = 0; k < 16; k++) begin
+      space = spaces[k % 4];
+      if (k < 12) begin
+        ack_delay_min = k / 4;
+        ack_delay_max = 0;
+      end else begin
+        ack_delay_min = 0;
+        ack_delay_max = 3;
+      end
+      what = $sformatf("LAST_SPACE, shootdown %0d of space %04h, acknowledgments %0d to %0d cycles after the invalidate",
+                       k, space, ack_delay_min, ack_delay_min + ack_delay_max);
+      count_before = invalidates_seen;
+      start_shootdown(space, what);
+      if (k % 2 == 1) expect_write(REG_REPLAY, {~space, ~space}, AHB_OKAY, what);
+      wait_invalidate(count_before, 3000, what);
+      wait_done(space, what);
+    end
+    read_register(REG_DROP_COUNT, value);
+    check(value[31:16] == drops[31:16], $sformatf("LAST_SPACE: %0d acknowledgments ignored, expected none",
+                                                  value[31:16] - drops[31:16]));
+    ack_delay_min = 2;
+    ack_delay_max = 30;
+
+    // Aborted while it waits for its acknowledgments: LAST_SPACE takes the aborted space
+    what = "LAST_SPACE, shootdown aborted while it waits";
+    foreach (ack_hold[e]) ack_hold[e] = 1;
+    count_before = invalidates_seen;
+    start_shootdown(16'h3CA5, what);
+    wait_invalidate(count_before, 3000, what);
+    wait_cycles(20);
+    expect_read(REG_STATUS, 32'hFFFF_0001, 32'hF00F_0001, {what, ", before the reset"});
+    mclk_reset(10);
+    foreach (ack_hold[e]) ack_hold[e] = 0;
+    expect_read(REG_STATUS, 32'hFFFF_0007, 32'h3CA5_0004, {what, ", after the reset"});
+    expect_read(REG_IRQ_STATUS, 32'h3, 32'h2, {what, ", ABORTED without DONE"});
+    expect_write(REG_IRQ_STATUS, 32'hF, AHB_OKAY, what);
+    shootdown(16'hC35A, "LAST_SPACE, shootdown after the abort", cycles);
+    check(last_invalidate.sequence_number == 0, "LAST_SPACE: invalidate sequence number after the abort");
   endtask
 
   // Sets 0 to 255 of every bank missed at once, 64 requests per engine, each engine on one bank
@@ -2565,7 +2620,90 @@ module tonlesap_mmu_tb;
     wait_cycles(300);
     stop_traffic();
     settle(1000, 0, "ECC traffic");
+    check_injection_in_sweep();
     check_both_ways();
+  endtask
+
+  // ECC_INJECT armed ahead of a run of fills that reach the banks during a sweep of another space, so that
+  // good installs wait for the banks' fill slot while the following fills, fatal ones among them, are checked.
+  // Only the first entry installed after the write may carry the flip.
+  task automatic check_injection_in_sweep();
+    bit [SPACE_BITS-1:0] space = 16'h0A03;
+    bit [VPN_BITS-1:0] pages [7];
+    bit good [7];
+    bit pattern [7] = '{0, 1, 0, 1, 1, 0, 1};
+    bit [VPN_BITS-1:0] first_good;
+    bit [VPN_BITS-1:0] page;
+    bit [31:0] count_before;
+    bit [31:0] expected;
+    bit [7:0] tag;
+    int walks;
+    int invalidates_before;
+    int waits;
+    bit found;
+    string what;
+
+    walker_in_order = 1;
+    walker_latency_min = 20;
+    walker_latency_max = 20;
+    for (int round = 0; round < 4; round++) begin
+      what = $sformatf("injection during a sweep, round %0d", round);
+      foreach (pages[k]) begin
+        pages[k] = page_in_set((round + k) % BANKS, 8'h60 + 8'(8 * round + k), 1);
+        good[k] = pattern[(k + round) % 7];
+        if (!good[k]) model.set_page(space, pages[k], 28'h0A3_0000 + 28'(16 * round + k), 2'b01, 4'd9);
+      end
+      read_register(REG_ECC_COUNT, count_before);
+      expect_write(REG_ECC_INJECT, 32'h0001_0000 + 32'(7 + 13 * round), AHB_OKAY, what);
+      invalidates_before = invalidates_seen;
+      start_shootdown(16'h0AF0 + 16'(round), what);
+      walks = walk_log.size();
+      foreach (pages[k]) begin
+        void'(take_tag(4, tag));
+        send(4, make_request(space, pages[k], 3'b000, tag));
+      end
+      waits = 0;
+      for (int i = 0; i < 600 && !(engines_quiet() && model.outstanding == 0 && walker_queue.size() == 0 &&
+                                   !ptw_fill_valid); i++) begin
+        wait_cycles(1);
+        if (ptw_fill_valid && !ptw_fill_ready) waits++;
+      end
+      check(model.outstanding == 0, $sformatf("%s: %0d requests unanswered", what, model.outstanding));
+      $display("INFO %s: fills done %0s the invalidate, fill port held for %0d cycles", what,
+               invalidates_seen == invalidates_before ? "before" : "after", waits);
+      wait_invalidate(invalidates_before, 3000, what);
+      wait_done(16'h0AF0 + 16'(round), what);
+
+      // The first good fill in walk order is the first entry installed
+      check(walk_log.size() == walks + 7, $sformatf("%s: %0d walks, expected 7", what, walk_log.size() - walks));
+      found = 0;
+      first_good = '0;
+      for (int i = walks; i < walk_log.size(); i++) begin
+        foreach (pages[k]) begin
+          if (!found && good[k] && walk_log[i].vpn == pages[k]) begin
+            first_good = pages[k];
+            found = 1;
+          end
+        end
+      end
+      check(found, $sformatf("%s: no good page walked", what));
+      expected = count_before;
+      for (int i = walks; i < walk_log.size(); i++) begin
+        page = walk_log[i].vpn;
+        foreach (pages[k]) begin
+          if (good[k] && page == pages[k]) begin
+            probe(6, space, '{page}, 3'b000, '{0}, what);
+            if (page == first_good) expected[15:0] += 1;
+            expect_read(REG_ECC_COUNT, 32'hFFFF_FFFF, expected,
+                        $sformatf("%s: ECC_COUNT after a hit on page %h%s", what, page,
+                                  page == first_good ? ", the first installed" : ""));
+          end
+        end
+      end
+    end
+    walker_in_order = 0;
+    walker_latency_min = 8;
+    walker_latency_max = 40;
   endtask
 
   // Random traffic on shared pages, with back-pressure everywhere
