@@ -2642,6 +2642,7 @@ module tonlesap_mmu_tb;
     int waits;
     bit found;
     string what;
+    string note;
 
     walker_in_order = 1;
     walker_latency_min = 20;
@@ -2693,10 +2694,13 @@ module tonlesap_mmu_tb;
         foreach (pages[k]) begin
           if (good[k] && page == pages[k]) begin
             probe(6, space, '{page}, 3'b000, '{0}, what);
-            if (page == first_good) expected[15:0] += 1;
+            note = "";
+            if (page == first_good) begin
+              expected[15:0] += 1;
+              note = ", the first installed";
+            end
             expect_read(REG_ECC_COUNT, 32'hFFFF_FFFF, expected,
-                        $sformatf("%s: ECC_COUNT after a hit on page %h%s", what, page,
-                                  page == first_good ? ", the first installed" : ""));
+                        $sformatf("%s: ECC_COUNT after a hit on page %h%s", what, page, note));
           end
         end
       end
