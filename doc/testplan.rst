@@ -146,6 +146,11 @@ Not every register behind the gate holds while the enable is low. The request bu
 
 The proof assumes four things of the rest of the unit, which we take from the RTL and do not prove at the top level: reset is asserted at the first edge, a grant comes only while ``lookup_valid`` is high, bank responses and credit returns never outnumber the lookups granted, and a miss response comes only with ``miss_rsp_credit``. It covers the request buffer depth of 2 that the top uses. ``make prove-clock-gate-fails`` runs the same proof on a copy of the port whose clock enable leaves out the miss response term and must find a counterexample from reset (it fails at the third cycle).
 
+Shootdown done space
+--------------------
+
+A second mutant also survives every bench run: the load condition of ``shootdown_done_space`` in ``shootdown_seq`` inverted, so that the register loads ``block_space`` in every cycle of the acknowledgment wait except the last. Because no acknowledgment can be accepted in the first two cycles of the wait, the mutant always loads at least once. ``block_space`` holds from the start to the done, and both versions therefore hold the same space when ``shootdown_done`` is high. The mutant shows the new space from the second cycle of the wait on (and keeps it after a reset that aborts the wait), but the register bridge reads the done space only with ``shootdown_done``, and an abort sets STATUS.LAST_SPACE from the space written. ``make prove-done-space`` (``tests/formal/``, about 2 s) proves by k-induction on the sequencer and a copy with the inverted condition, driven by the same free inputs, that their outputs are equal in every cycle after the first reset edge. ``shootdown_done_space`` is compared while ``shootdown_done`` is high and ``block_space``, which has no reset, while ``block_valid`` is high. ``make prove-done-space-fails`` runs the proof on a copy that loads ``shootdown_space`` instead and must find a counterexample from reset (it fails at step 18).
+
 Shootdown space multicycle path
 -------------------------------
 

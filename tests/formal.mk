@@ -6,7 +6,8 @@ FORMAL_SOURCES := $(FORMAL_SBY) tests/formal/eng_port_gate.sv tests/formal/forma
   tests/xcheck/ICGx1_ASAP7_75t_R.v rtl/tonlesap_pkg.sv rtl/clock_gate.sv rtl/eng_port.sv
 FORMAL_TIMEOUT := 1800
 
-.PHONY: prove-clock-gate prove-clock-gate-fails prove-block-space prove-block-space-fails
+.PHONY: prove-clock-gate prove-clock-gate-fails prove-block-space prove-block-space-fails \
+  prove-done-space prove-done-space-fails
 
 # Run one .sby into a folder; the verdict is left to the caller.
 # sby exits 0 on a proof, 2 on a counterexample and 4 when induction is undecided.
@@ -98,3 +99,46 @@ prove-block-space-fails: $(FORMAL_DIR)/bad/block_space.sby $(FORMAL_DIR)/bad/blo
 	    || { echo "prove-block-space-fails: $$run did not fail on the broken copy, see $(FORMAL_DIR)/bad/$$run.log"; exit 1; }; \
 	done
 	@echo "prove-block-space-fails: both proofs failed on the broken copies, as expected"
+
+# Done space of the shootdown sequencer, against the copy with the inverted load condition
+DONE_SPACE_SBY     := tests/formal/done_space.sby
+DONE_SPACE_SOURCES := $(DONE_SPACE_SBY) tests/formal/done_space_check.sv rtl/tonlesap_pkg.sv \
+  rtl/shootdown_seq.sv
+DONE_SPACE_COPY    := $(FORMAL_DIR)/mutant/shootdown_seq_inverted.sv
+
+$(FORMAL_DIR)/mutant/shootdown_seq_renamed.sv: rtl/shootdown_seq.sv
+	@mkdir -p $(@D)
+	sed 's/^module shootdown_seq$$/module shootdown_seq_inverted/' $< > $@
+	! cmp -s $< $@ || { echo "the module line was not found in $<"; exit 1; }
+
+$(DONE_SPACE_COPY): $(FORMAL_DIR)/mutant/shootdown_seq_renamed.sv
+	sed "/^    if (step == STEP_COLLECT && (acked | accepted) == '1) begin\$$/s/== '1/!= '1/" $< > $@
+	! cmp -s $< $@ || { echo "the load condition of shootdown_done_space was not found in $<"; exit 1; }
+
+prove-done-space: $(DONE_SPACE_SOURCES) $(DONE_SPACE_COPY)
+	$(call formal_run,$(DONE_SPACE_SBY),$(FORMAL_DIR)/done_space)
+	@test "$$(cat $(FORMAL_DIR)/done_space.exit_code)" = 0 \
+	  && grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/done_space.log \
+	  && grep -q 'returned pass for induction' $(FORMAL_DIR)/done_space.log \
+	  || { echo "PROOF FAIL: shootdown_done_space, see $(FORMAL_DIR)/done_space.log"; exit 1; }
+	@echo "PROOF PASS: shootdown_done_space with the inverted load condition, unbounded (k-induction)"
+
+# Failing case
+# A copy that loads the bridge's shootdown_space in the wait instead of block_space must
+# give a counterexample from reset, because the bridge input is free during the sequence.
+$(FORMAL_DIR)/bad/shootdown_seq_inverted.sv: $(DONE_SPACE_COPY)
+	@mkdir -p $(@D)
+	sed 's/^      shootdown_done_space <= block_space;$$/      shootdown_done_space <= shootdown_space;/' $< > $@
+	! cmp -s $< $@ || { echo "the load of shootdown_done_space was not found in $<"; exit 1; }
+
+$(FORMAL_DIR)/bad/done_space.sby: $(DONE_SPACE_SBY) $(FORMAL_DIR)/bad/shootdown_seq_inverted.sv
+	sed 's|^$(DONE_SPACE_COPY)$$|$(FORMAL_DIR)/bad/shootdown_seq_inverted.sv|' $< > $@
+	! cmp -s $< $@ || { echo "$(DONE_SPACE_COPY) is not listed in $<"; exit 1; }
+
+prove-done-space-fails: $(FORMAL_DIR)/bad/done_space.sby $(DONE_SPACE_SOURCES)
+	$(call formal_run,$<,$(FORMAL_DIR)/bad/done_space)
+	@test "$$(cat $(FORMAL_DIR)/bad/done_space.exit_code)" = 2 \
+	  && grep -q 'DONE (FAIL, rc=2)' $(FORMAL_DIR)/bad/done_space.log \
+	  && grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/bad/done_space.log \
+	  || { echo "prove-done-space-fails: the proof did not fail with shootdown_space loaded as the done space"; exit 1; }
+	@echo "prove-done-space-fails: the proof failed with shootdown_space loaded as the done space, as expected"
