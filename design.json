@@ -10,6 +10,7 @@
     "rtl/eng_port.sv",
     "rtl/req_xbar.sv",
     "rtl/rsp_xbar.sv",
+    "rtl/sweep_frame.sv",
     "rtl/tlb_bank.sv",
     "rtl/miss_unit.sv",
     "rtl/replay_queue.sv",

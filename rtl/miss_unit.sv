@@ -30,7 +30,7 @@ module miss_unit
   output logic [PPN_BITS-1:0] fill_ppn,
   output logic [PERM_BITS-1:0] fill_perm,
   output ecc_flip_t fill_flip,
-  input  logic [BANKS-1:0] fill_ready,
+  input  logic      sweep_start,
 
   // Responses to the engine ports
   output logic [ENGINES-1:0] miss_rsp_valid,
@@ -122,6 +122,7 @@ module miss_unit
   logic install_valid;
   logic [BANK_BITS-1:0] install_bank;
   logic install_taken;
+  logic frame_fill_slot;
   logic ecc_armed;
   ecc_flip_t ecc_armed_flip;
 
@@ -319,7 +320,19 @@ module miss_unit
   assign record.vpn = stored_word.request.vpn;
 
   // Install register
-  assign install_taken = install_valid && fill_ready[install_bank];
+  // Every bank runs the same sweep frame, so the unit follows it on a copy of its own rather
+  // than waiting for a bank's fill slot to cross the die.
+  sweep_frame u_frame (
+    .clk(clk),
+    .reset(reset),
+    .sweep_start(sweep_start),
+    .sweep_active(),
+    .sweep_slot(),
+    .fill_slot(frame_fill_slot),
+    .sweep_set()
+  );
+
+  assign install_taken = install_valid && frame_fill_slot && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -95,10 +95,9 @@ module replay_queue
 
   // Lowest free slot
   logic [SLOTS-1:0] free_any;
-  logic [SLOTS-1:0] free_other;
   logic [SLOTS-1:0] free_onehot;
-  logic [SLOT_BITS:0] lowest_any;
-  logic [SLOT_BITS:0] lowest_other;
+  logic [2*SLOT_BITS+1:0] lowest_two;
+  logic lowest_taken;
 
   // Scan
   logic scan_active;
@@ -177,22 +176,40 @@ module replay_queue
   logic rewalk_seen;
   logic command_seen;
 
-  // Bank releases as one vector
+  // Bank releases, registered, as one vector
+  logic [BANKS-1:0] release_held_valid;
+  logic [BANKS-1:0][SLOT_BITS-1:0] release_held;
   logic [SLOTS-1:0] released;
 
-  // Found flag and index of the lowest set bit, by a tree of pairs
-  function automatic logic [SLOT_BITS:0] lowest_set(input logic [SLOTS-1:0] vector);
+  // Found flags and indices of the two lowest set bits, by a tree of pairs
+  function automatic logic [2*SLOT_BITS+1:0] lowest_set_two(input logic [SLOTS-1:0] vector);
     logic [SLOTS-1:0] found;
+    logic [SLOTS-1:0] found_second;
     logic [SLOTS-1:0][SLOT_BITS-1:0] index;
+    logic [SLOTS-1:0][SLOT_BITS-1:0] index_second;
     found = vector;
+    found_second = '0;
     index = '0;
+    index_second = '0;
     for (int level = 0; level < SLOT_BITS; level++) begin
       for (int n = 0; n < (SLOTS >> (level + 1)); n++) begin
-        index[n] = found[2 * n] ? index[2 * n] : index[2 * n + 1] | SLOT_BITS'(1 << level);
+        logic [SLOT_BITS-1:0] upper;
+        logic [SLOT_BITS-1:0] upper_second;
+        upper = index[2 * n + 1] | SLOT_BITS'(1 << level);
+        upper_second = index_second[2 * n + 1] | SLOT_BITS'(1 << level);
+        if (found_second[2 * n]) begin
+          index_second[n] = index_second[2 * n];
+        end else if (found[2 * n]) begin
+          index_second[n] = upper;
+        end else begin
+          index_second[n] = upper_second;
+        end
+        found_second[n] = found_second[2 * n] || (found[2 * n] ? found[2 * n + 1] : found_second[2 * n + 1]);
+        index[n] = found[2 * n] ? index[2 * n] : upper;
         found[n] = found[2 * n] || found[2 * n + 1];
       end
     end
-    return {found[0], index[0]};
+    return {found_second[0], index_second[0], found[0], index[0]};
   endfunction
 
   // SRAM port
@@ -455,11 +472,22 @@ module replay_queue
   end
 
   // Slot states
+  // A release takes effect a cycle late, because the banks sit across the die. The slot is
+  // replaying until then, which no other event can change.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_held_valid <= '0;
+    end else begin
+      release_held_valid <= slot_release_valid;
+    end
+    release_held <= slot_release;
+  end
+
   always_comb begin
     released = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (slot_release_valid[b]) begin
-        released[slot_release[b]] = 1'b1;
+      if (release_held_valid[b]) begin
+        released[release_held[b]] = 1'b1;
       end
     end
   end
@@ -499,29 +527,28 @@ module replay_queue
   end
 
   // Lowest free slot, one cycle behind the states
-  // Both candidates are searched, with and without the slot on offer, and the grant
-  // only picks one of them.
+  // The two lowest free slots are searched. When the slot on offer is taken and is the
+  // lowest, the second is offered next.
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
       free_any[j] = state[j] == SLOT_FREE;
     end
-    free_other = free_any & ~free_onehot;
-    lowest_any = lowest_set(free_any);
-    lowest_other = lowest_set(free_other);
+    lowest_two = lowest_set_two(free_any);
+    lowest_taken = allocate_grant && lowest_two[SLOT_BITS-1:0] == free_slot;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_slot_valid <= 1'b0;
-    end else if (allocate_grant) begin
-      free_slot_valid <= lowest_other[SLOT_BITS];
+    end else if (lowest_taken) begin
+      free_slot_valid <= lowest_two[2*SLOT_BITS+1];
     end else begin
-      free_slot_valid <= lowest_any[SLOT_BITS];
+      free_slot_valid <= lowest_two[SLOT_BITS];
     end
   end
 
   always_ff @(posedge clk) begin
-    free_slot <= allocate_grant ? lowest_other[SLOT_BITS-1:0] : lowest_any[SLOT_BITS-1:0];
+    free_slot <= lowest_taken ? lowest_two[2*SLOT_BITS:SLOT_BITS+1] : lowest_two[SLOT_BITS-1:0];
   end
 
   // Shootdown scan

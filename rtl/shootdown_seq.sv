@@ -4,7 +4,9 @@
 // unblocks and returns done. Every output is a register, and a reset aborts the sequence.
 module shootdown_seq
   import tonlesap_pkg::*;
-(
+#(
+  parameter int BLOCK_COPIES = 1
+) (
   input  logic      clk,
   input  logic      reset,
 
@@ -17,7 +19,7 @@ module shootdown_seq
   output logic [4:0] ack_ignored,
 
   // Block, sweep and scans
-  output logic      block_valid,
+  output logic [BLOCK_COPIES-1:0] block_valid,
   output logic [SPACE_BITS-1:0] block_space,
   output logic      settle_mark,
   input  logic      settled,
@@ -48,6 +50,8 @@ module shootdown_seq
   } step_t;
 
   step_t step;
+  logic blocked;
+  logic blocked_next;
   logic [3:0] wait_count;
   logic [15:0] sequence_number;
   logic [ENGINES-1:0] acked;
@@ -96,7 +100,7 @@ module shootdown_seq
   always_ff @(posedge clk) begin
     if (reset) begin
       step <= STEP_IDLE;
-      block_valid <= 1'b0;
+      blocked <= 1'b0;
       settle_mark <= 1'b0;
       sweep_start <= 1'b0;
       drain_mark <= 1'b0;
@@ -116,7 +120,7 @@ module shootdown_seq
         STEP_IDLE: begin
           if (shootdown_start) begin
             step <= STEP_SETTLE;
-            block_valid <= 1'b1;
+            blocked <= 1'b1;
             settle_mark <= 1'b1;
             wait_count <= '0;
           end
@@ -159,7 +163,7 @@ module shootdown_seq
           acked <= acked | accepted;
           if ((acked | accepted) == '1) begin
             step <= STEP_IDLE;
-            block_valid <= 1'b0;
+            blocked <= 1'b0;
             shootdown_done <= 1'b1;
           end
         end
@@ -168,6 +172,31 @@ module shootdown_seq
           step <= STEP_IDLE;
         end
       endcase
+    end
+  end
+
+  // Block flag copies
+  // The banks and the miss unit each take the block flag from a register of their own,
+  // which placement puts beside them, since the miss unit's fill check cannot wait for a
+  // wire across the die. The copies follow the next value of blocked, and keep stops
+  // synthesis from merging them.
+  always_comb begin
+    blocked_next = blocked;
+    if (step == STEP_IDLE && shootdown_start) begin
+      blocked_next = 1'b1;
+    end else if (step == STEP_COLLECT && (acked | accepted) == '1) begin
+      blocked_next = 1'b0;
+    end
+  end
+
+  for (genvar copy = 0; copy < BLOCK_COPIES; copy++) begin : gen_block_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        block_valid[copy] <= 1'b0;
+      end else begin
+        block_valid[copy] <= blocked_next;
+      end
     end
   end
 

@@ -38,7 +38,6 @@ module tlb_bank
   input  logic [PPN_BITS-1:0] fill_ppn,
   input  logic [PERM_BITS-1:0] fill_perm,
   input  ecc_flip_t fill_flip,
-  output logic      fill_ready,
 
   input  logic      block_valid,
   input  logic [SPACE_BITS-1:0] block_space,
@@ -58,8 +57,6 @@ module tlb_bank
 );
 
   localparam int MISS_DEPTH = 4;
-  localparam logic [7:0] SWEEP_POSITIONS = 8'b0001_0101;
-  localparam logic [2:0] FILL_POSITION = 3'd6;
 
   logic gated_clk;
   logic clock_enable;
@@ -71,10 +68,10 @@ module tlb_bank
   // Slot schedule
   logic own_fill_valid;
   logic sweep_active;
-  logic [2:0] frame_position;
   logic [SET_BITS-1:0] sweep_set;
   logic sweep_slot;
   logic fill_slot;
+  logic fill_ready;
   logic fill_take;
 
   // Work waiting for the address stage
@@ -182,31 +179,21 @@ module tlb_bank
 
   // Slot schedule
   assign own_fill_valid = fill_valid[BANK_INDEX];
-  assign sweep_slot = sweep_active && SWEEP_POSITIONS[frame_position];
-  assign fill_slot = !sweep_active || frame_position == FILL_POSITION;
   assign fill_ready = fill_slot && !reset;
   assign fill_take = own_fill_valid && fill_ready;
   assign bank_accept = !sweep_slot && !(fill_slot && own_fill_valid) && !reset;
 
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      sweep_active <= 1'b0;
-      frame_position <= '0;
-      sweep_set <= '0;
-    end else if (sweep_start) begin
-      sweep_active <= 1'b1;
-      frame_position <= '0;
-      sweep_set <= '0;
-    end else if (sweep_active) begin
-      frame_position <= frame_position + 1'b1;
-      if (sweep_slot) begin
-        sweep_set <= sweep_set + 1'b1;
-        if (sweep_set == SET_BITS'(SETS - 1)) begin
-          sweep_active <= 1'b0;
-        end
-      end
-    end
-  end
+  // The gate is open whenever the frame moves, so the miss unit's copy of the frame on the
+  // free clock keeps exactly in step.
+  sweep_frame u_frame (
+    .clk(gated_clk),
+    .reset(reset),
+    .sweep_start(sweep_start),
+    .sweep_active(sweep_active),
+    .sweep_slot(sweep_slot),
+    .fill_slot(fill_slot),
+    .sweep_set(sweep_set)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

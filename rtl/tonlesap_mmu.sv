@@ -231,7 +231,6 @@ module tonlesap_mmu
   logic      [PPN_BITS-1:0] fill_ppn;
   logic      [PERM_BITS-1:0] fill_perm;
   ecc_flip_t fill_flip;
-  logic      [BANKS-1:0] fill_ready;
   logic      [ENGINES-1:0] miss_rsp_valid;
   response_t miss_rsp;
   logic      [ENGINES-1:0] miss_rsp_credit;
@@ -245,7 +244,7 @@ module tonlesap_mmu
   logic      [ENGINES-1:0] replay_pending;
 
   // Shootdown
-  logic      block_valid;
+  logic      [BANKS:0] block_valid;
   logic      [SPACE_BITS-1:0] block_space;
   logic      sweep_start;
   logic      [BANKS-1:0] sweep_done;
@@ -504,8 +503,7 @@ module tonlesap_mmu
       .fill_ppn(fill_ppn),
       .fill_perm(fill_perm),
       .fill_flip(fill_flip),
-      .fill_ready(fill_ready[b]),
-      .block_valid(block_valid),
+      .block_valid(block_valid[b]),
       .block_space(block_space),
       .sweep_start(sweep_start),
       .sweep_done(sweep_done[b]),
@@ -586,7 +584,7 @@ module tonlesap_mmu
     .fill_ppn(fill_ppn),
     .fill_perm(fill_perm),
     .fill_flip(fill_flip),
-    .fill_ready(fill_ready),
+    .sweep_start(sweep_start),
     .miss_rsp_valid(miss_rsp_valid),
     .miss_rsp_waiting(miss_rsp_waiting),
     .miss_rsp(miss_rsp),
@@ -616,7 +614,7 @@ module tonlesap_mmu
     .record_valid(record_valid),
     .record(record),
     .record_ready(record_ready),
-    .block_valid(block_valid),
+    .block_valid(block_valid[BANKS]),
     .block_space(block_space),
     .settle_mark(settle_mark),
     .settled(settled),
@@ -699,7 +697,9 @@ module tonlesap_mmu
     .bist_fail(bist_fail[9])
   );
 
-  shootdown_seq u_shootdown_seq (
+  shootdown_seq #(
+    .BLOCK_COPIES(BANKS + 1)
+  ) u_shootdown_seq (
     .clk(mclk),
     .reset(reset[RESET_SHOOTDOWN]),
     .shootdown_start(shootdown_start),
