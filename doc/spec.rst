@@ -150,7 +150,7 @@ A port presents one request a cycle: its replay register when full, else the old
 
 Each bank's arbiter grants once a cycle among the ports whose presented request maps to the bank, in round-robin order starting after the last port granted. The grant goes back to the port in the same cycle, so a bank takes back-to-back requests from different ports. A port whose request waits blocks its later requests (head-of-line blocking). With the bank of each request drawn at random, a cycle model of the 16 ports and 4 banks gives about 3.6 lookups a cycle. With streams of consecutive pages it gives 4.0, which is the workload of the throughput figure.
 
-A bank's slot in a cycle goes to a waiting fill, else to the arbiter's winner. During a sweep each bank runs a fixed 8-cycle frame of 3 sweep slots, 4 lookup slots and one fill slot, which serves a lookup when no fill waits. A fill that finds no slot is held in the miss unit, which then holds ``ptw_fill_ready`` low.
+A bank's slot in a cycle goes to a waiting fill, else to the arbiter's winner. During a sweep each bank runs a fixed 8-cycle frame of 3 sweep slots, 4 lookup slots and one fill slot, which serves a lookup when no fill waits. A fill that finds no slot is held in the miss unit, which then holds ``ptw_fill_ready`` low. Every bank runs the frame from the same ``sweep_start``, and the miss unit steps a copy of it (``sweep_frame``) on the free clock, so it knows each cycle's fill slot without a wire from the banks.
 
 At compare, in order of precedence:
 
@@ -160,7 +160,7 @@ At compare, in order of precedence:
 4. A valid way matches but lacks the permission: every matching way's valid bit is cleared, and the request is a miss.
 5. Miss: the request enters the bank's miss queue and its credit returns, or, with the queue full, a retry response.
 
-A replayed request that ends at compare with a response frees its slot in the replay queue.
+A replayed request that ends at compare with a response frees its slot in the replay queue. The release is registered at the queue, so the slot is free from the second edge after compare.
 
 The valid and replacement bits are written at the end of the cycle after the decision, from registers, so that no compare result drives the 768 bit enables directly. Compare registers its clears and its replacement update, and a fill's address stage registers its valid bit and replacement bit. Every reader forwards these registered changes, and a fill's set wins over a clear of the same way at the same edge. A lookup therefore sees every change decided before its own compare. Lookups and sweeps read the valid bits in the read stage, one cycle after the SRAM read, so a fill written in the address stage ahead of them is already in the bits. A fill's victim is read from the valid and replacement bits in the cycle the fill is taken, and the address stage forwards the changes of the next edge. It does not see a clear decided at compare in its own cycle, so it can replace the way that the replacement bit names while the other way is being cleared. The blocked-space check of a lookup is made in the read stage, so at compare a lookup follows the block as it stood one cycle earlier.
 
@@ -282,13 +282,13 @@ The mclk units share the clock, and each takes its own copy of the stretched res
      - registered at the port
    * - tlb_bank, replay_queue
      - ``slot_release_valid``, ``slot_release``
-     - a replayed request answered at compare, up to four a cycle
+     - a replayed request answered at compare, up to four a cycle, registered at the queue
    * - tlb_bank, miss_unit
      - ``miss_valid``, ``miss`` (request, port, replay, slot); back ``miss_ready``
      - miss queue head
    * - miss_unit, tlb_bank
-     - ``fill_valid`` (one-hot), ``fill_vpn``, ``fill_space``, ``fill_ppn``, ``fill_perm``, ``fill_flip`` (two bit positions and enables); back ``fill_ready``
-     - one fill at a time
+     - ``fill_valid`` (one-hot), ``fill_vpn``, ``fill_space``, ``fill_ppn``, ``fill_perm``, ``fill_flip`` (two bit positions and enables)
+     - one fill at a time, taken in the frame's fill slot
    * - miss_unit, eng_port
      - ``miss_rsp_valid`` (one-hot), ``miss_rsp``; back ``miss_rsp_credit``
      - written only in a cycle with credit
@@ -296,7 +296,7 @@ The mclk units share the clock, and each takes its own copy of the stretched res
      - ``replay_valid`` (one-hot), ``replay_request``, ``replay_slot``; back ``replay_ready``
      - the port's replay register takes it when empty
    * - shootdown_seq, tlb_bank and miss_unit
-     - ``block_valid``, ``block_space``; ``sweep_start``; back ``sweep_done``
+     - ``block_valid`` (a register for each bank and the miss unit), ``block_space``; ``sweep_start``; back ``sweep_done``
      - ``sweep_done`` stays high until the next start
    * - shootdown_seq, eng_port
      - ``drain_mark``; back ``drain_done``
