@@ -157,3 +157,8 @@ Shootdown space multicycle path
 The constraints give the paths from ``u_shootdown_seq.block_space`` to the registers of the replay queue and the fault buffer two mclk cycles, because those modules compare the space only in their shootdown scans. ``make prove-block-space`` (``tests/formal/``, about 65 s) proves this on the sequencer, the replay queue and the fault buffer connected as in the top, with every other input free and the SRAMs' read data free. By k-induction, whenever ``block_space`` has changed at the last edge, neither ``decide_scan`` nor ``scan_decide`` is high, so no register takes the new value at that edge. Five invariants make the induction go through, and each is proved too. They say that ``sweep_start`` and both active scans occur only in the sweep step, and that each scan's done flag implies that the scan has stopped. A second proof shows that with ``decide_scan`` (or ``scan_decide``) held at 0, a different ``block_space`` changes no next state and no output of either module, from any state.
 
 The proof takes reset as asserted at the first edge and free afterwards. It does not cover the banks and the miss unit, which compare ``block_space`` together with ``block_valid`` in the cycle after it is loaded, so their paths keep one cycle. ``make prove-block-space-fails`` runs both proofs on broken copies (a sequencer that loads the space while busy, and a replay queue whose stale check is not gated) and must see both fail.
+
+Sweep frame clock gate
+----------------------
+
+Each bank steps its sweep frame on its gated clock, while the miss unit releases an install in the fill slot of its own copy of the frame on the free clock. If the two copies drifted apart, an install could be lost or written twice, so the bank's gate must be open in every cycle in which the frame can change. ``make prove-sweep-frame`` (``tests/formal/``, k-induction over three mclk cycles, under 1 s) builds one ``sweep_frame`` behind ``clock_gate`` with the enable formed as in ``tlb_bank`` and one on the free clock, and proves that ``sweep_active``, ``sweep_slot``, ``fill_slot`` and ``sweep_set`` are equal in every cycle after the first reset edge. Both copies share free reset and ``sweep_start`` inputs, reset is asserted at the first edge, ``scan_en`` is low, and a free input stands for the other terms of the bank's enable. ``make prove-sweep-frame-fails`` runs the proof on a copy whose enable leaves out ``sweep_active`` and must find a counterexample from reset (it fails at step 5, where the gated frame misses the first edge after the start).

@@ -7,7 +7,7 @@ FORMAL_SOURCES := $(FORMAL_SBY) tests/formal/eng_port_gate.sv tests/formal/forma
 FORMAL_TIMEOUT := 1800
 
 .PHONY: prove-clock-gate prove-clock-gate-fails prove-block-space prove-block-space-fails \
-  prove-done-space prove-done-space-fails
+  prove-done-space prove-done-space-fails prove-sweep-frame prove-sweep-frame-fails
 
 # Run one .sby into a folder; the verdict is left to the caller.
 # sby exits 0 on a proof, 2 on a counterexample and 4 when induction is undecided.
@@ -142,3 +142,36 @@ prove-done-space-fails: $(FORMAL_DIR)/bad/done_space.sby $(DONE_SPACE_SOURCES)
 	  && grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/bad/done_space.log \
 	  || { echo "prove-done-space-fails: the proof did not fail with shootdown_space loaded as the done space"; exit 1; }
 	@echo "prove-done-space-fails: the proof failed with shootdown_space loaded as the done space, as expected"
+
+# Bank sweep frame behind its clock gate, against the miss unit's copy on the free clock
+SWEEP_FRAME_SBY     := tests/formal/sweep_frame.sby
+SWEEP_FRAME_SOURCES := $(SWEEP_FRAME_SBY) tests/formal/sweep_frame_gate.sv tests/formal/formal_clock.v \
+  tests/xcheck/ICGx1_ASAP7_75t_R.v rtl/tonlesap_pkg.sv rtl/clock_gate.sv rtl/sweep_frame.sv
+
+prove-sweep-frame: $(SWEEP_FRAME_SOURCES)
+	$(call formal_run,$(SWEEP_FRAME_SBY),$(FORMAL_DIR)/sweep_frame)
+	@test "$$(cat $(FORMAL_DIR)/sweep_frame.exit_code)" = 0 \
+	  && grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/sweep_frame.log \
+	  && grep -q 'returned pass for induction' $(FORMAL_DIR)/sweep_frame.log \
+	  || { echo "PROOF FAIL: sweep frame clock gate, see $(FORMAL_DIR)/sweep_frame.log"; exit 1; }
+	@echo "PROOF PASS: sweep frame clock gate, unbounded (k-induction)"
+
+# Failing case
+# An enable that leaves out the frame's own sweep_active must give a counterexample from
+# reset, because the gated frame then stops one edge after the start.
+$(FORMAL_DIR)/bad/sweep_frame_gate.sv: tests/formal/sweep_frame_gate.sv
+	@mkdir -p $(@D)
+	sed '/^ *|| gated_sweep_active$$/d' $< > $@
+	! cmp -s $< $@ || { echo "the sweep_active term was not found in the clock enable of $<"; exit 1; }
+
+$(FORMAL_DIR)/bad/sweep_frame.sby: $(SWEEP_FRAME_SBY) $(FORMAL_DIR)/bad/sweep_frame_gate.sv
+	sed 's|^tests/formal/sweep_frame_gate.sv$$|$(FORMAL_DIR)/bad/sweep_frame_gate.sv|' $< > $@
+	! cmp -s $< $@ || { echo "tests/formal/sweep_frame_gate.sv is not listed in $<"; exit 1; }
+
+prove-sweep-frame-fails: $(FORMAL_DIR)/bad/sweep_frame.sby $(SWEEP_FRAME_SOURCES)
+	$(call formal_run,$<,$(FORMAL_DIR)/bad/sweep_frame)
+	@test "$$(cat $(FORMAL_DIR)/bad/sweep_frame.exit_code)" = 2 \
+	  && grep -q 'DONE (FAIL, rc=2)' $(FORMAL_DIR)/bad/sweep_frame.log \
+	  && grep -q 'returned FAIL for basecase' $(FORMAL_DIR)/bad/sweep_frame.log \
+	  || { echo "prove-sweep-frame-fails: the proof did not fail without sweep_active in the clock enable"; exit 1; }
+	@echo "prove-sweep-frame-fails: the proof failed without sweep_active in the clock enable, as expected"
