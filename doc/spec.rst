@@ -275,7 +275,7 @@ The mclk units share the clock, and each takes its own copy of the stretched res
      - ``bank_lookup_valid``, ``bank_lookup``, ``bank_lookup_port``, ``bank_lookup_replay``, ``bank_lookup_slot``; back ``bank_accept``
      - registered at the channel mouths; ``bank_accept`` is high when the bank's slot this cycle is a lookup slot
    * - tlb_bank, rsp_xbar
-     - ``bank_rsp_valid``, ``bank_rsp_port``, ``bank_rsp_has_data``, ``bank_rsp``
+     - ``bank_rsp_ports`` (one-hot, its port), ``bank_rsp_has_data``, ``bank_rsp``
      - registered at compare; without data it returns a credit
    * - rsp_xbar, eng_port
      - ``port_rsp_valid``, ``port_rsp``, ``port_credit_return``

@@ -20,8 +20,7 @@ module tlb_bank
   input  logic [ENGINE_BITS-1:0] bank_lookup_port,
   output logic      bank_accept,
 
-  output logic      bank_rsp_valid,
-  output logic [ENGINE_BITS-1:0] bank_rsp_port,
+  output logic [ENGINES-1:0] bank_rsp_ports,
   output logic      bank_rsp_has_data,
   output response_t bank_rsp,
 
@@ -78,7 +77,6 @@ module tlb_bank
   logic fill_pending;
   logic [SET_BITS-1:0] fill_set;
   entry_t fill_entry;
-  ecc_flip_t fill_flip_held;
   logic [WAYS-1:0] fill_way_valid;
   logic fill_replacement;
   logic sweep_read_pending;
@@ -102,6 +100,7 @@ module tlb_bank
   logic fill_replacement_now;
   logic fill_victim;
   logic [WORD_BITS-1:0] fill_word;
+  logic [WORD_BITS-1:0] fill_word_next;
   logic [WAYS-1:0] sram_ce;
   logic [WAYS-1:0] sram_we;
   logic [WAYS-1:0][WORD_BITS-1:0] sram_rdata;
@@ -123,6 +122,7 @@ module tlb_bank
   logic [SET_BITS-1:0] compare_set;
   lookup_t compare_lookup;
   logic [ENGINE_BITS-1:0] compare_port;
+  logic bank_rsp_valid;
   logic [WAYS-1:0] compare_way_valid;
   logic [WAYS-1:0] compare_cleared;
   logic compare_blocked;
@@ -226,15 +226,30 @@ module tlb_bank
     end
   end
 
+  // Fill word
+  // The codeword and its injected flips are formed as the fill is taken, so that the
+  // SRAM's write data comes straight from flip-flops.
+  always_comb begin
+    logic [WORD_BITS-1:0] flip_mask;
+    fill_entry.zero = '0;
+    fill_entry.perm = fill_perm;
+    fill_entry.ppn = fill_ppn;
+    fill_entry.space = fill_space;
+    fill_entry.vpn_tag = vpn_tag_of(fill_vpn);
+    flip_mask = '0;
+    if (fill_flip.flip_first) begin
+      flip_mask[fill_flip.first] = 1'b1;
+    end
+    if (fill_flip.flip_second) begin
+      flip_mask[fill_flip.second] = !flip_mask[fill_flip.second];
+    end
+    fill_word_next = secded_pkg::encode(fill_entry) ^ flip_mask;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (fill_take) begin
       fill_set <= fill_read_set;
-      fill_entry.zero <= '0;
-      fill_entry.perm <= fill_perm;
-      fill_entry.ppn <= fill_ppn;
-      fill_entry.space <= fill_space;
-      fill_entry.vpn_tag <= vpn_tag_of(fill_vpn);
-      fill_flip_held <= fill_flip;
+      fill_word <= fill_word_next;
     end
     sweep_read_set <= sweep_set;
     sweep_read_last <= sweep_set == SET_BITS'(SETS - 1);
@@ -272,7 +287,6 @@ module tlb_bank
   end
 
   always_comb begin
-    logic [WORD_BITS-1:0] flip_mask;
     if (!fill_valid_now[0]) begin
       fill_victim = 1'b0;
     end else if (!fill_valid_now[1]) begin
@@ -280,15 +294,6 @@ module tlb_bank
     end else begin
       fill_victim = fill_replacement_now;
     end
-
-    flip_mask = '0;
-    if (fill_flip_held.flip_first) begin
-      flip_mask[fill_flip_held.first] = 1'b1;
-    end
-    if (fill_flip_held.flip_second) begin
-      flip_mask[fill_flip_held.second] = !flip_mask[fill_flip_held.second];
-    end
-    fill_word = secded_pkg::encode(fill_entry) ^ flip_mask;
   end
 
   always_comb begin
@@ -436,7 +441,9 @@ module tlb_bank
   end
 
   always_ff @(posedge gated_clk) begin
-    bank_rsp_port <= compare_port;
+    for (int p = 0; p < ENGINES; p++) begin
+      bank_rsp_ports[p] <= compare_lookup_valid && !reset && compare_port == ENGINE_BITS'(p);
+    end
     bank_rsp_has_data <= has_data;
     bank_rsp.tag <= compare_lookup.request.tag;
     slot_release <= compare_lookup.slot;

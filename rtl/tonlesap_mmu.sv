@@ -211,8 +211,7 @@ module tonlesap_mmu
   logic      [BANKS-1:0][ENGINE_BITS-1:0] bank_lookup_port;
 
   // Response crossbar
-  logic      [BANKS-1:0] bank_rsp_valid;
-  logic      [BANKS-1:0][ENGINE_BITS-1:0] bank_rsp_port;
+  logic      [BANKS-1:0][ENGINES-1:0] bank_rsp_ports;
   logic      [BANKS-1:0] bank_rsp_has_data;
   response_t [BANKS-1:0] bank_rsp;
   logic      [ENGINES-1:0] port_rsp_valid;
@@ -488,8 +487,7 @@ module tonlesap_mmu
       .bank_lookup_south(bank_lookup_south[b]),
       .bank_lookup_port(bank_lookup_port[b]),
       .bank_accept(bank_accept[b]),
-      .bank_rsp_valid(bank_rsp_valid[b]),
-      .bank_rsp_port(bank_rsp_port[b]),
+      .bank_rsp_ports(bank_rsp_ports[b]),
       .bank_rsp_has_data(bank_rsp_has_data[b]),
       .bank_rsp(bank_rsp[b]),
       .slot_release_valid(slot_release_valid[b]),
@@ -520,8 +518,7 @@ module tonlesap_mmu
   end
 
   rsp_xbar u_rsp_xbar (
-    .bank_rsp_valid(bank_rsp_valid),
-    .bank_rsp_port(bank_rsp_port),
+    .bank_rsp_ports(bank_rsp_ports),
     .bank_rsp_has_data(bank_rsp_has_data),
     .bank_rsp(bank_rsp),
     .port_rsp_valid(port_rsp_valid),
