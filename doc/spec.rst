@@ -252,6 +252,24 @@ RTL freeze
 
 The RTL is frozen at commit f532afc, the last change that the first full pass (run r04) called for: the AHB slave's data-phase flops take the synchronized hclk reset, so that no control output is unknown after reset in a four-state simulation of the netlist. The setup and hold misses of r04 come from the clock tree's skew, since the same netlist placed with ideal clocks reached -44.5 ps, so they are left to the flow. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
+Since the freeze the RTL has changed for timing only, each time for failing paths that a report named, and every change keeps the behaviour at the ports except that a released replay slot becomes free one cycle later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commits
+     - change
+     - reason
+   * - 0ea4dc9, 11eb738
+     - a reset register for each unit; in the replay queue a scan index copy for each group of 32 slots, the scanned slot's link, the predecessor search and the rewalk match registered with the read
+     - sign-off STA on the routed run r08: -285.4 ps at SS, most failing endpoints starting at the replay queue's decide_onehot, the reset, rewalk_seen_slot, pop_seen and scan_index
+   * - 56928c6
+     - a block flag register for each bank and the miss unit; the miss unit's copy of the sweep frame; slot releases registered at the queue; the free-slot search of the two lowest free slots
+     - global route of run r12: -297.7 ps, failing endpoints starting at frame_position, slot_release, block_valid and free_slot
+   * - 7286086
+     - the banks register each response's port one-hot and a fill's whole codeword
+     - global route of run r12: failing endpoints starting at bank_rsp_port and fill_flip_held
+
 Test
 ----
 

@@ -92,6 +92,7 @@ module replay_queue
   logic [ENGINES-1:0][SLOT_BITS-1:0] tail;
   logic [ENGINES-1:0][LENGTH_BITS-1:0] length;
   logic [ENGINES-1:0][LENGTH_BITS-1:0] queued;
+  logic [ENGINES-1:0] queued_any;
 
   // Lowest free slot
   logic [SLOTS-1:0] free_any;
@@ -450,11 +451,13 @@ module replay_queue
     end
   end
 
-  // Queued entries lead every list, so a count per engine tells whether its head is queued
+  // Queued entries lead every list, so a count per engine tells whether its head is queued.
+  // Whether the count is zero is kept in a flag of its own for the replay arbiter.
   always_ff @(posedge clk) begin
     if (reset) begin
       length <= '0;
       queued <= '0;
+      queued_any <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         logic here;
@@ -464,8 +467,10 @@ module replay_queue
         length[e] <= (here && append) ? length[e] + 1'b1 : kept;
         if (replay_command) begin
           queued[e] <= kept;
+          queued_any[e] <= (here && (scan_remove || pop)) ? length[e] != LENGTH_BITS'(1) : length[e] != '0;
         end else if (here && pop) begin
           queued[e] <= queued[e] - 1'b1;
+          queued_any[e] <= queued[e] != LENGTH_BITS'(1);
         end
       end
     end
@@ -644,8 +649,8 @@ module replay_queue
     for (int e = 0; e < ENGINES; e++) begin
       issue_busy[e] = (decide_replay && decide_engine == ENGINE_BITS'(e))
                    || (replay_out_valid && replay_out_engine == ENGINE_BITS'(e));
-      issue_eligible[e] = queued[e] != '0 && replay_ready[e] && !issue_busy[e];
-      replay_pending[e] = queued[e] != '0 || issue_busy[e];
+      issue_eligible[e] = queued_any[e] && replay_ready[e] && !issue_busy[e];
+      replay_pending[e] = queued_any[e] || issue_busy[e];
     end
   end
 
