@@ -72,6 +72,7 @@ module eng_port
   logic [BANK_BITS-1:0] head_bank_next;
   logic [BANK_BITS-1:0] replay_bank_next;
   logic credit_next;
+  logic present_valid_next;
 
   response_t queue [QUEUE_DEPTH];
   logic [1:0] read_pointer;
@@ -80,6 +81,7 @@ module eng_port
   logic [2:0] queue_count;
   logic [2:0] queue_count_next;
   logic [2:0] free_credits;
+  logic [2:0] free_credits_next;
   logic [2:0] credit_base;
   logic [1:0] credits_taken;
   logic [2:0] drain_remaining;
@@ -172,6 +174,7 @@ module eng_port
   assign credits_taken = 2'(lookup_grant) + 2'(miss_write);
   assign credit_next = free_credits > 3'(credits_taken) || port_credit_return || response_pop;
   assign replay_bank_next = replay_full ? bank_of(replay_held.vpn) : bank_of(replay_request.vpn);
+  assign present_valid_next = (replay_full_next || (buffer_count_next != '0 && !replay_pending)) && credit_next && !miss_rsp_waiting;
 
   always_comb begin
     if (buffer_count == '0 || (buffer_count == BUFFER_COUNT_BITS'(1) && buffer_pop)) begin
@@ -187,7 +190,7 @@ module eng_port
     if (reset) begin
       present_valid <= 1'b0;
     end else begin
-      present_valid <= (replay_full_next || (buffer_count_next != '0 && !replay_pending)) && credit_next && !miss_rsp_waiting;
+      present_valid <= present_valid_next;
     end
   end
 
@@ -213,17 +216,20 @@ module eng_port
 
   // Credits
   // A miss-unit write must leave a credit for a grant that can come in the same cycle.
-  // The grant comes last and only selects between two sums.
-  assign miss_rsp_credit = free_credits >= 3'd2 || (free_credits == 3'd1 && !present_valid);
+  // The grant comes last and only selects between two sums. The miss unit's credit is
+  // registered from the next counts, because the miss unit sits across the die.
   assign miss_write = miss_rsp_valid;
   assign response_pop = response_valid && rsp_ready;
   assign credit_base = free_credits + 3'(port_credit_return) + 3'(response_pop) - 3'(miss_write);
+  assign free_credits_next = lookup_grant ? credit_base - 1'b1 : credit_base;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       free_credits <= 3'(QUEUE_DEPTH);
+      miss_rsp_credit <= QUEUE_DEPTH >= 2;
     end else begin
-      free_credits <= lookup_grant ? credit_base - 1'b1 : credit_base;
+      free_credits <= free_credits_next;
+      miss_rsp_credit <= free_credits_next >= 3'd2 || (free_credits_next == 3'd1 && !present_valid_next);
     end
   end
 

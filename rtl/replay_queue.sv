@@ -645,10 +645,20 @@ module replay_queue
   // Replay issue
   // An engine is issued to only while its replay register is empty and nothing for it is
   // in flight, so the word always finds the register free two cycles after its read.
+  // Busy is registered from what the read and decision stages will hold next cycle
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (reset) begin
+        issue_busy[e] <= 1'b0;
+      end else begin
+        issue_busy[e] <= (grant_replay && issue_engine == ENGINE_BITS'(e))
+                      || (decide_replay && decide_engine == ENGINE_BITS'(e));
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      issue_busy[e] = (decide_replay && decide_engine == ENGINE_BITS'(e))
-                   || (replay_out_valid && replay_out_engine == ENGINE_BITS'(e));
       issue_eligible[e] = queued_any[e] && replay_ready[e] && !issue_busy[e];
       replay_pending[e] = queued_any[e] || issue_busy[e];
     end
