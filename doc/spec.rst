@@ -269,7 +269,7 @@ Since the freeze the RTL has changed for timing only, each time for failing path
    * - 7286086
      - the banks register each response's port one-hot and a fill's whole codeword
      - global route of run r12: failing endpoints starting at bank_rsp_port and fill_flip_held
-   * - 6d240cb, and the commit that registers the credit
+   * - 6d240cb, and fa177d5
      - a flag for each engine whether its queued count is zero; the replay arbiter's busy flags and each port's miss-unit credit registered from their next values
      - after the tree and at global route in run r13: failing endpoints starting at the queued counts, replay_out_valid and the ports' lookup_valid and free_credits (through the miss unit's response_open)
 
