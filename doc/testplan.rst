@@ -162,3 +162,12 @@ Sweep frame clock gate
 ----------------------
 
 Each bank steps its sweep frame on its gated clock, while the miss unit releases an install in the fill slot of its own copy of the frame on the free clock. If the two copies drifted apart, an install could be lost or written twice, so the bank's gate must be open in every cycle in which the frame can change. ``make prove-sweep-frame`` (``tests/formal/``, k-induction over three mclk cycles, under 1 s) builds one ``sweep_frame`` behind ``clock_gate`` with the enable formed as in ``tlb_bank`` and one on the free clock, and proves that ``sweep_active``, ``sweep_slot``, ``fill_slot`` and ``sweep_set`` are equal in every cycle after the first reset edge. Both copies share free reset and ``sweep_start`` inputs, reset is asserted at the first edge, ``scan_en`` is low, and a free input stands for the other terms of the bank's enable. ``make prove-sweep-frame-fails`` runs the proof on a copy whose enable leaves out ``sweep_active`` and must find a counterexample from reset (it fails at step 5, where the gated frame misses the first edge after the start).
+
+Survivors without a proof
+-------------------------
+
+Two more mutants of the current draw survive every bench run, and we have no proof for either. We list them with the reason we believe they change nothing at the ports.
+
+The first inverts bit 2 of ``sweep_set`` in ``sweep_frame``, in every copy of the frame at once. The counter then steps through each group of eight sets in another order (4, 1, 6, 3, 0, 5, 2, 7, then 12, 9 and so on) and still reads every set exactly once, ending on set 255 after 256 sweep slots. A sweep clears only entries of the blocked space, and every lookup of that space is answered cancelled while it runs, so the order within a sweep is not seen at the ports. sign-off's own proof did not settle it in its time.
+
+The second sets the reset value of a ``block_valid`` copy to 1. The copy then reads 1 only while reset is asserted, and its readers (a bank's read stage and the miss unit's held miss and fill check) are in reset in those cycles, with their valid flags low. From the first cycle after reset the copy follows the sequencer's flag as before.
