@@ -168,6 +168,6 @@ Survivors without a proof
 
 Two more mutants of the current draw survive every bench run, and we have no proof for either. We list them with the reason we believe they change nothing at the ports.
 
-The first inverts bit 2 of ``sweep_set`` in ``sweep_frame``, in every copy of the frame at once. The counter then steps through each group of eight sets in another order (4, 1, 6, 3, 0, 5, 2, 7, then 12, 9 and so on) and still reads every set exactly once, ending on set 255 after 256 sweep slots. A sweep clears only entries of the blocked space, and every lookup of that space is answered cancelled while it runs, so the order within a sweep is not seen at the ports. sign-off's own proof did not settle it in its time.
+The first inverts bit 2 of ``sweep_set`` in ``sweep_frame``, in every copy of the frame at once. The counter then steps through each group of eight sets in another order (4, 1, 6, 3, 0, 5, 2, 7, then 12, 9 and so on) and still reads every set exactly once, ending on set 255 after 256 sweep slots. A sweep clears only entries of the blocked space, and every lookup of that space is answered cancelled while it runs, so the order within a sweep is not seen at the ports. The sign-off command's own proof did not settle it in its time.
 
 The second sets the reset value of a ``block_valid`` copy to 1. The copy then reads 1 only while reset is asserted, and its readers (a bank's read stage and the miss unit's held miss and fill check) are in reset in those cycles, with their valid flags low. From the first cycle after reset the copy follows the sequencer's flag as before.

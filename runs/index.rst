@@ -126,3 +126,43 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - 20,516
      - ``r08_r11_route.rst``
+   * - r12
+     - 11eb738 (RTL retimed), flow of 3d24faf
+     - global route
+     - -297.7
+     - -79.5
+     - +0.2
+     - 0
+     - not routed
+     - 20,911
+     - ``r12_r15_retiming.rst``
+   * - r13
+     - 56928c6
+     - global route
+     - -131.7
+     - -50.1
+     - +4.5
+     - 0
+     - not routed
+     - 20,912
+     - ``r12_r15_retiming.rst``
+   * - r14
+     - 6d240cb
+     - global route, stopped in hold repair (-709.8 ps, -918.8 ns and hold -95.1 ps before the repair)
+     - not read
+     - not read
+     - -68.1
+     - 0
+     - not routed
+     - not read
+     - ``r12_r15_retiming.rst``
+   * - r15
+     - fa177d5
+     - global route
+     - -244.4
+     - -206.7
+     - +9.9
+     - 0
+     - not routed
+     - 20,884
+     - ``r12_r15_retiming.rst``

@@ -48,6 +48,22 @@ At global route WNS went from -297.7 to -131.7 ps and TNS from -79.5 to -50.1 ns
 
 A tree-stage trial on r13's stitched database bounded the leaf clusters (``-sink_clustering_max_diameter 25 -sink_clustering_size 10 -balance_levels``), because the free tree's flops are clocked between 486 and 649 ps at SS and one leaf buffer of r12 took 112.9 ps. It gave -98.4 ps and TNS -6.8 ns after the tree, against -84.9 ps and -15.1 ns, with 6,053 hold buffers against 6,642, and the free tree still spread from 483 to 638 ps, so it was not taken into the flow.
 
+r14 and r15
+-----------
+
+Both ran side by side with six threads each. After the tree both were better than r13 in TNS (r15 -68.4 ps and -8.0 ns), but global routing came out worse. Their placements carry about 6% more wire at global route (1.83 and 1.84 m against 1.73 m), and r14's global routing needed 24 minutes of extra iterations before it reached no overflow, against 5 for r13. r14 then stood at -709.8 ps before repair and its hold repair sat at -68.1 ps on ``u_replay_queue.release_held[12]`` for over 700 iterations, so we stopped it after 80 minutes of the stage. The registered releases come straight from the banks' registers, whose gated clocks arrive about 100 ps before the replay queue's flops.
+
+r15 finished the stage (48 minutes, 1,516 hold buffers) at -244.4 ps and TNS -206.7 ns. Its failing endpoints (2,382 at SS alone) now start mainly at one reset copy (1,590, -244.4 ps), at the miss unit's ``response_port`` (126, -202.5 ps) and at the miss unit's ``fill_flip`` (83, -132.0 ps)::
+
+    --- start groups (count worst)
+      1590   -244.4 u_reset_ctrl.reset[]
+       197    -35.0 u_replay_queue.u_store.u_macro/rd_out[]
+       186    -52.1 u_replay_queue.rewalk_seen
+       126   -202.5 u_miss_unit.response_port[]
+        83   -132.0 u_miss_unit.fill_flip[]
+
+The reset copies take their inputs from the reset controller, and the placer is free to leave a copy beside the controller rather than beside its loads; in r13 the copies started one failing endpoint. The fill codeword change of r14 moved the SEC-DED encoder behind the wire from the miss unit to the banks, which is longer than the path it relieved (``fill_flip_held``, -70.7 ps in r13). So r13 stays the best figure at global route. The next run places each reset copy at the centre of its loads before the tree, and takes the encoder back into the bank's own cycle with the flip mask registered there.
+
 Figures
 -------
 
@@ -64,38 +80,38 @@ Setup and hold are the flow's own figures over SS and FF together at each stage.
    * - cells after synthesis
      - 144,288
      - 143,069
-     - R14_SYNTH
-     - R15_SYNTH
+     - 140,012
+     - 142,556
    * - placement WNS, TNS (ideal clocks)
      - -5.8 ps, -0.04 ns
      - -14.7 ps, -0.40 ns
-     - R14_PLACE
-     - R15_PLACE
+     - -27.1 ps, -3.70 ns
+     - -3.5 ps, -0.02 ns
    * - after the tree: WNS, TNS, hold, hold buffers
      - -74.3 ps, -8.8 ns, +1.1 ps, 5,482
      - -84.9 ps, -15.1 ns, +2.8 ps, 6,642
-     - R14_CTS
-     - R15_CTS
+     - -85.5 ps, -4.8 ns, +7.1 ps, 7,243
+     - -68.4 ps, -8.0 ns, +6.3 ps, 7,290
    * - global route: WNS, TNS, hold
      - -297.7 ps, -79.5 ns, +0.2 ps
      - -131.7 ps, -50.1 ns, +4.5 ps
-     - R14_GRT
-     - R15_GRT
+     - -709.8 ps, -918.8 ns, -95.1 ps before repair; stopped in hold repair
+     - -244.4 ps, -206.7 ns, +9.9 ps
    * - failing endpoints at global route, SS
      - 2,199
      - 1,616
-     - R14_EP
-     - R15_EP
+     - not read
+     - 2,382
    * - overflow, wire at global route
      - 0, 1.78 m
      - 0, 1.73 m
-     - R14_OVF
-     - R15_OVF
+     - 0, 1.83 m
+     - 0, 1.84 m
    * - die, logic cells after stitching
      - 371.52 x 185.76 um, 144,258
      - 371.52 x 185.76 um, 142,559
-     - R14_DIE
-     - R15_DIE
+     - 369.36 x 184.68 um, 140,487
+     - 371.52 x 185.76 um, 141,932
 
 For comparison, r11 (the frozen RTL with the current tree and routing stages) reached -287.5 ps and -92.0 ns at global route.
 

@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Routed design, run r08](runs/r08_route.png)
 
-The design is **not signed off**. Run r08 took the frozen RTL (commit f532afc) through the current flow's stages up to commit 66c0e13 (clock tree with timing repair, SRAMs clocked one tree level up) to a routed database with no router violations (4 h 7 min of detailed routing) and a GDS. Sign-off judged it in groups of checks (s04, partial runs, since a whole run takes longer than a working session at this size): placement, grid, macros, LVS, size, structure, equivalence, the RTL comparison, crossings and gate simulation with the memory BIST pass; the results of the timing, DRC and routing checks are in `runs/r08_r11_route.rst` and `signoff/pending` as far as they reported. The flow's own estimate at global route was setup -219.5 ps and hold -40.1 ps. Runs r09 to r11 carry the fixes found meanwhile up to global route: early clocks for the reset register and the shootdown space, electrical repair of the scan-only nets with `scan_en` free, and buffers for hold endpoints that the repair leaves (r11 after the tree: setup -75.6 ps, TNS -12.7 ns; at global route TNS -92.0 ns against r08's -105.8 ns, hold -2.8 ps). Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The last routed database is run r08: the frozen RTL (commit f532afc) through the flow's stages up to commit 66c0e13, detailed routing with no router violations (4 h 7 min) and a GDS. Sign-off judged it in groups of checks (s04, partial runs, since a whole run takes longer than a working session at this size): placement, grid, macros, LVS, size, structure, equivalence, the RTL comparison, crossings and gate simulation with the memory BIST pass, and its STA gave setup -285.4 ps at SS. Since then the RTL has been retimed for those paths without changing its behaviour at the ports (commits 0ea4dc9 to fa177d5, listed in the specification under RTL freeze), and runs r12 to r15 judged it at global route only: r13 reached setup -131.7 ps and TNS -50.1 ns against r08's -219.5 ps and -105.8 ns there, while r15 fell back to -244.4 ps because one reset copy was placed away from its loads. None of these runs is routed. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,10 +14,10 @@ The design is **not signed off**. Run r08 took the frozen RTL (commit f532afc) t
 | hit latency | at most 8 cycles | 6 | bench `latency`, s03 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 | bench `workload`, s03 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.41 | bench `workload`, s03 |
-| instances | about 50,000 (bar 100,000 logic cells) | 149,685 logic cells on r08's routed database (35,497 of them buffers and inverters; 140,707 on r04's): **missed** | layout check, r08, r04 |
-| setup at SS, func | WNS within about -50 ps after placement, 0 at sign-off | on the routed r08, -285.4 ps (4,023 endpoints, TNS -194.9 ns), most from the replay queue's `decide_onehot` and the reset; the flow's estimate at global route was -219.5 ps; r11 after the tree -75.6 ps, TNS -12.7 ns, at global route TNS -92.0 ns: **missed** | sign-off STA, s04 group; r08, r11 |
-| hold | met at sign-off | on r08, -53.5 ps at FF in func (118 endpoints) and -271.4 ps in shift (each `scan_in` against the hclk budget of `constraints/shift.sdc`); r11 at global route -2.8 ps: **missed** | sign-off STA, s04 group; r11 |
-| starting utilization | 48% | 47.62% (die 369.36 x 184.68 um, 68,213 um2) | r04 floorplan |
+| instances | about 50,000 (bar 100,000 logic cells) | 149,685 logic cells on r08's routed database (35,497 of them buffers and inverters); with the retimed RTL 141,932 after scan stitching (r15, not routed): **missed** | layout check, r08, r15 |
+| setup at SS, func | WNS within about -50 ps after placement, 0 at sign-off | on the routed r08, -285.4 ps (4,023 endpoints, TNS -194.9 ns), most from the replay queue's `decide_onehot` and the reset; the flow's estimate at global route was -219.5 ps; with the retimed RTL at global route r13 -131.7 ps (TNS -50.1 ns) and r15 -244.4 ps (TNS -206.7 ns), not routed: **missed** | sign-off STA, s04 group; r08, r13, r15 |
+| hold | met at sign-off | on r08, -53.5 ps at FF in func (118 endpoints) and -271.4 ps in shift (each `scan_in` against the hclk budget that `constraints/shift.sdc` then carried, now removed); r15 at global route +9.9 ps: **missed** | sign-off STA, s04 group; r15 |
+| starting utilization | 48% | 47.68% (die 371.52 x 185.76 um, 69,014 um2) with the current RTL; 47.62% (369.36 x 184.68 um) with the frozen RTL | r15 floorplan, r04 |
 | final utilization | at most 75% (cells, taps, SRAMs) | 52.45% on r08's routed database | layout check, r08 |
 | SLVT share | at most 35% of logic cells | 6.25% of logic cells (5.35% by area) | layout check, r08 |
 | scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 843 flops; shift simulation passes on every chain of r08's routed netlist (1,139 shift cycles) | layout check, `make scan-shift`, r08 |
@@ -26,7 +26,7 @@ The design is **not signed off**. Run r08 took the frozen RTL (commit f532afc) t
 | no control output unknown after reset | four-state simulation | passes on the RTL and on r08's routed netlist, every control output known on every edge up to 1,030 ns (r04's left the `scan_out` of 18 chains unknown; each is now held low outside shift) | `make xcheck`, `make xcheck-netlist`, r08 |
 | memory BIST | passes in simulation on the final netlist | passes in gate simulation on r08's routed netlist, 24 of 24 runs | sign-off `gatesim`, s04 |
 | static IR drop at the peak workload | at most 2.4% | 2.02% on VDD; VSS not analysed before s03 was stopped | sign-off `ir`, s03 |
-| mutants | sign-off's bars: 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30, 18 of 20; the one survivor over all modules is proved equivalent (`make prove-clock-gate`) | sign-off `mutants`, s03 |
+| mutants | sign-off's bars: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 18 of 20 on the current RTL; two survivors are proved equivalent (`make prove-clock-gate`, `make prove-done-space`) and two are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit fa177d5 |
 | sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on r08 the groups of s04 pass placement, grid, macros, LVS, size, structure, equiv, crossings, gatesim and rtl; the rest as in `runs/r08_r11_route.rst` and `signoff/pending` | s04 |
 
 The instance count is 2.8 times the estimate. About a third of the logic is the replay queue's slot states and lists and another third the banks' valid bits, replacement bits and SEC-DED; `runs/r01_trial_placement.rst` has the breakdown and the choice of `REQ_BUFFER_DEPTH` = 2.
