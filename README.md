@@ -10,10 +10,10 @@ The design is **not signed off**. The last routed database is run r08: the froze
 
 | target | specification | measured | from |
 |---|---|---|---|
-| lookups per cycle, 16 ports to 4 banks | at least 3.95 | 4.000 (3.615 with the bank of each request random) | bench `workload`, s03 |
-| hit latency | at most 8 cycles | 6 | bench `latency`, s03 |
-| shootdown, write to invalidate | at most 1,100 cycles | 790 | bench `workload`, s03 |
-| lookups to other spaces during a sweep | at least 2.0 a cycle | 2.41 | bench `workload`, s03 |
+| lookups per cycle, 16 ports to 4 banks | at least 3.95 | 4.000 (3.615 with the bank of each request random) | bench `workload` on commit fa177d5 (same as s03) |
+| hit latency | at most 8 cycles | 6 | bench `latency` on commit fa177d5 (same as s03) |
+| shootdown, write to invalidate | at most 1,100 cycles | 790 | bench `workload` on commit fa177d5 (same as s03) |
+| lookups to other spaces during a sweep | at least 2.0 a cycle | 2.41 | bench `workload` on commit fa177d5 (same as s03) |
 | instances | about 50,000 (bar 100,000 logic cells) | 149,685 logic cells on r08's routed database (35,497 of them buffers and inverters); with the retimed RTL 141,932 after scan stitching (r15, not routed): **missed** | layout check, r08, r15 |
 | setup at SS, func | WNS within about -50 ps after placement, 0 at sign-off | on the routed r08, -285.4 ps (4,023 endpoints, TNS -194.9 ns), most from the replay queue's `decide_onehot` and the reset; the flow's estimate at global route was -219.5 ps; with the retimed RTL at global route r13 -131.7 ps (TNS -50.1 ns) and r15 -244.4 ps (TNS -206.7 ns), not routed: **missed** | sign-off STA, s04 group; r08, r13, r15 |
 | hold | met at sign-off | on r08, -53.5 ps at FF in func (118 endpoints) and -271.4 ps in shift (each `scan_in` against the hclk budget that `constraints/shift.sdc` then carried, now removed); r15 at global route +9.9 ps: **missed** | sign-off STA, s04 group; r15 |
