@@ -123,3 +123,48 @@ Second review
      - high
      - The mclk reset is stretched to at least 16 mclk cycles, so hclk always samples it and ends the transfer with ERROR.
      - bench ``mclk_reset`` (2-cycle pulses during waiting reads)
+
+Review of the replay queue restructure
+--------------------------------------
+
+The restructured replay queue (read, decide and write stages, doubly linked lists in two link tables) and the miss unit's registered handshake with the ports were reviewed against the requirements and the changed plan before their RTL was taken into the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RQ-1
+     - Engine 3 holds s1 queued and s2, s3 faulted. The pop of s1 is decided, REPLAY makes s2 and s3 queued at the next edge, and a write stage that copied the queued count from the decision leaves it at 0, so two requests stay parked for ever. With the count decremented in place but set to the old length at REPLAY, it ends one too high and a stale head is replayed.
+     - high
+     - At a REPLAY edge every engine's queued count becomes its length as the write stage leaves it, less a slot appended there (which stays faulted behind the queued ones). A removal in the write stage wins over REPLAY. Length and queued change by one from the registers as they stand. A removal decided in the REPLAY cycle is dropped with its cancelled response.
+     - bench ``replay_overlap`` (REPLAY at every offset around pops, appends and removals on lists of 1 to 3); model ``pipeline`` list invariants
+   * - RQ-2
+     - A port with one free credit presents a lookup in the first cycle of a miss-unit response and it is granted. A miss unit that sends in the next cycle on a credit count reported one cycle earlier overflows the port's response queue.
+     - high
+     - The port reports a credit only when one stays free after the lookup it presents in the same cycle (stated in the specification; the port already computed it so).
+     - bench ``replay_overlap`` (one free credit and ``engN_rsp_ready`` held low while miss responses arrive); model ``pipeline`` credit invariant
+   * - RQ-3
+     - With a single response register sent from its second cycle, ``response_open`` in the first cycle cannot know whether the response will leave, so either a decision finds no register or every answered read takes 3 cycles and the scan of 256 slots breaks its 768-cycle bound.
+     - high
+     - The miss unit holds its responses in a two-entry queue. ``response_open`` means an entry will be free for the decision.
+     - bench ``replay_overlap`` (sweep with every slot walking in the shot-down space and ports at one free credit); bench ``workload`` (``sweep_cycles``)
+   * - RQ-4
+     - With every slot walking, the drain's retry responses could take every cycle of the response register, so the scan and the fills never read.
+     - medium
+     - The drain loads an entry only in cycles that no fill or scan read claims and no decision takes (stated; this was already the rule).
+     - bench ``replay_overlap`` (sweep with every slot walking under a stream of missing lookups)
+   * - RQ-5
+     - The fill check took the slot state at the read. A scan's stale mark still in the write stage was missed, so a fill for that slot answered its request a second time.
+     - high
+     - The state is read in the decide stage, after every earlier write.
+     - bench ``replay_overlap`` (a fill returned right after the scan marks its slot stale: one cancelled response, DROP_COUNT + 1)
+   * - RQ-6
+     - If the port counted a miss-unit response only when its input register wrote the queue, a second response right behind the first to the same port would use the first one's credit.
+     - medium
+     - The port's next count takes the response in the cycle it is sent, and the miss unit sends nothing to a port in the cycle after it sent to that port.
+     - bench ``replay_overlap`` (two responses back to back to one port at one free credit)

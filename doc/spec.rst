@@ -146,7 +146,7 @@ The bank of a request is ``vpn[1:0]`` and its set is ``vpn[9:2]``, so a stream o
 
 A hit therefore reaches the engine 6 cycles after acceptance, against the limit of 8. The two spare cycles are kept for repeater stages on the crossbars, if placement shows that they are needed.
 
-A port presents one request a cycle: its replay register when full, else the oldest entry of its buffer. It presents only while it holds a response credit. The port's response queue has 4 entries. A credit is taken when a bank grants the port's request, and before the miss unit writes a response. A granted request that leaves the bank without a response (a miss) returns its credit through the response crossbar. So a response never waits inside a bank, and the miss unit's response waits in its own output register until the port has a credit. While that register holds a response for a port, the port presents no lookup, so the response takes the next free credit. Without that, a port that kept one credit busy with lookups could hold the register, and with it every fill, for ever.
+A port presents one request a cycle: its replay register when full, else the oldest entry of its buffer. It presents only while it holds a response credit. The port's response queue has 4 entries. A credit is taken when a bank grants the port's request, and before the miss unit writes a response. A granted request that leaves the bank without a response (a miss) returns its credit through the response crossbar. So a response never waits inside a bank, and the miss unit's responses wait in its own two-entry queue until the port has a credit. While that queue holds a response for a port, the port presents no lookup, so the response takes the next free credit. Without that, a port that kept one credit busy with lookups could hold the queue, and with it every fill, for ever.
 
 Each bank's arbiter grants once a cycle among the ports whose presented request maps to the bank, in round-robin order starting after the last port granted. The grant goes back to the port in the same cycle, so a bank takes back-to-back requests from different ports. A port whose request waits blocks its later requests (head-of-line blocking). With the bank of each request drawn at random, a cycle model of the 16 ports and 4 banks gives about 3.6 lookups a cycle. With streams of consecutive pages it gives 4.0, which is the workload of the throughput figure.
 
@@ -176,9 +176,9 @@ Miss, fill and replay
 
 The miss unit drains the four bank miss queues round-robin, one miss a cycle, into a holding queue of two misses. It pops a miss queue whenever the holding queue has room at the start of the cycle, so the pop never waits for the outcome of the miss ahead of it. A miss for a blocked space is answered cancelled. A new miss takes the lowest free slot of 256 (state walking), writes its request and engine into the slot's SRAM word, and sends a walk request with the slot as walk ID. With no free slot it is answered retry. A replayed miss keeps its slot and walks again under the same walk ID. Walk requests wait in a two-entry queue for ``ptw_req_ready``, and the miss unit stops draining while that queue is full.
 
-Slot states are free, walking, stale, faulted and replaying. The SRAM word of a slot is written once, when it is allocated. State and each engine's list of faulted slots (head, tail and a next pointer per slot) are flip-flops.
+Slot states are free, walking, stale, faulted, queued and replaying, where queued is a faulted slot that a REPLAY write has released but that has not yet been issued. The SRAM word of a slot is written once, when it is allocated. States and each engine's list of faulted and queued slots are flip-flops, arranged as described under Replay queue structure below.
 
-A fill first reads its slot's word. The slot's state is looked up beside the read and registered with it, so the check in the next cycle starts from flip-flops. It is accepted when the slot is walking or stale and the fill's space and vpn equal the word's, and dropped and counted otherwise.
+A fill first reads its slot's word. The slot's state is read in the next cycle, the decide stage of the replay queue (see Replay queue structure), so the check sees every state change written before it. It is accepted when the slot is walking or stale and the fill's space and vpn equal the word's, and dropped and counted otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +198,57 @@ A fill first reads its slot's word. The slot's state is looked up beside the rea
 
 A write to REPLAY moves every faulted slot to replaying. Each engine's list is issued head first into that engine's port replay register, one slot a cycle over all engines, each word read from the SRAM.
 
-The replay-queue SRAM has one port, shared by fill reads, allocation writes, replay reads and shootdown scan reads. A fill read and a scan read both claim the miss unit's response register for the cycle after the read, their decision cycle, so they can only be granted in a cycle in which that register is open. We call such a cycle a read opportunity. While the scan has a slot to read, it takes every read opportunity that a waiting fill is not given. A counter of scan reads is cleared at sweep start and by every fill read, and a waiting fill wins once it reaches two, so it gets at least one opportunity in three. A waiting fill also wins every read opportunity while the scan is ahead of a schedule of three cycles a slot by at least two cycles. We call three times the number of slots passed, less the cycles since sweep start, the scan's lead, with the cycle after sweep start as cycle 0, and the fill wins while the lead is 2 or more. The scan passes a slot that needs no read in one cycle, so it is usually ahead. Such a fill costs the scan two cycles and leaves it no later than the schedule, and from there the share alone keeps it within three cycles a slot, so the bound below still holds. Allocation writes and replay reads need no response register, so they take the cycles left over, which include every decision cycle. Outside a scan the order is a fill read, an allocation write, then a replay read, and a waiting replay read is given one cycle in three, in which fills and allocations wait. During a scan that cycle holds only allocations, so the replay read takes the first cycle that neither the scan nor a fill takes. With plain priority either side can starve the other. Fills at one a cycle would keep the scan out for ever (the pipeline model found that trace), and a scan that took every cycle the fills could use would hold the walker for most of a shootdown.
+The replay-queue SRAM has one port, shared by fill reads, allocation writes, replay reads and shootdown scan reads. A fill read and a scan read both claim an entry of the miss unit's response queue for the cycle after the read, their decision cycle, so they can only be granted in a cycle in which the queue is open. We call such a cycle a read opportunity. While the scan has a slot to read, it takes every read opportunity that a waiting fill is not given. A counter of scan reads is cleared at sweep start and by every fill read, and a waiting fill wins once it reaches two, so it gets at least one opportunity in three. A waiting fill also wins every read opportunity while the scan is ahead of a schedule of three cycles a slot by at least two cycles. We call three times the number of slots passed, less the cycles since sweep start, the scan's lead, with the cycle after sweep start as cycle 0, and the fill wins while the lead is 2 or more. The scan passes a slot that needs no read in one cycle, so it is usually ahead. Such a fill costs the scan two cycles and leaves it no later than the schedule, and from there the share alone keeps it within three cycles a slot, so the bound below still holds. Allocation writes and replay reads need no response entry, so they take the cycles left over, which include every decision cycle. Outside a scan the order is a fill read, an allocation write, then a replay read, and a waiting replay read is given one cycle in three, in which fills and allocations wait. During a scan that cycle holds only allocations, so the replay read takes the first cycle that neither the scan nor a fill takes. With plain priority either side can starve the other. Fills at one a cycle would keep the scan out for ever (the pipeline model found that trace), and a scan that took every cycle the fills could use would hold the walker for most of a shootdown.
 
 A scan read and its decision take two cycles, and a fill read takes two more after every two scan reads. So the 256 scan reads end by cycle 766 after sweep start, within 768 cycles, while the engines take their responses. A waiting fill is passed over by at most two scan reads, so it gets at least one read opportunity in three, which is one read every six cycles. A good fill can be read in the cycle in which the bank takes the install ahead of it, so outside a scan good fills run at one every two cycles. A fill with a fault code never installs, so it is read without waiting for the install register, which during a sweep empties only in the banks' fill slot, one cycle in eight.
+
+Replay queue structure
+----------------------
+
+The queue keeps a 3-bit state for each of the 256 slots and a doubly linked list for each engine. Each list has a head, a tail, a length and a count of queued slots, and the links are two tables of 256 entries, ``next_link`` and ``prev_link``, indexed by slot. Queued slots lead each list, and faulted slots follow them in the order in which they faulted. A slot leaves the middle of a list by its own two links, so no operation searches the slots.
+
+No slot is reached from a wide comparison or from a value computed in the same cycle. Every write to a slot's state or links goes through an 8-to-256 decoder (two 4-to-16 predecoders) driven from registers, and every read of a slot's state or links goes through the same kind of decoder from a registered slot index. Each table is written at most once a cycle.
+
+A read on the SRAM port is followed by two stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - read
+     - SRAM read granted; the read's kind (fill, scan, replay) and slot are registered
+   * - decide
+     - the slot is decoded; its state and both links are read; with the SRAM word the outcome is decided (fill check, stale, cancel and removal, pop); the outcome is registered as one list operation with its slot, engine and link values
+   * - write
+     - the slot's new state is written; ``next_link`` and ``prev_link`` are each written at one index; the engine's head, tail, length and queued count are updated
+
+The operations and their writes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - writes
+   * - append slot s to engine e (fill with a replayable fault)
+     - state of s faulted; if the list is not empty, ``next_link[tail]`` = s and ``prev_link[s]`` = tail, else head = s; tail = s; length + 1
+   * - pop the head s of engine e (replay)
+     - state of s replaying; head = ``next_link[s]``; length - 1; queued - 1
+   * - remove slot s from engine e (scan of a faulted slot of the blocked space)
+     - state of s free; if s is the head, head = ``next_link[s]``, else ``next_link[prev_link[s]]`` = ``next_link[s]``; if s is the tail, tail = ``prev_link[s]``, else ``prev_link[next_link[s]]`` = ``prev_link[s]``; length - 1
+   * - free, stale
+     - state only
+
+Fill and scan reads claim the miss unit's response queue, so their decisions are at least two cycles apart, and a decide stage overlaps the write stage of the operation ahead of it only when one of the two reads is a replay read. The decide stage then takes the pending writes of the write stage into account: a link that the write stage changes is taken from it, and so are the head, tail, length and queued count of its engine. A replay read for an engine is not granted while an earlier replay read of the same engine is in the decide or write stage, so two pops of one list never overlap. An append in the decide stage can meet a pop in the write stage that empties the list, and the forwarded length of zero makes it the list's first slot.
+
+Events from outside the queue change states one cycle after they happen, through decoders of registered slot indices. An allocation marks its slot walking at the edge after the grant, and the free-slot search skips that slot meanwhile. A rewalk or a cancel from the miss unit and a release from a bank are registered at the queue first, so a replaying slot becomes walking or free one cycle later than the event. A REPLAY write moves every faulted slot to queued at its own edge, and each engine's queued count becomes its length as the write stage leaves it at that edge, less a slot that the write stage appends there. Such a slot stays faulted behind the queued ones, so the list stays queued first. A removal in the write stage at that edge still frees its slot. The write stage changes length and queued by one from the registers as they stand at its edge, never by values copied in the decide stage. A removal that is decided in the same cycle as a REPLAY write is dropped together with its cancelled response, so the slot is queued and replayed instead, and its lookup is then answered cancelled at the bank because its space is blocked.
+
+A pop in the decide stage reads the head slot's ``next_link`` through the decoder, so a replay read costs one SRAM cycle and the issue rate stays at one replay a cycle over all engines.
+
+The miss unit's response queue and the ports
+--------------------------------------------
+
+The miss unit sits at the west end and the engine ports along the north and south edges, so the handshake between the unit's responses and a port's credit is registered at both ends. A port's ``miss_rsp_credit`` is registered at the port from its next credit count and again at the miss unit, and ``miss_rsp_waiting`` goes from the miss unit's registers to the port's registered lookup presentation. The port reports a credit only when one stays free after the lookup that it presents in the same cycle, and its next count takes a miss-unit response in the cycle in which the response is sent. The miss unit holds its responses in a queue of two entries, sent in order. A response is sent only from its second cycle in the queue, and not in the cycle after a response to the same port. By its second cycle the port has seen ``miss_rsp_waiting`` for a cycle and presents no lookup, so a credit that the port reported one cycle earlier is still free. In the cycle after a response to the same port, that report is from before the response and may count the credit it took. The second entry lets a fill or scan decision load while the response ahead of it waits out its first cycle, so good fills still run at one every two cycles. The miss unit's ``response_open``, which gates every fill and scan read, then depends only on registers inside the miss unit. The drain's own responses (retry, and cancelled for a blocked space) load an entry only in cycles that no fill or scan read claims and no decision takes, so they never take a read opportunity from the scan or a fill.
 
 Shootdown
 ---------

@@ -111,3 +111,9 @@ max = 1100
 [[goal]]
 figure = "bench_sweep_lookups_per_cycle"
 min = 2.0
+
+# Outline at the RTL freeze: the die that 48% starting utilization gives
+# (371.52 x 185.76 um). A ceiling, since logic recovered later shrinks it.
+[[goal]]
+figure = "die_area_um2"
+max = 69100
