@@ -3,7 +3,7 @@
 // again in its own slot or given a new slot, and its walk request joins a two-entry queue.
 // A fill is held, its slot's word is read from the replay queue, and the next cycle decides
 // its outcome: an install, a response, a fault record and the slot's new state.
-// Responses leave through one register, written only when it will be free.
+// Responses leave through a two-entry queue, written only when an entry will be free.
 module miss_unit
   import tonlesap_pkg::*;
 (
@@ -126,10 +126,18 @@ module miss_unit
   logic ecc_armed;
   ecc_flip_t ecc_armed_flip;
 
-  // Response register
-  logic response_valid;
-  logic [ENGINES-1:0] response_port;
+  // Response queue
+  localparam int RESPONSE_DEPTH = 2;
+  logic [RESPONSE_DEPTH-1:0] response_valid;
+  logic [RESPONSE_DEPTH-1:0] response_settled;
+  logic [RESPONSE_DEPTH-1:0][ENGINES-1:0] response_port;
+  response_t [RESPONSE_DEPTH-1:0] response_entry;
+  logic response_read;
+  logic response_write;
   logic response_send;
+  logic [ENGINES-1:0] send_ports;
+  logic [ENGINES-1:0] credit_seen;
+  logic [ENGINES-1:0] last_sent;
   logic response_free;
   logic decision_pending;
   logic response_load;
@@ -138,7 +146,7 @@ module miss_unit
 
   // Settle marks
   logic install_marked;
-  logic response_marked;
+  logic [RESPONSE_DEPTH-1:0] response_marked;
 
   // Drain: round-robin pick among the miss queues, one miss a cycle into the holding queue
   // The pop looks only at registers, so it never waits on the head's outcome in the same cycle.
@@ -381,16 +389,40 @@ module miss_unit
     end
   end
 
-  // Response register
-  // A fill or scan read claims the register for the cycle of its decision, so the drain
+  // Response queue
+  // A fill or scan read claims an entry for the cycle of its decision, so the drain
   // answers only in cycles that no decision and no claim take.
-  assign response_send = response_valid && (miss_rsp_credit & response_port) != '0;
-  assign response_free = !response_valid || response_send;
+  // The ports sit across the die, so their credits are registered here as well. A
+  // response leaves only from its second cycle here, when its port has seen
+  // miss_rsp_waiting and presents no lookup, so a credit reported a cycle ago still holds.
+  // Nor does it leave in the cycle after a response to the same port, whose credit
+  // report is then a cycle too old. The second entry lets a decision load while the
+  // first response waits out its cycle, so fills still run at one every two cycles.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_seen <= '0;
+      last_sent <= '0;
+    end else begin
+      credit_seen <= miss_rsp_credit;
+      last_sent <= response_send ? response_port[response_read] : '0;
+    end
+  end
+
+  assign send_ports = credit_seen & response_port[response_read] & ~last_sent;
+  assign response_send = response_valid[response_read] && response_settled[response_read] && send_ports != '0;
+  assign response_free = !response_valid[response_write] || response_send;
   assign response_open = response_free && !decision_pending;
 
   // A port stops presenting lookups while a response waits for it here. Otherwise a
-  // port that keeps one credit in use by lookups never lets this register drain.
-  assign miss_rsp_waiting = response_valid ? response_port : '0;
+  // port that keeps one credit in use by lookups never lets the queue drain.
+  always_comb begin
+    miss_rsp_waiting = '0;
+    for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+      if (response_valid[i]) begin
+        miss_rsp_waiting = miss_rsp_waiting | response_port[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -426,25 +458,41 @@ module miss_unit
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      response_valid <= 1'b0;
-    end else if (response_load) begin
-      response_valid <= 1'b1;
-    end else if (response_send) begin
-      response_valid <= 1'b0;
+      response_valid <= '0;
+      response_settled <= '0;
+      response_read <= 1'b0;
+      response_write <= 1'b0;
+    end else begin
+      for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+        logic loaded;
+        logic sent;
+        loaded = response_load && response_write == 1'(i);
+        sent = response_send && response_read == 1'(i);
+        if (loaded) begin
+          response_valid[i] <= 1'b1;
+        end else if (sent) begin
+          response_valid[i] <= 1'b0;
+        end
+        response_settled[i] <= response_valid[i] && !sent && !loaded;
+      end
+      response_read <= response_read ^ response_send;
+      response_write <= response_write ^ response_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (response_load) begin
-      response_port <= ENGINES'(1) << load_port;
-      miss_rsp <= load_response;
+      response_port[response_write] <= ENGINES'(1) << load_port;
+      response_entry[response_write] <= load_response;
     end
   end
 
+  assign miss_rsp = response_entry[response_read];
+
   always_comb begin
     miss_rsp_valid = '0;
-    if (response_valid && !reset) begin
-      miss_rsp_valid = miss_rsp_credit & response_port;
+    if (response_valid[response_read] && response_settled[response_read] && !reset) begin
+      miss_rsp_valid = send_ports;
     end
   end
 
@@ -454,16 +502,21 @@ module miss_unit
   always_ff @(posedge clk) begin
     if (reset) begin
       install_marked <= 1'b0;
-      response_marked <= 1'b0;
+      response_marked <= '0;
     end else if (settle_mark) begin
       install_marked <= check_install || (install_valid && !install_taken);
-      response_marked <= response_load || (response_valid && !response_send);
+      for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+        response_marked[i] <= (response_load && response_write == 1'(i))
+                           || (response_valid[i] && !(response_send && response_read == 1'(i)));
+      end
     end else begin
       install_marked <= install_marked && !install_taken;
-      response_marked <= response_marked && !response_send;
+      for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+        response_marked[i] <= response_marked[i] && !(response_send && response_read == 1'(i));
+      end
     end
   end
 
-  assign settled = !install_marked && !response_marked && record_ready;
+  assign settled = !install_marked && response_marked == '0 && record_ready;
 
 endmodule

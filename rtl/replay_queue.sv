@@ -1,13 +1,8 @@
 // Replay queue: 256 walk slots whose parked requests sit in one SRAM, written once at
-// allocation, while slot states and the per-engine lists of faulted slots are flip-flops.
-// The SRAM serves a fill read, an allocation write, then a replay read, and a waiting replay
-// read takes every third cycle. A scan with a slot to read takes the cycles in which the miss
-// unit's response register is open, leaving one in three of them to a waiting fill, and all
-// of them while the scan is ahead of three cycles a slot. Every read is acted on in the next
-// cycle, so fill checks, scan steps and replay issues change states and lists one at a time.
-// The state of the slot read, its one-hot address and, for a scan, its link and its
-// predecessor in the list are registered along with the read, so the decision starts from
-// flip-flops.
+// allocation. Slot states and each engine's doubly linked list of faulted and queued
+// slots are flip-flops, reached only through decoders of registered slot numbers.
+// A read on the SRAM port is decided one cycle later and its list operation written one
+// cycle after that, and a decision that overlaps a write takes the write's pending values.
 module replay_queue
   import tonlesap_pkg::*;
 (
@@ -81,13 +76,12 @@ module replay_queue
 
   localparam int LENGTH_BITS = SLOT_BITS + 1;
   localparam int LEAD_BITS = SLOT_BITS + 4;
-  localparam int SCAN_GROUPS = 8;
-  localparam int GROUP_SLOTS = SLOTS / SCAN_GROUPS;
-  localparam int GROUP_BITS = SLOT_BITS - $clog2(SCAN_GROUPS);
+  localparam int HALF_BITS = SLOT_BITS / 2;
 
   // Slot states and lists
   slot_state_t [SLOTS-1:0] state;
-  logic [SLOTS-1:0][SLOT_BITS-1:0] next_slot;
+  logic [SLOTS-1:0][SLOT_BITS-1:0] next_link;
+  logic [SLOTS-1:0][SLOT_BITS-1:0] prev_link;
   logic [ENGINES-1:0][SLOT_BITS-1:0] head;
   logic [ENGINES-1:0][SLOT_BITS-1:0] tail;
   logic [ENGINES-1:0][LENGTH_BITS-1:0] length;
@@ -96,7 +90,6 @@ module replay_queue
 
   // Lowest free slot
   logic [SLOTS-1:0] free_any;
-  logic [SLOTS-1:0] free_onehot;
   logic [2*SLOT_BITS+1:0] lowest_two;
   logic lowest_taken;
 
@@ -104,26 +97,15 @@ module replay_queue
   logic scan_active;
   logic [SLOT_BITS-1:0] scan_index;
   logic [SLOT_BITS-1:0] scan_index_next;
-  logic [SCAN_GROUPS-1:0][SLOT_BITS-1:0] scan_index_copy;
   logic [SLOT_BITS-1:0] scan_following;
   logic [SLOTS-1:0] slot_needs_read;
-  slot_state_t [SCAN_GROUPS-1:0] group_state;
-  logic [SCAN_GROUPS-1:0][SLOT_BITS-1:0] group_next;
-  logic [SCAN_GROUPS-1:0] group_needs_read;
-  slot_state_t scan_state;
   logic scan_needs_read;
-  logic scan_want;
   logic scan_advance;
   logic needs_same;
   logic needs_following;
   logic needs_first;
   logic scan_advanced;
   logic scan_restarted;
-  logic [SLOTS-1:0] scan_predecessor;
-  logic [SLOTS-1:0] popping;
-  logic [SCAN_GROUPS-1:0] group_any;
-  logic [SCAN_GROUPS-1:0] group_found;
-  logic [SCAN_GROUPS-1:0][GROUP_BITS-1:0] group_index;
 
   // Replay issue
   logic [ENGINES-1:0] issue_eligible;
@@ -142,47 +124,95 @@ module replay_queue
   logic scan_ahead;
   logic fill_turn;
   logic scan_pending;
+  logic scan_want;
   logic grant_scan;
   logic grant_replay;
   logic sram_ce;
   logic [SLOT_BITS-1:0] sram_address;
   logic [WORD_BITS-1:0] sram_rdata;
-  slot_state_t read_state;
 
-  // Decision stage, one cycle after the read
+  // Decide stage
   logic decide_fill;
   logic decide_scan;
   logic decide_replay;
   logic [SLOT_BITS-1:0] decide_slot;
-  logic [SLOTS-1:0] decide_onehot;
   logic [ENGINE_BITS-1:0] decide_engine;
-  slot_state_t read_state_held;
+  logic [SLOTS-1:0] decide_select;
   slot_state_t decide_state;
   logic [SLOT_BITS-1:0] decide_next;
-  logic [SLOT_BITS-1:0] scan_next;
-  logic [SLOT_BITS-1:0] predecessor_index;
-  logic predecessor_found;
+  logic [SLOT_BITS-1:0] decide_prev;
   logic in_space;
   logic scan_stale;
   logic scan_remove;
-  logic decide_free;
   logic append;
   logic pop;
   logic [ENGINE_BITS-1:0] list_engine;
-  logic list_empty;
+  logic [SLOT_BITS-1:0] list_head;
   logic [SLOT_BITS-1:0] list_tail;
-  logic remove_tail;
+  logic [LENGTH_BITS-1:0] list_length;
+  logic list_empty;
+  logic removed_head;
+  logic removed_tail;
 
-  // Events of the read cycle that the held state must follow
-  logic rewalk_seen;
-  logic command_seen;
+  // Write stage
+  logic write_state_valid;
+  slot_state_t write_state;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic [ENGINE_BITS-1:0] write_engine;
+  logic write_next_valid;
+  logic [SLOT_BITS-1:0] write_next_index;
+  logic [SLOT_BITS-1:0] write_next_value;
+  logic write_prev_valid;
+  logic [SLOT_BITS-1:0] write_prev_index;
+  logic [SLOT_BITS-1:0] write_prev_value;
+  logic write_head_valid;
+  logic [SLOT_BITS-1:0] write_head_value;
+  logic write_tail_valid;
+  logic [SLOT_BITS-1:0] write_tail_value;
+  logic write_grow;
+  logic write_shrink;
+  logic write_pop;
+  logic [SLOTS-1:0] write_select;
+  logic [SLOTS-1:0] next_select;
+  logic [SLOTS-1:0] prev_select;
 
-  // Bank releases, registered, as one vector
+  // Events from outside, registered
+  logic allocate_held;
+  logic [SLOT_BITS-1:0] allocate_slot;
+  logic [SLOTS-1:0] allocate_select;
+  logic rewalk_held;
+  logic [SLOT_BITS-1:0] rewalk_held_slot;
+  logic [SLOTS-1:0] rewalk_select;
+  logic cancel_held;
+  logic [SLOT_BITS-1:0] cancel_held_slot;
   logic [BANKS-1:0] release_held_valid;
   logic [BANKS-1:0][SLOT_BITS-1:0] release_held;
   logic [SLOTS-1:0] released;
 
-  // Found flags and indices of the two lowest set bits, by a tree of pairs
+  // One-hot slot select from two 4-to-16 predecoders
+  function automatic logic [SLOTS-1:0] slot_select(input logic [SLOT_BITS-1:0] slot);
+    logic [(1 << HALF_BITS)-1:0] upper;
+    logic [(1 << HALF_BITS)-1:0] lower;
+    upper = '0;
+    lower = '0;
+    upper[slot[SLOT_BITS-1:HALF_BITS]] = 1'b1;
+    lower[slot[HALF_BITS-1:0]] = 1'b1;
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_select[j] = upper[j >> HALF_BITS] && lower[j % (1 << HALF_BITS)];
+    end
+  endfunction
+
+  // Link of the selected slot
+  function automatic logic [SLOT_BITS-1:0] select_link(
+    input logic [SLOTS-1:0] select,
+    input logic [SLOTS-1:0][SLOT_BITS-1:0] links
+  );
+    select_link = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      select_link = select_link | (select[j] ? links[j] : '0);
+    end
+  endfunction
+
   function automatic logic [2*SLOT_BITS+1:0] lowest_set_two(input logic [SLOTS-1:0] vector);
     logic [SLOTS-1:0] found;
     logic [SLOTS-1:0] found_second;
@@ -212,6 +242,7 @@ module replay_queue
     end
     return {found_second[0], index_second[0], found[0], index[0]};
   endfunction
+
 
   // SRAM port
   // Fill and scan reads both claim the response register for their decision cycle, so
@@ -298,10 +329,8 @@ module replay_queue
   );
 
   // Read stage
-  // Only fill and scan decisions look at the state. Both addresses are registers, so the
-  // lookup runs beside the arbiter, and a replay read always finds its slot queued.
-  assign read_state = fill_read_grant ? state[fill_read_slot] : scan_state;
-
+  // Only the kind of read and its slot are registered. State and links are read in the
+  // decide stage, from the registered slot through its decoder.
   always_ff @(posedge clk) begin
     if (reset) begin
       decide_fill <= 1'b0;
@@ -318,48 +347,29 @@ module replay_queue
     if (sram_ce) begin
       decide_slot <= sram_address;
       decide_engine <= issue_engine;
-      read_state_held <= read_state;
-      for (int j = 0; j < SLOTS; j++) begin
-        decide_onehot[j] <= sram_address == SLOT_BITS'(j);
-      end
     end
   end
 
-  // A rewalk is matched against the fill or scan address here, since only those
-  // decisions look at the state.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rewalk_seen <= 1'b0;
-      command_seen <= 1'b0;
-    end else begin
-      rewalk_seen <= rewalk_valid && rewalk_slot == (fill_read_grant ? fill_read_slot : scan_index);
-      command_seen <= replay_command;
-    end
-  end
-
-  // Link of the slot the scan reads
-  // A scan read is never next to another claim, so no append or removal can change the
-  // link between its read and its decision.
-  always_ff @(posedge clk) begin
-    scan_next <= group_next[scan_index[SLOT_BITS-1:GROUP_BITS]];
-  end
-
-  // Decision stage
-  // Claims never come in consecutive cycles, so in the read cycle only a replay pop, a
-  // rewalk or a REPLAY write can change what was read. The first two are caught here.
-  always_comb begin
-    decide_state = read_state_held;
-    if (rewalk_seen && read_state_held == SLOT_REPLAYING) begin
-      decide_state = SLOT_WALKING;
-    end else if (command_seen && read_state_held == SLOT_FAULTED) begin
-      decide_state = SLOT_QUEUED;
-    end
-  end
+  // Decide stage
+  assign decide_select = slot_select(decide_slot);
 
   always_comb begin
-    decide_next = '0;
+    decide_state = SLOT_FREE;
     for (int j = 0; j < SLOTS; j++) begin
-      decide_next = decide_next | (decide_onehot[j] ? next_slot[j] : '0);
+      decide_state = slot_state_t'(decide_state | (decide_select[j] ? state[j] : SLOT_FREE));
+    end
+  end
+
+  // A write stage that overlaps this one holds the last change to a link, head, tail or
+  // length, so those are taken from it. Only a replay read next to another read overlaps.
+  always_comb begin
+    decide_next = select_link(decide_select, next_link);
+    decide_prev = select_link(decide_select, prev_link);
+    if (write_next_valid && write_next_index == decide_slot) begin
+      decide_next = write_next_value;
+    end
+    if (write_prev_valid && write_prev_index == decide_slot) begin
+      decide_prev = write_prev_value;
     end
   end
 
@@ -367,92 +377,128 @@ module replay_queue
   assign stored_walking = decide_state == SLOT_WALKING;
   assign stored_stale = decide_state == SLOT_STALE;
 
+  // A REPLAY write in this cycle queues the faulted slot, so a removal is dropped and the
+  // bank cancels the replayed lookup instead.
   assign in_space = stored_word.request.space == block_space;
   assign scan_stale = decide_scan && in_space && decide_state == SLOT_WALKING;
-  assign scan_remove = decide_scan && in_space && decide_state == SLOT_FAULTED;
+  assign scan_remove = decide_scan && in_space && decide_state == SLOT_FAULTED && !replay_command;
   assign scan_response_valid = scan_stale || scan_remove;
   assign scan_response_port = stored_word.engine;
   assign scan_response_tag = stored_word.request.tag;
 
-  assign decide_free = (decide_fill && fill_free) || scan_remove;
   assign append = decide_fill && fill_park;
   assign pop = decide_replay;
   assign list_engine = decide_replay ? decide_engine : stored_word.engine;
-  assign list_empty = length[list_engine] == '0;
-  assign list_tail = tail[list_engine];
 
-  // Predecessor of the slot the scan reads next
-  // Every tail points at itself, so the only linked slot that points at the scanned slot
-  // is its predecessor, and no match means that it is the head. A pop in the read cycle
-  // unlinks the old head, which then no longer counts. The search is registered for each
-  // group of slots, each group comparing against its own copy of the scan index.
   always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      scan_predecessor[j] = (state[j] == SLOT_FAULTED || state[j] == SLOT_QUEUED)
-                         && next_slot[j] == scan_index_copy[j / GROUP_SLOTS]
-                         && scan_index_copy[j / GROUP_SLOTS] != SLOT_BITS'(j);
-      popping[j] = decide_replay && decide_onehot[j];
+    list_head = head[list_engine];
+    list_tail = tail[list_engine];
+    list_length = length[list_engine];
+    if (write_engine == list_engine) begin
+      if (write_head_valid) begin
+        list_head = write_head_value;
+      end
+      if (write_tail_valid) begin
+        list_tail = write_tail_value;
+      end
+      if (write_grow) begin
+        list_length = list_length + 1'b1;
+      end
+      if (write_shrink) begin
+        list_length = list_length - 1'b1;
+      end
+    end
+  end
+
+  assign list_empty = list_length == '0;
+  assign removed_head = list_head == decide_slot;
+  assign removed_tail = list_tail == decide_slot;
+
+  // Write stage, registered from the decision
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_state_valid <= 1'b0;
+      write_next_valid <= 1'b0;
+      write_prev_valid <= 1'b0;
+      write_head_valid <= 1'b0;
+      write_tail_valid <= 1'b0;
+      write_grow <= 1'b0;
+      write_shrink <= 1'b0;
+      write_pop <= 1'b0;
+    end else begin
+      write_state_valid <= (decide_fill && fill_free) || append || scan_stale || scan_remove || pop;
+      write_next_valid <= (append && !list_empty) || (scan_remove && !removed_head);
+      write_prev_valid <= (append && !list_empty) || (scan_remove && !removed_tail);
+      write_head_valid <= (append && list_empty) || pop || (scan_remove && removed_head);
+      write_tail_valid <= append || (scan_remove && removed_tail);
+      write_grow <= append;
+      write_shrink <= pop || scan_remove;
+      write_pop <= pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < SCAN_GROUPS; g++) begin
-      logic [GROUP_BITS-1:0] index;
-      index = '0;
-      for (int k = 0; k < GROUP_SLOTS; k++) begin
-        index = index | (scan_predecessor[g * GROUP_SLOTS + k] ? GROUP_BITS'(k) : '0);
-      end
-      group_any[g] <= scan_predecessor[g * GROUP_SLOTS +: GROUP_SLOTS] != '0;
-      group_found[g] <= (scan_predecessor[g * GROUP_SLOTS +: GROUP_SLOTS] & ~popping[g * GROUP_SLOTS +: GROUP_SLOTS]) != '0;
-      group_index[g] <= index;
+    write_slot <= decide_slot;
+    write_engine <= list_engine;
+    if (append) begin
+      write_state <= SLOT_FAULTED;
+    end else if (scan_stale) begin
+      write_state <= SLOT_STALE;
+    end else if (pop) begin
+      write_state <= SLOT_REPLAYING;
+    end else begin
+      write_state <= SLOT_FREE;
+    end
+    if (append) begin
+      write_next_index <= list_tail;
+      write_next_value <= decide_slot;
+      write_prev_index <= decide_slot;
+      write_prev_value <= list_tail;
+      write_head_value <= decide_slot;
+      write_tail_value <= decide_slot;
+    end else begin
+      write_next_index <= decide_prev;
+      write_next_value <= decide_next;
+      write_prev_index <= decide_next;
+      write_prev_value <= decide_prev;
+      write_head_value <= decide_next;
+      write_tail_value <= decide_prev;
     end
   end
 
-  always_comb begin
-    predecessor_index = '0;
-    for (int g = 0; g < SCAN_GROUPS; g++) begin
-      predecessor_index = predecessor_index | (group_any[g] ? SLOT_BITS'(g * GROUP_SLOTS) | SLOT_BITS'(group_index[g]) : '0);
-    end
-  end
-
-  assign predecessor_found = group_found != '0;
-  assign remove_tail = scan_next == decide_slot;
+  assign write_select = slot_select(write_slot);
 
   // Links
+  assign next_select = write_next_valid ? slot_select(write_next_index) : '0;
+  assign prev_select = write_prev_valid ? slot_select(write_prev_index) : '0;
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
-      if (append && (decide_onehot[j] || (!list_empty && list_tail == SLOT_BITS'(j)))) begin
-        next_slot[j] <= decide_slot;
-      end else if (scan_remove && predecessor_found && predecessor_index == SLOT_BITS'(j)) begin
-        next_slot[j] <= remove_tail ? SLOT_BITS'(j) : scan_next;
+      if (next_select[j]) begin
+        next_link[j] <= write_next_value;
+      end
+      if (prev_select[j]) begin
+        prev_link[j] <= write_prev_value;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (list_engine == ENGINE_BITS'(e)) begin
-        if (append) begin
-          tail[e] <= decide_slot;
-          if (length[e] == '0) begin
-            head[e] <= decide_slot;
-          end
-        end else if (scan_remove) begin
-          if (!predecessor_found) begin
-            head[e] <= scan_next;
-          end
-          if (remove_tail) begin
-            tail[e] <= predecessor_index;
-          end
-        end else if (pop) begin
-          head[e] <= decide_next;
+      if (write_engine == ENGINE_BITS'(e)) begin
+        if (write_head_valid) begin
+          head[e] <= write_head_value;
+        end
+        if (write_tail_valid) begin
+          tail[e] <= write_tail_value;
         end
       end
     end
   end
 
   // Queued entries lead every list, so a count per engine tells whether its head is queued.
-  // Whether the count is zero is kept in a flag of its own for the replay arbiter.
+  // Whether the count is zero is kept in a flag of its own for the replay arbiter. A REPLAY
+  // write counts the list as the write stage leaves it, less a slot appended there.
   always_ff @(posedge clk) begin
     if (reset) begin
       length <= '0;
@@ -462,13 +508,13 @@ module replay_queue
       for (int e = 0; e < ENGINES; e++) begin
         logic here;
         logic [LENGTH_BITS-1:0] kept;
-        here = list_engine == ENGINE_BITS'(e);
-        kept = (here && (scan_remove || pop)) ? length[e] - 1'b1 : length[e];
-        length[e] <= (here && append) ? length[e] + 1'b1 : kept;
+        here = write_engine == ENGINE_BITS'(e);
+        kept = (here && write_shrink) ? length[e] - 1'b1 : length[e];
+        length[e] <= (here && write_grow) ? length[e] + 1'b1 : kept;
         if (replay_command) begin
           queued[e] <= kept;
-          queued_any[e] <= (here && (scan_remove || pop)) ? length[e] != LENGTH_BITS'(1) : length[e] != '0;
-        end else if (here && pop) begin
+          queued_any[e] <= kept != '0;
+        end else if (here && write_pop) begin
           queued[e] <= queued[e] - 1'b1;
           queued_any[e] <= queued[e] != LENGTH_BITS'(1);
         end
@@ -476,53 +522,55 @@ module replay_queue
     end
   end
 
-  // Slot states
-  // A release takes effect a cycle late, because the banks sit across the die. The slot is
-  // replaying until then, which no other event can change.
+  // Events from outside
+  // Each reaches the states one cycle late through a decoder of its registered slot. A
+  // slot being allocated is kept off the free-slot search until it is walking.
   always_ff @(posedge clk) begin
     if (reset) begin
+      allocate_held <= 1'b0;
+      rewalk_held <= 1'b0;
+      cancel_held <= 1'b0;
       release_held_valid <= '0;
     end else begin
+      allocate_held <= allocate_grant;
+      rewalk_held <= rewalk_valid;
+      cancel_held <= cancel_valid;
       release_held_valid <= slot_release_valid;
     end
+    allocate_slot <= free_slot;
+    rewalk_held_slot <= rewalk_slot;
+    cancel_held_slot <= cancel_slot;
     release_held <= slot_release;
   end
 
+  assign allocate_select = allocate_held ? slot_select(allocate_slot) : '0;
+  assign rewalk_select = rewalk_held ? slot_select(rewalk_held_slot) : '0;
+
   always_comb begin
-    released = '0;
+    released = cancel_held ? slot_select(cancel_held_slot) : '0;
     for (int b = 0; b < BANKS; b++) begin
       if (release_held_valid[b]) begin
-        released[release_held[b]] = 1'b1;
+        released = released | slot_select(release_held[b]);
       end
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      free_onehot[j] = free_slot == SLOT_BITS'(j);
-    end
-  end
-
-  // A decision only moves a slot out of walking, stale, faulted or queued, so the other
-  // transitions of the same slot can never coincide with one.
+  // Slot states
+  // The write stage only moves a slot out of walking, stale, faulted or queued, and the
+  // events from outside touch only free and replaying slots, so the two never meet on one
+  // slot. A REPLAY write queues every faulted slot but one that the write stage changes.
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
       if (reset) begin
         state[j] <= SLOT_FREE;
-      end else if (decide_onehot[j] && decide_free) begin
-        state[j] <= SLOT_FREE;
-      end else if (decide_onehot[j] && append) begin
-        state[j] <= SLOT_FAULTED;
-      end else if (decide_onehot[j] && scan_stale) begin
-        state[j] <= SLOT_STALE;
-      end else if (decide_onehot[j] && decide_replay) begin
-        state[j] <= SLOT_REPLAYING;
-      end else if (allocate_grant && free_onehot[j]) begin
+      end else if (write_state_valid && write_select[j]) begin
+        state[j] <= write_state;
+      end else if (allocate_select[j]) begin
         state[j] <= SLOT_WALKING;
       end else if (state[j] == SLOT_REPLAYING) begin
-        if (rewalk_valid && rewalk_slot == SLOT_BITS'(j)) begin
+        if (rewalk_select[j]) begin
           state[j] <= SLOT_WALKING;
-        end else if ((cancel_valid && cancel_slot == SLOT_BITS'(j)) || released[j]) begin
+        end else if (released[j]) begin
           state[j] <= SLOT_FREE;
         end
       end else if (replay_command && state[j] == SLOT_FAULTED) begin
@@ -536,7 +584,7 @@ module replay_queue
   // lowest, the second is offered next.
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      free_any[j] = state[j] == SLOT_FREE;
+      free_any[j] = state[j] == SLOT_FREE && !allocate_select[j];
     end
     lowest_two = lowest_set_two(free_any);
     lowest_taken = allocate_grant && lowest_two[SLOT_BITS-1:0] == free_slot;
@@ -567,8 +615,8 @@ module replay_queue
   end
 
   always_ff @(posedge clk) begin
-    needs_same <= group_needs_read[scan_index[SLOT_BITS-1:GROUP_BITS]];
-    needs_following <= slot_needs_read[scan_following];
+    needs_same <= (slot_needs_read & slot_select(scan_index)) != '0;
+    needs_following <= (slot_needs_read & slot_select(scan_following)) != '0;
     needs_first <= slot_needs_read[0];
   end
 
@@ -603,24 +651,6 @@ module replay_queue
       scan_index_next = scan_index;
     end
   end
-
-  // Copies of the scan index, one for each group of 32 slots
-  // One register could not reach the 2,048 comparators of the predecessor search and the
-  // multiplexers of the scanned slot's state and link in a cycle. Each group selects its
-  // own slot by its copy, and scan_index picks the group. The copies share the next value
-  // of scan_index, and keep stops synthesis from merging them.
-  for (genvar group = 0; group < SCAN_GROUPS; group++) begin : gen_scan_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      scan_index_copy[group] <= scan_index_next;
-    end
-
-    assign group_state[group] = state[group * GROUP_SLOTS + int'(scan_index_copy[group][GROUP_BITS-1:0])];
-    assign group_next[group] = next_slot[group * GROUP_SLOTS + int'(scan_index_copy[group][GROUP_BITS-1:0])];
-    assign group_needs_read[group] = slot_needs_read[group * GROUP_SLOTS + int'(scan_index_copy[group][GROUP_BITS-1:0])];
-  end
-
-  assign scan_state = group_state[scan_index[SLOT_BITS-1:GROUP_BITS]];
 
   always_ff @(posedge clk) begin
     scan_index <= scan_index_next;
