@@ -126,6 +126,10 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Random pages shared by all ports, mixed access types, back-pressure on every response port and on the walker, replayable faults, a REPLAY and a shootdown after a remap.
      - Translation, Meeting on one resource
      - DR-1, DR-2
+   * - ``+test=replay``, second part
+     - After the first part, REPLAY against the replay queue's own operations, and the miss unit's responses at one free credit. Engines 4 to 9 park lists of 1, 2 and 3 requests, and the walker holds two more faulting fills for each. Engines 4 to 6 keep their response queues full, so the head that the first REPLAY issues waits in the port. A second REPLAY is written while their ``engN_rsp_ready`` rises and the last held fill parks behind the list, from 0 to 27 cycles after the write starts (the write ends 18 cycles after it starts). Every request must be answered once and every replay must walk in fault order under its parked walk ID. Only the last fault may wait for the final REPLAY. Engines 0 to 13 then park lists of one to three requests in spaces A and B (B, AB, BAB, BBA and so on), B is shot down, and a REPLAY is written 4 to 81 cycles after the SHOOTDOWN write, so that it lands along the whole scan of the 33 parked slots. B must be cancelled without a walk, A must replay in fault order, and nothing may stay parked. Engine 12 holds ``engN_rsp_ready`` low at one free credit while four fills (one fatal) and two hits arrive 0 to 7 cycles apart, and again while the scan cancels its four walks and its lookups of the blocked space arrive. Every response must arrive once ``engN_rsp_ready`` rises. A fill is released from 10 cycles before to 2 cycles after the scan's cancelled response for its slot, with six walking slots of another space ahead of it. Each trial must give exactly one cancelled response, DROP_COUNT must rise by one whenever the fill was taken after that response, and both outcomes must occur. Last, engine 0 holds all 256 walk slots in the space shot down while engines 1 to 15 stream misses that can only be retried and take a response in half of the cycles. The invalidate must come within 1,100 cycles of the write, all 256 walks are cancelled, and their 256 fills are dropped.
+     - Replay, Shootdown (steps 2 and 4, sweep bound), Fills, Hit and miss (retry), Ports (valid/ready), Meeting on one resource (REPLAY during a shootdown, fill and shootdown)
+     - RQ-1 to RQ-6
 
 Miss bound
 ----------
@@ -166,8 +170,12 @@ Each bank steps its sweep frame on its gated clock, while the miss unit releases
 Survivors without a proof
 -------------------------
 
-Two more mutants of the current draw survive every bench run, and we have no proof for either. We list them with the reason we believe they change nothing at the ports.
+Four more mutants of the current draw survive every bench run, and we have no proof for any of them. We list them with the reason we believe they change nothing at the ports. The last two came with the restructured replay queue (draw of commit bdbab49, run mutants_rq).
 
 The first inverts bit 2 of ``sweep_set`` in ``sweep_frame``, in every copy of the frame at once. The counter then steps through each group of eight sets in another order (4, 1, 6, 3, 0, 5, 2, 7, then 12, 9 and so on) and still reads every set exactly once, ending on set 255 after 256 sweep slots. A sweep clears only entries of the blocked space, and every lookup of that space is answered cancelled while it runs, so the order within a sweep is not seen at the ports. The sign-off command's own proof did not settle it in its time.
 
 The second sets the reset value of a ``block_valid`` copy to 1. The copy then reads 1 only while reset is asserted, and its readers (a bank's read stage and the miss unit's held miss and fill check) are in reset in those cycles, with their valid flags low. From the first cycle after reset the copy follows the sequencer's flag as before.
+
+The third holds ``!list_empty`` at 1 in the ``prev_link`` write of an append, so that a slot appended to an empty list also gets ``prev_link`` set to the old tail. That slot is then the head of its list, and a head's ``prev_link`` is never read: a removal of the head takes the new head from ``next_link`` and, if the slot is also the tail, leaves a list of length zero, whose head and tail are not read again. A slot stays the head until it leaves the list, since appends go to the tail, so the extra write is never used.
+
+The fourth sets the reset value of ``write_head_valid`` to 1. The write stage then writes a head during reset and in the first cycle after it, but every list has length zero then, so the head is not read before an append to the empty list writes it again. No decision can be in the decide stage in that first cycle, since the read stage's flags are reset, so the forwarded head is not used either.

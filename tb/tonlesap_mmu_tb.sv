@@ -2736,6 +2736,596 @@ module tonlesap_mmu_tb;
     replay_all("mixed replay");
   endtask
 
+  // Replay queue overlaps
+  localparam bit [SPACE_BITS-1:0] HIT_SPACE = 16'h0C00;
+
+  int page_owner [bit [VPN_BITS-1:0]];
+
+  // Fields of a page: region, trial, engine, position and the engine's own bank. Positions 24 to 29
+  // are kept for the hit pages, so that no other page shares their sets.
+  function automatic bit [VPN_BITS-1:0] overlap_page(int region, int trial, int engine, int position);
+    return VPN_BITS'(region) << 24 | VPN_BITS'(trial) << 12 | VPN_BITS'(engine) << 7 | VPN_BITS'(position) << 2 |
+           VPN_BITS'(engine % BANKS);
+  endfunction
+
+  function automatic bit [VPN_BITS-1:0] hit_page(int engine, int index);
+    return overlap_page(1, 0, engine, 24 + index);
+  endfunction
+
+  function automatic bit [PPN_BITS-1:0] overlap_ppn(bit [VPN_BITS-1:0] vpn);
+    return PPN_BITS'(28'h0C0_0000 ^ vpn[27:0]);
+  endfunction
+
+  task automatic send_page(int engine, bit [SPACE_BITS-1:0] space, bit [VPN_BITS-1:0] vpn);
+    bit [7:0] tag;
+    void'(take_tag(engine, tag));
+    page_owner[vpn] = engine;
+    send(engine, make_request(space, vpn, 3'b000, tag));
+  endtask
+
+  task automatic send_hits(int engine, int first, int count);
+    bit [7:0] tag;
+    for (int i = first; i < first + count; i++) begin
+      void'(take_tag(engine, tag));
+      send(engine, make_request(HIT_SPACE, hit_page(engine, i), 3'b000, tag));
+    end
+  endtask
+
+  task automatic hold_walks(bit hold);
+    walker_latency_min = hold ? 1_000_000 : 20;
+    walker_latency_max = hold ? 1_000_000 : 20;
+  endtask
+
+  task automatic wait_walk_count(int count, string what);
+    for (int i = 0; i < 600 && walk_log.size() < count; i++) wait_cycles(1);
+    check(walk_log.size() >= count, $sformatf("%s: %0d walks seen, expected %0d", what, walk_log.size(), count));
+  endtask
+
+  task automatic wait_fault_count(int count, string what);
+    for (int i = 0; i < 600 && fault_log.size() < count; i++) wait_cycles(1);
+    check(fault_log.size() == count, $sformatf("%s: %0d faults seen, expected %0d", what, fault_log.size(), count));
+  endtask
+
+  function automatic int walk_id_of(bit [SPACE_BITS-1:0] space, bit [VPN_BITS-1:0] vpn);
+    for (int k = walk_log.size() - 1; k >= 0; k--) begin
+      if (walk_log[k].space == space && walk_log[k].vpn == vpn) return walk_id_log[k];
+    end
+    return 0;
+  endfunction
+
+  function automatic int answered_total(int engine);
+    return answered_count[engine][0] + answered_count[engine][1] + answered_count[engine][2] + answered_count[engine][3];
+  endfunction
+
+  task automatic read_drops(output int drops);
+    bit [31:0] value;
+    read_register(REG_DROP_COUNT, value);
+    drops = value[15:0];
+  endtask
+
+  // The walks from first_walk on for pages of the engine in the space must be the faults from first_fault
+  // on, in fault order and under the walk IDs they were parked with
+  task automatic check_replay_order(int engine, bit [SPACE_BITS-1:0] space, int first_fault, int first_walk,
+                                    int expected_count, string what);
+    request_t expected [$];
+    bit [7:0] expected_id [$];
+    int position = 0;
+
+    for (int k = first_fault; k < fault_log.size(); k++) begin
+      if (fault_log[k].space != space || !page_owner.exists(fault_log[k].vpn) || page_owner[fault_log[k].vpn] != engine)
+        continue;
+      expected.push_back(fault_log[k]);
+      expected_id.push_back(fault_id_log[k]);
+    end
+    check(expected.size() == expected_count, $sformatf("%s: engine %0d has %0d faults, expected %0d", what, engine,
+                                                       expected.size(), expected_count));
+    for (int k = first_walk; k < walk_log.size(); k++) begin
+      if (walk_log[k].space != space || !page_owner.exists(walk_log[k].vpn) || page_owner[walk_log[k].vpn] != engine)
+        continue;
+      if (position < expected.size()) begin
+        check(walk_log[k].vpn == expected[position].vpn && walk_id_log[k] == expected_id[position],
+              $sformatf("%s: engine %0d replay walk %0d for page %h under walk ID %02h, expected page %h under %02h",
+                        what, engine, position, walk_log[k].vpn, walk_id_log[k], expected[position].vpn,
+                        expected_id[position]));
+      end
+      position++;
+    end
+    check(position == expected.size(), $sformatf("%s: engine %0d has %0d replay walks, expected %0d", what, engine,
+                                                 position, expected.size()));
+  endtask
+
+  // A held page is mapped only after its faulting fill is taken, because the walker builds a fill when it
+  // presents it
+  task automatic fix_after_fill(bit [7:0] ids [$], bit [SPACE_BITS-1:0] space, bit [VPN_BITS-1:0] vpns [$],
+                                string what);
+    bit fixed [$];
+    int left = ids.size();
+    foreach (ids[i]) fixed.push_back(0);
+    for (int i = 0; i < 400 && left > 0; i++) begin
+      foreach (ids[k]) begin
+        if (!fixed[k] && !model.walk_busy[ids[k]]) begin
+          model.set_page(space, vpns[k], overlap_ppn(vpns[k]), 2'b01, 4'd0);
+          fixed[k] = 1;
+          left--;
+        end
+      end
+      if (left > 0) wait_cycles(1);
+    end
+    check(left == 0, $sformatf("%s: %0d held fills never taken", what, left));
+  endtask
+
+  // REPLAY against the issue of a list head and against a fault that parks behind it. Engines 4 to 6 hold
+  // their response queues full, so the head issued by the first REPLAY stays in the port's replay register
+  // and the next pop waits for the rise of rsp_ready. Engines 7 to 9 take their responses throughout.
+  task automatic check_replay_pops();
+    int engines [] = '{4, 5, 6, 7, 8, 9};
+    int lengths [] = '{1, 2, 3, 1, 2, 3};
+    bit [SPACE_BITS-1:0] space;
+    bit [VPN_BITS-1:0] pages [ENGINES][$];
+    bit [7:0] first_ids [$];
+    bit [7:0] second_ids [$];
+    bit [VPN_BITS-1:0] first_pages [$];
+    bit [VPN_BITS-1:0] second_pages [$];
+    int ok_before [ENGINES];
+    int first_fault;
+    int first_walk;
+    int replay_walk;
+    int parked;
+    longint replay_start;
+    int e;
+    string what;
+
+    for (int trial = 0; trial < 28; trial++) begin
+      what = $sformatf("second REPLAY started %0d cycles before rsp_ready and the fill", trial);
+      space = 16'h0C10 + 16'(trial);
+      hold_walks(0);
+
+      // Parked lists of 1 to 3 per engine
+      first_fault = fault_log.size();
+      parked = 0;
+      foreach (engines[i]) begin
+        e = engines[i];
+        pages[e].delete();
+        for (int p = 0; p < lengths[i] + 2; p++) begin
+          pages[e].push_back(overlap_page(2, trial, e, p));
+          model.set_page(space, pages[e][p], overlap_ppn(pages[e][p]), 2'b01, 4'd1 + 4'(p % 7));
+        end
+        parked += lengths[i];
+      end
+      for (int p = 0; p < 3; p++) begin
+        foreach (engines[i]) if (p < lengths[i]) send_page(engines[i], space, pages[engines[i]][p]);
+      end
+      wait_fault_count(first_fault + parked, what);
+
+      // Two more faulting walks per engine, both fills held
+      hold_walks(1);
+      first_walk = walk_log.size();
+      foreach (engines[i]) begin
+        send_page(engines[i], space, pages[engines[i]][lengths[i]]);
+        send_page(engines[i], space, pages[engines[i]][lengths[i] + 1]);
+      end
+      wait_walk_count(first_walk + 2 * engines.size(), what);
+      hold_walks(0);
+      first_ids.delete();
+      second_ids.delete();
+      first_pages.delete();
+      second_pages.delete();
+      foreach (engines[i]) begin
+        e = engines[i];
+        first_pages.push_back(pages[e][lengths[i]]);
+        second_pages.push_back(pages[e][lengths[i] + 1]);
+        first_ids.push_back(8'(walk_id_of(space, pages[e][lengths[i]])));
+        second_ids.push_back(8'(walk_id_of(space, pages[e][lengths[i] + 1])));
+      end
+
+      // Full response queues on engines 4 to 6
+      for (int i = 0; i < 3; i++) begin
+        rsp_ready_percent[engines[i]] = 0;
+        send_hits(engines[i], 0, 4);
+      end
+      wait_cycles(30);
+
+      foreach (engines[i]) begin
+        e = engines[i];
+        for (int p = 0; p < lengths[i]; p++) model.set_page(space, pages[e][p], overlap_ppn(pages[e][p]), 2'b01, 4'd0);
+        ok_before[e] = answered_count[e][STATUS_OK];
+      end
+      replay_walk = walk_log.size();
+      expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+      wait_cycles(10);
+
+      // First append behind the queued slots
+      foreach (first_ids[i]) release_walk(first_ids[i]);
+      fix_after_fill(first_ids, space, first_pages, what);
+      wait_cycles(20);
+
+      replay_start = cycle;
+      fork
+        expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+        begin
+          wait_cycles(trial);
+          for (int i = 0; i < 3; i++) rsp_ready_percent[engines[i]] = 100;
+          foreach (second_ids[i]) release_walk(second_ids[i]);
+        end
+      join
+      if (trial == 0) $display("INFO second REPLAY write ends %0d cycles after it starts", ahb_end_cycle - replay_start);
+      fix_after_fill(second_ids, space, second_pages, what);
+      wait_cycles(200);
+
+      // Only a last fault that missed the second REPLAY may still be parked
+      foreach (engines[i]) begin
+        e = engines[i];
+        for (int t = 0; t < 256; t++) begin
+          if (model.busy[e][t] && model.pending[e][t].space == space) begin
+            check(model.pending[e][t].vpn == pages[e][lengths[i] + 1],
+                  $sformatf("%s: engine %0d page %h still parked after the second REPLAY", what, e,
+                            model.pending[e][t].vpn));
+          end
+        end
+      end
+
+      expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+      settle(1500, 0, what);
+      foreach (engines[i]) begin
+        e = engines[i];
+        check_replay_order(e, space, first_fault, replay_walk, lengths[i] + 2, what);
+        check(answered_count[e][STATUS_OK] == ok_before[e] + lengths[i] + 2 + (i < 3 ? 4 : 0),
+              $sformatf("%s: engine %0d answered %0d ok, expected %0d", what, e, answered_count[e][STATUS_OK] -
+                        ok_before[e], lengths[i] + 2 + (i < 3 ? 4 : 0)));
+      end
+    end
+  endtask
+
+  // REPLAY against the scan's removal of a faulted entry. Every engine parks a list in spaces A and B,
+  // B is shot down, and the REPLAY write lands at a different point of the scan in each trial.
+  task automatic check_replay_removals();
+    string patterns [] = '{"B", "A", "AB", "BA", "BB", "ABA", "BAB", "AAB", "BAA", "ABB", "BBA", "BBB", "AB", "BA"};
+    bit [SPACE_BITS-1:0] space_a;
+    bit [SPACE_BITS-1:0] space_b;
+    bit [SPACE_BITS-1:0] space;
+    bit [VPN_BITS-1:0] vpn;
+    int count_a [ENGINES];
+    int count_b;
+    int total;
+    int first_fault;
+    int first_walk;
+    int cancelled_before;
+    int count_before;
+    int walks_b;
+    int delay;
+    longint cycles;
+    string what;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      delay = 4 + 11 * trial;
+      what = $sformatf("REPLAY written %0d cycles after the shootdown", delay);
+      space_a = 16'h0C40 + 16'(2 * trial);
+      space_b = space_a + 1;
+      hold_walks(0);
+      first_fault = fault_log.size();
+      count_b = 0;
+      total = 0;
+      foreach (patterns[e]) count_a[e] = 0;
+      for (int p = 0; p < 3; p++) begin
+        foreach (patterns[e]) begin
+          if (p >= patterns[e].len()) continue;
+          space = patterns[e][p] == "B" ? space_b : space_a;
+          vpn = overlap_page(3, trial, e, p);
+          model.set_page(space, vpn, overlap_ppn(vpn), 2'b01, 4'd1 + 4'((p + e) % 7));
+          send_page(e, space, vpn);
+          if (space == space_b) count_b++;
+          else count_a[e]++;
+          total++;
+        end
+      end
+      wait_fault_count(first_fault + total, what);
+      model.fix_faults();
+
+      cancelled_before = cancelled_total();
+      first_walk = walk_log.size();
+      count_before = invalidates_seen;
+      start_shootdown(space_b, what);
+      wait_cycles(delay);
+      expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+      wait_invalidate(count_before, 3000, what);
+      cycles = invalidate_cycle - model.shootdown_write_cycle;
+      check(cycles <= 1100, $sformatf("%s: invalidate %0d cycles after the write", what, cycles));
+      wait_done(space_b, what);
+      for (int i = 0; i < 1000 && model.outstanding > 0; i++) wait_cycles(1);
+      check(model.outstanding == 0, $sformatf("%s: %0d requests left parked", what, model.outstanding));
+      expect_write(REG_REPLAY, 1, AHB_OKAY, what);
+      settle(1000, 0, what);
+
+      check(cancelled_total() == cancelled_before + count_b, $sformatf("%s: %0d cancelled, expected %0d", what,
+                                                                      cancelled_total() - cancelled_before, count_b));
+      walks_b = 0;
+      for (int k = first_walk; k < walk_log.size(); k++) if (walk_log[k].space == space_b) walks_b++;
+      check(walks_b == 0, $sformatf("%s: %0d walks of the space shot down", what, walks_b));
+      foreach (patterns[e]) check_replay_order(e, space_a, first_fault, first_walk, count_a[e], what);
+    end
+  endtask
+
+  // Engine 12 at one free credit with rsp_ready low while a fill burst and hits arrive for it
+  task automatic check_credit_fills();
+    int engine = 12;
+    bit [SPACE_BITS-1:0] space;
+    bit [VPN_BITS-1:0] vpn;
+    bit [7:0] ids [$];
+    int first_walk;
+    int ok_before;
+    int fault_before;
+    int answered_before;
+    string what;
+
+    for (int offset = 0; offset < 8; offset++) begin
+      what = $sformatf("engine %0d at one free credit, hits %0d cycles after the fills", engine, offset);
+      space = 16'h0C60 + 16'(offset);
+      hold_walks(1);
+      first_walk = walk_log.size();
+      for (int i = 0; i < 4; i++) begin
+        vpn = overlap_page(4, offset, engine, i);
+        model.set_page(space, vpn, overlap_ppn(vpn), 2'b01, i == 1 ? 4'd9 : 4'd0);
+        send_page(engine, space, vpn);
+      end
+      wait_walk_count(first_walk + 4, what);
+      hold_walks(0);
+      ids.delete();
+      for (int k = first_walk; k < walk_log.size(); k++) ids.push_back(walk_id_log[k]);
+
+      rsp_ready_percent[engine] = 0;
+      send_hits(engine, 0, 3);
+      wait_cycles(25);
+      ok_before = answered_count[engine][STATUS_OK];
+      fault_before = answered_count[engine][STATUS_FAULT];
+      answered_before = answered_total(engine);
+      foreach (ids[i]) release_walk(ids[i]);
+      wait_cycles(offset);
+      send_hits(engine, 3, 2);
+      wait_cycles(60);
+      check(rsp_valid[engine], {what, ": no response waiting while rsp_ready is low"});
+      check(walk_log.size() == first_walk + 4, {what, ": a hit walked"});
+      rsp_ready_percent[engine] = 100;
+      settle(800, 0, what);
+      check(answered_count[engine][STATUS_OK] == ok_before + 3 + 5 && answered_count[engine][STATUS_FAULT] ==
+            fault_before + 1 && answered_total(engine) == answered_before + 9,
+            $sformatf("%s: %0d ok and %0d fault responses of %0d, expected 8, 1 and 9", what,
+                      answered_count[engine][STATUS_OK] - ok_before, answered_count[engine][STATUS_FAULT] -
+                      fault_before, answered_total(engine) - answered_before));
+    end
+  endtask
+
+  // Engine 12 at one free credit with rsp_ready low while the scan cancels its walks and its lookups
+  // of the blocked space come in
+  task automatic check_credit_cancels();
+    int engine = 12;
+    bit [SPACE_BITS-1:0] space = 16'h0C70;
+    bit [VPN_BITS-1:0] vpn;
+    bit [7:0] ids [$];
+    int first_walk;
+    int ok_before;
+    int cancelled_before;
+    int drops_before;
+    int drops;
+    int count_before;
+    string what = "engine 12 at one free credit during a shootdown of its walks";
+
+    read_drops(drops_before);
+    hold_walks(1);
+    first_walk = walk_log.size();
+    for (int i = 0; i < 4; i++) send_page(engine, space, overlap_page(5, 0, engine, i));
+    wait_walk_count(first_walk + 4, what);
+    hold_walks(0);
+    for (int k = first_walk; k < walk_log.size(); k++) ids.push_back(walk_id_log[k]);
+
+    rsp_ready_percent[engine] = 0;
+    send_hits(engine, 0, 3);
+    wait_cycles(25);
+    ok_before = answered_count[engine][STATUS_OK];
+    cancelled_before = answered_count[engine][STATUS_CANCELLED];
+    count_before = invalidates_seen;
+    start_shootdown(space, what);
+    wait_cycles(12);
+    for (int i = 4; i < 6; i++) send_page(engine, space, overlap_page(5, 0, engine, i));
+    wait_cycles(80);
+    check(rsp_valid[engine], {what, ": no response waiting while rsp_ready is low"});
+    rsp_ready_percent[engine] = 100;
+    wait_invalidate(count_before, 3000, what);
+    wait_done(space, what);
+
+    foreach (ids[i]) release_walk(ids[i]);
+    for (int i = 0; i < 400 && model.walks_outstanding > 0; i++) wait_cycles(1);
+    wait_cycles(20);
+    settle(800, 0, what);
+    read_drops(drops);
+    check(drops == drops_before + 4, $sformatf("%s: %0d fills dropped, expected 4", what, drops - drops_before));
+    check(answered_count[engine][STATUS_CANCELLED] == cancelled_before + 6 && answered_count[engine][STATUS_OK] ==
+          ok_before + 3, $sformatf("%s: %0d cancelled and %0d ok, expected 6 and 3", what,
+                                   answered_count[engine][STATUS_CANCELLED] - cancelled_before,
+                                   answered_count[engine][STATUS_OK] - ok_before));
+  endtask
+
+  // A fill for a walking slot of the space released around the scan's stale mark. The first trial
+  // holds the fill past done and gives the cycle of the scan's cancelled response, and the others
+  // release it from 10 cycles before that to 2 cycles after.
+  task automatic check_stale_fill();
+    int engine = 13;
+    int holder = 14;
+    bit [SPACE_BITS-1:0] space;
+    bit [SPACE_BITS-1:0] other;
+    bit [VPN_BITS-1:0] vpn;
+    bit [7:0] id;
+    int calibrated = 0;
+    int offset;
+    int first_walk;
+    int cancelled_before;
+    int answered_before;
+    int drops_before;
+    int drops;
+    int count_before;
+    int dropped_trials = 0;
+    int accepted_trials = 0;
+    longint write_cycle;
+    longint fill_cycle;
+    longint response_cycle;
+    string what;
+
+    for (int trial = 0; trial < 14; trial++) begin
+      offset = trial == 0 ? -1 : calibrated - 11 + trial;
+      what = trial == 0 ? "stale fill held past done" : $sformatf("fill released %0d cycles after the shootdown write",
+                                                                 offset);
+      space = 16'h0CA0 + 16'(trial);
+      other = 16'h0CC0 + 16'(trial);
+
+      // Six walks of another space ahead of the slot
+      hold_walks(1);
+      first_walk = walk_log.size();
+      for (int i = 0; i < 6; i++) send_page(holder, other, overlap_page(6, trial, holder, i));
+      wait_walk_count(first_walk + 6, what);
+      vpn = overlap_page(6, trial, engine, 0);
+      send_page(engine, space, vpn);
+      wait_walk_count(first_walk + 7, what);
+      id = 8'(walk_id_of(space, vpn));
+      hold_walks(0);
+
+      read_drops(drops_before);
+      cancelled_before = answered_count[engine][STATUS_CANCELLED];
+      answered_before = answered_total(engine);
+      count_before = invalidates_seen;
+      fill_cycle = 0;
+      response_cycle = 0;
+      fork
+        start_shootdown(space, what);
+        if (offset >= 0) begin
+          while (!model.shootdown_active) wait_cycles(1);
+          while (cycle < model.shootdown_write_cycle + offset) wait_cycles(1);
+          release_walk(id);
+        end
+      join
+      write_cycle = model.shootdown_write_cycle;
+      for (int i = 0; i < 3000 && (response_cycle == 0 || (offset >= 0 && fill_cycle == 0)); i++) begin
+        wait_cycles(1);
+        if (response_cycle == 0 && answered_total(engine) > answered_before) response_cycle = last_response_cycle[engine];
+        if (fill_cycle == 0 && !model.walk_busy[id]) fill_cycle = cycle;
+      end
+      wait_invalidate(count_before, 3000, what);
+      wait_done(space, what);
+      if (trial == 0) begin
+        calibrated = int'(response_cycle - write_cycle);
+        $display("INFO %s: cancelled response %0d cycles after the shootdown write", what, calibrated);
+        release_walk(id);
+        for (int i = 0; i < 200 && model.walk_busy[id]; i++) wait_cycles(1);
+        fill_cycle = cycle;
+      end
+      release_all_walks();
+      settle(800, 0, what);
+      read_drops(drops);
+
+      check(answered_count[engine][STATUS_CANCELLED] == cancelled_before + 1 && answered_total(engine) ==
+            answered_before + 1, $sformatf("%s: %0d responses, %0d cancelled, expected one cancelled", what,
+                                           answered_total(engine) - answered_before,
+                                           answered_count[engine][STATUS_CANCELLED] - cancelled_before));
+      check(drops - drops_before <= 1, $sformatf("%s: %0d fills dropped", what, drops - drops_before));
+      if (fill_cycle > response_cycle) begin
+        check(drops == drops_before + 1, $sformatf("%s: fill taken %0d cycles after the cancelled response, %0d dropped",
+                                                   what, fill_cycle - response_cycle, drops - drops_before));
+      end
+      if (drops == drops_before) begin
+        check(response_cycle > fill_cycle, $sformatf("%s: fill accepted, but the cancelled response came %0d cycles before it",
+                                                     what, fill_cycle - response_cycle));
+        accepted_trials++;
+      end else begin
+        dropped_trials++;
+      end
+      $display("INFO %s: fill taken %0d, response %0d cycles after the write, %0d dropped", what,
+               fill_cycle - write_cycle, response_cycle - write_cycle, drops - drops_before);
+    end
+    check(dropped_trials > 1 && accepted_trials > 0, $sformatf("stale fill: %0d trials dropped the fill and %0d accepted it",
+                                                              dropped_trials, accepted_trials));
+  endtask
+
+  // Every slot walking in the space shot down, with the other engines streaming misses that can only be
+  // answered retry, at one free credit
+  task automatic check_full_sweep();
+    int retries_before [ENGINES];
+    int cancelled_before;
+    int drops_before;
+    int drops;
+    int count_before;
+    int busy;
+    longint cycles;
+    string what = "sweep with every slot walking";
+
+    take_every_slot(3, 0, what);
+    read_drops(drops_before);
+
+    // Retries for engine 12 at one free credit with rsp_ready low
+    rsp_ready_percent[12] = 0;
+    send_hits(12, 0, 3);
+    wait_cycles(25);
+    retries_before[12] = answered_count[12][STATUS_RETRY];
+    for (int i = 0; i < 3; i++) send_page(12, 16'h0C90, overlap_page(7, 0, 12, i));
+    wait_cycles(60);
+    check(rsp_valid[12] && answered_count[12][STATUS_RETRY] == retries_before[12],
+          {what, ": engine 12 response not held while rsp_ready is low"});
+
+    for (int e = 1; e < ENGINES; e++) begin
+      set_stream(e, 16'h0C80 + 16'(e), VPN_BITS'(45'h4000_0000) + VPN_BITS'(e) * 45'h1_0000, 4096);
+      rsp_ready_percent[e] = 50;
+      retries_before[e] = answered_count[e][STATUS_RETRY];
+    end
+    wait_cycles(200);
+    for (int e = 1; e < ENGINES; e++) begin
+      check(answered_count[e][STATUS_RETRY] > retries_before[e], $sformatf("%s: engine %0d got no retry", what, e));
+    end
+
+    cancelled_before = answered_count[0][STATUS_CANCELLED];
+    count_before = invalidates_seen;
+    start_shootdown(request_space(3, 0), what);
+    wait_invalidate(count_before, 3000, what);
+    cycles = invalidate_cycle - model.shootdown_write_cycle;
+    $display("INFO %s: invalidate %0d cycles after the write", what, cycles);
+    check(cycles <= 1100, $sformatf("%s: invalidate %0d cycles after the write, limit 1100", what, cycles));
+    wait_done(request_space(3, 0), what);
+    check(answered_count[0][STATUS_CANCELLED] == cancelled_before + SLOTS,
+          $sformatf("%s: %0d walking requests cancelled, expected %0d", what,
+                    answered_count[0][STATUS_CANCELLED] - cancelled_before, SLOTS));
+
+    // The held fills are all stale now
+    release_all_walks();
+    busy = SLOTS;
+    for (int i = 0; i < 3000 && busy > 0; i++) begin
+      wait_cycles(1);
+      busy = 0;
+      foreach (model.walk_busy[k]) if (model.walk_busy[k] && model.walk_request[k].space == request_space(3, 0)) busy++;
+    end
+    check(busy == 0, $sformatf("%s: %0d stale fills never taken", what, busy));
+    wait_cycles(20);
+    read_drops(drops);
+    check(drops == drops_before + SLOTS, $sformatf("%s: %0d fills dropped, expected %0d", what, drops - drops_before,
+                                                   SLOTS));
+
+    stop_traffic();
+    foreach (rsp_ready_percent[e]) rsp_ready_percent[e] = 100;
+    settle(6000, 0, what);
+  endtask
+
+  task automatic test_replay_overlap();
+    log_walks = 1;
+    walker_in_order = 0;
+    foreach (traffic[e]) begin
+      for (int i = 0; i < 6; i++) model.set_page(HIT_SPACE, hit_page(e, i), overlap_ppn(hit_page(e, i)), 2'b01, 4'd0);
+    end
+    foreach (traffic[e]) if (e inside {[4:6], 12}) send_hits(e, 0, 6);
+    settle(1000, 0, "hit pages");
+
+    check_credit_fills();
+    check_replay_pops();
+    check_replay_removals();
+    check_credit_cancels();
+    check_stale_fill();
+    check_full_sweep();
+  endtask
+
   // Main sequence
   initial begin : main
     if ($value$plusargs("test=%s", test_name)) ;
@@ -2758,7 +3348,10 @@ module tonlesap_mmu_tb;
       "hclk_tap_reset": test_hclk_tap_reset();
       "registers": test_registers();
       "faults": test_faults();
-      "replay": test_replay();
+      "replay": begin
+        test_replay();
+        test_replay_overlap();
+      end
       "shootdown": test_shootdown();
       "cold_start": test_cold_start();
       "bist": test_bist();
