@@ -15,6 +15,39 @@ module fakeram_256x128 #(
 
   logic [BITS-1:0] mem [WORD_DEPTH];
 
+  // Planted fault
+  // +fakeram_stuck=PATH makes one bit of one word read as a constant in the
+  // instance whose path ends in PATH (gen_bank[2].u_bank.u_way1.u_macro, say),
+  // so that a memory BIST run can be shown to flag that macro. The word, bit
+  // and level can be moved with +fakeram_stuck_word, _bit and _level.
+  bit stuck = 0;
+  int stuck_word = 93;
+  int stuck_bit = 42;
+  bit stuck_level = 0;
+  string wanted;
+  string path;
+
+  // Declarations inside the initial block would add a scope to %m
+  initial begin
+    path = $sformatf("%m");
+    if ($value$plusargs("fakeram_stuck=%s", wanted)) begin
+      if (path == wanted || (path.len() > wanted.len() &&
+          path.substr(path.len() - wanted.len() - 1, path.len() - 1) == {".", wanted})) begin
+        stuck = 1;
+        if ($value$plusargs("fakeram_stuck_word=%d", stuck_word)) ;
+        if ($value$plusargs("fakeram_stuck_bit=%d", stuck_bit)) ;
+        if ($value$plusargs("fakeram_stuck_level=%d", stuck_level)) ;
+        $display("INFO %m: bit %0d of word %0d stuck at %0d", stuck_bit, stuck_word, stuck_level);
+      end
+    end
+  end
+
+  function automatic logic [BITS-1:0] read_word(logic [ADDR_WIDTH-1:0] address);
+    logic [BITS-1:0] word = mem[address];
+    if (stuck && int'(address) == stuck_word) word[stuck_bit] = stuck_level;
+    return word;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       // An unknown write enable or address spoils the whole array, as on silicon
@@ -25,7 +58,7 @@ module fakeram_256x128 #(
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= read_word(addr_in);
     end else begin
       rd_out <= 'x;
     end
