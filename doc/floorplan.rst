@@ -205,4 +205,4 @@ After the tree, the SDC is read again with propagated clocks and electrical rule
 Routing
 -------
 
-``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules on the routed estimates. ``flow/drt.tcl`` first fills the rows with filler cells, so that every gap carries the n-well on to a tap, and then routes in detail on the same layers. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
+``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules on the routed estimates. ``flow/drt.tcl`` routes in detail on the same layers with the row gaps still open, and the final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.

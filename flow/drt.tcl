@@ -1,4 +1,4 @@
-# Detailed routing and filler cells
+# Detailed routing
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -6,19 +6,9 @@ set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 
 read_db $flow_dir/8_grt.odb
-set block [ord::get_db_block]
 
-# Filler cells go in before routing, so that every gap in a row carries the
-# n-well on to a tap cell and the router sees the final cell rows. The placer
-# stops (DPL-0050) unless it has a filler for each threshold voltage that the
-# rows hold, so all three flavours are offered. Decap is left out.
-filler_placement [concat {*}[lmap vt $vt_flavours {
-  list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}]]
-check_placement -verbose
-global_connect
-check_supply_pins $block
-
+# The rows are routed with their gaps open, and the final stage fills them.
+# Filled first, this database held a million more instances for the router.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $reports/drt_violations.rpt -verbose 1
 

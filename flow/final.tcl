@@ -1,4 +1,4 @@
-# Final stage: supplies, then the database, DEF, netlist and SDC for sign-off
+# Final stage: fill and supplies, then the database, DEF, netlist and SDC for sign-off
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -8,6 +8,22 @@ file mkdir $final_dir
 
 read_db $::env(FINAL_INPUT)
 set block [ord::get_db_block]
+
+# Fill and decap
+# Every row gap is filled after routing, because sign-off's LVS needs each
+# n-well to reach a tap and its DRC wants full rows. The placer takes the widest
+# master that fits, so decaps fill most of each gap (226,758 cells on run r15,
+# where FILLER and FILLERxp5 alone took 1,020,590), and sign-off sizes its
+# memory by this database. Decaps after routing are safe here because the
+# router puts no wire on M1 and its V1 landings stay within a pin's width, while
+# a decap's own M1 lies at least 40 nm inside its edges. Without a master of
+# each threshold flavour the placer stops with DPL-0050.
+filler_placement [concat {*}[lmap vt $vt_flavours {
+  lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    string cat $cell _ASAP7_75t_ $vt
+  }
+}]]
+check_placement -verbose
 
 # Supplies
 global_connect

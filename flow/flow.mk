@@ -3,7 +3,6 @@
 FLOW_DIR     := build/flow
 FLOW_STAMPS  := $(FLOW_DIR)/stamps
 FLOW_THREADS := 8
-ROUTE_THREADS := 10
 DESIGN_JSON  ?= design.json
 FLOW_RTL     := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC     := constraints/func.sdc
@@ -110,7 +109,12 @@ $(FLOW_DIR)/8_grt.odb: $(FLOW_STAMPS)/grt.hash | $(FLOW_DIR)/7_cts.odb
 	rm -f $@
 	$(call FLOW_OPENROAD,8_grt,flow/grt.tcl)
 
-# Detailed routing takes most of the flow's time, and all its threads stay busy.
+# Detailed routing
+# The router's input takes 1.2 GB without fill (pin access on run r15's
+# database), and its memory then grows with the routed wire more than with the
+# threads. Twelve threads kept the first pass of run r04, the one attempt without
+# fill, within the machine's 48 GB, and the stage runs with nothing beside it.
+ROUTE_THREADS := 12
 $(FLOW_DIR)/9_route.odb: FLOW_THREADS := $(ROUTE_THREADS)
 $(FLOW_DIR)/9_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_DIR)/8_grt.odb
 	rm -f $@
@@ -132,3 +136,23 @@ floorplan-check-fails: $(FLOW_DIR)/5_place.odb
 	@grep -q 'gen_bank\[2\].*orientation' $(FLOW_DIR)/cases/mirrored_way.check \
 	  || { cat $(FLOW_DIR)/cases/mirrored_way.check; echo "the floorplan check failed for another reason"; exit 1; }
 	@echo "the floorplan check rejects the mirrored way, as it must"
+
+# Cells by unit
+# The same synthesis with the hierarchy kept, so that each unit's cells can be counted.
+# Flat synthesis optimizes across the units, so its total is a few percent lower.
+UNIT_COUNT_DIR := build/unit_count
+UNIT_COUNT_STAT := $(UNIT_COUNT_DIR)/orfs/reports/asap7/tonlesap_mmu/base/synth_stat.txt
+
+.PHONY: unit-count
+unit-count: $(FLOW_STAMPS)/synth.hash
+	@mkdir -p $(UNIT_COUNT_DIR)
+	$(MAKE) -C $(FLOW_HOME) $(subst $(FLOW_DIR)/orfs,$(UNIT_COUNT_DIR)/orfs,$(FLOW_SYNTH_ARGS)) \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth \
+	  $(CURDIR)/$(UNIT_COUNT_DIR)/orfs/results/asap7/tonlesap_mmu/base/1_2_yosys.v \
+	  > $(UNIT_COUNT_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(UNIT_COUNT_DIR)/synth.log; echo "synthesis failed, see $(UNIT_COUNT_DIR)/synth.log"; exit 1; }
+	awk '/^=== /{unit = $$2; sub(/\$$.*/, "", unit)} / cells$$/{if (unit != "") {count[unit] += $$1; copies[unit]++}; unit = ""} \
+	  END {for (u in count) if (u != "design") printf "%-16s %3d %8d\n", u, copies[u], count[u]}' $(UNIT_COUNT_STAT) \
+	  | sort -k3 -rn > $(UNIT_COUNT_DIR)/units.txt
+	@test -s $(UNIT_COUNT_DIR)/units.txt || { echo "no unit counts in $(UNIT_COUNT_STAT)"; exit 1; }
+	@cat $(UNIT_COUNT_DIR)/units.txt

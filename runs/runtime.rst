@@ -1,0 +1,296 @@
+Run time and memory
+===================
+
+tonlesap_mmu takes about 6 h 30 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), and detailed routing is two thirds of that. A whole sign-off run on top of it took more than 6 h.
+
+Flow stages
+-----------
+
+r04 and r08 are the last runs routed in detail. Their databases are gone, so their figures come from their records ("r04: first pass through the clock tree, routing and GDS" and "r08 routed, r09 to r11: early clocks and repair at the tree"). r13 (``build/flow``, identical to ``build/r13_8_grt.odb``) and r15 (``build/flow_r15``) ran the current flow up to global routing, and each stage left a ``.time`` file with wall time and peak resident memory. Threads are those that the records name. r15 ran beside r14 with six threads each. r13's count is not recorded, and the flow's default is 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r04
+     - r08
+     - r13
+     - r15
+   * - synthesis
+     - 8 threads, time not recorded
+     - r07's (not recorded)
+     - 6.6 min, 0.90 GB
+     - 7.7 min, 0.91 GB
+   * - floorplan, grid, scan swap
+     - 8 threads, time not recorded
+     - r07's (not recorded)
+     - 0.1, 2.9 and 0.2 min, 2.75 GB at most
+     - 0.2, 4.1 and 0.2 min, 2.75 GB at most
+   * - placement
+     - 8 threads, time not recorded
+     - r07's (not recorded)
+     - 24.5 min, 4.14 GB
+     - 23.9 min, 4.13 GB
+   * - stitching
+     - 8 threads, time not recorded
+     - not recorded
+     - 0.3 min, 1.01 GB
+     - 0.3 min, 1.01 GB
+   * - clock tree
+     - 8 threads, time not recorded
+     - 26 min, threads not recorded
+     - 16.6 min, 3.90 GB
+     - 16.2 min, 3.85 GB
+   * - global route
+     - 8 threads, 16 min of routing, stage time not recorded
+     - 47 min, 5.4 GB (10 min of routing), threads not recorded
+     - 30.5 min, 5.68 GB
+     - 47.7 min, 5.59 GB
+   * - detailed route
+     - first try without fill, 12 threads: first pass 47 min at 47.8 GB, stopped in the second pass on swap; second try with fill, 10 threads: 3 h 46 min, 47.66 GB resident and up to 20 GB of swap
+     - 10 threads with fill: 4 h 7 min of routing, 4 h 18 min for the stage, 48.2 GB, partly from swap with other runs beside it
+     - not run
+     - not run
+   * - final stage and GDS
+     - about 2 min
+     - 3 min
+     - not run
+     - not run
+
+Databases
+---------
+
+Sizes of the saved databases under ``build/`` (MB of 10\ :sup:`6` bytes). The routed and final databases of r04 and r08 no longer exist, so their sizes are not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - r13
+     - r15
+   * - ``2_floorplan.odb``
+     - 71.3
+     - 71.1
+   * - ``3_pdn.odb``
+     - 78.7
+     - 78.5
+   * - ``4_scan.odb``
+     - 80.6
+     - 80.4
+   * - ``5_place.odb``
+     - 80.4
+     - 80.1
+   * - ``6_stitch.odb``
+     - 80.4
+     - 80.1
+   * - ``7_cts.odb``
+     - 84.3
+     - 84.3
+   * - ``8_grt.odb``
+     - 153.2
+     - 156.0
+
+``build/r12_8_grt.odb`` is 154.4 MB. Global routing doubles the database, since it adds the routing guides of every net.
+
+Sign-off checks
+---------------
+
+No whole sign-off run has ended on a routed database. The check times below are those that a record or a report gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - time
+     - from
+   * - whole run on r04's global route database
+     - 69 min with ``-j 12``, 63 of them in ``rtl``
+     - s01
+   * - whole run on r04's routed database
+     - stopped after about 2 h (``-j 12``)
+     - s02
+   * - whole run on r04's routed database
+     - stopped after 5 h 40 min (``-j 10``)
+     - s03
+   * - ``rtl``
+     - 82 min (s02), 77 min (s03), 37 min (s04 on r08)
+     - s02 to s04
+   * - ``drc``
+     - 46 min
+     - s03
+   * - constraint audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``)
+     - about 70 min for each mode, func and shift one after the other, BIST not ended
+     - s03
+   * - ``sdc``, ``constrained``, ``exceptions`` (early run, side by side)
+     - 743, 739 and 737 s
+     - early run on r15's placement
+   * - ``placement`` (taps only, early run)
+     - 26 s
+     - early run on r15's placement
+   * - ``bench`` (with ``lock`` and ``design``)
+     - 79 s and 7 s
+     - ``build/signoff/bench``
+   * - ``coverage``
+     - 123 s
+     - ``build/signoff/coverage``
+   * - ``mutants``
+     - 910 s
+     - ``build/signoff/mutants``
+   * - ``size``
+     - 46 s
+     - ``build/signoff/logic_r15``
+
+No time was recorded for routing, lvs, macros, grid, antenna, placement on a routed database, equiv, structure, crossings, gatesim, corners, parasitics, slack, electrical, power or ir. s04 ran its groups side by side with ``--only`` and recorded only ``rtl``.
+
+Sign-off lets OpenROAD sessions on the database run side by side only while their estimate fits, which its help does not describe. Its scheduler reserves 60 times the database file for its own process and 22 times the file for each session, against 80% of the machine's memory (40.5 GB here), and one session may always run. By this estimate the final databases of r04 and r08, with about a million filler cells on top of the routed wire, allowed one session at a time, and s03's audits ran one after another.
+
+Fill after routing
+------------------
+
+Filler cells used to go in before detailed routing, FILLER and FILLERxp5 of each threshold flavour. They now go in at the final stage, after routing, and the decaps of the kit (DECAPx10 down to DECAPx1) are offered first. The placer fills each gap from the widest master that fits, so the widest cells and the decaps come first in one step. Both kinds of fill were placed on a copy of r15's ``8_grt.odb`` with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - FILLER and FILLERxp5
+     - decaps first
+   * - cells placed
+     - 1,020,590
+     - 226,758 (131,757 decaps, 95,001 fillers)
+   * - ``filler_placement``
+     - 5.6 s
+     - 3.7 s
+   * - ``check_placement``, ``global_connect``
+     - clean
+     - clean, 2.8 s and 13.0 s
+   * - database (MB)
+     - 381.0
+     - 206.2, against 156.0 without fill
+
+The final stage with this fill, run on the same copy, took 46 s and 2.63 GB. Its ``final.odb`` is 206.2 MB and its netlist holds no fill or decap cell.
+
+Sign-off's estimate on these databases (pin access adds its access points, 14.3 MB, which the routed database keeps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - size (MB)
+     - reserved for sign-off itself (GB)
+     - each OpenROAD session (GB)
+     - sessions side by side
+   * - no fill
+     - 156.0
+     - 9.4
+     - 3.4
+     - 9
+   * - decaps first
+     - 206.2
+     - 12.4
+     - 4.5
+     - 6
+   * - decaps first, after pin access
+     - 220.5
+     - 13.2
+     - 4.9
+     - 5
+   * - FILLER and FILLERxp5
+     - 381.0
+     - 22.9
+     - 8.4
+     - 2
+
+Two sessions fit up to 390 MB, three up to 322 MB and four up to 274 MB. The routed wire can thus add about 100 MB to the decap-filled database before the three audits have to wait for each other again, while the database filled with FILLER alone runs one session at a time once its access points and wire are added.
+
+By cell, the decap fill holds 56,395 DECAPx10, 17,031 DECAPx6, 14,974 DECAPx4, 24,443 DECAPx2, 18,914 DECAPx1, 42,464 FILLER and 52,537 FILLERxp5. With the R flavour alone the placer stops with ``[ERROR DPL-0050] No fillers found for LVTN``, so every flavour stays in the list.
+
+Sign-off needs the fill in the final database and its GDS. LVS requires each n-well to reach a tap (s01, on a database without fill, found 36,398 that did not), and the kit's DRC wants every row filled. Power does not need it, since it runs on the netlist with Liberty, and the kit has no Liberty model for its fill and decap cells. Sign-off also warns that decaps added after routing can break spacing to wires. Here they cannot, because the kit's decaps carry no metal above M1, their M1 lies at least 40 nm inside the cell's edges, the router puts no wire on M1 (r08 has none), and the M1 of its V1 landing is 18 nm wide and stays within the pin. The closest signal pin of any cell is 9 nm from its edge, which leaves at least 49 nm against the 18 nm M1 spacing. No routed database has yet been filled this way, so sign-off's routing and DRC checks have not judged it.
+
+Router threads
+--------------
+
+Without fill the router's database holds 162,310 instances in place of 1,182,900. Pin access on r15's ``8_grt.odb`` took 1.18 GB at its peak without fill and 2.28 GB with the million fillers (4 threads, 14 min 41 s and 10 min 38 s with other work on the machine), so the router's input is a small part of the machine either way. Its memory then grows with the routed wire far more than with the threads, as r04 showed. r04's first try, without fill, kept its first pass within the machine at 12 threads and reached 47.8 GB there, and its second try with fill swapped already in the first pass at 10 threads. The route stage now runs with 12 threads, as many as the one try without fill, and nothing else runs beside it. Whether the later passes stay out of swap is not known until the next routed run, whose ``9_route.time`` gives the peak.
+
+Global route layers and the lower grid
+---------------------------------------
+
+Global routing derates M2 to M7 by 0.25 each and ends with no overflow (r08: M2 40.5%, M3 37.5% of the derated tracks). The grid's M2 rails carry a stack of V2, V3 and V4 at each M5 strap, every 0.54 um along each strap outside the SRAM row, and global routing counts these as blockages. The records give the router's first-pass violations only as totals (72,280 in r04, 65,846 in r08), not by layer, so nothing measured ties them to one layer or to the stacks. The adjustments and the grid stay as they are.
+
+Routing check markers of r08 at x = 250.9 um
+--------------------------------------------
+
+Sign-off's routing check found markers on M2 and M3 in r08 with its 17 um tiles, many on a line at x = 250.9 um, and 4 with its 21.3 um tiles. The floorplan and grid stages are unchanged since r08, so we rebuilt r08's floorplan and grid with its die (369.36 x 184.68 um) and compared them with r15's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - near x = 250.9 um
+     - r08 (rebuilt)
+     - r15
+   * - west edge and pins of ``gen_bank[2].u_bank.u_way1.u_macro`` (R0)
+     - 250.23 um
+     - 251.31 um
+   * - core grid straps on M5, with a V2 to V4 stack at every rail, north and south of the SRAM row only
+     - VSS 250.80 to 250.92, VDD 250.99 to 251.11
+     - same
+   * - first SRAM grid straps on M5, over the SRAM only
+     - VSS 250.77 to 250.89, VDD 250.96 to 251.08
+     - VSS 251.85 to 251.97, VDD 252.04 to 252.16
+   * - row ends and tap column west of the SRAM
+     - 249.10 um
+     - 250.18 um
+   * - keep-out
+     - x 209.68 to 229.68 um
+     - x 210.76 to 230.76 um
+
+In r08 the line runs along the core strap pair and its via stacks, 0.6 um east of the way 1 SRAM's pin edge. Over that SRAM it continues as the SRAM grid's first strap pair, which lies within 30 nm of the core pair. Bank 2's other way has the same alignment at its pin edge (x = 229.4 um, 0.78 um inside), and no other SRAM of r08 has it. In r15 the SRAM grid strap closest to the core strap nearest any pin edge lies 0.36 um or more away from it. In r15 the SRAM and its grid sit 1.08 um further east, so the core strap pair ends 0.2 to 0.5 um west of the pin edge, north and south of the SRAM row. The router's checker on both grids alone (no signal wire, 17 um tiles, x 244 to 258 um over the whole height) finds no marker, so the markers involve signal wires near the strap line, and without r08's routed database we cannot tell which. We therefore change neither the floorplan nor the grid. The next routed run's ``routing/violations.txt`` should be read against this table, and if its markers lie at the strap line beside an SRAM pin edge, the fix is to keep each SRAM's pin edge and its grid's first straps clear of the core straps, which the floorplan can do by the choice of the row's start.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - fill cells in the router's database
+     - 1,020,590 (r15's database), 1,026,615 in r04
+     - none
+   * - instances in the router's database
+     - 1,182,900
+     - 162,310
+   * - router's input at pin access (4 threads)
+     - 2.28 GB
+     - 1.18 GB
+   * - fill cells in the final database
+     - 1,020,590
+     - 226,758
+   * - database with fill, before the routed wire
+     - 381.0 MB
+     - 206.2 MB
+   * - OpenROAD sessions that sign-off runs side by side, on that database
+     - 2, and 1 from 390 MB on
+     - 6, 5 with the access points, and 3 while the routed database stays under 322 MB
+   * - router threads
+     - 10
+     - 12
+   * - sign-off cores (``-j``)
+     - 8
+     - 15 (``nproc``)
+   * - detailed routing
+     - 4 h 7 min (r08)
+     - not yet run
+   * - whole ``make signoff``
+     - about 6 h 30 min to GDS, then more than 6 h of sign-off
+     - not yet run
+
+What was not measured
+---------------------
+
+- The router's memory and time over its passes without fill, since a routed run takes hours and up to 48 GB. Whether 12 threads keep it out of swap is open.
+- The size of a routed database, and so sign-off's estimate on the real final database. The routed wire (1.41 m and 1.84 million vias in r08) comes on top of the sizes above.
+- The time of most sign-off checks on a routed database (listed above).
+- Sign-off's routing and DRC checks on a database filled after routing.
+- The cause of r08's routing check markers.
