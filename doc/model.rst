@@ -1,7 +1,7 @@
 Protocol model
 ==============
 
-The translation, replay and shootdown protocol of tonlesap_mmu is checked in Murphi with rumur. The message model below was checked before the RTL of the miss unit, replay queue and shootdown sequencer was written. The pipeline model came after their first RTL, and its finding changed the replay-queue SRAM port in the RTL and the specification. The model in ``model/messages.m`` works at the level of messages. Each rule takes one message or does one step of one unit, and every unit keeps its own tables (slot states, per-engine faulted lists, the set's valid bits and replacement state, the fault buffer and the sequencer's step). The walker is outside the unit and answers each walk with a good fill, a replayable fault or a fatal fault, in any order. A translation changes only when the driver remaps a page, which it follows with a shootdown of the space.
+The translation, replay and shootdown protocol of tonlesap_mmu is checked in Murphi with rumur. The message model below was checked before the RTL of the miss unit, replay queue and shootdown sequencer was written. The pipeline model came after their first RTL, and its findings changed the replay-queue SRAM port and the miss unit's response queue in the RTL and the specification. The model in ``model/messages.m`` works at the level of messages. Each rule takes one message or does one step of one unit, and every unit keeps its own tables (slot states, per-engine faulted lists, the set's valid bits and replacement state, the fault buffer and the sequencer's step). The walker is outside the unit and answers each walk with a good fill, a replayable fault or a fatal fault, in any order. A translation changes only when the driver remaps a page, which it follows with a shootdown of the space.
 
 Model contents
 --------------
@@ -142,47 +142,84 @@ These points are not fixed elsewhere and the model relies on them.
 Pipeline model
 --------------
 
-The model in ``model/pipeline.m`` steps the unit one mclk cycle at a time. One rule is the clock edge, which computes every register from the values of the cycle before. The other rules are the inputs of a cycle (an engine request, a fill, an acknowledgment, a driver write), and each can fire at most once between two edges. The model holds one bank's pipeline (arbitrate, address, read, compare, return) and its miss queue, the port buffers, replay registers and response queues with their credits, the miss unit's holding, fill, decision, install and response registers, the replay-queue SRAM port, the slot states and faulted lists, and the shootdown sequencer. It has only the stalls and bypasses that the specification states. Where the specification leaves a choice, the model takes the one listed under `Pipeline decisions`_.
+The model in ``model/pipeline.m`` steps the unit one mclk cycle at a time. One rule is the clock edge, which computes every register from the values of the cycle before. The other rules are the inputs of a cycle (an engine request, a fill, an acknowledgment, a driver write), and each can fire at most once between two edges. The model holds one bank's pipeline (arbitrate, address, read, compare, return) and its miss queue, the port buffers, replay registers and response queues with their credits, the miss unit's holding, fill and install registers and its two-entry response queue, and the shootdown sequencer. It has only the stalls and bypasses that the specification states. Where the specification leaves a choice, the model takes the one listed under `Pipeline decisions`_.
+
+The replay queue is held as the specification describes it under Replay queue structure. Every slot has a state (free, walking, stale, faulted, queued or replaying), and every engine has a doubly linked list with head, tail, length and queued count, over the tables ``next_link`` and ``prev_link``. A read on the SRAM port is registered with its kind and slot. In the next cycle the decide stage reads the slot's state and links and registers one list operation (append, pop, removal or a state change alone) with the new head, tail and length of its engine and at most one write to each link table. The write stage applies it at the following edge. The decide stage takes links and list values from the pending write, so that a replay read next to another read sees the list as it will be.
+
+Allocations, rewalks, cancels and bank releases are registered at the queue, so they change the slot state one edge later than the event. A REPLAY write moves every faulted slot to queued at its own edge. Each engine's queued count then becomes its length as the write stage leaves it, less a slot that the write stage appends at that edge, which stays faulted. A removal decided in the REPLAY cycle is dropped together with its cancelled response.
+
+The miss unit's responses wait in a queue of two entries and leave in order. The head leaves from its second cycle in the queue, on the port's credit as the miss unit registered it, and not in the cycle after a response to the same port. A port stops presenting lookups one cycle after a response for it appears in either entry. ``response_open`` is high when the entry at the write position is empty or the head leaves in this cycle, and no fill or scan decision is pending. Fill and scan reads are granted only while it is high, and the drain loads its own cancelled or retry response only while it is high and no such read is granted.
+
+A link that is never read again is held as undefined (the next link of a tail, the previous link of a head and both links of a slot off its list). The same goes for every empty response entry and its age bit. Rumur stops on a read of an undefined value, so a decision that follows such a link fails.
 
 Pipeline contents
 ~~~~~~~~~~~~~~~~~
+
+The main build ``pipeline`` is cut to the smallest size at which a pop, an append and a removal meet on one list, which needs three requests of one engine in three slots. The timing build ``pipeline_timing`` has two engines, so that the share of the SRAM port and the sweep and scan bounds are checked. Neither finishes the liveness pass within the time limit, so liveness is checked in two smaller builds of its own. ``pipeline_progress`` is the main build with two slots, and ``pipeline_timing_progress`` is the timing build without the remap. Every build is made from the same file by changing its constants.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - size in the model
+     - ``pipeline``
+     - ``pipeline_timing``
    * - engines, each with its own port
-     - 2, one outstanding request each
+     - 1
+     - 2
+   * - outstanding requests per engine
+     - 3
+     - 1
    * - banks, sets, ways
+     - 1, 1, 1
      - 1, 2, 1 (the set is the vpn)
    * - spaces, VPNs
+     - 1, 1 (writable)
      - 1, 2 (VPN 0 writable, VPN 1 read-only)
    * - replay-queue slots
+     - 3 (2 in ``pipeline_progress``)
      - 1, and 2 slots of other requests that the scan must read
+   * - fill outcomes
+     - good, replayable fault
+     - good, replayable fault, fatal fault, foreign fill
+   * - translation versions
+     - 1
+     - 2, one remap of VPN 0 (1 in ``pipeline_timing_progress``)
+   * - sweep and scan bounds, fill share
+     - not checked
+     - checked
+   * - liveness
+     - in ``pipeline_progress`` only
+     - in ``pipeline_timing_progress`` only
    * - bank miss queue
      - 1
+     - 1
+   * - miss-unit response queue
+     - 2 entries
+     - 2 entries
    * - response queue per port
+     - 1 entry, behind credits
      - 1 entry, behind credits
    * - sweep frame
      - 4 cycles: sweep, lookup, lookup, fill (a lookup when no fill waits)
+     - as ``pipeline``
    * - step 2 wait
      - 4 cycles, the bank pipeline of the model
-   * - translation versions
-     - 2 (one remap of VPN 0)
+     - as ``pipeline``
 
-The walker answers any outstanding walk in any cycle with a good fill, a replayable fault or a fatal fault. In any cycle in which the fill register is free it may also present a foreign fill, which stands for the walks of the requests that are not modelled. A foreign fill takes the fill register, an SRAM read and the response register like any other fill and is then dropped. This is how the checker covers a fill arriving in every cycle.
+In the main build the three requests of the engine contend for the port's one credit with the miss unit's responses, so the credit handshake is exercised there. At one credit the engine's lookups can keep a cancelled response of the scan in the miss unit's queue for several cycles, which says nothing about the scan bound at full size, and so the bounds are checked only in the timing build. There every response goes to an engine whose only request it answers, so its port always has the credit free.
 
-The scan works in the same way. It reads two slots that stand for the walking slots of other spaces, one before the modelled slot and one after it. Each takes an SRAM read and the response register for its decision like any other scan read, and its decision changes nothing. So the checker sees three scan reads in a shootdown when the modelled slot needs one, enough for the fill's turn to come round once. When the modelled slot needs no read, the scan skips it in one cycle and is then ahead of three cycles a slot, which is the common case at full size.
+The walker answers any outstanding walk in any cycle with any allowed outcome. In the timing build it may also present a foreign fill in any cycle in which the fill register is free. A foreign fill stands for the walks of the requests that are not modelled. It takes the fill register, an SRAM read and a decision cycle like any other fill and is then dropped. The scan of the timing build reads two slots that stand for the walking slots of other spaces, one before the modelled slot and one after it. Their decisions change nothing.
 
-Engines take a response in the cycle it reaches the head of their queue. If an engine could hold ``rsp_ready`` low, no bound on the scan would hold, because the scan's cancelled response waits in the response register for that engine's credit.
+Engines take a response in the cycle it reaches the head of their queue.
 
 The model leaves out the following, mostly to stay inside the time limit:
 
-* A second slot, because a run with two slots did not finish in time (see `Pipeline results`_). So a faulted list of two entries and the order of replays across engines are not exercised, and back-to-back scan reads only through the slots of other requests.
+* Two engines with lists of more than one slot. The replay arbiter's round robin and the forwarding between lists of different engines are exercised only with single-slot lists in the timing build.
+* A fourth slot, so an append to a list of three and a removal from the middle of a list while a pop is pending are not both reached.
 * A second bank, so the check that a port never takes two bank responses in one cycle holds trivially here.
-* More than one outstanding request per engine, and engines that stall responses. Credits therefore never run short, and a grant and a miss-unit response never compete for the last credit of a port.
 * A second space, the replacement state (one way per set), ECC errors, the fault buffer, the two-entry walk request queue (the walker is always ready), the mclk reset and the hclk side. The message model covers the replacement state, ECC errors, the fault buffer and the reset at the message level.
+* Liveness with three slots and liveness with the remap. ``pipeline_progress`` leaves out the states in which all three slots are in use, and ``pipeline_timing_progress`` leaves out the remap, which only the data checks need.
+* An engine that holds ``rsp_ready`` low, with which no bound on the scan would hold. Because an engine takes every response at once, the credit that a miss-unit response takes is free again one cycle later. The rule that the miss unit does not send in the cycle after a response to the same port is therefore never needed in the model, and with the rule removed the main build still passes (4,444,155 states in 103 s). No negative build is kept for it, so the model does not check that rule.
 
 Pipeline properties
 ~~~~~~~~~~~~~~~~~~~
@@ -193,32 +230,58 @@ Pipeline properties
    * - property
      - how it is checked
    * - credits
-     - For every port, free credits, queue entries and granted lookups not yet answered or returned add up to the queue depth. A write into a full queue, a second credit taken or returned in one cycle, and an overwrite of the response register are errors.
+     - For every port, free credits, queue entries and granted lookups not yet answered or returned add up to the queue depth. A write into a full queue, a credit taken with none free, a second credit returned and a load into a full miss-unit response queue are errors.
    * - bank responses
      - A port receives at most one bank response in a cycle.
    * - ownership
-     - Every waiting engine request has exactly one live copy (port buffer, pipeline register, miss queue, holding register, held slot, returned response, response register or queue), and none once answered. A response must find a waiting request with its space and VPN.
+     - Every waiting request has exactly one live copy (port buffer, pipeline register, miss queue, holding register, slot, returned response, miss-unit response entry or port queue), and none once answered. A slot counts with the state that its pending write or event will give it. A response must find a waiting request with its tag, space and VPN.
+   * - lists
+     - Every list, followed from its head for its length, visits slots of its own engine with consistent ``prev_link`` values, queued slots first and faulted slots after them, and ends at its tail. The number of faulted and queued slots equals the sum of the lengths, so every such slot is on exactly one list. A replay read must find its slot queued and at the head.
    * - data
      - As in the message model. No engine receives a translation older than the last completed shootdown of its space, or older than the running one's between the invalidate and its acknowledgment. No TLB entry of the space is valid at step 7.
    * - order
-     - When the invalidate goes out, no response for the space produced before the block is in a port queue, the return register or the response register.
+     - When the invalidate goes out, no response for the space produced before the block is in a port queue, the return register or the miss unit's response queue.
    * - drain
      - At the end of step 2, no lookup granted before the block is left in the bank pipeline.
-   * - bounds
+   * - bounds (timing builds)
      - In step 3 the sweep is finished by cycle 4 and the scan, decision included, by cycle 8 (cycles of step 3 counted from 0).
-   * - fill share
-     - While a fill waits for the SRAM with the response register open, at most two scan reads are granted ahead of it.
-   * - progress
-     - From every state, a state with no waiting request and no running shootdown can be reached (rumur ``liveness``).
+   * - fill share (timing builds)
+     - While a fill waits for the SRAM with ``response_open`` high, at most two scan reads are granted ahead of it.
+   * - progress (liveness builds)
+     - No state is without a successor, and from every state a state with no waiting request and no running shootdown can be reached (rumur ``liveness``). The other builds check only that no state is without a successor.
 
-The bounds follow from the frame and the SRAM port. The sweep takes the first slot of each frame, so its two sets are swept in cycles 0 and 4, which is (sets - 1) x frame. Cycle 0 of the scan can be the decision cycle of a fill read, with the response register closed. After that, every scan read and its decision take two cycles, and a fill read and its decision take two more after every second scan read. For r reads the last decision comes in cycle 2r + 2 floor((r - 1) / 2), which is cycle 8 for the three reads of the model. At full size this gives 683 cycles for the sweep and cycle 766 for the last of 256 scan reads, within the 768 cycles that the specification states.
-
-A fill can also go first while the scan is ahead of three cycles a slot. We call 3s - t the scan's lead, for s slots passed in cycle t, and a fill may go first when the lead is at least 2. Take the last such fill, read in cycle t with s slots passed, and let r reads and k skipped slots remain. Its decision cycle plays the part of cycle 0 above, so the last decision comes by cycle t + 1 + 2r + 2 floor((r - 1) / 2) + k. With t at most 3s - 2, this is at most three cycles for each slot of the scan, less 2. That is cycle 766 at full size again, and cycle 7 in the model, one less than the share alone allows. The checker shows that both bounds are tight, since a sweep bound of 3 and a scan bound of 7 fail.
+The bounds follow from the frame and the SRAM port as stated in the specification. The sweep takes the first slot of each frame, so its two sets are swept in cycles 0 and 4. The scan bound assumes that every scan read and its decision take two cycles, and a fill read and its decision two more after every second scan read, which gives cycle 2r + 2 floor((r - 1) / 2) for r reads, cycle 8 for the three reads of the model. A fill may also go first while the scan's lead (three cycles for each slot passed, less the cycles since sweep start) is at least 2, which leaves the scan no later than that bound. The two-cycle pace needs the second response entry. A decision that loads a response into an empty queue leaves the other entry free, so the next read can be granted in the cycle after the decision, while the response waits out its first cycle.
 
 Pipeline results
 ~~~~~~~~~~~~~~~~
 
-``make model`` runs ``pipeline`` after the two builds of the message model, with the same compiler options, two threads and 300 s time-out, and fails if it reports an error. ``make -C model reservation-rule`` builds ``pipeline_no_reserve``, in which fills keep their place ahead of the scan on the SRAM port, and passes only when the checker reports that the scan ran past its bound. The whole of ``make model`` with that target takes about four minutes.
+``make model`` runs the four pipeline builds after the two builds of the message model, with the same compiler options, two threads and 300 s time-out, and fails if any of them reports an error or does not finish. Four further targets build faulty versions and pass only when the checker finds the expected counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - build
+     - change
+     - expected error
+   * - ``reservation-rule``
+     - ``pipeline_no_reserve``
+     - fills keep their place ahead of the scan on the SRAM port (timing build)
+     - scan runs past its bound
+   * - ``forwarding-rule``
+     - ``pipeline_no_forward``
+     - the decide stage reads links and list values without the pending write
+     - a list that does not match its links, or a faulted slot on no list
+   * - ``credit-rule``
+     - ``pipeline_plain_credit``
+     - a port reports a credit whenever its next count is above zero
+     - credit taken twice
+   * - ``second-cycle-rule``
+     - ``pipeline_first_cycle``
+     - the miss unit sends a response in its first cycle in the queue
+     - credit taken twice
+
+The figures below are from one run of each target, one at a time. The times include the liveness pass where there is one. The whole of ``make -C model all``, compiling included, took 491 s.
 
 .. list-table::
    :header-rows: 1
@@ -229,50 +292,109 @@ Pipeline results
      - time
      - result
    * - ``pipeline``
-     - 5,257,940
-     - 12,122,016
-     - 124 s
+     - 4,607,793
+     - 10,624,562
+     - 88 s
+     - no error
+   * - ``pipeline_progress``
+     - 267,474
+     - 580,498
+     - 11 s (4 s before the liveness pass)
      - no error, liveness holds
+   * - ``pipeline_timing``
+     - 9,670,831
+     - 23,431,010
+     - 145 s
+     - no error, bounds and fill share hold
+   * - ``pipeline_timing_progress``
+     - 2,335,441
+     - 5,103,412
+     - 85 s (34 s before the liveness pass)
+     - no error, bounds hold, liveness holds
    * - ``pipeline_no_reserve``
-     - 168,810
-     - 334,068
-     - 1 s
+     - 327,236
+     - 685,296
+     - 5 s
      - scan runs past its bound (expected)
-   * - scan ahead of fills
-     - 217,337
-     - 445,664
-     - 1 s
-     - fill passed over by more scan reads than its share (expected)
-   * - share only, no lead
-     - 4,892,322
-     - 11,120,124
-     - 123 s
-     - no error, fewer states than ``pipeline``
-   * - fill first at a lead of 0
-     - 291,829
-     - 606,616
-     - 3 s
-     - scan runs past its bound (expected)
-   * - scan bound 7
-     - 205,033
-     - 412,141
-     - 2 s
-     - scan runs past its bound (expected)
-   * - sweep bound 3
-     - 14,044
-     - 24,635
+   * - ``pipeline_no_forward``
+     - 8,124
+     - 14,346
      - under 1 s
-     - sweep runs past its bound (expected)
-   * - ``pipeline`` with 2 slots
-     - over 21,800,000
-     - over 23,900,000
-     - stopped at 100 s
-     - not finished, 2,500,000 states still queued, so cut to 1 slot
+     - faulted or queued slot on no list (expected)
+   * - ``pipeline_plain_credit``
+     - 296
+     - 529
+     - under 1 s
+     - credit taken twice (expected)
+   * - ``pipeline_first_cycle``
+     - 187
+     - 352
+     - under 1 s
+     - credit taken twice (expected)
+   * - ``pipeline`` with liveness
+     - 4,607,793
+     - over 5,270,000
+     - stopped at 300 s in the liveness pass
+     - no safety error, so liveness was moved to ``pipeline_progress``
+   * - ``pipeline_timing`` with liveness
+     - 9,670,831
+     - over 11,970,000
+     - stopped at 300 s in the liveness pass
+     - no safety error, so liveness was moved to ``pipeline_timing_progress``
+
+The last two rows are from runs of the model as it stands, with liveness on. Rumur searches with two threads, so the counts of a failing run and the trace it prints vary a little from run to run.
 
 Pipeline findings
 ~~~~~~~~~~~~~~~~~
 
-The planned replay-queue SRAM port lets fills starve the shootdown scan. The short trace is as follows:
+The restructured replay queue with the two-entry response queue passes every check, lists, bounds and fill share included. With one response register the timing build had broken the scan bound, and the second entry was added to the miss unit for that reason. The runs before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - one response register
+     - two-entry response queue
+   * - ``pipeline``
+     - 3,591,971 states, no error, liveness holds (181 s)
+     - 4,607,793 states, no error (liveness in ``pipeline_progress``)
+   * - ``pipeline_timing``
+     - 701,230 states, scan runs past its bound
+     - 9,670,831 states, no error
+   * - ``pipeline_no_reserve``
+     - 324,927 states, scan runs past its bound, not conclusive
+     - 327,236 states, scan runs past its bound
+
+With one register, a decision that loaded a response kept the register for one more cycle, because the response could leave only from its second cycle, and no fill or scan read was granted in that cycle. A scan read that found a slot of the space took three cycles instead of two. In the trace, the scan read the modelled slot in cycle 3 and its decision in cycle 4 loaded a cancelled response. In cycle 5 the response could not leave and the register stayed closed. In cycle 6 it left and the waiting fill took its turn, with its decision in cycle 7. The scan read the last slot in cycle 8 and decided it in cycle 9, past the bound. At full size each of the 256 scan reads would have taken three cycles, 768 in all before the fills' share. With the second entry the same sequence reads the fill in cycle 5, while the response waits in the other entry, and the scan reads the last slot in cycle 7 and decides it in cycle 8, within the bound. ``pipeline_no_reserve`` now fails only because fills take the SRAM port ahead of the scan (in its trace, foreign fills are read in every other cycle from sweep start, and the first scan read comes only in cycle 6), so that check is conclusive again.
+
+Without the forwarding from the write stage to the decide stage the main build fails within a few thousand states:
+
+1. A fill of slot 0 with a replayable fault appends slot 0 to the empty list, and a REPLAY write makes it queued.
+2. A fill of slot 1 with a replayable fault is read in cycle t, and the replay read of slot 0 in cycle t + 1.
+3. In cycle t + 1 the append of slot 1 is decided (tail 1, length 2, ``next_link[0]`` = 1).
+4. In cycle t + 2 the append is in the write stage and the pop of slot 0 is decided. Without forwarding it sees length 1 and leaves the list empty.
+5. At the next edge the pop overwrites the append's head, tail and length. Slot 1 is faulted and on no list, so it would never be replayed or removed.
+
+The port's credit must be reported with a margin. With a plain count above zero the checker finds a lookup and a response on one credit:
+
+1. In cycle t - 1 a cancelled response for the engine is loaded into the miss unit's queue. The port has one free credit and a request in its buffer.
+2. In cycle t the response is in its first cycle. The port has not yet seen ``miss_rsp_waiting``, presents its request and is granted, so its one credit is taken. The credit it reports in this cycle still counts that credit.
+3. In cycle t + 1 the response is in its second cycle and the miss unit sees that report, so it sends into a port with no free credit.
+
+With the rule of the specification (at least two credits free, or exactly one and no lookup presented in the next cycle) the port reports no credit in cycle t, and the response leaves once the lookup has returned its credit.
+
+The second-cycle rule is needed for the same reason. If the head may leave in its first cycle, the checker finds the following within a few hundred states:
+
+1. In cycle t - 1 the drain loads a cancelled response for a miss of the blocked space. The port has one free credit, nothing to present, and reports the credit.
+2. Between the edges the engine sends a new request.
+3. In cycle t the response is in its first cycle and leaves on the credit reported in cycle t - 1. The port has not yet seen ``miss_rsp_waiting`` for it, so it presents the new request and is granted on the same credit.
+
+From its second cycle the port has seen ``miss_rsp_waiting`` for a cycle and presents nothing, so the credit it reported one cycle earlier is still free when the response leaves.
+
+Earlier finding
+~~~~~~~~~~~~~~~
+
+The planned replay-queue SRAM port lets fills starve the shootdown scan. The model then had one response register in the miss unit. The short trace is as follows:
 
 1. Engine 0 misses on VPN 0. The miss takes slot 0 and walk 0 goes out.
 2. The driver writes a shootdown of the space. Step 2 ends and the scan reaches slot 0, which is walking, so it needs a read.
@@ -308,20 +430,24 @@ The share held fills to one read opportunity in three while the scan had slots t
      - 4.000
      - 4.000
 
-The shootdown takes longer because the scan now leaves more of its read opportunities to fills, and it stays within the specification's limits. Two further versions were run once (see `Pipeline results`_). Without the lead the checker finds fewer states, so the lead rule is reached, and a fill that goes first at a lead of 0 instead of 2 runs the scan past its bound.
-
-No other property failed at these sizes.
+The shootdown takes longer because the scan now leaves more of its read opportunities to fills, and it stays within the specification's limits. Two further versions were run once on that model. Without the lead the checker finds fewer states, so the lead rule is reached, and a fill that goes first at a lead of 0 instead of 2 runs the scan past its bound.
 
 Pipeline decisions
 ~~~~~~~~~~~~~~~~~~
 
 These points are not fixed in the specification and the pipeline model relies on them.
 
-* The miss unit has one response register. A fill read and a scan read each claim it for their decision cycle, and the drain answers cancelled or retry only in a cycle with no claim and no pending decision.
+* ``response_open`` is low in the decision cycle of every fill or scan read, whether or not the decision loads a response, so that it depends on registers of the miss unit only.
+* Only the head of the miss unit's response queue can leave, so a second entry for another port waits behind a head whose port has no credit.
+* An entry's cycles in the queue are counted from its load, so an entry that waited behind the head can leave in the cycle in which it becomes the head.
 * The fill register is freed when its SRAM read is granted, so a new fill can be taken in the same cycle.
-* A fill with a fault code is read even while the install register is full, since it never installs. Foreign fills wait in the model like good ones. At one slot the case is not reached.
+* A fill with a fault code is read even while the install register is full, since it never installs. Foreign fills wait in the model like good ones.
 * The address stage samples the set's valid bit and the read stage samples the word, and compare uses both. A fill or a valid-bit clear in between is therefore seen in the word only, which gives no wrong hit.
 * Compare sends a miss to the retry path when the miss queue was full at the start of the cycle, even if the miss unit drains it in that cycle.
-* A port's grant and the miss unit's response both look at the port's credits from the start of the cycle. The model flags a credit taken twice, but at these sizes the case is not reached.
-* Step 2 also waits until the miss unit's holding, decision, install and response registers hold nothing from before the block. A good fill accepted before the block must be installed before the sweep passes its set, and its ok response must be in a port queue before step 4 marks the queues.
+* A port's grant looks at its credits from the start of the cycle, and the miss unit's response at the credit it registered from the port one cycle earlier. The port reports a credit only when at least two are free, or one and it presents no lookup in the next cycle.
+* The write stage decrements the queued count of a pop at its own edge instead of writing a count decided a cycle earlier, because a REPLAY write in between sets the count again. At a REPLAY edge the count becomes the list length after that edge's pop or removal, less an append of the same edge, whose slot stays faulted.
+* At the same edge, the write stage's state write wins over the REPLAY write for its own slot.
+* The scan leaves a queued slot alone, like a replaying one. Its replay is cancelled at the bank.
+* A pop loads the port's replay register at the decide stage, so the port can be granted the replay one cycle before the slot's state becomes replaying.
+* Step 2 also waits until the miss unit's holding, decision and install registers and both entries of its response queue hold nothing from before the block. A good fill accepted before the block must be installed before the sweep passes its set, and its ok response must be in a port queue before step 4 marks the queues.
 * While a scan has a slot to read, a waiting replay's reserved cycle holds only allocations, and the replay read takes the first cycle that neither the scan nor a fill takes.

@@ -6,8 +6,9 @@ CC ?= cc
 override THREADS := 2
 TIME_LIMIT ?= 300
 
-.PHONY: all messages walker-rule pipeline reservation-rule clean
-all: messages walker-rule pipeline
+.PHONY: all messages walker-rule pipeline pipeline-progress pipeline-timing pipeline-timing-progress \
+	reservation-rule forwarding-rule credit-rule second-cycle-rule clean
+all: messages walker-rule pipeline pipeline-progress pipeline-timing pipeline-timing-progress
 
 $(BUILD):
 	mkdir -p $@
@@ -26,12 +27,48 @@ $(BUILD)/messages_keep_walks.c: $(BUILD)/messages_keep_walks.m
 $(BUILD)/pipeline.c: pipeline.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
-# Same model with no cycle reserved for a waiting scan or replay read
-$(BUILD)/pipeline_no_reserve.m: pipeline.m | $(BUILD)
+# Timing build: two engines with one request each, one slot between two
+# slots of other requests, foreign fills and the scan and sweep bounds
+$(BUILD)/pipeline_timing.m: pipeline.m | $(BUILD)
+	sed -e 's/^  ENGINES: 1;/  ENGINES: 2;/' -e 's/^  TAGS: 3;/  TAGS: 1;/' \
+	    -e 's/^  SLOTS: 3;/  SLOTS: 1;/' -e 's/^  VPNS: 1;/  VPNS: 2;/' \
+	    -e 's/^  MAX_VERSION: 0;/  MAX_VERSION: 1;/' \
+	    -e 's/^  OTHER_SLOTS: 0;/  OTHER_SLOTS: 2;/' -e 's/^  OTHER_BEFORE: 0;/  OTHER_BEFORE: 1;/' \
+	    -e 's/^  FOREIGN_FILLS: 0;/  FOREIGN_FILLS: 1;/' -e 's/^  FATAL_FILLS: 0;/  FATAL_FILLS: 1;/' \
+	    -e 's/^  CHECK_BOUNDS: 0;/  CHECK_BOUNDS: 1;/' $< > $@
+	test $$(grep -c -E '^  (ENGINES: 2|TAGS: 1|SLOTS: 1|VPNS: 2|MAX_VERSION: 1|OTHER_SLOTS: 2|OTHER_BEFORE: 1|FOREIGN_FILLS: 1|FATAL_FILLS: 1|CHECK_BOUNDS: 1);' $@) -eq 10
+
+# Liveness builds: the main build with two slots and the timing build
+# with no remap, small enough for the liveness pass to end in time
+$(BUILD)/pipeline_progress.m: pipeline.m | $(BUILD)
+	sed -e 's/^  SLOTS: 3;/  SLOTS: 2;/' -e 's/^  CHECK_PROGRESS: 0;/  CHECK_PROGRESS: 1;/' $< > $@
+	test $$(grep -c -E '^  (SLOTS: 2|CHECK_PROGRESS: 1);' $@) -eq 2
+
+$(BUILD)/pipeline_timing_progress.m: $(BUILD)/pipeline_timing.m
+	sed -e 's/^  MAX_VERSION: 1;/  MAX_VERSION: 0;/' -e 's/^  CHECK_PROGRESS: 0;/  CHECK_PROGRESS: 1;/' $< > $@
+	test $$(grep -c -E '^  (MAX_VERSION: 0|CHECK_PROGRESS: 1);' $@) -eq 2
+
+# Timing build with no cycle reserved for a waiting scan or replay read
+$(BUILD)/pipeline_no_reserve.m: $(BUILD)/pipeline_timing.m
 	sed 's/^  SCAN_RESERVE: 1;/  SCAN_RESERVE: 0;/' $< > $@
 	grep -q '^  SCAN_RESERVE: 0;' $@
 
-$(BUILD)/pipeline_no_reserve.c: $(BUILD)/pipeline_no_reserve.m
+# Decide stage without the write stage's pending writes
+$(BUILD)/pipeline_no_forward.m: pipeline.m | $(BUILD)
+	sed 's/^  FORWARD: 1;/  FORWARD: 0;/' $< > $@
+	grep -q '^  FORWARD: 0;' $@
+
+# Port reports a credit whenever its next count is above zero
+$(BUILD)/pipeline_plain_credit.m: pipeline.m | $(BUILD)
+	sed 's/^  CREDIT_GUARD: 1;/  CREDIT_GUARD: 0;/' $< > $@
+	grep -q '^  CREDIT_GUARD: 0;' $@
+
+# Miss unit sends a response in its first cycle in the queue
+$(BUILD)/pipeline_first_cycle.m: pipeline.m | $(BUILD)
+	sed 's/^  SECOND_CYCLE: 1;/  SECOND_CYCLE: 0;/' $< > $@
+	grep -q '^  SECOND_CYCLE: 0;' $@
+
+$(BUILD)/pipeline_%.c: $(BUILD)/pipeline_%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
@@ -54,11 +91,45 @@ pipeline: $(BUILD)/pipeline
 	grep -q 'No error found' $(BUILD)/pipeline.log
 	tail -n 3 $(BUILD)/pipeline.log
 
+pipeline-progress: $(BUILD)/pipeline_progress
+	timeout $(TIME_LIMIT) $< > $(BUILD)/pipeline_progress.log 2>&1
+	grep -q 'No error found' $(BUILD)/pipeline_progress.log
+	tail -n 3 $(BUILD)/pipeline_progress.log
+
+pipeline-timing: $(BUILD)/pipeline_timing
+	timeout $(TIME_LIMIT) $< > $(BUILD)/pipeline_timing.log 2>&1
+	grep -q 'No error found' $(BUILD)/pipeline_timing.log
+	tail -n 3 $(BUILD)/pipeline_timing.log
+
+pipeline-timing-progress: $(BUILD)/pipeline_timing_progress
+	timeout $(TIME_LIMIT) $< > $(BUILD)/pipeline_timing_progress.log 2>&1
+	grep -q 'No error found' $(BUILD)/pipeline_timing_progress.log
+	tail -n 3 $(BUILD)/pipeline_timing_progress.log
+
 # Passes only when the checker finds the scan starved by fills.
 reservation-rule: $(BUILD)/pipeline_no_reserve
 	! timeout $(TIME_LIMIT) $< > $(BUILD)/pipeline_no_reserve.log 2>&1
 	grep -q 'scan runs past its bound' $(BUILD)/pipeline_no_reserve.log
 	grep -A2 'error trace for the error' $(BUILD)/pipeline_no_reserve.log
+
+# Passes only when the checker finds a list broken by a stale link or count.
+forwarding-rule: $(BUILD)/pipeline_no_forward
+	! timeout $(TIME_LIMIT) $< > $(BUILD)/pipeline_no_forward.log 2>&1
+	grep -q -E 'invariant "every (list matches|faulted or queued slot)' $(BUILD)/pipeline_no_forward.log
+	grep -A2 'error trace for the error' $(BUILD)/pipeline_no_forward.log
+
+# Passes only when the checker finds a lookup and a response on one credit.
+credit-rule: $(BUILD)/pipeline_plain_credit
+	! timeout $(TIME_LIMIT) $< > $(BUILD)/pipeline_plain_credit.log 2>&1
+	grep -q 'credit taken twice' $(BUILD)/pipeline_plain_credit.log
+	grep -A2 'error trace for the error' $(BUILD)/pipeline_plain_credit.log
+
+# Passes only when the checker finds a response sent on a credit that a
+# lookup took.
+second-cycle-rule: $(BUILD)/pipeline_first_cycle
+	! timeout $(TIME_LIMIT) $< > $(BUILD)/pipeline_first_cycle.log 2>&1
+	grep -q 'credit taken twice' $(BUILD)/pipeline_first_cycle.log
+	grep -A2 'error trace for the error' $(BUILD)/pipeline_first_cycle.log
 
 clean:
 	rm -rf $(BUILD)

@@ -1,38 +1,52 @@
 -- tonlesap_mmu bank pipeline, miss unit and shootdown, cycle by cycle
 
 const
-  ENGINES: 2;
+  ENGINES: 1;
+  TAGS: 3;
   SPACES: 1;
-  VPNS: 2;
-  SLOTS: 1;
+  VPNS: 1;
+  SLOTS: 3;
   MISS_DEPTH: 1;
   RSP_DEPTH: 1;
-  MAX_VERSION: 1;
+  MISS_RESPONSES: 2;
+  MAX_VERSION: 0;
   FRAME: 4;
   DRAIN_WAIT: 4;
   SWEEP_BOUND: 4;
-  OTHER_SLOTS: 2;
-  OTHER_BEFORE: 1;
+  OTHER_SLOTS: 0;
+  OTHER_BEFORE: 0;
   SCAN_LENGTH: OTHER_SLOTS + SLOTS;
-  SCAN_BOUND: 8;
+  SCAN_BOUND: 3 * SCAN_LENGTH - 1;
   SCAN_RESERVE: 1;
   SCAN_SHARE: 2;
+  FOREIGN_FILLS: 0;
+  FORWARD: 1;
+  CREDIT_GUARD: 1;
+  SECOND_CYCLE: 1;
+  SAME_PORT_GAP: 1;
+  CHECK_BOUNDS: 0;
+  FATAL_FILLS: 0;
+  CHECK_PROGRESS: 0;
 
 type
   Engine: scalarset(ENGINES);
+  Tag: scalarset(TAGS);
   Space: scalarset(SPACES);
   Vpn: 0..VPNS-1;
   Slot: 0..SLOTS-1;
+  Length: 0..SLOTS;
   Version: 0..MAX_VERSION;
   Access: enum { READ, WRITE };
   Status: enum { OK, FAULT, CANCELLED, RETRY };
-  SlotState: enum { FREE, WALKING, STALE, FAULTED, REPLAYING };
+  SlotState: enum { FREE, WALKING, STALE, FAULTED, QUEUED, REPLAYING };
   Outcome: enum { GOOD, REPLAYABLE, FATAL };
   Read: enum { NONE, FILL, SCAN, SCAN_OTHER, REPLAY };
+  Operation: enum { STATE_ONLY, APPEND, POP, REMOVE };
   Step: enum { IDLE, DRAIN, SWEEP, RESPONSES, COLLECT };
 
   Request: record
     engine: Engine;
+    tag: Tag;
     space: Space;
     vpn: Vpn;
     access: Access;
@@ -60,6 +74,7 @@ type
   Response: record
     valid: boolean;
     engine: Engine;
+    tag: Tag;
     status: Status;
     space: Space;
     vpn: Vpn;
@@ -79,8 +94,8 @@ type
   end;
 
   EngineState: record
-    busy: boolean;
-    request: Request;
+    busy: array[Tag] of boolean;
+    request: array[Tag] of Request;
     invalidate: boolean;
     invalidate_space: Space;
   end;
@@ -90,9 +105,12 @@ type
     word: Request;
   end;
 
-  FaultList: record
-    count: 0..SLOTS;
-    list: array[0..SLOTS-1] of Slot;
+  -- head and tail are undefined while the list is empty
+  List: record
+    head: Slot;
+    tail: Slot;
+    length: Length;
+    queued: Length;
   end;
 
   Walk: record
@@ -110,12 +128,37 @@ type
     version: Version;
   end;
 
-  Decision: record
+  -- read stage register, decided in the next cycle
+  Reading: record
     read: Read;
     fill: Fill;
     slot: Slot;
     engine: Engine;
     early: boolean;
+  end;
+
+  -- write stage register. A link value left undefined stands for a
+  -- value that is never read.
+  Writing: record
+    valid: boolean;
+    slot: Slot;
+    state: SlotState;
+    operation: Operation;
+    engine: Engine;
+    list: List;
+    next_valid: boolean;
+    next_index: Slot;
+    next_value: Slot;
+    prev_valid: boolean;
+    prev_index: Slot;
+    prev_value: Slot;
+  end;
+
+  -- slot event registered at the queue
+  Event: record
+    valid: boolean;
+    slot: Slot;
+    state: SlotState;
   end;
 
   Install: record
@@ -154,14 +197,28 @@ var
   miss_count: 0..MISS_DEPTH;
   miss: array[0..MISS_DEPTH-1] of Lookup;
 
-  -- miss unit and replay queue
+  -- miss unit
   held: Lookup;
   fill_held: Fill;
-  decision: Decision;
   install: Install;
-  response: Response;
+  responses: array[0..MISS_RESPONSES-1] of Response;
+  response_aged: array[0..MISS_RESPONSES-1] of boolean;
+  sent_valid: boolean;
+  sent_port: Engine;
+  credit_seen: array[Engine] of boolean;
+  waiting_seen: array[Engine] of boolean;
+
+  -- replay queue
   slot: array[Slot] of SlotEntry;
-  faulted: array[Engine] of FaultList;
+  lists: array[Engine] of List;
+  next_link: array[Slot] of Slot;
+  prev_link: array[Slot] of Slot;
+  reading: Reading;
+  writing: Writing;
+  allocated: Event;
+  released: Event;
+  miss_event: Event;
+  replay_write: boolean;
   wait_count: 0..2;
   share: 0..SCAN_SHARE;
   fill_passed: 0..SCAN_SHARE + 1;
@@ -204,10 +261,22 @@ begin
   f.valid := false;
 end;
 
-procedure ClearDecision();
+procedure ClearReading();
 begin
-  undefine decision;
-  decision.read := NONE;
+  undefine reading;
+  reading.read := NONE;
+end;
+
+procedure ClearWriting(var w: Writing);
+begin
+  undefine w;
+  w.valid := false;
+end;
+
+procedure ClearEvent(var v: Event);
+begin
+  undefine v;
+  v.valid := false;
 end;
 
 procedure ClearInstall();
@@ -232,6 +301,7 @@ procedure SetResponse(var r: Response; request: Request; status: Status; version
 begin
   r.valid := true;
   r.engine := request.engine;
+  r.tag := request.tag;
   r.status := status;
   r.space := request.space;
   r.vpn := request.vpn;
@@ -244,10 +314,36 @@ begin
   endif;
 end;
 
+-- Entry 0 is the head and entries are filled in order
 procedure LoadResponse(request: Request; status: Status; version: Version);
 begin
-  assert !response.valid "miss-unit response register overwritten";
-  SetResponse(response, request, status, version);
+  for i := 0 to MISS_RESPONSES - 1 do
+    if !responses[i].valid then
+      SetResponse(responses[i], request, status, version);
+      response_aged[i] := false;
+      return;
+    endif;
+  endfor;
+  error "miss-unit response queue overflow";
+end;
+
+procedure PopResponse();
+begin
+  for i := 0 to MISS_RESPONSES - 2 do
+    responses[i] := responses[i + 1];
+    if responses[i].valid then
+      response_aged[i] := response_aged[i + 1];
+    else
+      undefine response_aged[i];
+    endif;
+  endfor;
+  ClearResponse(responses[MISS_RESPONSES - 1]);
+  undefine response_aged[MISS_RESPONSES - 1];
+end;
+
+function ResponseEarly(): boolean;
+begin
+  return exists i: 0..MISS_RESPONSES-1 do responses[i].valid & responses[i].early endexists;
 end;
 
 procedure PushQueue(r: Response);
@@ -260,76 +356,98 @@ begin
   port[p].count := port[p].count + 1;
 end;
 
-procedure SendWalk(k: Slot);
+procedure SendWalk(k: Slot; request: Request);
 begin
   assert !walker[k].valid "walk ID already outstanding";
   walker[k].valid := true;
-  walker[k].version := map[slot[k].word.vpn];
+  walker[k].version := map[request.vpn];
 end;
 
-procedure AppendFaulted(e: Engine; k: Slot);
+-- The free-slot search skips a slot allocated in the cycle before
+function SlotFree(k: Slot): boolean;
 begin
-  faulted[e].list[faulted[e].count] := k;
-  faulted[e].count := faulted[e].count + 1;
-end;
-
-procedure PopFaulted(e: Engine);
-begin
-  for i := 0 to SLOTS - 1 do
-    if i + 1 < faulted[e].count then
-      faulted[e].list[i] := faulted[e].list[i + 1];
-    else
-      undefine faulted[e].list[i];
+  if slot[k].state != FREE then
+    return false;
+  endif;
+  if allocated.valid then
+    if allocated.slot = k then
+      return false;
     endif;
-  endfor;
-  faulted[e].count := faulted[e].count - 1;
-end;
-
-procedure RemoveFaulted(e: Engine; k: Slot);
-var
-  n: 0..SLOTS;
-  kept: array[0..SLOTS-1] of Slot;
-begin
-  n := 0;
-  undefine kept;
-  for i := 0 to SLOTS - 1 do
-    if i < faulted[e].count then
-      if faulted[e].list[i] != k then
-        kept[n] := faulted[e].list[i];
-        n := n + 1;
-      endif;
-    endif;
-  endfor;
-  faulted[e].list := kept;
-  faulted[e].count := n;
+  endif;
+  return true;
 end;
 
 function FreeSlotExists(): boolean;
 begin
-  return exists k: Slot do slot[k].state = FREE endexists;
+  return exists k: Slot do SlotFree(k) endexists;
 end;
 
 function LowestFree(): Slot;
 begin
   for k: Slot do
-    if slot[k].state = FREE then
+    if SlotFree(k) then
       return k;
     endif;
   endfor;
   error "no free slot";
 end;
 
+-- List values as the decide stage sees them
+function ViewList(e: Engine): List;
+var
+  l: List;
+begin
+  l := lists[e];
+  if FORWARD = 1 & writing.valid then
+    if writing.operation != STATE_ONLY & writing.engine = e then
+      l := writing.list;
+      l.queued := lists[e].queued;
+    endif;
+  endif;
+  return l;
+end;
+
+function ViewNext(k: Slot): Slot;
+begin
+  if FORWARD = 1 & writing.valid then
+    if writing.next_valid & writing.next_index = k then
+      return writing.next_value;
+    endif;
+  endif;
+  return next_link[k];
+end;
+
+function ViewPrev(k: Slot): Slot;
+begin
+  if FORWARD = 1 & writing.valid then
+    if writing.prev_valid & writing.prev_index = k then
+      return writing.prev_value;
+    endif;
+  endif;
+  return prev_link[k];
+end;
+
+function Popping(e: Engine): boolean;
+begin
+  if writing.valid then
+    if writing.operation = POP & writing.engine = e then
+      return true;
+    endif;
+  endif;
+  return false;
+end;
+
 function IssueEligible(e: Engine): boolean;
 begin
-  if faulted[e].count = 0 | port[e].replay_valid then
+  if lists[e].queued = 0 | port[e].replay_valid | Popping(e) then
     return false;
   endif;
-  if decision.read = REPLAY then
-    if decision.engine = e then
+  if reading.read = REPLAY then
+    if reading.engine = e then
       return false;
     endif;
   endif;
-  return slot[faulted[e].list[0]].state = REPLAYING;
+  return true;
 end;
 
 -- The modelled slots sit between the slots of other requests
@@ -358,6 +476,21 @@ begin
   return l.early;
 end;
 
+-- Port presents a lookup in this cycle
+function Presents(e: Engine): boolean;
+begin
+  return (port[e].replay_valid | port[e].buffer_valid) & port[e].credits > 0 & !waiting_seen[e];
+end;
+
+-- miss_rsp_credit as the port registered it in the cycle before
+function PortCredit(e: Engine): boolean;
+begin
+  if CREDIT_GUARD = 0 then
+    return port[e].credits > 0;
+  endif;
+  return port[e].credits >= 2 | (port[e].credits = 1 & !Presents(e));
+end;
+
 -- Credits held by lookups granted and not yet answered or returned
 function Granted(e: Engine): 0..8;
 var
@@ -382,44 +515,152 @@ begin
   return n;
 end;
 
--- Live copies of an engine's request. A replayed lookup is counted
--- through its slot, which stays replaying until it is answered.
-function Copies(e: Engine): 0..16;
+-- Slot state once the registered writes and events have landed
+function Settled(k: Slot): SlotState;
+begin
+  if writing.valid then
+    if writing.slot = k then
+      return writing.state;
+    endif;
+  endif;
+  if allocated.valid then
+    if allocated.slot = k then
+      return allocated.state;
+    endif;
+  endif;
+  if released.valid then
+    if released.slot = k then
+      return released.state;
+    endif;
+  endif;
+  if miss_event.valid then
+    if miss_event.slot = k then
+      return miss_event.state;
+    endif;
+  endif;
+  return slot[k].state;
+end;
+
+function Holds(l: Lookup; e: Engine; t: Tag): boolean;
+begin
+  if !l.valid then
+    return false;
+  endif;
+  return !l.replay & l.request.engine = e & l.request.tag = t;
+end;
+
+function HoldsResponse(r: Response; e: Engine; t: Tag): boolean;
+begin
+  if !r.valid then
+    return false;
+  endif;
+  return r.engine = e & r.tag = t;
+end;
+
+-- Live copies of a request. A replayed lookup is counted through its
+-- slot, which stays queued or replaying until it is answered.
+function Copies(e: Engine; t: Tag): 0..16;
 var
   n: 0..16;
+  state: SlotState;
 begin
   n := 0;
-  if port[e].buffer_valid then n := n + 1; endif;
-  if arbitrated.valid then
-    if !arbitrated.replay & arbitrated.request.engine = e then n := n + 1; endif;
+  if port[e].buffer_valid then
+    if port[e].buffer.tag = t then n := n + 1; endif;
   endif;
-  if addressed.valid then
-    if !addressed.replay & addressed.request.engine = e then n := n + 1; endif;
-  endif;
-  if read_out.valid then
-    if !read_out.replay & read_out.request.engine = e then n := n + 1; endif;
-  endif;
+  if Holds(arbitrated, e, t) then n := n + 1; endif;
+  if Holds(addressed, e, t) then n := n + 1; endif;
+  if Holds(read_out, e, t) then n := n + 1; endif;
   for i := 0 to MISS_DEPTH - 1 do
     if i < miss_count then
-      if !miss[i].replay & miss[i].request.engine = e then n := n + 1; endif;
+      if Holds(miss[i], e, t) then n := n + 1; endif;
     endif;
   endfor;
-  if held.valid then
-    if !held.replay & held.request.engine = e then n := n + 1; endif;
-  endif;
+  if Holds(held, e, t) then n := n + 1; endif;
   for k: Slot do
-    if slot[k].state != FREE & slot[k].state != STALE then
-      if slot[k].word.engine = e then n := n + 1; endif;
+    state := Settled(k);
+    if state != FREE & state != STALE then
+      if slot[k].word.engine = e & slot[k].word.tag = t then n := n + 1; endif;
     endif;
   endfor;
-  if returned.valid then
-    if returned.engine = e then n := n + 1; endif;
-  endif;
-  if response.valid then
-    if response.engine = e then n := n + 1; endif;
-  endif;
-  n := n + port[e].count;
+  if HoldsResponse(returned, e, t) then n := n + 1; endif;
+  for i := 0 to MISS_RESPONSES - 1 do
+    if HoldsResponse(responses[i], e, t) then n := n + 1; endif;
+  endfor;
+  for i := 0 to RSP_DEPTH - 1 do
+    if i < port[e].count then
+      if HoldsResponse(port[e].queue[i], e, t) then n := n + 1; endif;
+    endif;
+  endfor;
   return n;
+end;
+
+-- Walks the list of an engine and checks it against the slot states
+function ListHolds(e: Engine): boolean;
+var
+  k: Slot;
+  before: Slot;
+begin
+  if lists[e].queued > lists[e].length then
+    return false;
+  endif;
+  if lists[e].length = 0 then
+    return isundefined(lists[e].head) & isundefined(lists[e].tail);
+  endif;
+  if isundefined(lists[e].head) | isundefined(lists[e].tail) then
+    return false;
+  endif;
+  k := lists[e].head;
+  if !isundefined(prev_link[k]) then
+    return false;
+  endif;
+  for i := 1 to SLOTS do
+    if i <= lists[e].length then
+      if i > 1 then
+        if isundefined(next_link[before]) then
+          return false;
+        endif;
+        k := next_link[before];
+        if isundefined(prev_link[k]) then
+          return false;
+        endif;
+        if prev_link[k] != before then
+          return false;
+        endif;
+      endif;
+      if slot[k].word.engine != e then
+        return false;
+      endif;
+      if i <= lists[e].queued then
+        if slot[k].state != QUEUED then
+          return false;
+        endif;
+      elsif slot[k].state != FAULTED then
+        return false;
+      endif;
+      before := k;
+    endif;
+  endfor;
+  return before = lists[e].tail & isundefined(next_link[before]);
+end;
+
+-- Lists hold distinct slots of their own engine, so the counts must agree
+function OnLists(): boolean;
+var
+  listed: 0..SLOTS * ENGINES;
+  parked: 0..SLOTS;
+begin
+  listed := 0;
+  parked := 0;
+  for e: Engine do
+    listed := listed + lists[e].length;
+  endfor;
+  for k: Slot do
+    if slot[k].state = FAULTED | slot[k].state = QUEUED then
+      parked := parked + 1;
+    endif;
+  endfor;
+  return listed = parked;
 end;
 
 -- start
@@ -427,7 +668,9 @@ end;
 startstate "reset"
 begin
   for e: Engine do
-    engine[e].busy := false;
+    for t: Tag do
+      engine[e].busy[t] := false;
+    endfor;
     undefine engine[e].request;
     engine[e].invalidate := false;
     undefine engine[e].invalidate_space;
@@ -442,8 +685,11 @@ begin
       ClearResponse(port[e].queue[i]);
     endfor;
 
-    faulted[e].count := 0;
-    undefine faulted[e].list;
+    undefine lists[e];
+    lists[e].length := 0;
+    lists[e].queued := 0;
+    credit_seen[e] := RSP_DEPTH >= 2;
+    waiting_seen[e] := false;
   endfor;
 
   for v: Vpn do
@@ -469,14 +715,26 @@ begin
 
   ClearLookup(held);
   ClearFill(fill_held);
-  ClearDecision();
   ClearInstall();
-  ClearResponse(response);
+  for i := 0 to MISS_RESPONSES - 1 do
+    ClearResponse(responses[i]);
+    undefine response_aged[i];
+  endfor;
+  sent_valid := false;
+  undefine sent_port;
   for k: Slot do
     FreeSlot(k);
     walker[k].valid := false;
     undefine walker[k].version;
   endfor;
+  undefine next_link;
+  undefine prev_link;
+  ClearReading();
+  ClearWriting(writing);
+  ClearEvent(allocated);
+  ClearEvent(released);
+  ClearEvent(miss_event);
+  replay_write := false;
   wait_count := 0;
   share := 0;
   fill_passed := 0;
@@ -487,27 +745,28 @@ end;
 
 -- engines
 
-ruleset e: Engine; s: Space; v: Vpn; a: Access do
+ruleset e: Engine; t: Tag; s: Space; v: Vpn; a: Access do
   rule "engine sends a request"
-    !engine[e].busy & !port[e].buffer_valid
+    !engine[e].busy[t] & !port[e].buffer_valid
     & !(engine[e].invalidate & engine[e].invalidate_space = s)
     & (a = READ | !Writable(v))
   ==>
   begin
-    engine[e].busy := true;
-    engine[e].request.engine := e;
-    engine[e].request.space := s;
-    engine[e].request.vpn := v;
-    engine[e].request.access := a;
+    engine[e].busy[t] := true;
+    engine[e].request[t].engine := e;
+    engine[e].request[t].tag := t;
+    engine[e].request[t].space := s;
+    engine[e].request[t].vpn := v;
+    engine[e].request[t].access := a;
     port[e].buffer_valid := true;
-    port[e].buffer := engine[e].request;
+    port[e].buffer := engine[e].request[t];
   end;
 endruleset;
 
 ruleset e: Engine do
   rule "engine acknowledges an invalidate"
     engine[e].invalidate
-    & !(engine[e].busy & engine[e].request.space = engine[e].invalidate_space)
+    & !(exists t: Tag do engine[e].busy[t] & engine[e].request[t].space = engine[e].invalidate_space endexists)
   ==>
   begin
     engine[e].invalidate := false;
@@ -522,7 +781,7 @@ endruleset;
 
 ruleset k: Slot; o: Outcome do
   rule "walker returns a fill"
-    walker[k].valid & !fill_held.valid
+    walker[k].valid & !fill_held.valid & (FATAL_FILLS = 1 | o != FATAL)
   ==>
   begin
     fill_held.valid := true;
@@ -542,7 +801,7 @@ endruleset;
 -- A fill for a walk of the requests that are not modelled. It takes
 -- the fill path and the SRAM port like any other and is dropped.
 rule "walker returns a foreign fill"
-  !fill_held.valid
+  FOREIGN_FILLS = 1 & !fill_held.valid
 ==>
 begin
   fill_held.valid := true;
@@ -557,14 +816,10 @@ begin
 end;
 
 rule "driver writes replay"
-  exists k: Slot do slot[k].state = FAULTED endexists
+  !replay_write & exists k: Slot do slot[k].state = FAULTED endexists
 ==>
 begin
-  for k: Slot do
-    if slot[k].state = FAULTED then
-      slot[k].state := REPLAYING;
-    endif;
-  endfor;
+  replay_write := true;
 end;
 
 ruleset s: Space do
@@ -586,14 +841,16 @@ ruleset s: Space do
     if addressed.valid then addressed.early := true; endif;
     if read_out.valid then read_out.early := true; endif;
     if held.valid then held.early := true; endif;
-    if decision.read != NONE then decision.early := true; endif;
+    if reading.read != NONE then reading.early := true; endif;
     if install.valid then install.early := true; endif;
     if returned.valid then
       returned.early := returned.space = s;
     endif;
-    if response.valid then
-      response.early := response.space = s;
-    endif;
+    for i := 0 to MISS_RESPONSES - 1 do
+      if responses[i].valid then
+        responses[i].early := responses[i].space = s;
+      endif;
+    endfor;
     for e: Engine do
       for i := 0 to RSP_DEPTH - 1 do
         if i < port[e].count then
@@ -609,6 +866,7 @@ endruleset;
 procedure Deliver(e: Engine);
 var
   r: Response;
+  t: Tag;
 begin
   r := port[e].queue[0];
   for i := 0 to RSP_DEPTH - 1 do
@@ -620,10 +878,11 @@ begin
   endfor;
   port[e].count := port[e].count - 1;
 
-  assert engine[e].busy "response with no request";
-  assert engine[e].request.space = r.space & engine[e].request.vpn = r.vpn "response for another page";
-  engine[e].busy := false;
-  undefine engine[e].request;
+  t := r.tag;
+  assert engine[e].busy[t] "response with no request";
+  assert engine[e].request[t].space = r.space & engine[e].request[t].vpn = r.vpn "response for another page";
+  engine[e].busy[t] := false;
+  undefine engine[e].request[t];
 
   -- The first-level TLB is not held. A translation taken after the
   -- invalidate would still be in it when the shootdown completes.
@@ -635,16 +894,18 @@ begin
   endif;
 end;
 
-procedure ReleaseReplayed(l: Lookup);
+procedure ReleaseReplayed(l: Lookup; var release: Event);
 begin
   if l.replay then
     assert slot[l.slot].state = REPLAYING "replayed lookup for a slot that is not replaying";
-    FreeSlot(l.slot);
+    release.valid := true;
+    release.slot := l.slot;
+    release.state := FREE;
   endif;
 end;
 
 -- Compare stage. Returns true when the lookup goes to the miss queue.
-function Compare(l: Lookup; queue_full: boolean; var r: Response): boolean;
+function Compare(l: Lookup; queue_full: boolean; var r: Response; var release: Event): boolean;
 var
   request: Request;
 begin
@@ -653,7 +914,7 @@ begin
 
   if Blocked(request.space) then
     SetResponse(r, request, CANCELLED, 0);
-    ReleaseReplayed(l);
+    ReleaseReplayed(l, release);
     return false;
   endif;
 
@@ -661,7 +922,7 @@ begin
     if l.seen.space = request.space then
       if request.access = READ | Writable(request.vpn) then
         SetResponse(r, request, OK, l.seen.version);
-        ReleaseReplayed(l);
+        ReleaseReplayed(l, release);
         return false;
       else
         ClearEntry(request.vpn);
@@ -671,15 +932,186 @@ begin
 
   if queue_full then
     SetResponse(r, request, RETRY, 0);
-    ReleaseReplayed(l);
+    ReleaseReplayed(l, release);
     return false;
   endif;
   return true;
 end;
 
+-- Decisions that change only the slot state
+procedure WriteState(var w: Writing; k: Slot; state: SlotState);
+begin
+  w.valid := true;
+  w.slot := k;
+  w.state := state;
+  w.operation := STATE_ONLY;
+  w.next_valid := false;
+  w.prev_valid := false;
+end;
+
+procedure DecideAppend(var w: Writing; k: Slot);
+var
+  e: Engine;
+  l: List;
+begin
+  e := slot[k].word.engine;
+  l := ViewList(e);
+  WriteState(w, k, FAULTED);
+  w.operation := APPEND;
+  w.engine := e;
+  if l.length > 0 then
+    w.next_valid := true;
+    w.next_index := l.tail;
+    w.next_value := k;
+    w.prev_valid := true;
+    w.prev_index := k;
+    w.prev_value := l.tail;
+  else
+    l.head := k;
+  endif;
+  l.tail := k;
+  l.length := l.length + 1;
+  w.list := l;
+end;
+
+procedure DecidePop(var w: Writing; e: Engine; k: Slot);
+var
+  l: List;
+begin
+  l := ViewList(e);
+  assert slot[k].state = QUEUED "replay read of a slot that is not queued";
+  assert l.length > 0 & l.queued > 0 "replay read of an empty list";
+  assert l.head = k "replay read of a slot that is not the head";
+  WriteState(w, k, REPLAYING);
+  w.operation := POP;
+  w.engine := e;
+  l.length := l.length - 1;
+  l.queued := l.queued - 1;
+  if l.length = 0 then
+    undefine l.head;
+    undefine l.tail;
+  else
+    l.head := ViewNext(k);
+  endif;
+  w.list := l;
+end;
+
+procedure DecideRemove(var w: Writing; k: Slot);
+var
+  e: Engine;
+  l: List;
+  is_head: boolean;
+  is_tail: boolean;
+begin
+  e := slot[k].word.engine;
+  l := ViewList(e);
+  assert l.length > 0 "removal from an empty list";
+  is_head := l.head = k;
+  is_tail := l.tail = k;
+  WriteState(w, k, FREE);
+  w.operation := REMOVE;
+  w.engine := e;
+  if is_head then
+    if is_tail then
+      undefine l.head;
+    else
+      l.head := ViewNext(k);
+    endif;
+  else
+    w.next_valid := true;
+    w.next_index := ViewPrev(k);
+    if is_tail then
+      undefine w.next_value;
+    else
+      w.next_value := ViewNext(k);
+    endif;
+  endif;
+  if is_tail then
+    if is_head then
+      undefine l.tail;
+    else
+      l.tail := ViewPrev(k);
+    endif;
+  else
+    w.prev_valid := true;
+    w.prev_index := ViewNext(k);
+    if is_head then
+      undefine w.prev_value;
+    else
+      w.prev_value := ViewPrev(k);
+    endif;
+  endif;
+  l.length := l.length - 1;
+  w.list := l;
+end;
+
+-- Write stage. Links of a slot that leaves its list are undefined as
+-- well, which stands for values that are never read again.
+procedure ApplyWriting(w: Writing);
+var
+  e: Engine;
+  k: Slot;
+  queued: Length;
+begin
+  k := w.slot;
+  if w.state = FREE then
+    FreeSlot(k);
+  else
+    slot[k].state := w.state;
+  endif;
+  if w.operation = STATE_ONLY then
+    return;
+  endif;
+
+  e := w.engine;
+  if w.next_valid then
+    if isundefined(w.next_value) then
+      undefine next_link[w.next_index];
+    else
+      next_link[w.next_index] := w.next_value;
+    endif;
+  endif;
+  if w.prev_valid then
+    if isundefined(w.prev_value) then
+      undefine prev_link[w.prev_index];
+    else
+      prev_link[w.prev_index] := w.prev_value;
+    endif;
+  endif;
+  queued := lists[e].queued;
+  if w.operation = POP then
+    undefine next_link[k];
+    if w.list.length > 0 then
+      undefine prev_link[w.list.head];
+    endif;
+    queued := queued - 1;
+  elsif w.operation = REMOVE then
+    undefine next_link[k];
+    undefine prev_link[k];
+  endif;
+  lists[e] := w.list;
+  lists[e].queued := queued;
+end;
+
+procedure ApplyEvent(v: Event);
+begin
+  if !v.valid then
+    return;
+  endif;
+  if v.state = FREE then
+    assert slot[v.slot].state = REPLAYING "release of a slot that is not replaying";
+    FreeSlot(v.slot);
+  else
+    assert slot[v.slot].state = REPLAYING | slot[v.slot].state = FREE "event for a slot in use";
+    slot[v.slot].state := v.state;
+  endif;
+end;
+
 procedure Clock();
 var
   old_credits: array[Engine] of 0..RSP_DEPTH;
+  port_credit: array[Engine] of boolean;
+  presents: array[Engine] of boolean;
   bank_writes: array[Engine] of 0..2;
   old_miss_count: 0..MISS_DEPTH;
   response_free: boolean;
@@ -710,14 +1142,32 @@ var
   sweeping: boolean;
   fill_slot: boolean;
   lookup_slot: boolean;
-  old_decision: Decision;
+  old_reading: Reading;
+  old_writing: Writing;
+  new_writing: Writing;
+  new_allocated: Event;
+  new_released: Event;
+  new_miss_event: Event;
+  waiting: array[Engine] of boolean;
+  response_sent: boolean;
 begin
   for e: Engine do
     old_credits[e] := port[e].credits;
+    port_credit[e] := PortCredit(e);
+    presents[e] := Presents(e);
     bank_writes[e] := 0;
   endfor;
   old_miss_count := miss_count;
-  old_decision := decision;
+  old_reading := reading;
+  old_writing := writing;
+  ClearWriting(new_writing);
+  ClearEvent(new_allocated);
+  ClearEvent(new_released);
+  ClearEvent(new_miss_event);
+  for e: Engine do
+    waiting[e] := exists i: 0..MISS_RESPONSES-1 do
+                    responses[i].valid & responses[i].engine = e endexists;
+  endfor;
 
   -- engines take responses
   for e: Engine do
@@ -727,17 +1177,32 @@ begin
     endif;
   endfor;
 
-  -- miss-unit response register to its port
-  response_free := !response.valid;
-  if response.valid then
-    p := response.engine;
-    if old_credits[p] > 0 then
+  -- The head leaves from its second cycle on the credit that the port
+  -- reported two edges ago. That report is from before a response sent
+  -- in the last cycle, so a second response to the same port waits.
+  response_sent := false;
+  if responses[0].valid then
+    p := responses[0].engine;
+    if (SECOND_CYCLE = 0 | response_aged[0]) & credit_seen[p]
+       & !(SAME_PORT_GAP = 1 & sent_valid & sent_port = p) then
       assert port[p].credits > 0 "credit taken twice";
       port[p].credits := port[p].credits - 1;
-      PushQueue(response);
-      ClearResponse(response);
-      response_free := true;
+      PushQueue(responses[0]);
+      PopResponse();
+      response_sent := true;
     endif;
+  endif;
+  response_free := !responses[MISS_RESPONSES - 1].valid;
+  for i := 0 to MISS_RESPONSES - 1 do
+    if responses[i].valid then
+      response_aged[i] := true;
+    endif;
+  endfor;
+  sent_valid := response_sent;
+  if response_sent then
+    sent_port := p;
+  else
+    undefine sent_port;
   endif;
 
   -- bank return stage
@@ -756,8 +1221,8 @@ begin
   endif;
 
   -- replay-queue SRAM port requests
-  response_open := response_free & old_decision.read != FILL
-                   & old_decision.read != SCAN & old_decision.read != SCAN_OTHER;
+  response_open := response_free & old_reading.read != FILL
+                   & old_reading.read != SCAN & old_reading.read != SCAN_OTHER;
   -- A fill with a fault code needs no install register
   fill_read_request := fill_held.valid & response_open;
   if fill_held.valid & install.valid then
@@ -781,7 +1246,7 @@ begin
   endfor;
 
   -- While a scan has a slot to read, it takes every cycle in which the
-  -- response register is open, except that a waiting fill takes the one
+  -- response queue is open, except that a waiting fill takes the one
   -- after every two scan reads, and any one while the scan is at least
   -- two cycles ahead of three cycles a slot. Allocations and replays use
   -- the cycles left, which include every decision cycle. Otherwise the
@@ -825,55 +1290,57 @@ begin
     assert fill_passed <= SCAN_SHARE "fill passed over by more scan reads than its share";
   endif;
 
-  -- decision on last cycle's read
-  ClearDecision();
-  if old_decision.read = FILL then
-    if !old_decision.fill.foreign then
-      k := old_decision.fill.slot;
+  -- decide stage, on last cycle's read
+  ClearReading();
+  if old_reading.read = FILL then
+    if !old_reading.fill.foreign then
+      k := old_reading.fill.slot;
       if slot[k].state = STALE then
-        FreeSlot(k);
+        WriteState(new_writing, k, FREE);
       elsif slot[k].state = WALKING then
-        assert slot[k].word.space = old_decision.fill.space & slot[k].word.vpn = old_decision.fill.vpn "fill for another page";
+        assert slot[k].word.space = old_reading.fill.space & slot[k].word.vpn = old_reading.fill.vpn "fill for another page";
         if Blocked(slot[k].word.space) then
           LoadResponse(slot[k].word, CANCELLED, 0);
-          FreeSlot(k);
-        elsif old_decision.fill.outcome = GOOD then
+          WriteState(new_writing, k, FREE);
+        elsif old_reading.fill.outcome = GOOD then
           install.valid := true;
           install.space := slot[k].word.space;
           install.vpn := slot[k].word.vpn;
-          install.version := old_decision.fill.version;
+          install.version := old_reading.fill.version;
           install.early := false;
-          LoadResponse(slot[k].word, OK, old_decision.fill.version);
-          FreeSlot(k);
-        elsif old_decision.fill.outcome = REPLAYABLE then
-          slot[k].state := FAULTED;
-          AppendFaulted(slot[k].word.engine, k);
+          LoadResponse(slot[k].word, OK, old_reading.fill.version);
+          WriteState(new_writing, k, FREE);
+        elsif old_reading.fill.outcome = REPLAYABLE then
+          DecideAppend(new_writing, k);
         else
           LoadResponse(slot[k].word, FAULT, 0);
-          FreeSlot(k);
+          WriteState(new_writing, k, FREE);
         endif;
       else
         error "fill for a slot that is not walking";
       endif;
     endif;
-  elsif old_decision.read = SCAN then
-    k := old_decision.slot;
-    if slot[k].state = FAULTED | slot[k].state = WALKING then
+  elsif old_reading.read = SCAN then
+    -- A removal decided in the cycle of a REPLAY write is dropped, and
+    -- the slot is replayed and cancelled at the bank instead.
+    k := old_reading.slot;
+    if slot[k].state = WALKING then
       if slot[k].word.space = seq.space then
         LoadResponse(slot[k].word, CANCELLED, 0);
-        if slot[k].state = FAULTED then
-          RemoveFaulted(slot[k].word.engine, k);
-          FreeSlot(k);
-        else
-          slot[k].state := STALE;
-        endif;
+        WriteState(new_writing, k, STALE);
+      endif;
+    elsif slot[k].state = FAULTED & !replay_write then
+      if slot[k].word.space = seq.space then
+        LoadResponse(slot[k].word, CANCELLED, 0);
+        DecideRemove(new_writing, k);
       endif;
     endif;
-  elsif old_decision.read = REPLAY then
-    p := old_decision.engine;
+  elsif old_reading.read = REPLAY then
+    p := old_reading.engine;
+    DecidePop(new_writing, p, old_reading.slot);
     assert !port[p].replay_valid "replay register overwritten";
     port[p].replay_valid := true;
-    port[p].replay_slot := old_decision.slot;
+    port[p].replay_slot := old_reading.slot;
   endif;
 
   -- miss unit holding register
@@ -885,7 +1352,7 @@ begin
       if drain_respond then
         if Blocked(held.request.space) then
           LoadResponse(held.request, CANCELLED, 0);
-          ReleaseReplayed(held);
+          ReleaseReplayed(held, new_miss_event);
         else
           LoadResponse(held.request, RETRY, 0);
         endif;
@@ -893,14 +1360,18 @@ begin
       endif;
     elsif held.replay then
       assert slot[held.slot].state = REPLAYING "replayed miss for a slot that is not replaying";
-      slot[held.slot].state := WALKING;
-      SendWalk(held.slot);
+      new_miss_event.valid := true;
+      new_miss_event.slot := held.slot;
+      new_miss_event.state := WALKING;
+      SendWalk(held.slot, slot[held.slot].word);
       held_done := true;
     elsif allocate_grant then
       k := LowestFree();
-      slot[k].state := WALKING;
+      new_allocated.valid := true;
+      new_allocated.slot := k;
+      new_allocated.state := WALKING;
       slot[k].word := held.request;
-      SendWalk(k);
+      SendWalk(k, held.request);
       held_done := true;
     endif;
   endif;
@@ -923,18 +1394,18 @@ begin
 
   -- SRAM reads for next cycle's decision
   if fill_read_grant then
-    decision.read := FILL;
-    decision.fill := fill_held;
-    decision.early := false;
+    reading.read := FILL;
+    reading.fill := fill_held;
+    reading.early := false;
     ClearFill(fill_held);
   elsif grant_scan then
     if ScanOther() then
-      decision.read := SCAN_OTHER;
+      reading.read := SCAN_OTHER;
     else
-      decision.read := SCAN;
-      decision.slot := seq.scan_index - OTHER_BEFORE;
+      reading.read := SCAN;
+      reading.slot := seq.scan_index - OTHER_BEFORE;
     endif;
-    decision.early := false;
+    reading.early := false;
   elsif grant_replay then
     issue_engine := issue_last;
     for e: Engine do
@@ -944,11 +1415,10 @@ begin
     endfor;
     assert IssueEligible(issue_engine) "replay read with no slot to issue";
     issue_last := issue_engine;
-    decision.read := REPLAY;
-    decision.engine := issue_engine;
-    decision.slot := faulted[issue_engine].list[0];
-    decision.early := false;
-    PopFaulted(issue_engine);
+    reading.read := REPLAY;
+    reading.engine := issue_engine;
+    reading.slot := lists[issue_engine].head;
+    reading.early := false;
   endif;
   if seq.step = SWEEP & seq.scan_index < SCAN_LENGTH & (grant_scan | !scan_pending) then
     seq.scan_index := seq.scan_index + 1;
@@ -956,7 +1426,7 @@ begin
 
   -- bank compare, with the miss queue as it was at the start of the cycle
   if read_out.valid then
-    to_miss := Compare(read_out, old_miss_count = MISS_DEPTH, r);
+    to_miss := Compare(read_out, old_miss_count = MISS_DEPTH, r, new_released);
     if to_miss then
       miss[miss_count] := read_out;
       miss[miss_count].early := false;
@@ -1005,7 +1475,7 @@ begin
   if lookup_slot then
     winner_found := false;
     for e: Engine do
-      if (port[e].replay_valid | port[e].buffer_valid) & old_credits[e] > 0 then
+      if presents[e] then
         if !winner_found | e != grant_last then
           winner := e;
           winner_found := true;
@@ -1021,7 +1491,7 @@ begin
       l.early := false;
       if port[winner].replay_valid then
         k := port[winner].replay_slot;
-        assert slot[k].state = REPLAYING "replay of a slot that is not replaying";
+        assert slot[k].state = QUEUED | slot[k].state = REPLAYING "replay of a slot that is not replaying";
         l.request := slot[k].word;
         l.replay := true;
         l.slot := k;
@@ -1037,12 +1507,48 @@ begin
     endif;
   endif;
 
+  -- replay queue edge: registered events, write stage, then REPLAY
+  ApplyEvent(allocated);
+  ApplyEvent(released);
+  ApplyEvent(miss_event);
+  if old_writing.valid then
+    ApplyWriting(old_writing);
+  endif;
+  if replay_write then
+    for q: Slot do
+      if slot[q].state = FAULTED then
+        if !(old_writing.valid & old_writing.slot = q) then
+          slot[q].state := QUEUED;
+        endif;
+      endif;
+    endfor;
+    for e: Engine do
+      lists[e].queued := lists[e].length;
+      if old_writing.valid then
+        if old_writing.operation = APPEND & old_writing.engine = e then
+          lists[e].queued := lists[e].length - 1;
+        endif;
+      endif;
+    endfor;
+    replay_write := false;
+  endif;
+  writing := new_writing;
+  allocated := new_allocated;
+  released := new_released;
+  miss_event := new_miss_event;
+
+  -- response handshake
+  for e: Engine do
+    credit_seen[e] := port_credit[e];
+    waiting_seen[e] := waiting[e];
+  endfor;
+
   -- shootdown sequencer
   if seq.step = DRAIN then
     if seq.wait < DRAIN_WAIT then
       seq.wait := seq.wait + 1;
-    elsif !Early(held) & !(install.valid & install.early) & !(response.valid & response.early)
-          & !(decision.read != NONE & decision.early) then
+    elsif !Early(held) & !(install.valid & install.early) & !ResponseEarly()
+          & !(reading.read != NONE & reading.early) then
       assert !Early(arbitrated) & !Early(addressed) & !Early(read_out) "lookup from before the block still in the bank";
       undefine seq.wait;
       seq.step := SWEEP;
@@ -1052,12 +1558,14 @@ begin
       seq.cycles := 0;
     endif;
   elsif seq.step = SWEEP then
-    assert seq.sweep_set = VPNS | seq.cycles < SWEEP_BOUND "sweep runs past its bound";
-    assert (seq.scan_index = SCAN_LENGTH & decision.read != SCAN & decision.read != SCAN_OTHER)
+    assert CHECK_BOUNDS = 0 | seq.sweep_set = VPNS | seq.cycles < SWEEP_BOUND "sweep runs past its bound";
+    assert CHECK_BOUNDS = 0 | (seq.scan_index = SCAN_LENGTH & reading.read != SCAN & reading.read != SCAN_OTHER)
            | seq.cycles < SCAN_BOUND "scan runs past its bound";
-    seq.cycles := seq.cycles + 1;
+    if seq.cycles < SWEEP_BOUND + SCAN_BOUND then
+      seq.cycles := seq.cycles + 1;
+    endif;
     if seq.sweep_set = VPNS & seq.scan_index = SCAN_LENGTH
-       & decision.read != SCAN & decision.read != SCAN_OTHER then
+       & reading.read != SCAN & reading.read != SCAN_OTHER then
       seq.step := RESPONSES;
       undefine seq.phase;
       undefine seq.sweep_set;
@@ -1083,7 +1591,7 @@ begin
         engine[e].invalidate := true;
         engine[e].invalidate_space := seq.space;
       endfor;
-      assert !(response.valid & response.early) & !(returned.valid & returned.early) "invalidate ahead of a response produced before the block";
+      assert !ResponseEarly() & !(returned.valid & returned.early) "invalidate ahead of a response produced before the block";
       seq.step := COLLECT;
     endif;
   elsif seq.step = COLLECT then
@@ -1110,15 +1618,23 @@ end;
 -- properties
 
 invariant "every waiting request has exactly one live copy"
-  forall e: Engine do
-    Copies(e) = (engine[e].busy ? 1 : 0)
-  endforall;
+  forall e: Engine do forall t: Tag do
+    Copies(e, t) = (engine[e].busy[t] ? 1 : 0)
+  endforall endforall;
 
 invariant "credits account for every queue entry"
   forall e: Engine do
     port[e].credits + port[e].count + Granted(e) = RSP_DEPTH
   endforall;
 
+invariant "every list matches its links, length, queued count and slot states"
+  forall e: Engine do ListHolds(e) endforall;
+
+invariant "every faulted or queued slot is on exactly one list"
+  OnLists();
+
+-- Off in the builds that are too large for the liveness pass
 liveness "every request is answered and no shootdown is left running"
-  seq.step = IDLE
-  & forall e: Engine do !engine[e].busy endforall;
+  CHECK_PROGRESS = 0
+  | (seq.step = IDLE
+     & forall e: Engine do forall t: Tag do !engine[e].busy[t] endforall endforall);
