@@ -25,11 +25,8 @@ module miss_unit
 
   // Bank fills
   output logic [BANKS-1:0] fill_valid,
-  output logic [VPN_BITS-1:0] fill_vpn,
-  output logic [SPACE_BITS-1:0] fill_space,
-  output logic [PPN_BITS-1:0] fill_ppn,
-  output logic [PERM_BITS-1:0] fill_perm,
-  output ecc_flip_t fill_flip,
+  output logic [BANKS-1:0][SET_BITS-1:0] fill_set,
+  output logic [WORD_BITS-1:0] fill_word,
   input  logic      sweep_start,
 
   // Responses to the engine ports
@@ -125,6 +122,8 @@ module miss_unit
   logic frame_fill_slot;
   logic ecc_armed;
   ecc_flip_t ecc_armed_flip;
+  logic [WORD_BITS-1:0] flip_mask;
+  logic [WORD_BITS-1:0] install_word;
 
   // Response queue
   localparam int RESPONSE_DEPTH = 2;
@@ -340,6 +339,17 @@ module miss_unit
     .sweep_set()
   );
 
+  // A copy of the set for each bank, placed beside it, since each bank reads its valid
+  // bits at the set in the cycle it takes the fill. keep stops synthesis from merging them.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_fill_set
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!install_valid) begin
+        fill_set[bank] <= set_of(checked.vpn);
+      end
+    end
+  end
+
   assign install_taken = install_valid && frame_fill_slot && !reset;
 
   always_ff @(posedge clk) begin
@@ -353,21 +363,37 @@ module miss_unit
   end
 
   // The fields follow the checked fill while the register is empty, so only the valid bit
-  // waits for the outcome.
+  // waits for the outcome. The codeword is formed here, beside the checked fill, so that
+  // the wire to the banks ends in their flip-flops.
+  always_comb begin
+    entry_t entry;
+    entry.zero = '0;
+    entry.perm = checked.perm;
+    entry.ppn = checked.ppn;
+    entry.space = checked.space;
+    entry.vpn_tag = vpn_tag_of(checked.vpn);
+    flip_mask = '0;
+    if (ecc_armed && ecc_armed_flip.flip_first) begin
+      flip_mask[ecc_armed_flip.first] = 1'b1;
+    end
+    if (ecc_armed && ecc_armed_flip.flip_second) begin
+      flip_mask[ecc_armed_flip.second] = !flip_mask[ecc_armed_flip.second];
+    end
+    install_word = secded_pkg::encode(entry) ^ flip_mask;
+  end
+
   always_ff @(posedge clk) begin
     if (!install_valid) begin
       install_bank <= bank_of(checked.vpn);
-      fill_vpn <= checked.vpn;
-      fill_space <= checked.space;
-      fill_ppn <= checked.ppn;
-      fill_perm <= checked.perm;
-      fill_flip <= ecc_armed ? ecc_armed_flip : '0;
+      fill_word <= install_word;
     end
   end
 
+  // Valids to other units are not gated by reset. Every mclk unit is reset in the same
+  // cycles, and the register that takes a valid is cleared at the same edge.
   always_comb begin
     fill_valid = '0;
-    if (install_valid && !reset) begin
+    if (install_valid) begin
       fill_valid[install_bank] = 1'b1;
     end
   end
@@ -491,7 +517,7 @@ module miss_unit
 
   always_comb begin
     miss_rsp_valid = '0;
-    if (response_valid[response_read] && response_settled[response_read] && !reset) begin
+    if (response_valid[response_read] && response_settled[response_read]) begin
       miss_rsp_valid = send_ports;
     end
   end

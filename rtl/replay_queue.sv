@@ -77,6 +77,7 @@ module replay_queue
   localparam int LENGTH_BITS = SLOT_BITS + 1;
   localparam int LEAD_BITS = SLOT_BITS + 4;
   localparam int HALF_BITS = SLOT_BITS / 2;
+  localparam int HALF_SLOTS = 1 << HALF_BITS;
 
   // Slot states and lists
   slot_state_t [SLOTS-1:0] state;
@@ -137,6 +138,8 @@ module replay_queue
   logic decide_replay;
   logic [SLOT_BITS-1:0] decide_slot;
   logic [ENGINE_BITS-1:0] decide_engine;
+  logic [HALF_SLOTS-1:0] decide_upper;
+  logic [HALF_SLOTS-1:0] decide_lower;
   logic [SLOTS-1:0] decide_select;
   slot_state_t decide_state;
   logic [SLOT_BITS-1:0] decide_next;
@@ -343,15 +346,23 @@ module replay_queue
     end
   end
 
+  // The slot is also registered as its two predecoded halves, so that the decide
+  // stage's select is one gate from flip-flops.
   always_ff @(posedge clk) begin
     if (sram_ce) begin
       decide_slot <= sram_address;
       decide_engine <= issue_engine;
+      decide_upper <= HALF_SLOTS'(1) << sram_address[SLOT_BITS-1:HALF_BITS];
+      decide_lower <= HALF_SLOTS'(1) << sram_address[HALF_BITS-1:0];
     end
   end
 
   // Decide stage
-  assign decide_select = slot_select(decide_slot);
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      decide_select[j] = decide_upper[j >> HALF_BITS] && decide_lower[j % HALF_SLOTS];
+    end
+  end
 
   always_comb begin
     decide_state = SLOT_FREE;
@@ -729,7 +740,7 @@ module replay_queue
 
   always_comb begin
     replay_valid = '0;
-    if (replay_out_valid && !reset) begin
+    if (replay_out_valid) begin
       replay_valid[replay_out_engine] = 1'b1;
     end
   end

@@ -32,11 +32,8 @@ module tlb_bank
   input  logic      miss_ready,
 
   input  logic [BANKS-1:0] fill_valid,
-  input  logic [VPN_BITS-1:0] fill_vpn,
-  input  logic [SPACE_BITS-1:0] fill_space,
-  input  logic [PPN_BITS-1:0] fill_ppn,
-  input  logic [PERM_BITS-1:0] fill_perm,
-  input  ecc_flip_t fill_flip,
+  input  logic [SET_BITS-1:0] fill_set_in,
+  input  logic [WORD_BITS-1:0] fill_word_in,
 
   input  logic      block_valid,
   input  logic [SPACE_BITS-1:0] block_space,
@@ -76,7 +73,6 @@ module tlb_bank
   // Work waiting for the address stage
   logic fill_pending;
   logic [SET_BITS-1:0] fill_set;
-  entry_t fill_entry;
   logic [WAYS-1:0] fill_way_valid;
   logic fill_replacement;
   logic sweep_read_pending;
@@ -100,7 +96,6 @@ module tlb_bank
   logic fill_replacement_now;
   logic fill_victim;
   logic [WORD_BITS-1:0] fill_word;
-  logic [WORD_BITS-1:0] fill_word_next;
   logic [WAYS-1:0] sram_ce;
   logic [WAYS-1:0] sram_we;
   logic [WAYS-1:0][WORD_BITS-1:0] sram_rdata;
@@ -181,7 +176,9 @@ module tlb_bank
   assign own_fill_valid = fill_valid[BANK_INDEX];
   assign fill_ready = fill_slot && !reset;
   assign fill_take = own_fill_valid && fill_ready;
-  assign bank_accept = !sweep_slot && !(fill_slot && own_fill_valid) && !reset;
+  // Not gated by reset: the grant goes across the die to the ports, which are in reset
+  // in the same cycles, and the lookup it takes is cleared at the next edge.
+  assign bank_accept = !sweep_slot && !(fill_slot && own_fill_valid);
 
   // The gate is open whenever the frame moves, so the miss unit's copy of the frame on the
   // free clock keeps exactly in step.
@@ -206,9 +203,9 @@ module tlb_bank
   end
 
   // Fill preparation
-  // The victim's inputs are read here from fill_vpn, as they stand after this edge's
+  // The victim's inputs are read here from the fill's set, as they stand after this edge's
   // updates, so that the address stage only forwards the updates of the next edge.
-  assign fill_read_set = set_of(fill_vpn);
+  assign fill_read_set = fill_set_in;
 
   always_ff @(posedge gated_clk) begin
     if (fill_take) begin
@@ -226,30 +223,10 @@ module tlb_bank
     end
   end
 
-  // Fill word
-  // The codeword and its injected flips are formed as the fill is taken, so that the
-  // SRAM's write data comes straight from flip-flops.
-  always_comb begin
-    logic [WORD_BITS-1:0] flip_mask;
-    fill_entry.zero = '0;
-    fill_entry.perm = fill_perm;
-    fill_entry.ppn = fill_ppn;
-    fill_entry.space = fill_space;
-    fill_entry.vpn_tag = vpn_tag_of(fill_vpn);
-    flip_mask = '0;
-    if (fill_flip.flip_first) begin
-      flip_mask[fill_flip.first] = 1'b1;
-    end
-    if (fill_flip.flip_second) begin
-      flip_mask[fill_flip.second] = !flip_mask[fill_flip.second];
-    end
-    fill_word_next = secded_pkg::encode(fill_entry) ^ flip_mask;
-  end
-
   always_ff @(posedge gated_clk) begin
     if (fill_take) begin
       fill_set <= fill_read_set;
-      fill_word <= fill_word_next;
+      fill_word <= fill_word_in;
     end
     sweep_read_set <= sweep_set;
     sweep_read_last <= sweep_set == SET_BITS'(SETS - 1);

@@ -225,11 +225,8 @@ module tonlesap_mmu
   logic      [BANKS-1:0] slot_release_valid;
   logic      [BANKS-1:0][SLOT_BITS-1:0] slot_release;
   logic      [BANKS-1:0] fill_valid;
-  logic      [VPN_BITS-1:0] fill_vpn;
-  logic      [SPACE_BITS-1:0] fill_space;
-  logic      [PPN_BITS-1:0] fill_ppn;
-  logic      [PERM_BITS-1:0] fill_perm;
-  ecc_flip_t fill_flip;
+  logic      [BANKS-1:0][SET_BITS-1:0] fill_set;
+  logic      [WORD_BITS-1:0] fill_word;
   logic      [ENGINES-1:0] miss_rsp_valid;
   response_t miss_rsp;
   logic      [ENGINES-1:0] miss_rsp_credit;
@@ -496,11 +493,8 @@ module tonlesap_mmu
       .miss(miss[b]),
       .miss_ready(miss_ready[b]),
       .fill_valid(fill_valid),
-      .fill_vpn(fill_vpn),
-      .fill_space(fill_space),
-      .fill_ppn(fill_ppn),
-      .fill_perm(fill_perm),
-      .fill_flip(fill_flip),
+      .fill_set_in(fill_set[b]),
+      .fill_word_in(fill_word),
       .block_valid(block_valid[b]),
       .block_space(block_space),
       .sweep_start(sweep_start),
@@ -576,11 +570,8 @@ module tonlesap_mmu
     .ptw_fill_ready(ptw_fill_ready),
     .ptw_fill_data(ptw_fill_data),
     .fill_valid(fill_valid),
-    .fill_vpn(fill_vpn),
-    .fill_space(fill_space),
-    .fill_ppn(fill_ppn),
-    .fill_perm(fill_perm),
-    .fill_flip(fill_flip),
+    .fill_set(fill_set),
+    .fill_word(fill_word),
     .sweep_start(sweep_start),
     .miss_rsp_valid(miss_rsp_valid),
     .miss_rsp_waiting(miss_rsp_waiting),
