@@ -4,12 +4,12 @@ SIGNOFF := signoff run signoff/tonlesap_mmu.toml
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all check bench mutants coverage early model signoff own-checks sources sources-check clean
+.PHONY: all check bench mutants coverage early model signoff own-checks sources sources-check bump-map bump-map-check clean
 
 all: check
 
 include flow/flow.mk
-include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk tests/formal.mk
+include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk tests/bist.mk tests/formal.mk
 
 # What CI runs on every landing
 check: stitch-check floorplan-check floorplan-check-fails layout-check-fails early bench mutants coverage \
@@ -41,13 +41,56 @@ sources-check: $(FLOW_DIR)/3_pdn.odb
 	@tail -n +2 signoff/tonlesap_mmu.sources.toml | cmp -s - $(FLOW_DIR)/power_sources.toml \
 	  || { echo "signoff/tonlesap_mmu.sources.toml differs from the built grid's feed points: run make sources"; exit 1; }
 
+# Bump map for the hand-off, from a built grid stage: the table and the picture
+# in doc/, with their inputs kept in build/handoff/
+BUMP_MAP_PDN ?= $(FLOW_DIR)/3_pdn.odb
+HANDOFF_DIR  := build/handoff
+BUMP_MAP = mkdir -p $(HANDOFF_DIR) && \
+  cp $(dir $(BUMP_MAP_PDN))bumps.csv $(HANDOFF_DIR)/bumps.csv && \
+  BUMP_MAP_PDN=$(BUMP_MAP_PDN) BUMP_MAP_OUTLINE=$(HANDOFF_DIR)/outline.csv \
+    openroad -no_init -no_splash -exit -threads 1 scripts/bump_outline.tcl > $(HANDOFF_DIR)/outline.log 2>&1 \
+  || { tail -n 20 $(HANDOFF_DIR)/outline.log; echo "outline failed, see $(HANDOFF_DIR)/outline.log"; exit 1; }; \
+  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/bump_map.py --bumps $(HANDOFF_DIR)/bumps.csv \
+    --outline $(HANDOFF_DIR)/outline.csv --rst $(1) --png $(2)
+
+bump-map: $(BUMP_MAP_PDN)
+	$(call BUMP_MAP,doc/bump_map.rst,doc/bump_map.png)
+
+bump-map-check: $(BUMP_MAP_PDN)
+	$(call BUMP_MAP,$(HANDOFF_DIR)/bump_map.rst,$(HANDOFF_DIR)/bump_map.png)
+	@cmp -s $(HANDOFF_DIR)/bump_map.rst doc/bump_map.rst \
+	  || { diff doc/bump_map.rst $(HANDOFF_DIR)/bump_map.rst | head -n 20; \
+	       echo "doc/bump_map.rst differs from the grid in $(BUMP_MAP_PDN): run make bump-map"; exit 1; }
+	@echo "doc/bump_map.rst matches the grid in $(BUMP_MAP_PDN)"
+
 # The whole sign-off: the flow to GDS, the views, the command and the own scripts
 own-checks: layout-check layout-check-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-fails \
   final-gds-check-fails views-model-check-fails
 
 signoff: final views sources-check
-	$(SIGNOFF) -j $(THREADS) --out build/signoff/tonlesap_mmu; status=$$?; \
+	$(SIGNOFF) -j $$(nproc) --out build/signoff/tonlesap_mmu; status=$$?; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
+
+# Clock arrivals by branch at SS, on the tree stage's database or another one
+CLOCK_DB ?= $(FLOW_DIR)/7_cts.odb
+CLOCK_REPORT ?= $(FLOW_DIR)/reports/clock.rpt
+CLOCK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: clock-report clock-report-fails
+
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$< CLOCK_REPORT=$(CLOCK_REPORT) $(CLOCK_OPENROAD) scripts/clock_report.tcl
+
+# The report must reject the stitched database, whose sinks still hang on the ports.
+clock-report-fails: $(FLOW_DIR)/6_stitch.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@if CLOCK_DB=$< CLOCK_REPORT=$(FLOW_DIR)/cases/clock_before_tree.rpt \
+	    $(CLOCK_OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/cases/clock_before_tree.log 2>&1; then \
+	  echo "the clock report passed a database without a clock tree"; exit 1; \
+	fi
+	@grep -q 'mclk: no clock tree' $(FLOW_DIR)/cases/clock_before_tree.log \
+	  || { tail -n 20 $(FLOW_DIR)/cases/clock_before_tree.log; echo "the clock report failed for another reason"; exit 1; }
+	@echo "the clock report rejects the database without a clock tree, as it must"
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views

@@ -1,7 +1,7 @@
 tonlesap_mmu specification
 ==========================
 
-tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. The GPU carries eight of them. Each takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks, sends the misses to the page walker outside, parks requests whose walk faulted until software replays them, and runs address-space shootdowns, which the driver issues to all eight units at once. It is built in ASAP7 at 1.0 GHz as one flat hardened level, about 50,000 instances and ten 256x128 SRAMs.
+tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. The GPU carries eight of them. Each takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks, sends the misses to the page walker outside, parks requests whose walk faulted until software replays them, and runs address-space shootdowns, which the driver issues to all eight units at once. It is built in ASAP7 at 1.0 GHz as one flat hardened level of about 140,000 instances (planned at 50,000, see Floorplan and sizes) and ten 256x128 SRAMs.
 
 What the engines, the walker and software see is stated in the interface page (doc/interface.rst), with every field and register. This page explains how the unit is built.
 
@@ -293,7 +293,56 @@ Floorplan and sizes
 
 The die is a 2:1 rectangle sized for 48% starting utilization, 369.36 x 184.68 um (68,213 um2) with the frozen RTL in run r04, around a core of 365.04 x 180.36 um. The ten SRAMs stand upright in one row across the middle, each bank a mirrored pair whose pins face a 20 um channel that holds the bank's pipeline, with the replay queue and fault buffer as a pair at the west end. Engines 0 to 7 enter on the north edge and 8 to 15 on the south edge, the walker and invalidate bus on the west and the AHB slave, scan and TAP on the east. The thermal-sensor keep-out, 20 x 20 um, sits in the north band 35 um east of the die centre. The derivation of every size, the pin plan, the power grid and the bump map are in the floorplan page (doc/floorplan.rst).
 
-``REQ_BUFFER_DEPTH`` is 2. The first synthesis gave 130,800 instances, with 19,000 registers, against the estimate of about 50,000, and one entry of every port's buffer moves the count by about 4,500 either way. Depth 1 would save 3% of the instances but leaves the workload at 3.960 lookups a cycle against the limit of 3.95, so we keep 2. The netlist of the frozen RTL has 137,326 instances after synthesis and 145,548 after placement and scan stitching (run r04). The run records in ``runs/`` give the counts of each run.
+``REQ_BUFFER_DEPTH`` is 2. Depth 1 would save about 4,500 instances (3%) but leaves the workload at 3.960 lookups a cycle against the limit of 3.95, so we keep 2.
+
+The planned size of about 50,000 instances was an estimate, and the design is close to three times that. After the replay queue was restructured (commit bdbab49) the flat synthesis of run r18 gives 137,391 instances, 21,838 of them registers. ``make unit-count`` repeats the synthesis with the hierarchy kept and counts each unit's cells. Its total is 144,522, a few percent above the flat one, because the flat synthesis optimizes across unit boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells
+     - share
+   * - tlb_bank
+     - 4
+     - 50,972
+     - 35%
+   * - replay_queue
+     - 1
+     - 36,103
+     - 25%
+   * - eng_port
+     - 16
+     - 34,944
+     - 24%
+   * - req_xbar
+     - 1
+     - 6,252
+     - 4%
+   * - miss_unit
+     - 1
+     - 4,547
+     - 3%
+   * - sram_256x128 (BIST multiplexers)
+     - 10
+     - 3,200
+     - 2%
+   * - fault_buffer
+     - 1
+     - 2,800
+     - 2%
+   * - rsp_xbar
+     - 1
+     - 1,921
+     - 1%
+   * - the rest (registers, AHB slave, shootdown, TAP, BIST, resets, synchronizers, clock gates)
+     - 
+     - 3,783
+     - 3%
+
+Registers decide most of it. A bank holds 1,746 of them (512 valid bits, 256 replacement bits, the pipeline registers of a 72-bit request through five stages and its miss queue), and each of its 128-bit words goes through SEC-DED syndrome, correction and a tag compare in both ways. The replay queue holds 5,694 registers (768 state bits, the two link tables of 2,048 bits each, and the per-engine heads, tails and counts), and ASAP7 has no flip-flop with an enable, so every table bit also carries a multiplexer. A port holds 409 registers for its two-entry request buffer, replay register and four-entry response queue. A trial synthesis with ABC's area script gave about the same count as the flow's script (142,614 against 137,322 cells, run r08), so the count follows from the function and not from the mapping. We keep the function and plan with these figures: about 140,000 instances after synthesis and 150,000 after placement, scan and repair.
+
 
 RTL freeze
 ----------
@@ -356,11 +405,11 @@ The mclk units share the clock, and each takes its own copy of the stretched res
      - ``miss_valid``, ``miss`` (request, port, replay, slot); back ``miss_ready``
      - miss queue head
    * - miss_unit, tlb_bank
-     - ``fill_valid`` (one-hot), ``fill_vpn``, ``fill_space``, ``fill_ppn``, ``fill_perm``, ``fill_flip`` (two bit positions and enables)
-     - one fill at a time, taken in the frame's fill slot
+     - ``fill_valid`` (one-hot), ``fill_set`` (a copy for each bank), ``fill_word`` (the 128-bit codeword with any injected flips)
+     - one fill at a time, taken in the frame's fill slot; the bank's set and word registers take the wires directly
    * - miss_unit, eng_port
-     - ``miss_rsp_valid`` (one-hot), ``miss_rsp``; back ``miss_rsp_credit``
-     - written only in a cycle with credit
+     - ``miss_rsp_valid`` (one-hot), ``miss_rsp``, ``miss_rsp_waiting``; back ``miss_rsp_credit``
+     - sent from a response's second cycle in the miss unit's queue, on the credit registered at both ends
    * - replay_queue, eng_port
      - ``replay_valid`` (one-hot), ``replay_request``, ``replay_slot``; back ``replay_ready``
      - the port's replay register takes it when empty

@@ -33,19 +33,18 @@ foreach inst [sram_instances $block] {
 }
 
 # Trees
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# Leaves take up to 24 flops within 40 um. Left to its own choice, the tree
+# builder made leaves of at most 10 flops within 50 um, and run r15's free tree
+# had 749 leaf buffers with six levels above them. The buffers are SLVT: built
+# in LVT, the gates' tree was swapped to SLVT by the repair below, after the
+# balance with the free tree had been set, and the gated branches then came
+# 19 to 47 ps early.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -dont_use_dummy_load
 
-# SRAMs on the register tree
-# Each SRAM gets a clock buffer of its own, placed at the leaf buffer of the
-# free tree nearest its clock pin and fed from the input net of that leaf
-# buffer's driver, one level up, so that the SRAM is clocked a little before
-# the flops its read data goes to. Fed at the leaf buffer's level, the replay
-# queue's SRAM came about 30 ps after those flops and started 2,165 of run
-# r07's failing paths. Hung straight on a tree net, the SRAM's pin and its wire
-# loaded the tree's upper levels: the input slew of the leaf buffer there
-# reached 806 ps and its flops came 300 ps late.
+# Free tree leaves
 set leaf_buffers {}
 set frontier [list [$block findNet mclk]]
 while {[llength $frontier]} {
@@ -58,7 +57,8 @@ while {[llength $frontier]} {
       if {$output eq "NULL"} continue
       lappend next $output
       foreach load [$output getITerms] {
-        if {[[[$load getInst] getMaster] isSequential]} {
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
           lappend leaf_buffers $inst
           break
         }
@@ -70,6 +70,16 @@ while {[llength $frontier]} {
 if {![llength $leaf_buffers]} {
   error "the mclk tree has no leaf buffers"
 }
+
+# SRAMs on the register tree
+# Each SRAM gets a clock buffer of its own, placed at the leaf buffer of the
+# free tree nearest its clock pin and fed from the input net of that leaf
+# buffer's driver, one level up, so that the SRAM is clocked a little before
+# the flops its read data goes to. Fed at the leaf buffer's level, the replay
+# queue's SRAM came about 30 ps after those flops and started 2,165 of run
+# r07's failing paths. Hung straight on a tree net, the SRAM's pin and its wire
+# loaded the tree's upper levels: the input slew of the leaf buffer there
+# reached 806 ps and its flops came 300 ps late.
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_clock_report {}
 set index 0
@@ -170,17 +180,6 @@ foreach {group pattern count} $early_groups {
     $count $pattern [$net getName] [$buffer getName] [$feed getName] [[$leaf getInst] getName] [$nearest getName]]
 }
 
-# Propagated clocks
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-estimate_parasitics -placement
-report_clock_skew > $reports/cts_skew.rpt
-report_clock_latency > $reports/cts_latency.rpt
-set sram_file [open $reports/cts_sram_clocks.rpt w]
-puts $sram_file [join $sram_clock_report "\n"]
-close $sram_file
-report_timing_summary $reports/cts_before_repair.rpt
-
 # Latency of each mclk branch
 # A branch is a clock gate's flops, or the free tree's flops and SRAMs. The
 # figures are the slow corner's rising arrivals at the clock pins.
@@ -219,6 +218,97 @@ proc report_branch_latency {block file} {
   }
   close $report
 }
+
+# Balance of the free tree
+# The tree builder matches the free tree to the gated branches with a chain of
+# delay buffers ahead of its root, and at SS the chain comes out long: on run
+# r15's tree, before repair, the free flops' mean lay 27 ps after that of the
+# gated flops (549.7 against 522.3 ps). The chain is shortened while the free
+# mean lies more than half a buffer after the gated one. The engine ports'
+# budgets count from the mean arrival over all flops, so a late free tree also
+# takes margin from every engine input into a port's gated flops.
+proc branch_means {block} {
+  global sinks
+  set sinks {}
+  branch_sinks [$block findNet mclk] mclk
+  set free {}
+  set gated {}
+  dict for {branch pins} $sinks {
+    foreach pin $pins {
+      if {[string match */clk $pin]} continue
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      if {$branch eq "mclk"} {
+        lappend free $arrival
+      } else {
+        lappend gated $arrival
+      }
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] \
+    [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+}
+
+set delay_chain {}
+set root [[[lindex $leaf_buffers 0] findITerm A] getNet]
+while {1} {
+  set driver [$root getFirstOutput]
+  if {$driver eq "NULL"} break
+  set driver [$driver getInst]
+  if {[string match delaybuf_* [$driver getName]]} {
+    lappend delay_chain $driver
+  } elseif {[llength $delay_chain]} {
+    break
+  }
+  set root [[$driver findITerm A] getNet]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [branch_means $block] free_mean gated_mean
+set balance_report [format "free tree %.1f ps, gated flops %.1f ps, %d delay buffers ahead of the free tree" \
+  $free_mean $gated_mean [llength $delay_chain]]
+if {[llength $delay_chain]} {
+  set first [lindex $delay_chain end]
+  set last [lindex $delay_chain 0]
+  set chain_delay [expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise] -
+    [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+  set step [expr {$chain_delay / [llength $delay_chain]}]
+  set removed [expr {min([llength $delay_chain], int(($free_mean - $gated_mean) / $step + 0.5))}]
+  if {$removed > 0} {
+    set load_net [[$last findITerm Y] getNet]
+    set feed [[[lindex $delay_chain [expr {$removed - 1}]] findITerm A] getNet]
+    set loads [lmap iterm [$load_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach inst [lrange $delay_chain 0 [expr {$removed - 1}]] {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {[$output getITermCount] == 0 || $output eq $load_net} {
+        foreach iterm $loads {
+          $iterm disconnect
+        }
+        odb::dbNet_destroy $output
+      }
+    }
+    foreach iterm $loads {
+      $iterm connect $feed
+    }
+    estimate_parasitics -placement
+    lassign [branch_means $block] free_mean gated_mean
+  }
+  append balance_report [format ", %.1f ps each; %d removed, free tree then %.1f ps, gated flops %.1f ps" \
+    $step $removed $free_mean $gated_mean]
+}
+lappend sram_clock_report $balance_report
+puts $balance_report
+
+# Propagated clocks
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+set sram_file [open $reports/cts_sram_clocks.rpt w]
+puts $sram_file [join $sram_clock_report "\n"]
+close $sram_file
+report_timing_summary $reports/cts_before_repair.rpt
 report_branch_latency $block $reports/cts_branches.rpt
 
 # Repair
