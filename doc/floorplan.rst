@@ -196,7 +196,7 @@ The chain check in ``scripts/check_floorplan.tcl`` traces every chain from its `
 Clock trees
 -----------
 
-``flow/cts.tcl`` builds the trees of mclk, hclk and tck with BUFx4 to BUFx12 buffers, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The tree builder treats the 20 clock gates as macro sinks: it builds a tree under each gate, puts the gates on a tree of their own and balances that against the tree of the free flops with delay buffers. At the SS corner the branches' mean latencies then lie within 60 ps of each other (421 to 479 ps in run r04).
+``flow/cts.tcl`` builds the trees of mclk, hclk and tck with SLVT buffers from BUFx4 to BUFx16f, in leaves of up to 24 flops within 40 um, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The tree builder treats the 20 clock gates as macro sinks: it builds a tree under each gate, puts the gates on a tree of their own and balances that against the tree of the free flops with delay buffers. The stage then measures that delay chain at SS and shortens it while the free flops' mean arrival trails the gated branches' mean by more than half a buffer. Because the buffers are already SLVT, timing repair has no clock cell left to swap, and the balance stays as built. On run r15's netlist the mclk flops then arrive between 397 and 527 ps at SS, against 436 to 628 ps with the earlier tree (``runs/r16_clock_tree.rst``).
 
 The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed one level above that leaf buffer, from the input net of its driver, so the SRAM is clocked a little before the flops that take its read data. Fed at the leaf buffer's own level in run r07, the replay queue's SRAM came about 30 ps after those flops and started 2,165 of the failing paths after the tree. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). Up to run r11 the mclk reset was a single register, ``u_reset_ctrl.reset``, which starts the synchronous resets of every unit and enters the ready, valid and clock-enable logic at the head of long paths. The tree builder hung it on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after the flops it feeds, and after the tree it started 1,124 of run r08's 1,488 failing endpoints (SS alone, placement parasitics). Runs r09 to r11 gave it a BUFx12 of its own, fed two tree levels above its leaf buffer's driver (clocked at 474 ps in run r09), and it still started 928 of the failing endpoints on the routed r08. From run r12 each unit has its own copy of the reset register, placed and clocked beside its loads, and the early clock is kept only for the 16 flops of the shootdown space, ``u_shootdown_seq.block_space``. ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM and of the shootdown space's early clock.
 
