@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the current RTL the block is 371.52 x 185.76 um (run r15's floorplan). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
+tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL frozen at commit bc18bf1 the block is 369.36 x 184.68 um (run r19's floorplan). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
 
 Clocks
 ------
@@ -134,7 +134,7 @@ Each budget below is the part of the clock period taken outside the unit, as the
      -
      - west, east
 
-The clock pins ``mclk`` and ``hclk`` sit near the middle of the west and east edges. North and south pins are on M5, east and west pins on M4, each 0.4 um long and of its layer's minimum width. The floorplan spreads each group evenly over its stretch of edge, so the pitches below, from run r15, follow the die.
+The clock pins ``mclk`` and ``hclk`` sit near the middle of the west and east edges. North and south pins are on M5, east and west pins on M4, each 0.4 um long and of its layer's minimum width. The floorplan spreads each group evenly over its stretch of edge, so the pitches below, from runs r15 and r19 alike, follow the die.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ Signals and clocks inside the unit are routed on M2 to M7. M1 holds the cell pin
 Keep-out
 --------
 
-The chip places its thermal sensor and process monitor in a 20 x 20 um square centred 35 um east of the die centre. The unit puts the square in its north band, centred between the SRAM row's halo and the top edge of the core, at (210.76, 149.18) to (230.76, 169.18) um in run r15. Inside it there are no cells and no rows, and routing blockages cover M1, M2 and M3, so neither a signal wire nor a supply shape lies below M4 there. M4 and above stay with the unit, and its crossbars and the straps from M5 up pass over the square. The layout checks test all of this on the placed, the stitched and the final database. The pad of VSS bump ``bump_r3_c4`` overlaps the northern 2.2 um of the square.
+The chip places its thermal sensor and process monitor in a 20 x 20 um square centred 35 um east of the die centre. The unit puts the square in its north band, centred between the SRAM row's halo and the top edge of the core, at (209.68, 148.64) to (229.68, 168.64) um in run r19. Inside it there are no cells and no rows, and routing blockages cover M1, M2 and M3, so neither a signal wire nor a supply shape lies below M4 there. M4 and above stay with the unit, and its crossbars and the straps from M5 up pass over the square. The layout checks test all of this on the placed, the stitched and the final database.
 
 Power grid and bumps
 --------------------
@@ -204,7 +204,7 @@ Supply enters only at the bumps, on M9. The grid takes it down through M8, M7, M
      - 0.018 um
      - 0.54 um, along the rows
 
-Bumps sit on a 50 um pitch, with the first centre 25 um in from the die's south-west corner. VDD and VSS alternate as on a checkerboard, VDD where row and column add up to an even number, and a bump is kept when its whole 16 um pad lies over the core. Each pad lies over three M9 straps of its own net, and each of them is fed at the bump's height. With the die of run r15 that gives 7 columns and 4 rows, 14 VDD and 14 VSS bumps and 84 feed points. The Bump map page lists every bump with its net, centre and feed points, with a picture of the die, and ``tonlesap_mmu.bumps.csv`` among the views holds the same table.
+Bumps sit on a 50 um pitch, with the first centre 25 um in from the die's south-west corner. VDD and VSS alternate as on a checkerboard, VDD where row and column add up to an even number, and a bump is kept when its whole 16 um pad lies over the core. Each pad lies over three M9 straps of its own net, and each of them is fed at the bump's height. With the die of run r19 that gives 7 columns and 3 rows, 11 VDD and 10 VSS bumps and 63 feed points (a die 1 um taller, as in run r15, takes a fourth row and 28 bumps). The Bump map page lists every bump with its net, centre and feed points, with a picture of the die, and ``tonlesap_mmu.bumps.csv`` among the views holds the same table.
 
 The chip must place a bump of the listed net at every position of the map and connect it to the three M9 straps under its pad at the listed points. The grid has no block pins and no ring, so the bumps are its only entry. The map gives the positions in the block's own coordinates, for the block placed in R0. In any other orientation the chip transforms the map and must still find a bump of the listed net at each position. The LEF abstract obstructs every layer that the unit uses (M1 to M9) over its whole area, so the chip routes nothing across the block.
 
@@ -229,8 +229,8 @@ With ``scan_en`` high, every mclk and hclk flip-flop lies on one of 24 chains, f
    * - r08 (frozen RTL, routed)
      - 160 to 843 flops
      - ``make scan-shift`` passes on every chain of the routed netlist (1,139 shift cycles)
-   * - r15 (current RTL, stitched, not routed)
-     - 859 or 860 flops on each mclk chain (19,771 in all), 160 on the hclk chain
+   * - r19 (RTL frozen at bc18bf1, stitched, not routed)
+     - up to 943 flops on an mclk chain (21,684 in all), 160 on the hclk chain
      - the layout check's chain trace only
 
 The ASAP7 scan flop has only an inverted output, so every stage of a chain inverts. A pattern therefore comes out of ``scan_out[k]`` inverted once for each flop of the chain. Outside shift every ``scan_out`` is held low by an AND gate with ``scan_en`` at the chain's tail. The settings for each mode are:
@@ -366,11 +366,11 @@ The block is not signed off. The figures below are the latest for each item, eac
      - state
      - run
    * - setup at SS
-     - -285.4 ps in func (4,023 endpoints, TNS -194.9 ns) and -59.8 ps on outputs (the reset into ``engN_rsp_valid``) on the routed r08. With the retimed RTL at global route, -131.7 ps (TNS -50.1 ns) in r13 and -244.4 ps (TNS -206.7 ns) in r15, where one reset copy was placed away from its loads. None of r12 to r15 is routed.
-     - sign-off group s04 on r08, then r13 and r15
+     - With the RTL frozen at bc18bf1, -14.7 ps (TNS -0.11 ns) after the tree and -88.2 ps (TNS -12.6 ns) at global route before repair in r19, whose global route stage did not finish; -95.1 ps (TNS -9.4 ns) at global route in r18. The first frozen RTL gave -285.4 ps in func (4,023 endpoints) on the routed r08. None of r18 and r19 is routed.
+     - r18, r19; sign-off group s04 on r08
    * - hold
-     - -53.5 ps at FF in func (118 endpoints) and -271.4 ps in shift on r08, the latter against the hclk budget that the shift SDC then put on every scan input, since replaced by each chain's own clock. ``scan_out[23]`` output hold -28.2 ps. r15 at global route +9.9 ps.
-     - s04 on r08, then r15
+     - r18 +5.9 ps at global route. In r19 the repair stalled on input registers at the west edge clocked about 100 ps after the mean that the port budgets count from (-67.2 ps). On r08, -53.5 ps at FF in func (118 endpoints) and -271.4 ps in shift against a budget since replaced by each chain's own clock.
+     - r18, r19; s04 on r08
    * - slew and capacitance
      - not reported by sign-off. Its STA reports on r08 show 160 pins over the 320 ps slew limit at SS (68 at FF), among them 17 ``scan_out`` port buffers up to 944 ps, and no capacitance miss. With ``scan_en`` freed for electrical repair, r11 reached a worst slew of 316.7 ps after the tree and 538 ps at global route, and it is not routed.
      - s04 on r08, then r11
@@ -384,8 +384,8 @@ The block is not signed off. The figures below are the latest for each item, eac
      - no verdict, because the constraint audits (about 70 minutes a mode) had not ended. The early run on r07's placement with the current constraints passes.
      - s04 on r08, s03 on r04
    * - instance count
-     - 149,685 logic cells against the bar of 100,000 on the routed r08, 141,932 after stitching in r15
-     - r08, r15
+     - 135,311 logic cells after stitching in r19 against the bar of 100,000; 149,685 on the routed r08 of the first frozen RTL. The specification counts them by unit.
+     - r19, r08
    * - views
      - not built from any routed run of the current RTL, so no LEF, Liberty, SPEF or SDC of it has been read by a chip
      - none

@@ -347,9 +347,9 @@ Registers decide most of it. A bank holds 1,746 of them (512 valid bits, 256 rep
 RTL freeze
 ----------
 
-The RTL is frozen at commit f532afc, the last change that the first full pass (run r04) called for: the AHB slave's data-phase flops take the synchronized hclk reset, so that no control output is unknown after reset in a four-state simulation of the netlist. The setup and hold misses of r04 come from the clock tree's skew, since the same netlist placed with ideal clocks reached -44.5 ps, so they are left to the flow. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was first frozen at commit f532afc, the last change that the first full pass (run r04) called for: the AHB slave's data-phase flops take the synchronized hclk reset, so that no control output is unknown after reset in a four-state simulation of the netlist. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Since the freeze the RTL has changed for timing only, each time for failing paths that a report named, and every change keeps the behaviour at the ports except that a released replay slot becomes free one cycle later:
+The replay queue was then restructured (commit bdbab49, reviewed as RQ-1 to RQ-6 in the design review page), and the RTL is frozen again at commit bc18bf1, which takes on the causes that global route named on the first run of the new queue (run r18). Its die at 48% starting utilization is 369.36 x 184.68 um, 68,213 um2 (run r19's floorplan). The changes since the first freeze are these, and each keeps the behaviour at the ports as the interface page specifies:
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +369,12 @@ Since the freeze the RTL has changed for timing only, each time for failing path
    * - 6d240cb, and fa177d5
      - a flag for each engine whether its queued count is zero; the replay arbiter's busy flags and each port's miss-unit credit registered from their next values
      - after the tree and at global route in run r13: failing endpoints starting at the queued counts, replay_out_valid and the ports' lookup_valid and free_credits (through the miss unit's response_open)
+   * - bdbab49
+     - the replay queue in read, decide and write stages with doubly linked lists in two link tables, reached only through decoders of registered slots; allocation, rewalk, cancel and releases applied a cycle late; the miss unit's two-entry response queue, sent from a response's second cycle on credits registered at both ends (a released, cancelled or rewalked slot changes one cycle later, and a miss-unit response leaves at least one cycle later)
+     - the architecture revision: most routed setup misses of r08 and of r12 to r15 started at registers that feed every slot, and one path crossed the die three times in a cycle
+   * - bc18bf1
+     - the fill codeword formed in the miss unit's install register; a copy of the fill's set for each bank; the decide stage's slot registered as two predecoded halves; valids between mclk units no longer gated by reset
+     - global route of run r18: failing endpoints starting at fill_vpn, fill_flip, decide_slot and the reset copies
 
 Test
 ----

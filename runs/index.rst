@@ -166,3 +166,43 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - 20,884
      - ``r12_r15_retiming.rst``
+   * - r16
+     - fa177d5 (netlist of r15)
+     - clock tree, four trials of the tree stage
+     - -52.3
+     - -11.56
+     - -6.3
+     - not routed
+     - not routed
+     - not read
+     - ``r16_clock_tree.rst``
+   * - r17
+     - fa177d5 (netlist of r15)
+     - clock tree, with the reset copies placed at their loads
+     - -80.0
+     - -3.7
+     - -1.5
+     - not routed
+     - not routed
+     - not read
+     - ``r17_reset_placement.rst``
+   * - r18
+     - bdbab49
+     - global route
+     - -95.1
+     - -9.4
+     - +5.9
+     - 0
+     - not routed
+     - 20,868
+     - ``r18_r19_replay_queue.rst``
+   * - r19
+     - bc18bf1
+     - global route, stopped after hold repair on an internal assertion of the timer (after the tree -14.7 ps, TNS -0.11 ns, hold +1.5 ps)
+     - -88.2 before repair
+     - -12.6 before repair
+     - -89.1 before repair
+     - 0
+     - not routed
+     - 20,661 after the tree
+     - ``r18_r19_replay_queue.rst``

@@ -1,0 +1,102 @@
+r18 and r19: the restructured replay queue, judged at global route
+==================================================================
+
+The replay queue was a third of the logic, and its registers that feed every slot started most of the routed setup misses of r08 and of the retimed runs r12 to r15. It was restructured (commit bdbab49): a read, decide and write stage for every read on its SRAM port, state and both links of a slot reached only through a decoder of a registered slot number, doubly linked lists instead of the search for a predecessor, and a two-entry response queue in the miss unit that sends on a credit registered at both ends. r18 is the first run of that RTL. Its figures named four causes, which commit bc18bf1 took on, and r19 ran that RTL with the clock tree of run r16 and the reset placement of run r17. Both are judged at global route. All figures are the flow's own, at SS and FF together unless a line says SS alone.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - instances after synthesis
+     - registers
+     - logic cells after stitching
+     - die (um)
+   * - r15
+     - fa177d5
+     - 142,556
+     - about 20,000
+     - 141,932
+     - 371.52 x 185.76
+   * - r18
+     - bdbab49
+     - 137,391
+     - 21,838
+     - 135,480
+     - 369.36 x 184.68
+   * - r19
+     - bc18bf1
+     - 137,165
+     - 21,925
+     - 135,311
+     - 369.36 x 184.68
+
+The restructure removed the predecessor search (256 comparators of 8 bits and eight copies of the scan index) but added the second link table (2,048 registers), so the count fell by only 3.6%. ``make unit-count`` puts the replay queue at 36,103 of 144,522 cells with the hierarchy kept, a quarter, and the banks at 35% (the specification's Floorplan and sizes section has the table).
+
+r18
+---
+
+Placement with ideal clocks came to -5.6 ps, the worst path a port's ``lookup_valid`` into the request selector of a bank's south mouth. After the tree, -108.2 ps and TNS -2.97 ns; at global route, -95.1 ps and TNS -9.4 ns with hold at +5.9 ps, no overflow and 1.63 m of wire (r15: -244.4 ps, -206.7 ns, 1.84 m). r18 placed its reset copies with an early state of the reset placement step, and its tree came from the tree stage of commit 7aed822.
+
+At SS alone 338 endpoints failed at global route, against 2,382 in r15::
+
+    --- start groups (count worst)
+       150    -86.7 u_reset_ctrl.reset[]
+       114    -44.6 u_replay_queue.decide_slot[]
+        13    -31.9 gen_port[].u_port.read_pointer[]
+        13    -95.1 u_miss_unit.fill_vpn[]
+         9    -37.1 u_replay_queue.queued_any[]
+         9    -30.8 u_miss_unit.fill_flip[]
+         1    -83.3 eng8_req_valid
+
+Each group had one cause:
+
+- The reset copies fed other units through valids gated by reset (``miss_rsp_valid``, ``fill_valid``, ``replay_valid`` and the banks' ``bank_accept``), so a copy at its own unit started paths across the die into the ports' credit logic. Every mclk unit is reset in the same cycles and the register that takes such a valid is cleared at the same edge, so the gating does nothing and was removed.
+- ``decide_slot`` went through its 8-to-256 decoder, the state multiplexer and the miss unit's fill check into the response queue. The slot is now also registered as its two predecoded halves, which takes two gates off the path.
+- ``fill_vpn`` crossed the die from the miss unit and then selected a bank's valid bits (256 to 1) in the same cycle. Each bank now has its own copy of the fill's set, placed beside it.
+- ``fill_flip`` crossed the die and then went through the SEC-DED encoder into the bank's ``fill_word``. The codeword is now formed in the miss unit's install register, and the bank's register takes the wire directly.
+- The engine inputs end at the port's clock gate, whose clock arrives about 290 ps before the port's flops, so its enable check leaves little of the 500 ps budget. That depends on the tree.
+
+r19
+---
+
+r19 ran the RTL of bc18bf1 with the reset placement of r17 and the tree stage of r16 (SLVT clock buffers, leaves of up to 24 flops, the delay chain ahead of the free tree trimmed). Placement with ideal clocks came to -5.4 ps. After the tree it was the best run so far: -14.7 ps, TNS -0.11 ns and hold +1.5 ps over SS and FF, with only the engine inputs into the ports' clock gates, a bank's miss count into the miss unit and one replay-queue state into the response queue failing. The free tree clocked its flops between 374 and 525 ps at SS (mean 432 ps over all mclk flops).
+
+Global route then gave -88.2 ps and TNS -12.6 ns before repair, with hold at -89.1 ps (TNS -18.5 ns) at FF, no overflow and 1.65 m of wire. The hold repair did not end well. It fixed most of the 1,421 endpoints but spent about 1,500 rounds on one input register at the west edge::
+
+     1600 |       0 |      36 |            0 |    +0.5% | -67.213 | -1294.873 | u_shootdown_seq.ack_sample[2]$_SDFF_PP0_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 37 hold buffers.
+    ... Assertion '__n < this->size()' failed.   (sta::TableBlock<sta::Edge>)
+
+``ack_sample`` takes ``inv_ack`` straight from its pins, and its clock arrives about 100 ps after the mean arrival that the port budgets count from, so the input's hold (its ``-min`` delay of 0 from the mean) misses by the skew less the pin-to-register delay. The first timing update after the repair stopped on an internal assertion of the timer. A second attempt buffered the hold paths from input ports before the repair; the repair then stalled on ``ack_sample[13]`` (-57.8 ps) and the session stopped in the same place. Two more sessions read the repaired database, routed it again and stopped at the first parasitic estimate from the global routes, with and without a repair buffer that drove nothing (``place25535``, the only such buffer); one probe session that deleted that buffer before routing did read timing, at -200.7 ps, TNS -55.2 ns and hold -141.7 ps, so the repair had also traded setup away. The flow's stage is therefore left as it was, and r19 has no database after global route.
+
+The cause to take on is the skew of the registers on port paths against the mean, which is also what sign-off's clocks check holds them to (5% of the period at every corner for ASAP7). The tree of r16 pulled the mean down to 432 ps without pulling the west edge's input registers with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - after the tree: WNS, TNS, hold
+     - global route: WNS, TNS, hold
+     - overflow, wire
+   * - r15
+     - -68.4 ps, -8.0 ns, +6.3 ps
+     - -244.4 ps, -206.7 ns, +9.9 ps
+     - 0, 1.84 m
+   * - r18
+     - -108.2 ps, -2.97 ns, -3.2 ps
+     - -95.1 ps, -9.4 ns, +5.9 ps
+     - 0, 1.63 m
+   * - r19
+     - -14.7 ps, -0.11 ns, +1.5 ps
+     - before repair -88.2 ps, -12.6 ns, -89.1 ps; the stage did not finish
+     - 0, 1.65 m
+
+What was not run
+----------------
+
+Neither run is routed in detail or judged by sign-off, and r19 has no finished global route. A first attempt of r19 with the earlier tree stage stopped in the tree stage because its script was replaced while it ran; it is not counted. Placement and the tree stage of r18 used an earlier state of the reset placement step, whose final form r19 used.
