@@ -299,6 +299,9 @@ if {[llength $delay_chain]} {
 lappend sram_clock_report $balance_report
 puts $balance_report
 
+# Port registers
+source [file join [file dirname [info script]] cts_port_registers.tcl]
+
 # Propagated clocks
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

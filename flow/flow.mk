@@ -63,7 +63,7 @@ $(eval $(call flow_stamp,pdn,$(FLOW_STAMPS)/floorplan.hash flow/pdn.tcl $(FLOW_T
 $(eval $(call flow_stamp,scan,$(FLOW_STAMPS)/pdn.hash flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_TCL),))
 $(eval $(call flow_stamp,place,$(FLOW_STAMPS)/scan.hash flow/place.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 $(eval $(call flow_stamp,stitch,$(FLOW_STAMPS)/place.hash flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_TCL),))
-$(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/stitch.hash flow/cts.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
+$(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/stitch.hash flow/cts.tcl flow/cts_port_registers.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 $(eval $(call flow_stamp,grt,$(FLOW_STAMPS)/cts.hash flow/grt.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/grt.hash flow/drt.tcl $(FLOW_TCL),))
 

@@ -206,3 +206,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - 20,661 after the tree
      - ``r18_r19_replay_queue.rst``
+   * - r20
+     - bc18bf1 (stitched database of r19)
+     - clock tree, with the registers on port paths hung near the mean arrival (80 of 5,517 still outside 30 ps at SS, against 272)
+     - -18.3
+     - -0.31
+     - +3.2
+     - not routed
+     - not routed
+     - not read
+     - ``r20_port_registers.rst``
