@@ -366,20 +366,20 @@ The block is not signed off. The figures below are the latest for each item, eac
      - state
      - run
    * - setup at SS
-     - With the RTL frozen at bc18bf1, -14.7 ps (TNS -0.11 ns) after the tree and -88.2 ps (TNS -12.6 ns) at global route before repair in r19, whose global route stage did not finish; -95.1 ps (TNS -9.4 ns) at global route in r18. The first frozen RTL gave -285.4 ps in func (4,023 endpoints) on the routed r08. None of r18 and r19 is routed.
-     - r18, r19; sign-off group s04 on r08
+     - Sign-off's STA on the routed r18 (RTL bdbab49): -122.6 ps in func and BIST (400 endpoints, TNS -16.1 ns), worst through a reset gating that the frozen RTL bc18bf1 no longer has, and -31.7 ps on ``engN_rsp_data`` outputs. With bc18bf1, -14.7 ps after the tree and -88.2 ps at global route before repair in r19, whose global route stage did not finish.
+     - sign-off group s05 on r18; r19
    * - hold
-     - r18 +5.9 ps at global route. In r19 the repair stalled on input registers at the west edge clocked about 100 ps after the mean that the port budgets count from (-67.2 ps). On r08, -53.5 ps at FF in func (118 endpoints) and -271.4 ps in shift against a budget since replaced by each chain's own clock.
-     - r18, r19; s04 on r08
+     - -8.5 ps at FF in func, shift and BIST on the routed r18 (26 endpoints, engine inputs into the request buffers). In r19 global route's repair stalled on input registers at the west edge clocked about 100 ps after the mean that the port budgets count from (-67.2 ps).
+     - s05 on r18; r19
    * - slew and capacitance
-     - not reported by sign-off. Its STA reports on r08 show 160 pins over the 320 ps slew limit at SS (68 at FF), among them 17 ``scan_out`` port buffers up to 944 ps, and no capacitance miss. With ``scan_en`` freed for electrical repair, r11 reached a worst slew of 316.7 ps after the tree and 538 ps at global route, and it is not routed.
-     - s04 on r08, then r11
+     - 113 pins over the 320 ps slew limit at SS (36 at TT, 70 at FF) on the routed r18, worst the scan inputs of port 9's replay register (465 ps); no capacitance or fanout miss.
+     - s05 on r18
    * - IR drop
-     - VDD 2.02% against 2.4% at the peak workload, VSS not analysed, so no verdict. s04 did not reach the analysis.
-     - sign-off run s03 on r04
+     - VDD 2.11% against 2.4% at the peak workload on the routed r18, VSS not analysed when this work ended, so no verdict.
+     - sign-off group s05 on r18
    * - routing
-     - detailed routing ended with no violation after 14 passes, but sign-off's routing check had not reported. Its tile re-checks found markers in tile 17 in each of six passes (18 to 68 a pass, spacing and minimum width on M2 and M3) and 4 in tile 21.
-     - r08, s04
+     - detailed routing of r18 ended with no violation after 8 passes, but sign-off's routing check had not reported when this work ended. Its re-checks of one strip found 38 and then 55 markers (end-of-line keep-out, spacing and minimum width, mostly on M2 and M3), as on r08. DRC and LVS pass on r18's GDS.
+     - r18, s05
    * - clocks, SDC, constrained, exceptions
      - no verdict, because the constraint audits (about 70 minutes a mode) had not ended. The early run on r07's placement with the current constraints passes.
      - s04 on r08, s03 on r04

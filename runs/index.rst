@@ -188,12 +188,12 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - ``r17_reset_placement.rst``
    * - r18
      - bdbab49
-     - global route
+     - detailed route (0 violations, 1 h 29 min) and GDS; the timing is global route's
      - -95.1
      - -9.4
      - +5.9
      - 0
-     - not routed
+     - 0 (router)
      - 20,868
      - ``r18_r19_replay_queue.rst``
    * - r19

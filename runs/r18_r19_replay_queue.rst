@@ -60,6 +60,50 @@ Each group had one cause:
 - ``fill_flip`` crossed the die and then went through the SEC-DED encoder into the bank's ``fill_word``. The codeword is now formed in the miss unit's install register, and the bank's register takes the wire directly.
 - The engine inputs end at the port's clock gate, whose clock arrives about 290 ps before the port's flops, so its enable check leaves little of the 500 ps budget. That depends on the tree.
 
+r18 routed
+----------
+
+r18's globally routed database was routed in detail with the flow as it now stands: no fill in the router's database and 12 threads. The router ended with no violation after 8 passes in 1 h 28 min 54 s, against 4 h 7 min for r08 with fill and 10 threads::
+
+    Start 0th optimization iteration.     71,439 violations   23 min 40 s   peak 46,336 MB
+    Start 1st optimization iteration.     14,272              32 min 30 s
+    Start 2nd optimization iteration.     12,369              20 min 14 s
+    Start 3rd optimization iteration.        721               9 min 54 s
+    Start 4th optimization iteration.         28               1 min 36 s
+    ... 7th stubborn tiles iteration.          0
+
+The antenna check found no violation, and 1.35 m of wire and 1.83 million vias were routed, nothing on M1, M8 or M9. The final stage then filled the rows (219,659 fill and decap cells, 48 s) and wrote a GDS that passes the via check. Its memory stayed at the level of r04's first pass (46.7 GB at its peak), so leaving the fill out made routing faster but not smaller. r18's RTL is bdbab49, not the frozen bc18bf1, so its sign-off run (s05) takes only the physical checks.
+
+.. image:: r18_route.png
+   :alt: Routed r18
+
+Sign-off group s05 on the routed r18
+------------------------------------
+
+``signoff run --only`` with the physical checks, 15 cores, on r18's final database (``build/signoff/s05``). The RTL checks (bench, mutants, equivalence, the RTL comparison, gate simulation) were left out, because r18's netlist is of bdbab49 and the checkout's RTL is bc18bf1.
+
+.. code-block:: text
+
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  lvs          7 of 7 items passed, 372 s
+    PASS  macros       7 of 7 items passed, 586 s
+    PASS  drc          3 of 3 items passed, 613 s
+    PASS  power        5 of 5 items passed, 914 s
+    PASS  parasitics   3 of 3 items passed, 1001 s
+    OPEN  electrical   10 of 19 items passed, 1001 s
+    OPEN  slack        65 of 72 items passed, 1004 s
+    PASS  corners      14 of 14 items passed, 1004 s
+    fail setup/func/SS: -0.12258 ns, u_reset_ctrl.reset[21]$_SDFFE_PP1P_/QN to gen_port[5].u_port.miss_rsp_credit$_SDFF_PP1_/D; 400 of 44845 endpoints miss, by 16.08 ns in all
+    fail output_setup/func/SS: -0.031675 ns, gen_port[7].u_port.read_pointer[1]$_SDFF_PP0_/QN to eng7_rsp_data[38]; 10 of 815 endpoints miss
+    fail hold/func/FF: -0.008535 ns, eng15_req_data[20] to gen_port[15].u_port.buffer[1][20]$_DFFE_PP_/D; 26 of 44822 endpoints miss
+    fail slew/func/SS: 113 pins over; worst gen_port[9].u_port.replay_held[50]$_DFFE_PN_/SI 0.4648 ns (at most 0.32)
+
+Against sign-off's STA on the routed r08 (s04), setup went from -285.4 ps and 4,023 failing endpoints (TNS -194.9 ns) to -122.6 ps and 400 (TNS -16.1 ns), and hold at FF from -53.5 ps to -8.5 ps. Shift mode has no setup miss. The worst setup path is the miss unit's reset copy through ``miss_rsp_valid``, which was gated by reset and crossed the die into a port's credit. Commit bc18bf1 removed that gating, so this path is gone from the frozen RTL. The output miss is a port's response queue read out by its binary read pointer, and the hold misses are engine inputs into their port's request buffer. The worst slew misses are chain links into the scan inputs of a port's registers (up to 465 ps at SS), which global route's electrical repair had already seen with ``scan_en`` free. Why they stay slow after detailed routing was not traced. DRC passes with the fill placed after routing. The IR analysis gave a worst static drop of 2.11% on VDD at the peak workload (13.3 mV of 630 mV) against 2.4%.
+
+When this work ended, the routing check, the IR analysis of VSS and the four constraint audits (clocks, sdc, constrained, exceptions) had not reported, so they have no verdict from s05. The routing check had re-checked one strip (its tile 17) twice and found markers that the router had not reported, 38 and then 55, mostly end-of-line keep-out, spacing and minimum width on M2 and M3, in the west part of the die (for example at x = 8.1, 16.6 and 35.4 um, y = 106.0 and 132.0 um), as on r08, where they lay on the line x = 250.9 um.
+
+
 r19
 ---
 
@@ -99,4 +143,4 @@ The cause to take on is the skew of the registers on port paths against the mean
 What was not run
 ----------------
 
-Neither run is routed in detail or judged by sign-off, and r19 has no finished global route. A first attempt of r19 with the earlier tree stage stopped in the tree stage because its script was replaced while it ran; it is not counted. Placement and the tree stage of r18 used an earlier state of the reset placement step, whose final form r19 used.
+r19 is not routed and has no finished global route. A first attempt of r19 with the earlier tree stage stopped in the tree stage because its script was replaced while it ran; it is not counted. Placement and the tree stage of r18 used an earlier state of the reset placement step, whose final form r19 used.

@@ -280,8 +280,11 @@ Before and after
      - 8
      - 15 (``nproc``)
    * - detailed routing
-     - 4 h 7 min (r08)
-     - not yet run
+     - 4 h 7 min (r08, 10 threads, fill placed before routing, 48.2 GB and swap)
+     - 1 h 28 min 54 s (r18, 12 threads, no fill; 1 h 33 min for the stage with pin access and the antenna check), 0 violations after 8 passes, peak 46.7 GB by the router's own count and 45.6 GiB resident by /usr/bin/time, with up to 20 GB of the machine's swap in use while a 3 GB tree-stage job ran beside it
+   * - final stage with fill, netlist and DEF
+     - not timed separately
+     - 48 s, 219,659 fill and decap cells, ``final.odb`` 305 MB with the routed wire (r18)
    * - whole ``make signoff``
      - about 6 h 30 min to GDS, then more than 6 h of sign-off
      - not yet run
@@ -289,8 +292,8 @@ Before and after
 What was not measured
 ---------------------
 
-- The router's memory and time over its passes without fill, since a routed run takes hours and up to 48 GB. Whether 12 threads keep it out of swap is open.
-- The size of a routed database, and so sign-off's estimate on the real final database. The routed wire (1.41 m and 1.84 million vias in r08) comes on top of the sizes above.
+- Whether the router stays out of swap with nothing beside it. In r18 its first pass rose to 46.3 GB with fill left out, so the router's memory does not come from the fill; the grid's via arrays and the routed wire are the next suspects, and no run has separated them.
+- Sign-off's estimate on the real final database follows from its size: r18's ``final.odb`` is 305 MB with fill and routed wire (1.35 m, 1.83 million vias), which allows three OpenROAD sessions side by side.
 - The time of most sign-off checks on a routed database (listed above).
 - Sign-off's routing and DRC checks on a database filled after routing.
 - The cause of r08's routing check markers.

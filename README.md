@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design, run r08](runs/r08_route.png)
+![Routed design, run r18](runs/r18_route.png)
 
-The design is **not signed off**. The replay queue, a quarter of the logic and the start of most setup misses, was restructured in read, decide and write stages with doubly linked lists (commit bdbab49, reviewed as RQ-1 to RQ-6 and model-checked), and the RTL is frozen again at commit bc18bf1. Its runs are judged at global route only: r18 reached -95.1 ps and TNS -9.4 ns there, against -131.7 ps and -50.1 ns for the best run of the earlier queue (r13), and r19, with the clock tree of run r16, reached -14.7 ps and TNS -0.11 ns after the tree but stopped in global route's hold repair, on input registers clocked about 100 ps after the mean that the port budgets count from. The last routed database is still run r08, of the first frozen RTL (commit f532afc), routed in 4 h 7 min and judged by sign-off in groups (s04). No whole `make signoff` has run from a clean checkout, because the flow and sign-off together have taken longer than a working session here. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The replay queue, a quarter of the logic and the start of most setup misses, was restructured in read, decide and write stages with doubly linked lists (commit bdbab49, reviewed as RQ-1 to RQ-6 and model-checked), and the RTL is frozen again at commit bc18bf1. Its runs are judged at global route only: r18 reached -95.1 ps and TNS -9.4 ns there, against -131.7 ps and -50.1 ns for the best run of the earlier queue (r13), and r19, with the clock tree of run r16, reached -14.7 ps and TNS -0.11 ns after the tree but stopped in global route's hold repair, on input registers clocked about 100 ps after the mean that the port budgets count from. r18's database was also routed in detail, with the fill now placed after routing: no violation after 8 passes in 1 h 29 min, against 4 h 7 min for r08 of the first frozen RTL, and sign-off's physical checks on it (group s05) give setup -122.6 ps and hold -8.5 ps, against -285.4 ps and -53.5 ps on r08, with DRC and LVS passing. No whole `make signoff` has run from a clean checkout, because the flow and sign-off together have taken longer than a working session here. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The design is **not signed off**. The replay queue, a quarter of the logic and t
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit bc18bf1 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load) | bench `workload` on commit bc18bf1 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415 | bench `workload` on commit bc18bf1 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 135,480 logic cells after scan stitching (r18); 149,685 on r08's routed database of the first frozen RTL: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r18, r08 |
-| setup at SS, func | 0 at sign-off | at global route r18 -95.1 ps (TNS -9.4 ns, 338 endpoints at SS alone) and r19 -88.2 ps before repair (TNS -12.6 ns; -14.7 ps after the tree), neither routed; on the routed r08 (first frozen RTL) sign-off's STA gave -285.4 ps: **missed** | r18, r19; sign-off STA, s04 group |
-| hold | met at sign-off | r18 +5.9 ps at global route; r19 -89.1 ps at global route before the repair, which did not finish; on r08 -53.5 ps at FF in func: **missed** | r18, r19; s04 group |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 149,785 logic cells on r18's routed database, 135,480 after its scan stitching and 135,311 after r19's: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r18, r08 |
+| setup at SS, func | 0 at sign-off | -122.6 ps (400 endpoints, TNS -16.1 ns) by sign-off's STA on the routed r18 (RTL bdbab49; its worst path is gone in bc18bf1), output setup -31.7 ps; the frozen RTL at global route in r19 -88.2 ps before repair (-14.7 ps after the tree); r08 of the first frozen RTL gave -285.4 ps: **missed** | sign-off group s05 on r18; r19 |
+| hold | met at sign-off | -8.5 ps at FF in func, shift and BIST (26 endpoints, engine inputs) on the routed r18; in r19 global route's repair stalled on west-edge input registers: **missed** | sign-off group s05 on r18; r19 |
 | starting utilization | 48% | 47.9% (die 369.36 x 184.68 um, 68,213 um2, under the 69,100 um2 ceiling) with the RTL frozen at bc18bf1 | r19 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 52.45% on r08's routed database; 50.86% of the core after stitching in r18 | layout check, r08, r18 |
-| SLVT share | at most 35% of logic cells | 5.97% of logic cells after stitching (r18); 6.25% on r08's routed database | layout check, r18, r08 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 943 flops (r19); shift simulation passed on every chain of r08's routed netlist | layout check, `make scan-shift`, r08 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow in r18 and r19; detailed route of r08 0 violations after 14 passes, 1.41 m of wire | r18, r19, r08 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the stitched r18 and on r08's routed database | layout check, r18, r08 |
-| no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1; on r08's routed netlist every control output was known on every edge up to 1,030 ns | `make xcheck`, `make xcheck-netlist`, r08 |
-| memory BIST | passes in simulation on the final netlist | passes through the TAP on r15's synthesized and globally routed netlists, and a stuck bit planted in one SRAM fails it and is named (`make bist-netlist`, `make bist-netlist-fails`); sign-off's gate simulation passed 24 of 24 on r08's routed netlist | r15, s04 |
-| static IR drop at the peak workload | at most 2.4% | 2.02% on VDD on r04; VSS not analysed | sign-off `ir`, s03 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 53.03% on r18's routed database | layout check, r18 |
+| SLVT share | at most 35% of logic cells | 6.16% of logic cells (5.26% by area) on r18's routed database | layout check, r18 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 939 flops; the shift simulation passes on every chain of r18's routed netlist (1,235 shift cycles) | layout check, `make scan-shift`, r18 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow in r18 and r19; detailed route of r18 0 violations after 8 passes (1 h 29 min, 12 threads), 1.35 m of wire, nothing on M1, M8 or M9 | r18, r19 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on r18's routed database, routed wires included | layout check, r18 |
+| no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r18's routed netlist, every control output known on every edge up to 1,030 ns | `make xcheck`, r18 |
+| memory BIST | passes in simulation on the final netlist | passes through the TAP on r18's routed netlist (8,066 mclk cycles), and the same run with a stuck bit planted in one SRAM's model fails and names only that SRAM (BIST_STATUS 0x083) | `make bist-netlist`, `make bist-netlist-fails`, r18 |
+| static IR drop at the peak workload | at most 2.4% | 2.11% on VDD (13.3 mV) on the routed r18; VSS not analysed when this work ended | sign-off `ir`, s05 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on bc18bf1; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit bc18bf1 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on r08 the groups of s04 passed placement, grid, macros, LVS, size, structure, equiv, crossings, gatesim and rtl | s04 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on the routed r18, group s05 passes placement, grid, macros, LVS, DRC, power, parasitics and corners, and misses slack and electrical (113 slew pins over at SS); the routing check, the IR analysis of VSS and the constraint audits had not reported when this work ended | s05 |
 
 ## Using it
 
