@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Routed design, run r18](runs/r18_route.png)
 
-The design is **not signed off**. The replay queue, a quarter of the logic and the start of most setup misses, was restructured in read, decide and write stages with doubly linked lists (commit bdbab49, reviewed as RQ-1 to RQ-6 and model-checked), and the RTL is frozen again at commit bc18bf1. Its runs are judged at global route only: r18 reached -95.1 ps and TNS -9.4 ns there, against -131.7 ps and -50.1 ns for the best run of the earlier queue (r13), and r19, with the clock tree of run r16, reached -14.7 ps and TNS -0.11 ns after the tree but stopped in global route's hold repair, on input registers clocked about 100 ps after the mean that the port budgets count from. r18's database was also routed in detail, with the fill now placed after routing: no violation after 8 passes in 1 h 29 min, against 4 h 7 min for r08 of the first frozen RTL, and sign-off's physical checks on it (group s05) give setup -122.6 ps and hold -8.5 ps, against -285.4 ps and -53.5 ps on r08, with DRC and LVS passing. No whole `make signoff` has run from a clean checkout, because the flow and sign-off together have taken longer than a working session here. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The replay queue, a quarter of the logic and the start of most setup misses, was restructured in read, decide and write stages with doubly linked lists (commit bdbab49, reviewed as RQ-1 to RQ-6 and model-checked), and the RTL is frozen again at commit bc18bf1. At global route r18 reached -95.1 ps and TNS -9.4 ns there, against -131.7 ps and -50.1 ns for the best run of the earlier queue (r13), and r19, with the clock tree of run r16, reached -14.7 ps and TNS -0.11 ns after the tree but stopped in global route's hold repair, on input registers clocked about 100 ps after the mean that the port budgets count from. r18's database was also routed in detail, with the fill now placed after routing: no violation after 8 passes in 1 h 29 min, against 4 h 7 min for r08 of the first frozen RTL, and sign-off's physical checks on it (group s05) give setup -122.6 ps and hold -8.5 ps, against -285.4 ps and -53.5 ps on r08, with DRC and LVS passing. No whole `make signoff` has run from a clean checkout, because the flow and sign-off together have taken longer than a working session here. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
