@@ -375,14 +375,14 @@ The block is not signed off. The figures below are the latest for each item, eac
      - 113 pins over the 320 ps slew limit at SS (36 at TT, 70 at FF) on the routed r18, worst the scan inputs of port 9's replay register (465 ps); no capacitance or fanout miss.
      - s05 on r18
    * - IR drop
-     - VDD 2.11% against 2.4% at the peak workload on the routed r18, VSS not analysed when this work ended, so no verdict.
+     - 2.11% on VDD and 3.38% on VSS against 2.4% at the peak workload on the routed r18, so the grid misses on VSS (worst under the south edge of the SRAM row).
      - sign-off group s05 on r18
    * - routing
      - detailed routing of r18 ended with no violation after 8 passes, but sign-off's routing check had not reported when this work ended. Its re-checks of one strip found 38 and then 55 markers (end-of-line keep-out, spacing and minimum width, mostly on M2 and M3), as on r08. DRC and LVS pass on r18's GDS.
      - r18, s05
-   * - clocks, SDC, constrained, exceptions
-     - no verdict, because the constraint audits (about 70 minutes a mode) had not ended. The early run on r07's placement with the current constraints passes.
-     - s04 on r08, s03 on r04
+   * - clocks
+     - registers on port paths up to 119 ps from the mean clock arrival at SS on the routed r18 (510 of 5,516 over the 50 ps bound), and one clock pin at 100.6 ps of slew at TT. The SDC, constrained and exceptions audits pass there.
+     - s05 on r18
    * - instance count
      - 135,311 logic cells after stitching in r19 against the bar of 100,000; 149,685 on the routed r08 of the first frozen RTL. The specification counts them by unit.
      - r19, r08

@@ -99,9 +99,19 @@ Sign-off group s05 on the routed r18
     fail hold/func/FF: -0.008535 ns, eng15_req_data[20] to gen_port[15].u_port.buffer[1][20]$_DFFE_PP_/D; 26 of 44822 endpoints miss
     fail slew/func/SS: 113 pins over; worst gen_port[9].u_port.replay_held[50]$_DFFE_PN_/SI 0.4648 ns (at most 0.32)
 
-Against sign-off's STA on the routed r08 (s04), setup went from -285.4 ps and 4,023 failing endpoints (TNS -194.9 ns) to -122.6 ps and 400 (TNS -16.1 ns), and hold at FF from -53.5 ps to -8.5 ps. Shift mode has no setup miss. The worst setup path is the miss unit's reset copy through ``miss_rsp_valid``, which was gated by reset and crossed the die into a port's credit. Commit bc18bf1 removed that gating, so this path is gone from the frozen RTL. The output miss is a port's response queue read out by its binary read pointer, and the hold misses are engine inputs into their port's request buffer. The worst slew misses are chain links into the scan inputs of a port's registers (up to 465 ps at SS), which global route's electrical repair had already seen with ``scan_en`` free. Why they stay slow after detailed routing was not traced. DRC passes with the fill placed after routing. The IR analysis gave a worst static drop of 2.11% on VDD at the peak workload (13.3 mV of 630 mV) against 2.4%.
+Against sign-off's STA on the routed r08 (s04), setup went from -285.4 ps and 4,023 failing endpoints (TNS -194.9 ns) to -122.6 ps and 400 (TNS -16.1 ns), and hold at FF from -53.5 ps to -8.5 ps. Shift mode has no setup miss. The worst setup path is the miss unit's reset copy through ``miss_rsp_valid``, which was gated by reset and crossed the die into a port's credit. Commit bc18bf1 removed that gating, so this path is gone from the frozen RTL. The output miss is a port's response queue read out by its binary read pointer, and the hold misses are engine inputs into their port's request buffer. The worst slew misses are chain links into the scan inputs of a port's registers (up to 465 ps at SS), which global route's electrical repair had already seen with ``scan_en`` free. Why they stay slow after detailed routing was not traced. DRC passes with the fill placed after routing. The later checks of the group added these::
 
-When this work ended, the routing check, the IR analysis of VSS and the four constraint audits (clocks, sdc, constrained, exceptions) had not reported, so they have no verdict from s05. The routing check had re-checked one strip (its tile 17) twice and found markers that the router had not reported, 38 and then 55, mostly end-of-line keep-out, spacing and minimum width on M2 and M3, in the west part of the die (for example at x = 8.1, 16.6 and 35.4 um, y = 106.0 and 132.0 um), as on r08, where they lay on the line x = 250.9 um.
+    OPEN  ir           1 of 2 items passed, 2685 s
+    fail drop/VSS: 3.3768 % (at most 2.4), 21.3 mV at clkbuf_leaf_3_mclk (211.41, 48.6)
+    OPEN  clocks       24 of 33 items passed, 2702 s
+    fail port_skew/func/SS/mclk: 0.11934 ns (at most 0.05), u_reset_ctrl.reset[6]$_SDFFE_PP1P_/CLK at 0.5595, mean 0.4402; 510 of 5516 port registers over
+    fail slew/func/TT: 100.58 ps (at most 60), gen_port[12].u_port.replay_slot_held[3]$_DFFE_PN_/CLK; 1 of 21838 pins over
+    FAIL  sdc          31 of 32 items passed, 2706 s
+    fail pending/*: nothing fails under the pending row tonlesap_mmu:sdc: remove the row
+
+The static drop is 2.11% on VDD (13.3 mV) but 3.38% on VSS, under the south edge of the SRAM row, so the grid misses the limit on VSS. The port registers are up to 119 ps from the mean (510 of 5,516 over the 50 ps bound at SS), worst the reset copies, which run r20's tree step addresses for the registers on port paths. The three constraint audits (sdc, constrained, exceptions) ran side by side in about 45 minutes and pass everything but their pending rows, which are removed. They had never reported before, because they ran one after another.
+
+The routing check had not reported when this work ended. Its re-checks of one strip (its tile 17) found markers that the router had not reported, 38 and then 55, mostly end-of-line keep-out, spacing and minimum width on M2 and M3, in the west part of the die (for example at x = 8.1, 16.6 and 35.4 um, y = 106.0 and 132.0 um), as on r08, where they lay on the line x = 250.9 um.
 
 
 r19

@@ -25,9 +25,9 @@ The design is **not signed off**. The replay queue, a quarter of the logic and t
 | keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on r18's routed database, routed wires included | layout check, r18 |
 | no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r18's routed netlist, every control output known on every edge up to 1,030 ns | `make xcheck`, r18 |
 | memory BIST | passes in simulation on the final netlist | passes through the TAP on r18's routed netlist (8,066 mclk cycles), and the same run with a stuck bit planted in one SRAM's model fails and names only that SRAM (BIST_STATUS 0x083) | `make bist-netlist`, `make bist-netlist-fails`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.11% on VDD (13.3 mV) on the routed r18; VSS not analysed when this work ended | sign-off `ir`, s05 |
+| static IR drop at the peak workload | at most 2.4% | 2.11% on VDD (13.3 mV) and 3.38% on VSS (21.3 mV, under the south edge of the SRAM row) on the routed r18: **missed** on VSS | sign-off `ir`, s05 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on bc18bf1; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit bc18bf1 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on the routed r18, group s05 passes placement, grid, macros, LVS, DRC, power, parasitics and corners, and misses slack and electrical (113 slew pins over at SS); the routing check, the IR analysis of VSS and the constraint audits had not reported when this work ended | s05 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on the routed r18, group s05 passes placement, grid, macros, LVS, DRC, power, parasitics and corners, passes the constraint audits (sdc, constrained, exceptions) for the first time, and misses slack, electrical (113 slew pins over at SS), clocks (port registers up to 119 ps from the mean) and IR on VSS; the routing check had not reported when this work ended | s05 |
 
 ## Using it
 
