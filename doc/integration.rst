@@ -384,8 +384,8 @@ The block is not signed off. The figures below are the latest for each item, eac
      - registers on port paths up to 119 ps from the mean clock arrival at SS on the routed r18 (510 of 5,516 over the 50 ps bound), and one clock pin at 100.6 ps of slew at TT. The SDC, constrained and exceptions audits pass there.
      - s05 on r18
    * - instance count
-     - 135,311 logic cells after stitching in r19 against the bar of 100,000; 149,685 on the routed r08 of the first frozen RTL. The specification counts them by unit.
-     - r19, r08
+     - 149,785 logic cells on the routed r18 and 135,311 after stitching in r19, against the bar of 100,000. The specification counts them by unit.
+     - r18, r19
    * - views
      - not built from any routed run of the current RTL, so no LEF, Liberty, SPEF or SDC of it has been read by a chip
      - none
@@ -393,5 +393,5 @@ The block is not signed off. The figures below are the latest for each item, eac
      - the abstract's obstructions cover each used layer over the whole block, which would cover the keep-out on M1 to M3 as well. This has not been checked on a built LEF.
      - none
    * - netlist checks of the current RTL
-     - scan shift, the four-state check and sign-off's gate simulation were last run on r08's routed netlist. The current RTL has no routed netlist.
-     - r08
+     - scan shift (24 chains), the four-state check and memory BIST through the TAP with its stuck-bit case pass on r18's routed netlist (RTL bdbab49). The frozen RTL bc18bf1 has no routed netlist yet, and sign-off's gate simulation was last run on r08's.
+     - r18, r08
