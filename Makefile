@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk tests/bist.mk tests/formal.mk
 
 # What CI runs on every landing
-check: stitch-check floorplan-check floorplan-check-fails layout-check-fails early bench mutants coverage \
+check: stitch-check floorplan-check floorplan-check-fails pdn-rail-check-fails layout-check-fails early bench mutants coverage \
   prove-clock-gate prove-clock-gate-fails prove-block-space prove-block-space-fails \
   prove-done-space prove-done-space-fails prove-sweep-frame prove-sweep-frame-fails
 

@@ -149,3 +149,60 @@ proc place_at_pin {inst pin} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# Followpin rails fed along their length
+# Every point of an M2 rail must lie within reach of a VIA23 of its own net,
+# since a rail fed from one end carries a whole row of cells over the rail's
+# own resistance (run r18: a VSS rail under the SRAM row 43 um without a via
+# held the worst drop on the die).
+proc check_rail_vias {block reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set faults {}
+  set worst 0
+  foreach net_name {VDD VSS} {
+    set rails {}
+    set vias [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set via_name [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+          if {[string match -nocase VIA23* $via_name]} {
+            dict lappend vias $y [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDX] > [$box getDY]} {
+          lappend rails [list $y [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    if {![llength $rails]} {
+      lappend faults "$net_name has no M2 rails"
+      continue
+    }
+    foreach rail $rails {
+      lassign $rail y x0 x1
+      set points [lsort -integer [lmap x [expr {[dict exists $vias $y] ? [dict get $vias $y] : {}}] {
+        expr {$x >= $x0 && $x <= $x1 ? $x : [continue]}
+      }]]
+      if {![llength $points]} {
+        set distance [expr {$x1 - $x0}]
+      } else {
+        set distance [expr {max([lindex $points 0] - $x0, $x1 - [lindex $points end])}]
+        foreach left [lrange $points 0 end-1] right [lrange $points 1 end] {
+          set distance [expr {max($distance, ($right - $left) / 2)}]
+        }
+      }
+      set distance [expr {$distance / double($dbu)}]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $reach} {
+        lappend faults [format "%s rail at y %.2f um from x %.2f to %.2f um: a point %.2f um from the nearest via" \
+          $net_name [expr {$y / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $distance]
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] rails are fed from too far (more than $reach um):\n  [join [lrange $faults 0 19] "\n  "]"
+  }
+  return $worst
+}

@@ -27,7 +27,7 @@ FLOW_OPENROAD = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
   openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
   || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route floorplan-check floorplan-check-fails flow-inputs
+.PHONY: synth floorplan pdn scan place stitch cts grt route floorplan-check floorplan-check-fails pdn-rail-check-fails flow-inputs
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -136,6 +136,17 @@ floorplan-check-fails: $(FLOW_DIR)/5_place.odb
 	@grep -q 'gen_bank\[2\].*orientation' $(FLOW_DIR)/cases/mirrored_way.check \
 	  || { cat $(FLOW_DIR)/cases/mirrored_way.check; echo "the floorplan check failed for another reason"; exit 1; }
 	@echo "the floorplan check rejects the mirrored way, as it must"
+
+# The grid stage's rail check must reject a rail whose vias are cut out.
+pdn-rail-check-fails: $(FLOW_DIR)/3_pdn.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@if FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit tests/cases/pdn_rail_cut.tcl \
+	    > $(FLOW_DIR)/cases/rail_cut.log 2>&1; then \
+	  echo "the rail check passed a rail without vias"; exit 1; \
+	fi
+	@grep -q 'VSS rail at y' $(FLOW_DIR)/cases/rail_cut.log \
+	  || { cat $(FLOW_DIR)/cases/rail_cut.log; echo "the rail check failed for another reason"; exit 1; }
+	@echo "the rail check rejects a rail without vias, as it must"
 
 # Cells by unit
 # The same synthesis with the hierarchy kept, so that each unit's cells can be counted.

@@ -32,7 +32,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -verbose
+# The repair is bounded: on runs r19 and r21 it went on adding buffers for
+# hundreds of rounds to one endpoint within 2 ps of its margin, which none of
+# them moved. What it leaves is taken up below.
+repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
 
 # Hold endpoints that the repair leaves
 # In runs r08 and r09 the repair stopped with a few scan inputs still short

@@ -39,8 +39,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+# The core grid stops at the grid's halo around each SRAM. That halo is one row
+# shorter than the placement halo below the SRAMs, since the top rail of the
+# last row below them is VSS and lies on the placement halo's edge, where the
+# M5 straps would otherwise end short of it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+  -halo [list $sram_halo [expr {$sram_halo - $row_height}] $sram_halo $sram_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
@@ -50,6 +55,10 @@ check_supply_pins $block
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals
 }
+
+# Rails
+# Every point of a rail lies within one M5 strap pitch of a via to the straps.
+set rail_reach [check_rail_vias $block 5.4]
 
 # Bumps
 # A bump feeds the M9 straps of its own net under its pad. Each strap point is
@@ -107,6 +116,7 @@ close $source_file
 set report [open $flow_dir/reports/pdn.rpt w]
 puts $report "bumps: [dict get $counts VDD] VDD, [dict get $counts VSS] VSS"
 puts $report "source points: [llength [dict get $sources VDD]] VDD, [llength [dict get $sources VSS]] VSS"
+puts $report [format "rails: every point within %.2f um of a via to M5" $rail_reach]
 close $report
 
 write_db $flow_dir/3_pdn.odb
