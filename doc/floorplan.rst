@@ -141,6 +141,8 @@ Power grid
 
 The M7 pair takes about 20 of the 169 M7 tracks in every 10.8 um, which is 12%, and leaves the rest to the crossbars and the channel mouths. On M8 and M9 a strap wider than 1 um needs 1.0 um of spacing. Straps of 2 um at a 5 um pitch per pair would break that rule, so we take 1.6 um straps 1.0 um apart, a 5.2 um pitch for each net, which covers 62% of the layer. The SRAM grid puts eight M5 straps of each net over every SRAM, and each crosses the SRAM's M4 supply pins every 0.768 um.
 
+The core grid stops at a halo around each SRAM, and the rows stop at the SRAM's placement halo of 1.08 um. Below the SRAMs the grid's halo is one row (0.27 um) shorter than that. The last row under the SRAM row has its VSS rail on its top edge (y = 48.60 um), exactly on the placement halo's edge, and with equal halos pdngen ended the VSS straps on M5 at the VSS rail one row lower. That rail then ran 43 um under each SRAM pair without a via, and sign-off placed the worst VSS drop of run r18 on it (21.3 mV at the south edge of the SRAM row, against at most 13 mV anywhere else on the die). The grid stage checks that every point of every M2 rail lies within one M5 strap pitch (5.4 um) of a via to the straps. The current grid gives at most 5.37 um, at the west ends of the rows beside the replay queue's SRAM. ``make pdn-rail-check-fails`` takes the vias off one rail between x = 100 and 160 um and expects the check to stop.
+
 pdngen's vias between M6 and M7 stand too close for the kit's V6 spacing, so that connection is built with a cut pitch of 0.34 x 0.08 um. The vias between M8 and M9 use a cut pitch of 0.114 um for the same reason.
 
 Bumps
@@ -176,9 +178,10 @@ The flow stops on any of these, so CI fails on them:
 - an unconstrained endpoint, an unclocked register or a port without a delay, from ``check_setup``;
 - an SRAM off the manufacturing grid, outside the core, unplaced, without a halo or overlapping another's halo, checked after the SRAMs are placed and again after placement;
 - a supply pin that is unconnected or on the wrong net, checked after the grid, after the scan swap and after placement, and a grid that ``check_power_grid`` finds broken;
+- a rail with a point more than 5.4 um from its nearest via to the M5 straps, checked after the grid;
 - an illegal placement, from ``check_placement``.
 
-The second to the fifth were each seen to stop the flow once, on a copy broken on purpose: an SDC naming a register that no longer exists, an SDC with no port delays, an SRAM moved onto its neighbour's halo, and a VDD pin cut from its net. The SLVT count and the placement check have not been seen to fail. The broken copies are not kept, so only the floorplan check below has a failing case that CI repeats.
+The second to the fifth were each seen to stop the flow once, on a copy broken on purpose: an SDC naming a register that no longer exists, an SDC with no port delays, an SRAM moved onto its neighbour's halo, and a VDD pin cut from its net. The SLVT count and the placement check have not been seen to fail. The broken copies are not kept. The rail check has a failing case that CI repeats (``make pdn-rail-check-fails``), and so does the floorplan check below.
 
 ``scripts/check_floorplan.tcl`` holds any stage's database and the flow settings to the targets. It checks the starting utilization (48% within one point) and the final one (cells, taps and SRAMs at most 75% of the core, fill and decap left out, since they only take the space that is left), the 2:1 die, the SRAM row (order, orientation and channel width of every pair), the keep-out (its size and place, routing blockages on M1 to M3, and no cell, row, pin, signal wire or supply shape below M4 inside it), the side and layer of every pin and the order of the engines along their edges, the routing layers (signal and clock wires up to M7, nothing but supply straps on M8 and M9), the SLVT share (at most 35% of the logic cells), the scan chains and the instance count. ``make floorplan-check`` runs it on the placed design, ``make stitch-check`` on the stitched one and ``make layout-check`` on the final one. A target that misses and is listed in ``signoff/pending`` under ``layout_TARGET`` is printed as a listed miss; a listed target that no longer misses fails the check.
 
