@@ -32,9 +32,15 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-# The repair is bounded: on runs r19 and r21 it went on adding buffers for
-# hundreds of rounds to one endpoint within 2 ps of its margin, which none of
-# them moved. What it leaves is taken up below.
+
+# Setup on the worst endpoint only, as after the tree. On r21 this took
+# -90.3 ps to -31.9 ps and the TNS from -4.6 to -0.2 ns, mostly by Vt swaps.
+repair_timing -setup -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
+
+# The repair is bounded. Unbounded, on runs r19 and r21, it went on adding
+# buffers for hundreds of rounds to one endpoint within 2 ps of its margin,
+# which none of them moved. With the bound it ends after about 600 buffers
+# (r21), and what it leaves is taken up below.
 repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
 
 # Hold endpoints that the repair leaves
