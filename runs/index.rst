@@ -216,3 +216,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - not read
      - ``r20_port_registers.rst``
+   * - r21
+     - bc18bf1 (tree database of r20)
+     - global route with the hold repair bounded; a copy of the stage with the setup repair gave -31.9 ps, TNS -0.20 ns, hold +0.4 ps
+     - -90.3
+     - -4.62
+     - -0.4
+     - 0
+     - not routed
+     - 20,747
+     - ``r21_global_route_and_grid.rst``
