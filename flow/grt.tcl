@@ -37,17 +37,16 @@ set_case_analysis 0 [get_ports scan_en]
 # -90.3 ps to -31.9 ps and the TNS from -4.6 to -0.2 ns, mostly by Vt swaps.
 repair_timing -setup -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
 
-# The repair is bounded. Unbounded, on runs r19 and r21, it went on adding
-# buffers for hundreds of rounds to one endpoint within 2 ps of its margin,
-# which none of them moved. With the bound it ends after about 600 buffers
-# (r21), and what it leaves is taken up below.
-repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
+# No hold repair here. In runs r19, r21 and r22 the resizer's hold repair
+# went on for hundreds of rounds on one endpoint (u_miss_unit.allocate_word)
+# without moving its slack, and in r19 and r22 the timer then stopped on an
+# internal assertion at the next timing query. Hold was repaired after the
+# tree on placement parasitics, the input pins left short are buffered below,
+# and the rest is repaired on the extracted parasitics of the routed design.
 
-# Hold endpoints that the repair leaves
-# In runs r08 and r09 the repair stopped with a few scan inputs still short
-# (-41.5 and -13.0 ps at FF), each behind a hold buffer of the tree stage that
-# it did not extend. Each such pin gets a BUFx2 of its own at its input, a
-# round at a time, while its setup slack at SS keeps 50 ps.
+# Hold endpoints left short
+# Each register input short of hold at FF gets a BUFx2 of its own, a round at
+# a time, while its setup slack at SS keeps 50 ps.
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set extra_hold_buffers 0
 for {set round 0} {$round < 6} {incr round} {
