@@ -8,6 +8,8 @@ set reports $flow_dir/reports
 
 read_db $flow_dir/7_cts.odb
 set block [ord::get_db_block]
+set dangling [remove_dangling_cells $block]
+puts "removed [llength $dangling] cells that drive nothing: $dangling"
 
 read_corner_libraries {slow SS fast FF}
 set ::clock_tree_built 1
