@@ -6,6 +6,47 @@ source [file join [file dirname [info script]] libraries.tcl]
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
 
+# Cells that drive nothing
+# Placement's repair left a buffer whose loads later moved away (place25535),
+# and the tree stage's port-register step empties a few leaf buffers. The
+# timer stopped on an internal assertion in r19 and r22 with such cells in the
+# database, and r19 read timing again once the buffer was gone.
+proc remove_dangling_cells {block} {
+  set removed {}
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          incr loaded
+        }
+      }
+      if {$outputs > 0 && $loaded == 0} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} break
+    foreach inst $found {
+      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  return $removed
+}
+
 read_db $flow_dir/7_cts.odb
 set block [ord::get_db_block]
 set dangling [remove_dangling_cells $block]
