@@ -32,6 +32,19 @@ foreach inst [sram_instances $block] {
   lappend sram_clock_pins $pin
 }
 
+# Clock gates in SLVT
+# An engine port's gate takes its enable from the engine's request valid, and
+# it is clocked about 200 ps before the port's flops. The RVT gate's 57 ps of
+# setup at SS left r21 at -28 ps there after global route, and the SLVT gate
+# needs 34 ps. The RTL names the RVT gate, so it is swapped here, before the
+# trees are balanced.
+set gate_slvt [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_slvt
+  }
+}
+
 # Trees
 # Leaves take up to 24 flops within 40 um. Left to its own choice, the tree
 # builder made leaves of at most 10 flops within 50 um, and run r15's free tree
