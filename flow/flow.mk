@@ -2,7 +2,10 @@
 
 FLOW_DIR     := build/flow
 FLOW_STAMPS  := $(FLOW_DIR)/stamps
-FLOW_THREADS := 8
+# Each stage runs alone in the whole run, so it takes most of the machine. A
+# target-specific thread count would pass to every stage that a target pulls
+# in, which is how r22's stages all ran on 12 while this said 8.
+FLOW_THREADS := 12
 DESIGN_JSON  ?= design.json
 FLOW_RTL     := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC     := constraints/func.sdc
@@ -115,7 +118,7 @@ $(FLOW_DIR)/8_grt.odb: $(FLOW_STAMPS)/grt.hash | $(FLOW_DIR)/7_cts.odb
 # threads. Twelve threads kept the first pass of run r04, the one attempt without
 # fill, within the machine's 48 GB, and the stage runs with nothing beside it.
 ROUTE_THREADS := 12
-$(FLOW_DIR)/9_route.odb: FLOW_THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/9_route.odb: private FLOW_THREADS := $(ROUTE_THREADS)
 $(FLOW_DIR)/9_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_DIR)/8_grt.odb
 	rm -f $@
 	$(call FLOW_OPENROAD,9_route,flow/drt.tcl)
