@@ -1,7 +1,7 @@
 # Final stage, GDS and hand-off views, after the stages of flow/flow.mk
 
-FINAL_INPUT ?= $(FLOW_DIR)/9_route.odb
-# The stamp of the stage that wrote FINAL_INPUT, named after it (9_route.odb: route)
+FINAL_INPUT ?= $(FLOW_DIR)/10_eco.odb
+# The stamp of the stage that wrote FINAL_INPUT, named after it (10_eco.odb: eco)
 FINAL_INPUT_STAMP = $(FLOW_STAMPS)/$(lastword $(subst _, ,$(basename $(notdir $(FINAL_INPUT))))).hash
 # FINAL_TRIAL=1 runs the stage and the views on a placed database, such as
 # 5_place.odb, with ideal clocks and parasitics estimated from placement.

@@ -30,7 +30,7 @@ FLOW_OPENROAD = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
   openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
   || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route floorplan-check floorplan-check-fails pdn-rail-check-fails flow-inputs
+.PHONY: synth floorplan pdn scan place stitch cts grt route eco floorplan-check floorplan-check-fails pdn-rail-check-fails flow-inputs
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -41,6 +41,7 @@ stitch: $(FLOW_DIR)/6_stitch.odb
 cts: $(FLOW_DIR)/7_cts.odb
 grt: $(FLOW_DIR)/8_grt.odb
 route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 
 # Content stamps
 # Each stamp holds a hash of its stage's inputs and is rewritten only when that
@@ -69,6 +70,7 @@ $(eval $(call flow_stamp,stitch,$(FLOW_STAMPS)/place.hash flow/scan_stitch.tcl f
 $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/stitch.hash flow/cts.tcl flow/cts_port_registers.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 $(eval $(call flow_stamp,grt,$(FLOW_STAMPS)/cts.hash flow/grt.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/grt.hash flow/drt.tcl $(FLOW_TCL),))
+$(eval $(call flow_stamp,eco,$(FLOW_STAMPS)/route.hash flow/eco.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 
 # Synthesis
 $(FLOW_DIR)/synth/1_synth.v: $(FLOW_STAMPS)/synth.hash
@@ -122,6 +124,14 @@ $(FLOW_DIR)/9_route.odb: private FLOW_THREADS := $(ROUTE_THREADS)
 $(FLOW_DIR)/9_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_DIR)/8_grt.odb
 	rm -f $@
 	$(call FLOW_OPENROAD,9_route,flow/drt.tcl)
+
+# Repair on the routed design
+# The detailed router holds the whole routed block however few nets change
+# (26 GB a tenth into its first pass on r18), so this stage too runs alone.
+$(FLOW_DIR)/10_eco.odb: private FLOW_THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/10_eco.odb: $(FLOW_STAMPS)/eco.hash | $(FLOW_DIR)/9_route.odb
+	rm -f $@
+	$(call FLOW_OPENROAD,10_eco,flow/eco.tcl)
 
 # Floorplan targets
 floorplan-check: $(FLOW_DIR)/5_place.odb
