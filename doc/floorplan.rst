@@ -212,4 +212,4 @@ Routing
 
 ``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules and then setup on the worst endpoint (30 passes) on the routed estimates. It repairs no hold. In runs r19, r21 and r22 the resizer's hold repair there stalled on one endpoint for hundreds of rounds, and in r19 and r22 the timer then stopped on an internal assertion, in r22 even after the setup repair alone. The stage first removes cells that drive nothing (one buffer of the placement repair and the leaf buffers that the port-register step empties). ``flow/drt.tcl`` routes in detail on the same layers with the row gaps still open.
 
-``flow/eco.tcl`` then repairs the routed design on its own extracted parasitics: electrical rules with 10 ps of margin, setup with 10 ps of margin on every failing endpoint (100 passes) and hold with 10 ps of margin, each with the mode nets held as in the tree stage. Nets that the repair touches are timed on placement estimates meanwhile. Only new and resized cells are legalized, only the nets whose pins or cells changed lose their wires, and the router then routes those nets, with the guides of every other net removed. On run r18 the repair took setup at SS from -122.6 ps (409 endpoints) to an estimated -59.0 ps (four engine inputs into their ports' clock gates, before the gates were SLVT), hold at FF from -5.4 ps to +10 ps and 141 slew misses to none, with 447 cells added and 544 resized. Its routing step has not run to its end, because the router holds the whole block (about 47 GB, as in detailed routing) however few nets change, and the machine was taken by another run. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
+``flow/eco.tcl`` then repairs the routed design on its own extracted parasitics: electrical rules with 10% of margin on slew and capacitance, setup with 10 ps of margin on every failing endpoint (100 passes) and hold with 10 ps of margin, each with the mode nets held as in the tree stage. Nets that the repair touches are timed on placement estimates meanwhile. Only new and resized cells are legalized, only the nets whose pins or cells changed lose their wires, and the router then routes those nets, with the guides of every other net removed. On run r18 the repair took setup at SS from -122.6 ps (409 endpoints) to an estimated -59.0 ps (four engine inputs into their ports' clock gates, before the gates were SLVT), hold at FF from -5.4 ps to +10 ps and 141 slew misses to none, with 447 cells added and 544 resized. Its routing step has not run to its end, because the router holds the whole block (about 47 GB, as in detailed routing) however few nets change, and the machine was taken by another run. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
