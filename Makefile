@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 all: check
 
 include flow/flow.mk
-include flow/final.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk tests/bist.mk tests/formal.mk
+include flow/final.mk flow/views_check.mk scripts/checks.mk tests/xcheck.mk tests/scan.mk tests/bist.mk tests/formal.mk
 
 # What CI runs on every landing
 check: stitch-check floorplan-check floorplan-check-fails pdn-rail-check-fails layout-check-fails early bench mutants coverage \
@@ -65,7 +65,7 @@ bump-map-check: $(BUMP_MAP_PDN)
 
 # The whole sign-off: the flow to GDS, the views, the command and the own scripts
 own-checks: layout-check layout-check-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-fails \
-  final-gds-check-fails views-model-check-fails
+  final-gds-check-fails views-model-check-fails views-check views-check-fails
 
 signoff: final views sources-check
 	$(SIGNOFF) -j $$(nproc) --out build/signoff/tonlesap_mmu; status=$$?; \
