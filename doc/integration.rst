@@ -340,7 +340,7 @@ Views
    * - timing models
      - ``tonlesap_mmu.ss.lib``, ``.tt.lib``, ``.ff.lib``
      - ``write_timing_model`` in func mode only, one corner a session, from the SDC with the input drivers left out
-     - ``make views`` fails when a model's SDC sets an input driver, and ``make views-model-check-fails`` shows that the check rejects one
+     - ``make views`` fails when a model's SDC sets an input driver, and ``make views-model-check-fails`` shows that the check rejects one. ``make views-check`` times each model as one instance in a wrapper against flat timing of the final layout at its corner, port by port, and fails on a difference over 3 ps. ``make views-check-fails`` shows that it rejects a model with one input's setup 50 ps later.
    * - constraints
      - ``tonlesap_mmu.func.sdc``, ``.shift.sdc``, ``.bist.sdc``
      - each mode's SDC as read on the final layout with the parasitics of all three corners, so the port delays name their reference registers
@@ -352,7 +352,14 @@ Views
 
 Since the SRAM view is typical only, the arcs of every timing model through the SRAMs are estimates at every corner. The chip's sign-off times the top with these models as given. It compares neither the models with the layout nor the port budgets of the two levels, so the budgets above are the contract. It also accepts the block only once the block's own sign-off run says PASS on the same GDS and RTL.
 
-No views have been built from a routed run of the current RTL, since none is routed. The record of run r04 states that its views were not built, and no record shows views for run r08.
+On run r18's views (RTL bdbab49) the check fails at all three corners (``runs/r18_views_check.rst``), so the models must not be used for the block's hold at the top as they stand:
+
+- ``write_timing_model`` leaves out the derates of the constraints, so the models carry no on-chip variation. With the derates removed on both sides the input constraints match flat timing within 0.01 ps. With them, the model's input checks are 5 to 43 ps optimistic, and at FF 15 inputs that miss hold flat (worst ``eng15_req_data[20]`` at -8.7 ps) meet it in the model.
+- Each output has one clock-to-output arc, from the late path. Hold at the outputs is then optimistic by up to 415 ps (largest on ``ahb_hrdata``).
+- The bounds on ``mrst_n`` and ``hresetn`` to their synchronizers become ordinary setup checks against a full clock period.
+- Output setup is 5 to 14 ps pessimistic, for a reason not traced.
+
+Until the views are written otherwise, the chip must time the block's ports flat (the final netlist with its SPEF), or apply the specification's derates to the model and time output hold flat. No views have been built from a routed run of the frozen RTL.
 
 Open items
 ----------
@@ -387,8 +394,8 @@ The block is not signed off. The figures below are the latest for each item, eac
      - 149,785 logic cells on the routed r18 and 135,311 after stitching in r19, against the bar of 100,000. The specification counts them by unit.
      - r18, r19
    * - views
-     - not built from any routed run of the current RTL, so no LEF, Liberty, SPEF or SDC of it has been read by a chip
-     - none
+     - the Liberty models of r18 fail the views check at every corner (no derates, output hold from the late path, reset bounds lost); no views of the frozen RTL have been built
+     - r18
    * - LEF over the keep-out
      - the abstract's obstructions cover each used layer over the whole block, which would cover the keep-out on M1 to M3 as well. This has not been checked on a built LEF.
      - none
