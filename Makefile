@@ -63,12 +63,13 @@ bump-map-check: $(BUMP_MAP_PDN)
 	       echo "doc/bump_map.rst differs from the grid in $(BUMP_MAP_PDN): run make bump-map"; exit 1; }
 	@echo "doc/bump_map.rst matches the grid in $(BUMP_MAP_PDN)"
 
-# The whole sign-off: the flow to GDS, the views, the command and the own scripts
+# The whole sign-off: the flow to GDS, the views, the command and the own scripts.
+# The run writes its figures into runs/signoff.csv, which is committed with it.
 own-checks: layout-check layout-check-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-fails \
   final-gds-check-fails views-model-check-fails views-check views-check-fails
 
 signoff: final views sources-check
-	$(SIGNOFF) -j $$(nproc) --out build/signoff/tonlesap_mmu; status=$$?; \
+	$(SIGNOFF) -j $$(nproc) --record --out build/signoff/tonlesap_mmu; status=$$?; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
 # Clock arrivals by branch at SS, on the tree stage's database or another one

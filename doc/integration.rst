@@ -213,7 +213,7 @@ IR drop
 
 The specification's limit is 3% of the supply at 1.25 times the peak workload's power, which is 2.4% at the workload's own power, since static drop is linear in current. The unit is one flat level, so it holds the whole limit itself. Sign-off measures the static drop at SS from the M9 feed points of the bumps down to the cell pins, with the supply taken as ideal at the feed points and each SRAM counted at 3.5 mW, since its view has no power model. Nothing of the limit is left for the chip. Whatever lies above the feed points (bumps, package and the chip's own distribution to the bumps) must therefore be budgeted by the chip on top of this limit, out of its own share of the supply tolerance. Dynamic drop was not analysed at this level.
 
-The only figure so far comes from sign-off run s03 on run r04, with the frozen RTL. It gave a worst static drop on VDD of 2.02% at the peak workload (12.7 mV of 630 mV, 0.109 W) against 2.4%. VSS was not analysed before the run was stopped, so the check has no verdict, and no IR figure exists for the current RTL.
+On the whole run r22 (frozen RTL, routed) sign-off gives 2.64% on VDD and 2.28% on VSS at the peak workload (118 mW), against 2.4%. The VDD drop peaks at 16.6 mV at two tree buffers of mclk (BUFx16f) at the west end of a row beside the replay queue's SRAM, where the rail ends about 5.4 um from its last via to the straps, and reads at most 14 mV elsewhere. On run r18, VSS read 3.38% on the rail below the SRAM row before the grid's halo below the SRAMs was shortened by one row.
 
 Scan
 ----
@@ -359,7 +359,7 @@ On run r18's views (RTL bdbab49) the check fails at all three corners (``runs/r1
 - The bounds on ``mrst_n`` and ``hresetn`` to their synchronizers become ordinary setup checks against a full clock period.
 - Output setup is 5 to 14 ps pessimistic, for a reason not traced.
 
-Until the views are written otherwise, the chip must time the block's ports flat (the final netlist with its SPEF), or apply the specification's derates to the model and time output hold flat. No views have been built from a routed run of the frozen RTL.
+Until the views are written otherwise, the chip must time the block's ports flat (the final netlist with its SPEF), or apply the specification's derates to the model and time output hold flat. The whole run r22 built the views of the frozen RTL, and the check has not been run on them.
 
 Open items
 ----------
@@ -373,32 +373,32 @@ The block is not signed off. The figures below are the latest for each item, eac
      - state
      - run
    * - setup at SS
-     - Sign-off's STA on the routed r18 (RTL bdbab49): -122.6 ps in func and BIST (400 endpoints, TNS -16.1 ns), worst through a reset gating that the frozen RTL bc18bf1 no longer has, and -31.7 ps on ``engN_rsp_data`` outputs. With bc18bf1, -14.7 ps after the tree and -88.2 ps at global route before repair in r19, whose global route stage did not finish.
-     - sign-off group s05 on r18; r19
+     - -117.9 ps in func and BIST (394 endpoints, TNS -9.55 ns) and -31.8 ps on ``engN_rsp_data`` outputs, on the frozen RTL routed without the ECO stage. The ECO stage's repair on that database estimates -21.7 ps before its routing step.
+     - sign-off in the whole run r22
    * - hold
-     - -8.5 ps at FF in func, shift and BIST on the routed r18 (26 endpoints, engine inputs into the request buffers). In r19 global route's repair stalled on input registers at the west edge clocked about 100 ps after the mean that the port budgets count from (-67.2 ps).
-     - s05 on r18; r19
+     - -120.9 ps at FF (693 endpoints), -79.6 ps at TT and -30.8 ps at SS in every mode, mostly at the west end of the die, whose registers are clocked late through a 388 um tree net. Global route no longer repairs hold, and the ECO stage's repair estimates -83.4 ps at FF (138 endpoints).
+     - r22
    * - slew and capacitance
-     - 113 pins over the 320 ps slew limit at SS (36 at TT, 70 at FF) on the routed r18, worst the scan inputs of port 9's replay register (465 ps); no capacitance or fanout miss.
-     - s05 on r18
+     - 230 pins over the 320 ps slew limit at SS (119 at TT, 167 at FF), worst the inputs of two mclk leaf buffers on that tree net (650 ps); no capacitance miss.
+     - r22
    * - IR drop
-     - 2.11% on VDD and 3.38% on VSS against 2.4% at the peak workload on the routed r18, so the grid misses on VSS (worst under the south edge of the SRAM row).
-     - sign-off group s05 on r18
+     - 2.64% on VDD (16.6 mV at two tree buffers at the west end of a row beside the replay queue's SRAM) and 2.28% on VSS against 2.4% at the peak workload. The grid's halo fix took VSS from 3.38% (r18) to 2.28%.
+     - r22
    * - routing
-     - detailed routing of r18 ended with no violation after 8 passes, but sign-off's routing check had not reported when this work ended. Its re-checks of one strip found 38 and then 55 markers (end-of-line keep-out, spacing and minimum width, mostly on M2 and M3), as on r08. DRC and LVS pass on r18's GDS.
-     - r18, s05
+     - detailed route ended with no violation after 8 passes, and sign-off's routing check passes every item. DRC and LVS pass on the GDS.
+     - r22
    * - clocks
-     - registers on port paths up to 119 ps from the mean clock arrival at SS on the routed r18 (510 of 5,516 over the 50 ps bound), and one clock pin at 100.6 ps of slew at TT. The SDC, constrained and exceptions audits pass there.
-     - s05 on r18
+     - the registers on port paths meet the 50 ps bound at every corner. Six clock pins exceed 60 ps of slew at TT (worst 100.1 ps at ``u_reset_ctrl.reset[18]``).
+     - r22
    * - instance count
-     - 149,785 logic cells on the routed r18 and 135,311 after stitching in r19, against the bar of 100,000. The specification counts them by unit.
-     - r18, r19
+     - 148,128 logic cells on the final database, against the bar of 100,000. The specification counts them by unit.
+     - r22
    * - views
-     - the Liberty models of r18 fail the views check at every corner (no derates, output hold from the late path, reset bounds lost); no views of the frozen RTL have been built
-     - r18
+     - the Liberty models of r18 fail the views check at every corner (no derates, output hold from the late path, reset bounds lost). The whole run r22 built the views of the frozen RTL, but the check was not yet part of its flow and has not been run on them.
+     - r18, r22
    * - LEF over the keep-out
      - the abstract's obstructions cover each used layer over the whole block, which would cover the keep-out on M1 to M3 as well. This has not been checked on a built LEF.
      - none
-   * - netlist checks of the current RTL
-     - scan shift (24 chains), the four-state check and memory BIST through the TAP with its stuck-bit case pass on r18's routed netlist (RTL bdbab49). The frozen RTL bc18bf1 has no routed netlist yet, and sign-off's gate simulation was last run on r08's.
-     - r18, r08
+   * - netlist checks of the frozen RTL
+     - scan shift (24 chains, 1,239 shift cycles), the four-state check and sign-off's gate simulation pass on r22's final netlist, except the workload run with seed 3 (100 fills in a 710-cycle sweep against the bench's bound of more than 100, on both netlists). ``make bist-netlist`` and its stuck-bit case last ran on r18's netlist.
+     - r22, r18

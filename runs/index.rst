@@ -226,3 +226,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - 20,747
      - ``r21_global_route_and_grid.rst``
+   * - r22
+     - 23f6468, global route from 3c0cf0d (RTL bc18bf1)
+     - the whole ``make signoff`` from a clean checkout: detailed route (0 violations), GDS, views, sign-off (SIGNOFF FAIL: 21 passed; open slack, clocks, electrical, IR; failed gatesim, record, and routing only through its stale pending row) and the own scripts; figures are sign-off's
+     - -117.9
+     - -9.55
+     - -120.9
+     - 0
+     - 0 (router and sign-off)
+     - 20,440
+     - ``r22_whole_run.rst``

@@ -297,3 +297,50 @@ What was not measured
 - The time of most sign-off checks on a routed database (listed above).
 - Sign-off's routing and DRC checks on a database filled after routing.
 - The cause of r08's routing check markers.
+
+Whole run r22
+-------------
+
+r22 was the first ``make signoff`` from a clean checkout (``runs/r22_whole_run.rst``). It was run in four invocations, because global route stopped on the timer's assertion three times, and each invocation after the first reran global route and what follows. The stage times below are those of the one pass that each stage made, from the stages' ``.time`` files. Every stage ran on 12 threads, since the router's thread count passed to every stage that the route target pulled in (fixed after r22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+   * - synthesis
+     - about 3.5 min
+     - not recorded by the stage
+   * - floorplan, grid, scan swap
+     - 6 s, 110 s, 6 s
+     - 2.64 GB at most
+   * - placement
+     - 709 s
+     - 3.98 GB
+   * - stitching
+     - 11 s
+     - 0.96 GB
+   * - clock tree
+     - 1,161 s
+     - 3.90 GB
+   * - global route (fourth invocation)
+     - 359 s
+     - 5.16 GB
+   * - detailed route
+     - 5,213 s (1 h 26 min 53 s), 0 violations after 8 passes
+     - 48.9 GB resident at its peak, with up to 19 GB of swap in use
+   * - final stage and GDS
+     - 45 s, and 17 s to stream the GDS
+     - 2.65 GB
+   * - views and the sources check
+     - about 14 min
+     - 2.6 GB at most
+   * - sign-off (``-j 15``)
+     - about 70 min: the three constraint audits side by side 52 min, the routing check 63 min
+     - not recorded
+   * - own scripts
+     - about 3 min
+     - not recorded
+
+One pass through every stage, sign-off and the own scripts took 3 h 37 min 47 s, against the target of 6 h 30 min for ``make signoff`` from a clean checkout. The wall clock read 4 h 25 min from the first start to the end, because of the three stopped global routes. The router's peak of 48.9 GB is above the machine's memory, and up to 19 GB went to swap in its first two passes.

@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design, run r18](runs/r18_route.png)
+![Routed design, run r22](runs/r22_route.png)
 
-The design is **not signed off**. The replay queue, a quarter of the logic and the start of most setup misses, was restructured in read, decide and write stages with doubly linked lists (commit bdbab49, reviewed as RQ-1 to RQ-6 and model-checked), and the RTL is frozen again at commit bc18bf1. At global route r18 reached -95.1 ps and TNS -9.4 ns there, against -131.7 ps and -50.1 ns for the best run of the earlier queue (r13), and r19, with the clock tree of run r16, reached -14.7 ps and TNS -0.11 ns after the tree but stopped in global route's hold repair, on input registers clocked about 100 ps after the mean that the port budgets count from. r18's database was also routed in detail, with the fill now placed after routing: no violation after 8 passes in 1 h 29 min, against 4 h 7 min for r08 of the first frozen RTL, and sign-off's physical checks on it (group s05) give setup -122.6 ps and hold -8.5 ps, against -285.4 ps and -53.5 ps on r08, with DRC and LVS passing. No whole `make signoff` has run from a clean checkout, because the flow and sign-off together have taken longer than a working session here. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. Run r22 was the first `make signoff` from a clean checkout with an empty build folder, on the RTL frozen at commit bc18bf1 (`runs/r22_whole_run.rst`). Global route stopped three times on an internal assertion of the timer after repair, so the clone was brought forward to commit 3c0cf0d (branch `run-r22`, global route without hold repair) and `make signoff` was run again, each time redoing global route and what follows. One pass through every stage, sign-off and the own scripts took 3 h 38 min on this machine (4 h 25 min on the clock with the stopped global routes), against the 6 h 30 min of the closure plan. Sign-off gave SIGNOFF FAIL. It passes the bench, coverage, mutants, equivalence (RTL against the netlist), structure, crossings, placement, grid, macros, DRC, LVS, power, parasitics, corners, the constraint audits and every item of the routing check, and the registers on port paths now meet the clock check's 50 ps bound. It misses setup (-117.9 ps at SS, 394 endpoints), hold (-120.9 ps at FF, 693 endpoints), slew (230 pins at SS), clock pin slew (6 pins at TT), IR on VDD (2.64% against 2.4%, VSS now 2.28%) and one gate-simulation seed of the workload run against a bench bound tighter than the plan. The record check failed because that run did not write `runs/signoff.csv`, which `make signoff` now does. Most of the timing misses come from one cause: a tree net of 388 um that clocks the west end of the die, whose global route varies from run to run. The flow since r22 swaps the clock gates to SLVT, repairs setup at global route and adds an ECO stage on the routed design, whose routing step has not yet run to its end. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The design is **not signed off**. The replay queue, a quarter of the logic and t
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit bc18bf1 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load) | bench `workload` on commit bc18bf1 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415 | bench `workload` on commit bc18bf1 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 149,785 logic cells on r18's routed database, 135,480 after its scan stitching and 135,311 after r19's: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r18, r08 |
-| setup at SS, func | 0 at sign-off | -122.6 ps (400 endpoints, TNS -16.1 ns) by sign-off's STA on the routed r18 (RTL bdbab49; its worst path is gone in bc18bf1), output setup -31.7 ps; the frozen RTL at global route in r19 -88.2 ps before repair (-14.7 ps after the tree); r08 of the first frozen RTL gave -285.4 ps: **missed** | sign-off group s05 on r18; r19 |
-| hold | met at sign-off | -8.5 ps at FF in func, shift and BIST (26 endpoints, engine inputs) on the routed r18; in r19 global route's repair stalled on west-edge input registers: **missed** | sign-off group s05 on r18; r19 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 148,128 logic cells on the final database of r22 (149,785 on r18's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r22 |
+| setup at SS, func | 0 at sign-off | -117.9 ps in func and BIST (394 endpoints, TNS -9.55 ns), output setup -31.8 ps (32 endpoints), on the frozen RTL routed without the ECO stage; the ECO stage's repair on that database estimates -21.7 ps before its routing step: **missed** | sign-off, whole run r22 |
+| hold | met at sign-off | -120.9 ps at FF (693 endpoints, TNS -29.2 ns), -79.6 ps at TT and -30.8 ps at SS, in every mode; global route no longer repairs hold, and the ECO stage's repair estimates -83.4 ps at FF (138 endpoints) on r22: **missed** | sign-off, r22 |
 | starting utilization | 48% | 47.9% (die 369.36 x 184.68 um, 68,213 um2, under the 69,100 um2 ceiling) with the RTL frozen at bc18bf1 | r19 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 53.03% on r18's routed database | layout check, r18 |
-| SLVT share | at most 35% of logic cells | 6.16% of logic cells (5.26% by area) on r18's routed database | layout check, r18 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 939 flops; the shift simulation passes on every chain of r18's routed netlist (1,235 shift cycles) | layout check, `make scan-shift`, r18 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow in r18 and r19; detailed route of r18 0 violations after 8 passes (1 h 29 min, 12 threads), 1.35 m of wire, nothing on M1, M8 or M9 | r18, r19 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on r18's routed database, routed wires included | layout check, r18 |
-| no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r18's routed netlist, every control output known on every edge up to 1,030 ns | `make xcheck`, r18 |
-| memory BIST | passes in simulation on the final netlist | passes through the TAP on r18's routed netlist (8,066 mclk cycles), and the same run with a stuck bit planted in one SRAM's model fails and names only that SRAM (BIST_STATUS 0x083) | `make bist-netlist`, `make bist-netlist-fails`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.11% on VDD (13.3 mV) and 3.38% on VSS (21.3 mV, under the south edge of the SRAM row) on the routed r18: **missed** on VSS | sign-off `ir`, s05 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 52.74% | layout check, r22 |
+| SLVT share | at most 35% of logic cells | 7.95% of logic cells (8.04% by area) | layout check, r22 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 943 flops; the shift simulation passes on every chain of the final netlist (1,239 shift cycles) | layout check, `make scan-shift`, r22 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 8 passes (5,213 s, 12 threads, 48.9 GB with swap), 1.36 m of wire, nothing on M1, M8 or M9; sign-off's routing check passes every item | r22 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r22 |
+| no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r22's final netlist, every control output known on every edge up to 1,030 ns | `make xcheck`, `make xcheck-netlist`, r22 |
+| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r22's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r22; `make bist-netlist`, r18 |
+| static IR drop at the peak workload | at most 2.4% | 2.64% on VDD (16.6 mV at two tree buffers at a rail end beside the replay queue's SRAM) and 2.28% on VSS (3.38% on r18 before the grid's halo fix): **missed** on VDD | sign-off `ir`, r22 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on bc18bf1; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit bc18bf1 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | not signed off; on the routed r18, group s05 passes placement, grid, macros, LVS, DRC, power, parasitics and corners, passes the constraint audits (sdc, constrained, exceptions) for the first time, and misses slack, electrical (113 slew pins over at SS), clocks (port registers up to 119 ps from the mean) and IR on VSS; the routing check had not reported when this work ended | s05 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, LVS, equivalence and the constraint audits among them), and the routing check passes every item but fails on its pending row, which had nothing left under it; slack, clocks (6 clock pins over 60 ps of slew at TT), electrical (230 slew pins at SS) and IR (VDD) are open with their figures in `signoff/pending`; gatesim fails one seed of the workload run; record fails for want of `--record` | r22 |
 
 ## Using it
 
@@ -37,9 +37,11 @@ Tools: the machine's `signoff` command, which is the project's sign-off and the 
 |---|---|
 | `make check` | what CI runs: bench, mutants and coverage; the four proofs; the flow through scan stitching; the layout checks on the placed and the stitched design with their failing cases; the early sign-off run |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make place`, `make stitch`, `make cts`, `make grt`, `make route` | the flow up to that stage into `build/flow/`, each stage saving a database and rerun only when its inputs' content changes |
+| `make place`, `make stitch`, `make cts`, `make grt`, `make route`, `make eco` | the flow up to that stage into `build/flow/`, each stage saving a database and rerun only when its inputs' content changes |
 | `make final`, `make views` | the final database, netlist and GDS; the hand-off views in `build/views/` |
+| `make views-check`, `make views-check-fails` | each corner's Liberty model against flat timing of the final layout, port by port; the failing case with one arc shifted |
 | `make signoff` | the flow to GDS, the views, the whole `signoff run` in every mode and corner, then the project's own scripts (`own-checks`) |
+| `make pdn-rail-check-fails` | the grid stage's rail check (every point of a rail within 5.4 um of a via to the straps) on a rail with its vias cut out, which must fail |
 | `make layout-check`, `make scan-shift`, `make xcheck`, `make xcheck-netlist` | the own scripts: layout targets, the scan shift simulation of every chain, the four-state simulation after reset; each has a `-fails` target that must see it fail |
 | `make prove-clock-gate`, `make prove-done-space`, `make prove-block-space`, `make prove-sweep-frame` | the formal proofs: an engine port's clock gate held open changes no output, and neither does the shootdown sequencer's done space loaded in every cycle of the acknowledgment wait (two surviving mutants); the shootdown space reaches the replay queue and fault buffer only through their scans, never at the edge after a load (the two-cycle path in `constraints/multicycle.sdc`); a bank's sweep frame on its gated clock stays in step with the miss unit's copy on the free clock; each has a `-fails` target on a broken copy |
 | `make model` | the Murphi models of the protocol and of the pipeline, with their failing variants (outside CI) |
