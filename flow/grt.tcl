@@ -1,4 +1,4 @@
-# Global routing on M2 to M7, with electrical and hold repair on the routed estimates
+# Global routing on M2 to M7, with electrical and setup repair on the routed estimates
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -82,38 +82,10 @@ repair_timing -setup -repair_tns 0 -max_passes 30 -skip_last_gasp -verbose
 
 # No hold repair here. In runs r19, r21 and r22 the resizer's hold repair
 # went on for hundreds of rounds on one endpoint (u_miss_unit.allocate_word)
-# without moving its slack, and in r19 and r22 the timer then stopped on an
-# internal assertion at the next timing query. Hold was repaired after the
-# tree on placement parasitics, the input pins left short are buffered below,
-# and the rest is repaired on the extracted parasitics of the routed design.
-
-# Hold endpoints left short
-# Each register input short of hold at FF gets a BUFx2 of its own, a round at
-# a time, while its setup slack at SS keeps 50 ps.
-set hold_buffer_master BUFx2_ASAP7_75t_R
-set extra_hold_buffers 0
-for {set round 0} {$round < 6} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -corner fast] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    if {[get_property $pin direction] ne "input"} continue
-    set setup [get_property $pin slack_max]
-    if {$setup eq "INF" || $setup > 50} {
-      lappend short $pin
-    }
-  }
-  if {![llength $short]} break
-  foreach pin $short {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    insert_buffer -buffer_cell $hold_buffer_master -load_pins [list $pin] \
-      -location [lmap v [$inst getLocation] {expr {$v / double([$block getDbUnitsPerMicron])}}] \
-      -buffer_name hold_extra_$extra_hold_buffers -net_name hold_extra_net_$extra_hold_buffers
-    incr extra_hold_buffers
-  }
-  estimate_parasitics -global_routing
-}
-puts "extra hold buffers: $extra_hold_buffers"
+# without moving its slack. In r19 and r22 the timer then stopped on an
+# internal assertion in get_property on a timing path, and in r22 it did so
+# after the setup repair alone, with no hold repair run. Hold is repaired
+# after the tree on placement parasitics and again on the routed design.
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
