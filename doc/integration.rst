@@ -213,7 +213,7 @@ IR drop
 
 The specification's limit is 3% of the supply at 1.25 times the peak workload's power, which is 2.4% at the workload's own power, since static drop is linear in current. The unit is one flat level, so it holds the whole limit itself. Sign-off measures the static drop at SS from the M9 feed points of the bumps down to the cell pins, with the supply taken as ideal at the feed points and each SRAM counted at 3.5 mW, since its view has no power model. Nothing of the limit is left for the chip. Whatever lies above the feed points (bumps, package and the chip's own distribution to the bumps) must therefore be budgeted by the chip on top of this limit, out of its own share of the supply tolerance. Dynamic drop was not analysed at this level.
 
-On the whole run r22 (frozen RTL, routed) sign-off gives 2.64% on VDD and 2.28% on VSS at the peak workload (118 mW), against 2.4%. The VDD drop peaks at 16.6 mV at two tree buffers of mclk (BUFx16f) at the west end of a row beside the replay queue's SRAM, where the rail ends about 5.4 um from its last via to the straps, and reads at most 14 mV elsewhere. On run r18, VSS read 3.38% on the rail below the SRAM row before the grid's halo below the SRAMs was shortened by one row.
+On the whole run r22 (frozen RTL, routed) sign-off gives 2.64% on VDD and 2.28% on VSS at the peak workload (118 mW), against 2.4%. The VDD drop peaks at 16.6 mV at two tree buffers of mclk (BUFx16f) side by side at the end of a row by the replay queue's SRAM halo, and reads at most 14 mV elsewhere. On run r18, VSS read 3.38% on the rail below the SRAM row before the grid's halo below the SRAMs was shortened by one row.
 
 Scan
 ----
