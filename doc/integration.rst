@@ -359,7 +359,7 @@ On run r18's views (RTL bdbab49) the check fails at all three corners (``runs/r1
 - The bounds on ``mrst_n`` and ``hresetn`` to their synchronizers become ordinary setup checks against a full clock period.
 - Output setup is 5 to 14 ps pessimistic, for a reason not traced.
 
-Until the views are written otherwise, the chip must time the block's ports flat (the final netlist with its SPEF), or apply the specification's derates to the model and time output hold flat. The whole run r22 built the views of the frozen RTL, and the check has not been run on them.
+Until the views are written otherwise, the chip must time the block's ports flat (the final netlist with its SPEF), or apply the specification's derates to the model and time output hold flat. On the views of the frozen RTL from the whole run r22 the check fails in the same way (at FF an input that misses hold by 10.9 ps flat meets it in the model, and output hold is up to 185 ps optimistic).
 
 Open items
 ----------
@@ -394,7 +394,7 @@ The block is not signed off. The figures below are the latest for each item, eac
      - 148,128 logic cells on the final database, against the bar of 100,000. The specification counts them by unit.
      - r22
    * - views
-     - the Liberty models of r18 fail the views check at every corner (no derates, output hold from the late path, reset bounds lost). The whole run r22 built the views of the frozen RTL, but the check was not yet part of its flow and has not been run on them.
+     - the Liberty models of r18 fail the views check at every corner (no derates, output hold from the late path, reset bounds lost). The views of the frozen RTL from the whole run r22 fail it in the same way.
      - r18, r22
    * - LEF over the keep-out
      - the abstract's obstructions cover each used layer over the whole block, which would cover the keep-out on M1 to M3 as well. This has not been checked on a built LEF.

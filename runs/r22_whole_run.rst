@@ -171,12 +171,28 @@ Run time
 
 The fourth invocation, from global route to the end, took 3 h 0 min 57 s, with 48.9 GB peak (the router). The three stopped global routes and the restarts between them cost another 1 h 24 min of wall time, so the clock read 4 h 25 min from the first start to the end. The ECO stage, which the flow now has, adds its repair (about 20 minutes on r22) and a second pass of the router over the whole block.
 
+Views check on r22
+------------------
+
+``make views-check`` was run afterwards on r22's views, from the current checkout with ``FLOW_DIR`` and ``VIEWS_DIR`` on the clone's build folder and the three corners side by side (about 9 minutes). It fails at every corner in the same way as on r18 (``runs/r18_views_check.rst``):
+
+.. code-block:: text
+
+   corner ff: 4362 port slacks compared, 99 ports untimed in both, tolerance 3.0 ps
+   dir  check   count  over  worst flat  worst model  model-flat from                                to
+   in   setup    1367  1367       164.2        178.3             +4.1 ahb_hwdata[16]            +1471.1 hresetn
+   in   hold     1365  1365       -10.9          5.0             +4.2 ahb_hwdata[16]              +22.4 scan_in[2]
+   out  setup     815   815       194.4        188.5             -6.4 eng7_rsp_data[20]            -5.3 eng12_req_ready
+   out  hold      815   815        39.7         56.4            +10.6 ahb_hresp                  +185.1 eng4_rsp_data[15]
+
+At SS the model is 6 to 33 ps optimistic on input checks (without the reset inputs) and up to 345 ps on output hold (``ahb_hrdata[11]``), and 10 to 14 ps pessimistic on output setup.
+
 What failed or went unchecked
 -----------------------------
 
 - The whole run was not one invocation, and the flow changed during it, so the run time is given per stage and as the sum of one pass through every stage. The earlier stages' databases were marked current by hand after a stamp change that left their inputs as they were.
 - The flow as it now stands (SLVT clock gates, setup repair at global route, the ECO stage) has not had a whole run. The ECO stage's routing step has not run to its end on any database.
 - The tree net that clocks the west end late (``clkbuf_5_2_0_mclk_regs``, 388 um of global route to 17 leaf buffers from x = 5 to 121 um) is the cause to take on next: the tree stage sees it as a Steiner estimate, and global route stretches it by a different amount in each run.
-- The views of r22 were built, but the views check was not yet in the flow and has not been run on them.
+- The views check was run on r22's views after the run, not by it.
 - ``make bist-netlist`` was not run on r22's netlist. Sign-off's gate simulation ran the BIST run on it with four seeds and passed.
 - The lock check was not applicable in the clone, which had no lock folder beside it.
