@@ -201,7 +201,7 @@ Clock trees
 
 The 20 clock gates are swapped from the RVT cell that the RTL names to the SLVT one before the trees are built. An engine port's gate is clocked about 200 ps before the port's flops and takes its enable from the engine's request valid, so the SLVT gate's 34 ps of setup at SS, against 57 ps, decides whether that input meets its budget (``runs/r21_global_route_and_grid.rst``).
 
-``flow/cts.tcl`` builds the trees of mclk, hclk and tck with SLVT buffers from BUFx4 to BUFx16f, in leaves of up to 24 flops within 40 um, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The tree builder treats the 20 clock gates as macro sinks: it builds a tree under each gate, puts the gates on a tree of their own and balances that against the tree of the free flops with delay buffers. The stage then measures that delay chain at SS and shortens it while the free flops' mean arrival trails the gated branches' mean by more than half a buffer. Because the buffers are already SLVT, timing repair has no clock cell left to swap, and the balance stays as built. On run r15's netlist the mclk flops then arrive between 397 and 527 ps at SS, against 436 to 628 ps with the earlier tree (``runs/r16_clock_tree.rst``).
+``flow/cts.tcl`` builds the trees of mclk, hclk and tck with SLVT buffers from BUFx4 to BUFx16f, in leaves of up to 24 flops within 40 um, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The tree builder treats the 20 clock gates as macro sinks: it builds a tree under each gate, puts the gates on a tree of their own and balances that against the tree of the free flops with delay buffers. The stage then measures that delay chain at SS and shortens it while the free flops' mean arrival trails the gated branches' mean by more than half a buffer. Because the buffers are already SLVT, timing repair has no clock cell left to swap, and the balance stays as built. On run r15's netlist the mclk flops then arrive between 397 and 527 ps at SS, against 436 to 628 ps with the earlier tree (``runs/r16_clock_tree.rst``). The builder places the H-tree's branch points without regard to the SRAM row (``-no_obstruction_aware``). With its default, obstruction-aware placement, run r22's level-5 buffers moved round the row and away from their loads (one at x = 120 um drove leaf buffers from x = 5 to 41 um), and these clock nets of 100 um and more made the west end late at every corner. Built again from r22's stitched database without it, global route ended at -8.4 ps of setup at SS and -28.6 ps of hold at FF, against -76.6 and -132.5 ps in r22 (``runs/r23_clock_tree_and_eco.rst``).
 
 The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed one level above that leaf buffer, from the input net of its driver, so the SRAM is clocked a little before the flops that take its read data. Fed at the leaf buffer's own level in run r07, the replay queue's SRAM came about 30 ps after those flops and started 2,165 of the failing paths after the tree. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). Up to run r11 the mclk reset was a single register, ``u_reset_ctrl.reset``, which starts the synchronous resets of every unit and enters the ready, valid and clock-enable logic at the head of long paths. The tree builder hung it on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after the flops it feeds, and after the tree it started 1,124 of run r08's 1,488 failing endpoints (SS alone, placement parasitics). Runs r09 to r11 gave it a BUFx12 of its own, fed two tree levels above its leaf buffer's driver (clocked at 474 ps in run r09), and it still started 928 of the failing endpoints on the routed r08. From run r12 each unit has its own copy of the reset register, placed and clocked beside its loads, and the early clock is kept only for the 16 flops of the shootdown space, ``u_shootdown_seq.block_space``. ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM and of the shootdown space's early clock.
 
@@ -212,4 +212,4 @@ Routing
 
 ``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules and then setup on the worst endpoint (30 passes) on the routed estimates. It repairs no hold. In runs r19, r21 and r22 the resizer's hold repair there stalled on one endpoint for hundreds of rounds, and in r19 and r22 the timer then stopped on an internal assertion, in r22 even after the setup repair alone. The stage first removes cells that drive nothing (one buffer of the placement repair and the leaf buffers that the port-register step empties). ``flow/drt.tcl`` routes in detail on the same layers with the row gaps still open.
 
-``flow/eco.tcl`` then repairs the routed design on its own extracted parasitics: electrical rules with 10% of margin on slew and capacitance, setup with 10 ps of margin on every failing endpoint (100 passes) and hold with 10 ps of margin, each with the mode nets held as in the tree stage. Nets that the repair touches are timed on placement estimates meanwhile. Only new and resized cells are legalized, only the nets whose pins or cells changed lose their wires, and the router then routes those nets, with the guides of every other net removed. On run r18 the repair took setup at SS from -122.6 ps (409 endpoints) to an estimated -59.0 ps (four engine inputs into their ports' clock gates, before the gates were SLVT), hold at FF from -5.4 ps to +10 ps and 141 slew misses to none, with 447 cells added and 544 resized. Its routing step has not run to its end, because the router holds the whole block (about 47 GB, as in detailed routing) however few nets change, and the machine was taken by another run. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
+``flow/eco.tcl`` then repairs the routed design on its own extracted parasitics: electrical rules with 10% of margin on slew and capacitance, setup with 10 ps of margin on every failing endpoint (100 passes) and hold with 10 ps of margin, each with the mode nets held as in the tree stage. Nets that the repair touches are timed on placement estimates meanwhile. Only new and resized cells are legalized, only the nets whose pins or cells changed lose their wires, and the router then routes those nets, with the guides of every other net removed. On run r18 the repair took setup at SS from -122.6 ps (409 endpoints) to an estimated -59.0 ps (four engine inputs into their ports' clock gates, before the gates were SLVT), hold at FF from -5.4 ps to +10 ps and 141 slew misses to none, with 447 cells added and 544 resized. The stage runs as three OpenROAD sessions: ``flow/eco.tcl`` (repair, legalization, global routes for the unwired nets, saved as ``10_eco_placed.odb``), ``flow/eco_route.tcl`` (detailed routing, antennas and supply pins, ``10_eco_routed.odb``) and ``flow/eco_report.tcl`` (extraction and the figures after repair, which renames the database to ``10_eco.odb``). In one session the timer, the parasitics and the repair's data held 20 GB when the router began, and on r22's routed block the session reached 66 GB a fifth into the router's first pass, against 48.9 GB for the route stage alone. ``build/flow/reports/eco.rpt`` gives each step's time and the session's peak memory. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.

@@ -52,10 +52,22 @@ foreach inst [$block getInsts] {
 # in LVT, the gates' tree was swapped to SLVT by the repair below, after the
 # balance with the free tree had been set, and the gated branches then came
 # 19 to 47 ps early.
+# The H-tree's branch points are placed without regard to the SRAM row. With
+# the builder's obstruction-aware placement (its default), r22's level-5
+# buffers of the free tree moved round the row and away from their loads: one
+# sat at x = 120 um and drove leaf buffers at x = 5 to 41 um, and the nets of
+# 100 um and more on M4/M5 (20 ohm/um) made the free tree clock its flops
+# between 374 and 524 ps at the tree's estimate. Built again from r22's
+# stitched database without it and with the SLVT gates above (CTS and global
+# route at 4 threads), the free tree came to 357 to 518 ps and global route
+# ended at -8.4 ps setup at SS and -28.6 ps hold at FF with no overflow; r22's
+# own global route, before the gate swap, ended at -76.6 and -132.5 ps. Moving
+# each branch buffer to its loads' centroid instead, obstruction-aware kept,
+# gave -41.1 and -92.6 ps.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -dont_use_dummy_load
+  -no_obstruction_aware -repair_clock_nets -dont_use_dummy_load
 
 # Free tree leaves
 set leaf_buffers {}

@@ -11,6 +11,7 @@ FLOW_RTL     := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC     := constraints/func.sdc
 FLOW_SDC_FILES := $(FLOW_SDC) constraints/interfaces.sdc constraints/crossings.sdc constraints/multicycle.sdc
 FLOW_TCL     := flow/settings.tcl flow/common.tcl
+FLOW_ECO_TCL := flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on
 # make's command line. DFFHQx4 is barred because it has no scan twin.
@@ -70,7 +71,7 @@ $(eval $(call flow_stamp,stitch,$(FLOW_STAMPS)/place.hash flow/scan_stitch.tcl f
 $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/stitch.hash flow/cts.tcl flow/cts_port_registers.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 $(eval $(call flow_stamp,grt,$(FLOW_STAMPS)/cts.hash flow/grt.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/grt.hash flow/drt.tcl $(FLOW_TCL),))
-$(eval $(call flow_stamp,eco,$(FLOW_STAMPS)/route.hash flow/eco.tcl flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
+$(eval $(call flow_stamp,eco,$(FLOW_STAMPS)/route.hash $(FLOW_ECO_TCL) flow/libraries.tcl $(FLOW_TCL) $(FLOW_SDC_FILES),))
 
 # Synthesis
 $(FLOW_DIR)/synth/1_synth.v: $(FLOW_STAMPS)/synth.hash
@@ -126,12 +127,17 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_DIR)/8_grt.odb
 	$(call FLOW_OPENROAD,9_route,flow/drt.tcl)
 
 # Repair on the routed design
-# The detailed router holds the whole routed block however few nets change
-# (26 GB a tenth into its first pass on r18), so this stage too runs alone.
+# Three sessions one after another: repair and global routes, detailed routing
+# of the changed nets, figures. The detailed router holds the whole routed
+# block however few nets change (26 GB a tenth into its first pass on r18), so
+# this stage too runs alone.
 $(FLOW_DIR)/10_eco.odb: private FLOW_THREADS := $(ROUTE_THREADS)
 $(FLOW_DIR)/10_eco.odb: $(FLOW_STAMPS)/eco.hash | $(FLOW_DIR)/9_route.odb
-	rm -f $@
+	rm -f $@ $(FLOW_DIR)/10_eco_placed.odb $(FLOW_DIR)/10_eco_routed.odb
 	$(call FLOW_OPENROAD,10_eco,flow/eco.tcl)
+	$(call FLOW_OPENROAD,10_eco_route,flow/eco_route.tcl)
+	$(call FLOW_OPENROAD,10_eco_report,flow/eco_report.tcl)
+	rm -f $(FLOW_DIR)/10_eco_placed.odb
 
 # Floorplan targets
 floorplan-check: $(FLOW_DIR)/5_place.odb

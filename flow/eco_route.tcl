@@ -1,0 +1,62 @@
+# ECO stage, second run: detailed routing of the nets that the repair run left
+# without wire, in a session of its own. The router holds the whole routed
+# block however few nets change (on r18, 26 GB a tenth into its first pass,
+# 46.7 GB at its peak, as in the route stage), so this run needs the machine
+# to itself. It writes 10_eco_routed.odb for the figures run.
+
+source [file join [file dirname [info script]] eco_common.tcl]
+open_eco_report a
+
+read_db $flow_dir/10_eco_placed.odb
+set block [ord::get_db_block]
+set_eco_routing_layers
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+note_step read_placed
+
+# The router can stop with DRT-1231 on the pin of an untouched net beside a
+# moved cell. That net then loses its wire as well, and both routers run again.
+set router_stops {}
+set rerouted 0
+for {set attempt 0} {1} {incr attempt} {
+  if {$attempt > 0} {
+    global_route -congestion_iterations 50
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+      }
+    }
+    note_step global_route
+  }
+  if {![catch {detailed_route -output_drc $reports/eco_violations.rpt -verbose 1} message]} break
+  lappend router_stops $message
+  set pin ""
+  regexp {(?:No access point for|Pin) (\S+)} $message -> pin
+  set iterm [expr {$pin eq "" ? "NULL" : [$block findITerm $pin]}]
+  if {$attempt == 3 || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts $report "detailed routing stopped:\n  [join $router_stops "\n  "]"
+    close $report
+    error $message
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+set violations [regexp -all -line {^\s*violation type} [exec cat $reports/eco_violations.rpt]]
+note_step detailed_route
+
+check_antennas -report_file $reports/eco_antennas.rpt
+global_connect
+check_supply_pins $block
+
+puts $report [format "nets unwired again after a router stop %d, router violations %d" \
+  $rerouted $violations]
+if {[llength $router_stops]} {
+  puts $report "router stops, each followed by another run:\n  [join $router_stops "\n  "]"
+}
+close $report
+if {$violations} {
+  error "the router ended with $violations violations, see $reports/eco_violations.rpt"
+}
+write_db $flow_dir/10_eco_routed.odb
