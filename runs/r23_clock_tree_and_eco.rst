@@ -1,0 +1,70 @@
+r23: the clock tree's branch points and the ECO stage in three sessions
+========================================================================
+
+This record has two parts. The first gives the cause of the late west end in run r22 and the trials of the tree stage that found the fix, on r22's stitched database. The second is run r23, a whole ``make signoff`` from a clean checkout at commit cecef1c with that fix and the ECO stage split into three sessions.
+
+Where r22's tree went wrong
+---------------------------
+
+r22's worst hold paths end at the west end of the die, clocked about 240 ps after the mean at FF through ``clkbuf_5_2_0_mclk_regs`` (``runs/r22_whole_run.rst``). The tree buffers of r22's ``7_cts.odb`` were listed by level with their position and the bounding box of their loads (OpenROAD on the saved database, scripts not kept). At level 5 of the free mclk tree, several buffers sit far from what they drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - position (um)
+     - its loads (leaf buffers) lie at
+   * - ``clkbuf_5_2_0``
+     - (120.3, 84.0)
+     - x = 4.6 to 40.9 um
+   * - ``clkbuf_5_0_0``, ``clkbuf_5_1_0``
+     - x = 97
+     - x = 8 to 62 um
+   * - ``clkbuf_5_30_0``, ``clkbuf_5_31_0``
+     - x = 248
+     - x = 257 to 342 um
+
+The tree builder places each branch point of its H-tree and then, with its default obstruction-aware placement, moves a point that falls on a blockage. The SRAM row and its halos cross the die, and the moved points ended up on the far side of the loads. Each such net is 100 um or more, on M4 and M5 at 20.3 and 19.3 ohm/um in the ASAP7 platform's RC values, with up to 17 loads, and is more than 100 ps late at its far end. ``repair_clock_nets`` buffers only the root's wire, so nothing shortened these nets. At the tree's own estimate the free tree clocked its flops between 374 and 524 ps at SS.
+
+Trials of the tree stage on r22's stitched database
+---------------------------------------------------
+
+Each trial ran the tree stage and global route of the flow as it stood (with the SLVT clock gates, which r22 did not have) from r22's ``6_stitch.odb``, at 4 threads. The tree stage took about 18 minutes and global route about 5, in 3 to 5 GB. Figures are those of the global route stage (parasitics from global routes, SS for setup and FF for hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change to the tree stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - free tree at SS, tree estimate (ps)
+   * - r22 (its own global route, before the gate swap)
+     - none
+     - -76.6
+     - -132.5
+     - 374 to 524
+   * - R
+     - each branch buffer moved to its loads' centroid (outside the SRAM halos) after the tree, obstruction-aware kept: 181 buffers moved, 4,784 um in all
+     - -41.1
+     - -92.6
+     - not recorded
+   * - N
+     - ``-no_obstruction_aware``
+     - -8.4 (TNS -29.8)
+     - -28.6 (TNS -3.5 ns)
+     - 357.4 to 517.6 (mean 400.2)
+
+Trial N had no global route overflow (1,640,648 um of wire). Its worst setup path runs from the input ``eng8_rsp_ready`` into ``gen_port[8].u_port.free_credits[2]``. Some long clock nets remain: ``clknet_3_7_0`` spans 218 um, the gated ports' leaf nets are up to about 120 um tall, and ``clkbuf_5_30_0`` at (248, 62) um drives a box of 94 by 106 um. N is in the flow from commit cecef1c. Trial R was dropped.
+
+ECO stage in one session
+------------------------
+
+Run on r22's routed database with 12 threads, the ECO stage as one session (``flow/eco.tcl`` at commit 93cc794) read the database in 38 s (1.9 GB), extracted in 132 s (3.4 GB), and then repaired: design 69 s, setup 174 s, hold 218 s, placement 5 s, global route 35 s (5.8 GB). Before repair it timed setup at SS at -117.9 ps (TNS -10.2 ns), hold at FF at -120.9 ps (TNS -29.6 ns, 426 of 750 endpoints) and 268 slew pins. The session then reached 66 GB (39 GB resident and 26 GB of swap) a fifth into the router's first pass, and it was stopped there. The timer, the parasitics and the repair's data stay in the session while the router runs.
+
+The stage now runs as three sessions (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/eco_report.tcl``), each reading the database the one before wrote, so that the router runs in a session of its own. ``build/flow/reports/eco.rpt`` gives each step's time and peak memory.
+
+Run r23
+-------
+
+The machine this run used had no swap space. The route stage of r22 peaked at 48.9 GB against 47.2 GB of memory, so a 24 GB swap file was added to the machine before the run (``/var/swapfile``, outside the project); without it the router would be killed in its first pass. The run is ``make signoff`` in a fresh clone of commit cecef1c with an empty build folder, started at 11:31 UTC.
