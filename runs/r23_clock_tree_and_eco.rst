@@ -68,3 +68,64 @@ Run r23
 -------
 
 The machine this run used had no swap space. The route stage of r22 peaked at 48.9 GB against 47.2 GB of memory, so a 24 GB swap file was added to the machine before the run (``/var/swapfile``, outside the project); without it the router would be killed in its first pass. The run is ``make signoff`` in a fresh clone of commit cecef1c with an empty build folder, started at 11:31 UTC.
+
+Stages, each from its ``.time`` file (wall time, peak resident memory). Stages up to global route ran on 12 threads (the flow's count), the router on 12 with nothing beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak
+   * - synthesis (and its report)
+     - 218 s
+     - 0.8 GB
+   * - floorplan, grid, scan swap
+     - 126 s
+     - 2.6 GB
+   * - placement
+     - 744 s
+     - 4.0 GB
+   * - scan stitch
+     - 8 s
+     - 1.0 GB
+   * - clock tree
+     - 1,006 s
+     - 3.8 GB
+   * - global route
+     - 345 s
+     - 5.1 GB
+   * - detailed route
+     - 5,148 s
+     - 48.9 GB
+   * - ECO stage, repair run
+     - 376 s
+     - 6.0 GB
+   * - ECO stage, routing run
+     - stopped after 29 min
+     - 41 GB resident and 20 GB of swap
+   * - final stage and GDS
+     - 42 s and 17 s
+     - 2.6 GB
+
+The tree stage gave the same free tree as trial N (357.4, 400.2 and 517.6 ps at SS after repair, ``cts_branches_repaired.rpt``), and global route the same figures: -8.4 ps setup at SS (TNS -29.8 ps) and -28.6 ps hold at FF (TNS -3.50 ns). The run repeats the trial exactly.
+
+The router ended with no violation after 9 passes (70,867, 14,905, 12,535, 747, 41, 3, 2, 2, 0), with 1.36 m of wire and 1,816,559 vias. Its own peak was 47.8 GB, and the machine's swap file was in use.
+
+ECO stage
+~~~~~~~~~
+
+The repair run timed the routed database on its own extraction. Before repair:
+
+.. code-block:: text
+
+   slow  setup   -61.3 ps  TNS    -714.2 ps  hold    -6.1 ps  TNS    -6.8 ps
+   fast  setup   171.6 ps  TNS       0.0 ps  hold   -29.0 ps  TNS -3532.7 ps
+   failing endpoints: setup 55, hold 660
+   pins over their limit: slew 178, capacitance 0
+
+On r22's routed database the same run read -117.9 ps setup (TNS -10.2 ns), -120.9 ps hold (TNS -29.6 ns) and 268 slew pins. The worst setup paths now end in the replay queue's write stage (``write_tail_value``, ``write_next_index``, -61.3 to -26.9 ps), one in the request crossbar's ``priority_mask`` and the outputs ``eng11_rsp_data`` (-23.5 ps). The repair added 2,266 cells and resized 287 in 2 min 29 s and left 5,252 nets without wire, and the run wrote ``10_eco_placed.odb`` (313 MB) with global routes for those nets.
+
+The routing run then failed. Its router found pin access for 5,400 pins and read 54,775 guides, and its first pass reported no violation at 10% and 20%, then 2,449,645 at 30% and 3,929,134 at 60% and 70%, with markers on the nets that kept their wires. It held 41 GB resident and 20 of the 24 GB of swap after 29 minutes, and it was stopped. The cause is not known. The difference from the ECO round that the tool's notes describe is that the guides were made by a full global route in the repair run and read from the database in a new session, where that round makes them with ``global_route -start_incremental`` and ``-end_incremental`` in the session that routes. The stage stays in the flow, and it fails as it stands.
+
+The rest of the run went on from the routed database without the ECO stage: ``make signoff FINAL_INPUT=build/flow/9_route.odb`` in the same clone, from 14:14 UTC.
