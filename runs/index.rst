@@ -236,3 +236,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router and sign-off)
      - 20,440
      - ``r22_whole_run.rst``
+   * - r23
+     - cecef1c (RTL bc18bf1)
+     - the whole ``make signoff`` from a clean checkout with the tree's branch points kept by their loads; ECO routing run failed and was stopped, so final stage and sign-off ran on the routed database (SIGNOFF FAIL: 22 passed; open slack, clocks, electrical, gatesim; ir failed only on its stale pending row); figures are sign-off's
+     - -61.3
+     - -0.52
+     - -29.0
+     - 0
+     - 0 (router and sign-off)
+     - not recorded
+     - ``r23_clock_tree_and_eco.rst``

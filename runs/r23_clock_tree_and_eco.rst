@@ -129,3 +129,63 @@ On r22's routed database the same run read -117.9 ps setup (TNS -10.2 ns), -120.
 The routing run then failed. Its router found pin access for 5,400 pins and read 54,775 guides, and its first pass reported no violation at 10% and 20%, then 2,449,645 at 30% and 3,929,134 at 60% and 70%, with markers on the nets that kept their wires. It held 41 GB resident and 20 of the 24 GB of swap after 29 minutes, and it was stopped. The cause is not known. The difference from the ECO round that the tool's notes describe is that the guides were made by a full global route in the repair run and read from the database in a new session, where that round makes them with ``global_route -start_incremental`` and ``-end_incremental`` in the session that routes. The stage stays in the flow, and it fails as it stands.
 
 The rest of the run went on from the routed database without the ECO stage: ``make signoff FINAL_INPUT=build/flow/9_route.odb`` in the same clone, from 14:14 UTC.
+
+Sign-off and the own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+That invocation took 7,043 s (1 h 57 min): final stage and GDS, views, ``signoff run -j 15 --record`` and the own scripts. ``signoff`` gave SIGNOFF FAIL with 22 checks passing:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tonlesap_mmu (not signed off): 22 passed; failed: ir; open: gatesim, slack, clocks, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r23
+     - r22
+   * - slack, setup at SS (func)
+     - -61.3 ps, 35 endpoints, TNS -0.52 ns (replay queue's write stage)
+     - -117.9 ps, 394 endpoints
+   * - slack, output setup at SS
+     - -15.6 ps, 12 endpoints (``eng11_rsp_data``)
+     - -31.8 ps, 32 endpoints
+   * - slack, hold at FF / TT / SS
+     - -29.0 ps (187 endpoints) / -20.2 ps (11) / -6.1 ps (2), into a bank's scan input
+     - -120.9 / -79.6 / -30.8 ps
+   * - electrical, slew at SS / TT / FF
+     - 178 / 80 / 82 pins, worst 403 ps
+     - 230 / 119 / 167 pins, worst 650 ps
+   * - clocks, pin slew at TT
+     - 90.9 ps, 9 pins
+     - 100.1 ps, 6 pins
+   * - ir, static drop at 1.25 times the peak workload
+     - VDD 2.35% (14.8 mV), VSS 2.37% (14.9 mV), both under 2.4%; the check fails only on its pending row, now removed
+     - VDD 2.64%, VSS 2.28%
+   * - gatesim
+     - workload seed 3, as in r22 (pending row)
+     - same
+   * - routing, drc, lvs, equiv, constraint audits
+     - pass
+     - pass
+
+The worst VDD point is a clock-tree buffer of bank 0's gated branch at (176.4, 116.9) um and the worst VSS point one of bank 3's at (248.4, 102.1) um. Sign-off's times: routing 3,838 s, ir 2,990 s, the four constraint audits 2,975 to 2,980 s side by side.
+
+Own scripts: the layout check passes with its listed miss (146,799 logic cells against 100,000; 52.23% final utilization without taps, fill and decap), scan shift passes on every chain of the final netlist (24 chains, 1,239 shift cycles) and its failing cases fail, the four-state check passes on the final netlist, and the GDS check's and views check's failing cases fail as they must. Two own scripts fail: ``make xcheck`` (and its failing case) stops before simulation, since Yosys's Verilog reader rejects the SRAM's bench model (``tb/models/fakeram_256x128.sv``, line 27) on this machine, and the views check fails at every corner as on r22. Both have pending rows.
+
+Time
+~~~~
+
+Synthesis to the routed database took 2 h 7 min (11:31 to 13:38), the failed ECO stage 35 min, and the last invocation 1 h 57 min: 4 h 39 min of wall time in all, 4 h 4 min without the ECO stage. The whole run stays within the 6 h 30 min of the closure plan only if the ECO stage's routing run takes less than about 2 h 25 min.
+
+.. image:: r23_route.png
+
+What is open
+~~~~~~~~~~~~
+
+- The ECO stage's routing run, whose first pass ends in millions of markers when its guides come from the repair run's database (cause not found). Its repair estimated no figures after repair on r23, since the run stopped before its last session.
+- Setup in the replay queue's write stage (-61.3 ps), 12 ``eng11_rsp_data`` outputs, hold at FF (187 endpoints), 178 slew pins and 9 clock pins at TT, all of which the ECO stage is to repair.
+- The workload run's seed 3 in gate simulation, the four-state check's reader error and the views check, as listed in ``signoff/pending``.
+- r23 is not a single uninterrupted ``make signoff``: the first invocation was stopped in the ECO stage and the second ran from the routed database with ``FINAL_INPUT`` set.

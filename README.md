@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design, run r22](runs/r22_route.png)
+![Routed design, run r23](runs/r23_route.png)
 
-The design is **not signed off**. Run r22 was the first `make signoff` from a clean checkout with an empty build folder, on the RTL frozen at commit bc18bf1 (`runs/r22_whole_run.rst`). Global route stopped three times on an internal assertion of the timer after repair, so the clone was brought forward to commit 3c0cf0d (branch `run-r22`, global route without hold repair) and `make signoff` was run again, each time redoing global route and what follows. One pass through every stage, sign-off and the own scripts took 3 h 38 min on this machine (4 h 25 min on the clock with the stopped global routes), against the 6 h 30 min of the closure plan. Sign-off gave SIGNOFF FAIL. It passes the bench, coverage, mutants, equivalence (RTL against the netlist), structure, crossings, placement, grid, macros, DRC, LVS, power, parasitics, corners, the constraint audits and every item of the routing check, and the registers on port paths now meet the clock check's 50 ps bound. It misses setup (-117.9 ps at SS, 394 endpoints), hold (-120.9 ps at FF, 693 endpoints), slew (230 pins at SS), clock pin slew (6 pins at TT), IR on VDD (2.64% against 2.4%, VSS now 2.28%) and one gate-simulation seed of the workload run against a bench bound tighter than the plan. The record check failed because that run did not write `runs/signoff.csv`, which `make signoff` now does. Most of the timing misses come from one cause: a tree net of 388 um that clocks the west end of the die, whose global route varies from run to run. The flow since r22 swaps the clock gates to SLVT, repairs setup at global route and adds an ECO stage on the routed design, whose routing step has not yet run to its end. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest whole run is r23 (`runs/r23_clock_tree_and_eco.rst`): `make signoff` from a clean checkout of commit cecef1c with an empty build folder, on the RTL frozen at bc18bf1, with the clock tree's branch points kept by their loads (in r22 they moved round the SRAM row and made the west end late). The ECO stage's routing run failed in its first pass (millions of markers, 41 GB and 20 GB of swap) and was stopped, so the final stage, the views, sign-off and the own scripts ran on the routed database without it (`make signoff FINAL_INPUT=build/flow/9_route.odb`). The run took 4 h 39 min of wall time, 4 h 4 min without the failed stage, against the 6 h 30 min of the closure plan; the router needed 48.9 GB, above the machine's 47 GB, and ran with a swap file. Sign-off gave SIGNOFF FAIL with 22 checks passing, among them DRC, LVS, equivalence, routing, the constraint audits and now the IR drop (VDD 2.35%, VSS 2.37% against 2.4%; the ir check failed only on its pending row, since removed). Open: setup -61.3 ps at SS (35 endpoints, r22 -117.9), output setup -15.6 ps, hold -29.0 ps at FF (187 endpoints, r22 -120.9), 178 slew pins at SS, 9 clock pins over 60 ps of slew at TT, and one gate-simulation seed of the workload run against a bench bound tighter than the plan. Two own scripts fail: the four-state check on the RTL (Yosys rejects the SRAM's bench model on this machine) and the views check, as on r22. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,9 +14,9 @@ The design is **not signed off**. Run r22 was the first `make signoff` from a cl
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit bc18bf1 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load) | bench `workload` on commit bc18bf1 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415 | bench `workload` on commit bc18bf1 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 148,128 logic cells on the final database of r22 (149,785 on r18's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r22 |
-| setup at SS, func | 0 at sign-off | -117.9 ps in func and BIST (394 endpoints, TNS -9.55 ns), output setup -31.8 ps (32 endpoints), on the frozen RTL routed without the ECO stage; the ECO stage's repair on that database estimates -21.7 ps before its routing step: **missed** | sign-off, whole run r22 |
-| hold | met at sign-off | -120.9 ps at FF (693 endpoints, TNS -29.2 ns), -79.6 ps at TT and -30.8 ps at SS, in every mode; global route no longer repairs hold, and the ECO stage's repair estimates -83.4 ps at FF (138 endpoints) on r22: **missed** | sign-off, r22 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 146,799 logic cells on the final database of r23 (148,128 on r22's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r23 |
+| setup at SS, func | 0 at sign-off | -61.3 ps in func (35 endpoints, TNS -0.52 ns) and BIST, output setup -15.6 ps (12 endpoints), routed without the ECO stage: **missed** | sign-off, whole run r23 |
+| hold | met at sign-off | -29.0 ps at FF (187 endpoints, TNS -0.85 ns), -20.2 ps at TT and -6.1 ps at SS, in every mode: **missed** | sign-off, r23 |
 | starting utilization | 48% | 47.9% (die 369.36 x 184.68 um, 68,213 um2, under the 69,100 um2 ceiling) with the RTL frozen at bc18bf1 | r19 floorplan |
 | final utilization | at most 75% (cells, taps, SRAMs) | 52.74% | layout check, r22 |
 | SLVT share | at most 35% of logic cells | 7.95% of logic cells (8.04% by area) | layout check, r22 |
@@ -25,9 +25,9 @@ The design is **not signed off**. Run r22 was the first `make signoff` from a cl
 | keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r22 |
 | no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r22's final netlist, every control output known on every edge up to 1,030 ns | `make xcheck`, `make xcheck-netlist`, r22 |
 | memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r22's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r22; `make bist-netlist`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.64% on VDD (16.6 mV at two tree buffers at a rail end beside the replay queue's SRAM) and 2.28% on VSS (3.38% on r18 before the grid's halo fix): **missed** on VDD | sign-off `ir`, r22 |
+| static IR drop at the peak workload | at most 2.4% | 2.35% on VDD (14.8 mV at a tree buffer of bank 0's gated branch) and 2.37% on VSS (14.9 mV): met | sign-off `ir`, r23 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on bc18bf1; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit bc18bf1 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, LVS, equivalence and the constraint audits among them), and the routing check passes every item but fails on its pending row, which had nothing left under it; slack, clocks (6 clock pins over 60 ps of slew at TT), electrical (230 slew pins at SS) and IR (VDD) are open with their figures in `signoff/pending`; gatesim fails one seed of the workload run; record fails for want of `--record` | r22 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC, LVS, equivalence, routing, the constraint audits among them); slack, clocks (9 clock pins over 60 ps of slew at TT), electrical (178 slew pins at SS) and gatesim (one seed) are open with their figures in `signoff/pending`; ir failed only on its pending row, since removed | r23 |
 
 ## Using it
 
