@@ -1,5 +1,6 @@
-# ECO stage, second run: detailed routing of the nets that the repair run left
-# without wire, in a session of its own. The router holds the whole routed
+# ECO stage, second run: detailed routing from the guides of every net, the
+# routed wires kept as the start and the nets that the repair run left without
+# wire routed anew, in a session of its own. The router holds the whole routed
 # block however few nets change (on r18, 26 GB a tenth into its first pass,
 # 46.7 GB at its peak, as in the route stage), so this run needs the machine
 # to itself. It writes 10_eco_routed.odb for the figures run.
@@ -20,11 +21,6 @@ set rerouted 0
 for {set attempt 0} {1} {incr attempt} {
   if {$attempt > 0} {
     global_route -congestion_iterations 50
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-      }
-    }
     note_step global_route
   }
   if {![catch {detailed_route -output_drc $reports/eco_violations.rpt -verbose 1} message]} break
