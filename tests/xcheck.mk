@@ -4,6 +4,7 @@ XCHECK_DIR   := build/xcheck
 XCHECK_TB    := tests/xcheck/tonlesap_mmu_xcheck.sv
 XCHECK_ICG   := tests/xcheck/ICGx1_ASAP7_75t_R.v
 XCHECK_SRAM  := tb/models/fakeram_256x128.sv
+XCHECK_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 XCHECK_RTL   := $(shell jq -r '.files[]' design.json 2>/dev/null)
 XCHECK_ASAP7 := $(FLOW_HOME)/platforms/asap7
 XCHECK_LIBS  := $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(XCHECK_ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_*.lib*)))
@@ -23,7 +24,7 @@ XCHECK_BAD_OUTPUT := inv_valid
 # Icarus takes over a minute to compile the flattened design.
 define xcheck_elaborate
 	@mkdir -p $(dir $(2))
-	yosys -q -l $(2:.v=.log) -p 'read_verilog -lib $(XCHECK_ICG); read_verilog -lib -sv $(XCHECK_SRAM); \
+	yosys -q -l $(2:.v=.log) -p 'read_verilog -lib $(XCHECK_ICG); read_liberty -lib $(XCHECK_SRAM_LIB); \
 	  read_slang --top tonlesap_mmu --keep-hierarchy $(1); hierarchy -top tonlesap_mmu; \
 	  proc; bwmuxmap; opt_clean; write_verilog -noattr $(2)' > /dev/null \
 	  || { tail -n 20 $(2:.v=.log); echo "elaboration failed, see $(2:.v=.log)"; exit 1; }
@@ -39,7 +40,7 @@ define xcheck_simulate
 endef
 
 # RTL
-$(XCHECK_DIR)/rtl/tonlesap_mmu.v: design.json $(XCHECK_RTL) $(XCHECK_ICG) $(XCHECK_SRAM)
+$(XCHECK_DIR)/rtl/tonlesap_mmu.v: design.json $(XCHECK_RTL) $(XCHECK_ICG) $(XCHECK_SRAM_LIB)
 	@test -n "$(XCHECK_RTL)" || { echo "no RTL files listed in design.json"; exit 1; }
 	$(call xcheck_elaborate,$(XCHECK_RTL),$@)
 
@@ -94,7 +95,7 @@ xcheck-netlist:
 
 # Failing case
 # A copy of the RTL with one reset value taken out must fail on exactly that output
-$(XCHECK_DIR)/bad/tonlesap_mmu.v: design.json $(XCHECK_RTL) $(XCHECK_ICG) $(XCHECK_SRAM)
+$(XCHECK_DIR)/bad/tonlesap_mmu.v: design.json $(XCHECK_RTL) $(XCHECK_ICG) $(XCHECK_SRAM_LIB)
 	rm -rf $(XCHECK_DIR)/bad/rtl
 	mkdir -p $(XCHECK_DIR)/bad/rtl
 	cp $(XCHECK_RTL) $(XCHECK_DIR)/bad/rtl/
