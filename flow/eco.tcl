@@ -1,6 +1,7 @@
-# ECO stage, first run: electrical, setup and hold repair on the detailed
-# routes, legalization of the changed cells, and global routes for the nets
-# that lost their wire. It writes 10_eco_placed.odb for the routing run.
+# ECO stage, first run: clock pins far from their drivers moved, electrical,
+# setup and hold repair on the detailed routes, legalization of the changed
+# cells, and global routes for the nets that lost their wire. It writes
+# 10_eco_placed.odb for the routing run.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 open_eco_report w
@@ -8,13 +9,6 @@ open_eco_report w
 read_for_timing $flow_dir/9_route.odb
 set block [ord::get_db_block]
 note_step read
-
-define_process_corner -ext_model_index 0 X
-read_extracted_parasitics
-note_step extraction
-
-report_figures "Before repair"
-report_paths $reports/eco_before.rpt
 
 # Cells and nets as routed
 set routed_masters [dict create]
@@ -27,6 +21,24 @@ foreach net [$block getNets] {
   dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# Clock pins far from their drivers
+# They move before the extraction, so that the changed clock nets, which have
+# lost their wire, are timed without wire rather than with one that misses a
+# pin; the figures before repair include the move.
+set clock_moves [rehang_far_clock_sinks $block 40 30 BUFx4_ASAP7_75t_SL]
+puts $report "clock pins more than 40 um from their driver: [llength $clock_moves] changes"
+foreach move $clock_moves {
+  puts $report "  $move"
+}
+note_step clock_pins
+
+define_process_corner -ext_model_index 0 X
+read_extracted_parasitics
+note_step extraction
+
+report_figures "After the clock pin moves, before repair"
+report_paths $reports/eco_before.rpt
+
 # Repair
 # The nets that a repair touches are estimated from placement, and every other
 # net keeps its extracted parasitics. Estimated from global routes, the repair
@@ -35,6 +47,7 @@ foreach net [$block getNets] {
 # a fresh global route. The guides are therefore made after the repair.
 # The mode nets are held and freed as in global routing.
 est::set_parasitics_src placement
+
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
 unset_case_analysis [get_ports scan_en]
