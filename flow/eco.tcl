@@ -114,14 +114,9 @@ foreach net [$block getNets] {
 }
 
 # Global routes
-# The global router writes guides for every net, and every net keeps them. The
-# detailed router's first pass works on nets that kept their wire as well: in
-# run r23, whose repair run cleared the guides of every wired net (146,463 nets,
-# guides kept on the 5,252 without wire), the first pass drew 3.9 million
-# markers a third of the way in, on wired nets without guides, and the run was
-# stopped. The tool notes route an ECO with guides on every net. The routing
-# run is thus a detailed route of the whole block from these guides, with the
-# routed wires as its start.
+# The global router writes guides for every net, and every net keeps them,
+# since the routing run destroys every signal wire and routes the whole block
+# from these guides (see eco_route.tcl).
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 global_route -congestion_iterations 50

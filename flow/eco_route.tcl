@@ -1,6 +1,5 @@
-# ECO stage, second run: detailed routing from the guides of every net, the
-# routed wires kept as the start and the nets that the repair run left without
-# wire routed anew, in a session of its own. The router holds the whole routed
+# ECO stage, second run: detailed routing of the whole block from the guides
+# of every net, in a session of its own. The router holds the whole routed
 # block however few nets change (on r18, 26 GB a tenth into its first pass,
 # 46.7 GB at its peak, as in the route stage), so this run needs the machine
 # to itself. It writes 10_eco_routed.odb for the figures run.
@@ -14,8 +13,27 @@ set_eco_routing_layers
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 note_step read_placed
 
-# The router can stop with DRT-1231 on the pin of an untouched net beside a
-# moved cell. That net then loses its wire as well, and both routers run again.
+# Every signal net loses its wire, and the router routes the block again from
+# the guides. With the routed wires kept, its first pass drew 2.45 million
+# markers a third of the way in on r23 (guides on the unwired nets only) and
+# 2.47 million on r24 (guides on every net), in 60 GB of memory and swap, and
+# both runs were stopped; the cause was not found. The tool notes report an
+# ECO routed clean with every wire destroyed and the guides kept. This costs
+# a whole detailed route (about 90 minutes on 12 threads, as the route stage).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts $report "signal nets whose wire was destroyed before routing: $destroyed"
+note_step destroy_wires
+
+# The router can stop with DRT-1231 (a pin without access point). The pin's
+# net then loses its wire, if it has one, and both routers run again.
 set router_stops {}
 set rerouted 0
 for {set attempt 0} {1} {incr attempt} {

@@ -128,9 +128,9 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_DIR)/8_grt.odb
 
 # Repair on the routed design
 # Three sessions one after another: repair and global routes, detailed routing
-# of the block from the guides of every net, figures. The detailed router
-# holds the whole routed block however few nets change (26 GB a tenth into its
-# first pass on r18), so this stage too runs alone.
+# of the whole block again from the guides of every net, figures. The detailed
+# router holds the whole block (48.9 GB in the route stage), so this stage too
+# runs alone.
 $(FLOW_DIR)/10_eco.odb: private FLOW_THREADS := $(ROUTE_THREADS)
 $(FLOW_DIR)/10_eco.odb: $(FLOW_STAMPS)/eco.hash | $(FLOW_DIR)/9_route.odb
 	rm -f $@ $(FLOW_DIR)/10_eco_placed.odb $(FLOW_DIR)/10_eco_routed.odb
