@@ -21,3 +21,75 @@ The four-state check's reader error
 -----------------------------------
 
 ``make xcheck`` stopped on r23 because Yosys's Verilog reader rejects the ``string`` variables of the planted-fault option that the SRAM's bench model gained for the memory BIST runs. The elaboration only needs the SRAM's ports, so it now reads the SRAM as a black box from the platform's Liberty, and only Icarus reads the bench model (commit 8e6eed2). ``make xcheck`` then passed on the RTL (every control output known on every edge up to 1,029.5 ns) and ``make xcheck-fails`` failed on ``inv_valid`` as it must.
+
+Run r24
+-------
+
+Stages, each from its ``.time`` file (wall time, peak resident memory), all on 12 threads, the routers with nothing beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak
+   * - synthesis (and its report)
+     - 215 s and 6 s
+     - 0.8 GB
+   * - floorplan, grid, scan swap
+     - 136 s
+     - 2.6 GB
+   * - placement
+     - 781 s
+     - 4.0 GB
+   * - scan stitch
+     - 10 s
+     - 1.0 GB
+   * - clock tree
+     - 915 s
+     - 3.8 GB
+   * - global route
+     - 333 s
+     - 5.1 GB
+   * - detailed route
+     - 5,488 s
+     - 48.9 GB
+   * - ECO stage at 545feba, routing run with the wires kept
+     - stopped after 13 min in its first pass
+     - 42 GB resident and 21 GB of swap
+   * - ECO stage, repair run
+     - 385 s
+     - 6.0 GB
+   * - ECO stage, routing run (every wire destroyed)
+     - 5,621 s
+     - 48.9 GB
+   * - ECO stage, figures run
+     - 268 s
+     - 4.2 GB
+
+Global route gave -8.4 ps setup at SS and -28.6 ps hold at FF, and the router ended with no violation after 9 passes and 1,816,559 vias: r24 repeats r23 exactly up to the routed database.
+
+ECO stage
+~~~~~~~~~
+
+From ``build/flow/reports/eco.rpt``. The repair run timed the routed database after the clock pin moves on its own extraction:
+
+.. code-block:: text
+
+   After the clock pin moves, before repair
+     slow  setup   -61.2 ps  TNS    -713.4 ps  hold   -17.6 ps  TNS  -100.6 ps
+     fast  setup   171.6 ps  TNS       0.0 ps  hold   -32.8 ps  TNS -3702.0 ps
+     failing endpoints: setup 55, hold 660
+     pins over their limit: slew 178, capacitance 0
+
+It repaired with margins of 10 ps (slew and capacitance 10%), added 2,284 cells and resized 80, and left 4,798 nets without wire. The routing run destroyed the wires of all 146,935 signal nets and routed the block in 9 passes (71,531, 14,809, 12,675, 600, 49, 14, 11, 11, 0) to no violation, with 1.36 m of wire and 1,827,458 vias. The figures run timed the result on its own extraction:
+
+.. code-block:: text
+
+   After repair
+     slow  setup   -17.7 ps  TNS     -55.5 ps  hold    18.4 ps  TNS     0.0 ps
+     fast  setup   169.1 ps  TNS       0.0 ps  hold   -14.2 ps  TNS   -45.6 ps
+     failing endpoints: setup 7, hold 8
+     pins over their limit: slew 23, capacitance 0
+
+The repair's margins did not cover what the new routes changed. The worst setup paths end in the replay queue's write stage (``write_prev_valid`` -17.7 ps, ``write_next_valid`` -15.6 ps, ``write_tail_value[0]`` -7.8 ps), in ``u_reg_bridge.command_index_held[0]`` (-10.1 ps) and at bank 2's clock gate enable (-2.3 ps). The worst hold paths end at scan inputs in bank 2 (``read_lookup[44]/SI`` -14.2 ps) and bank 1. All 23 slew pins are AO32 inputs on one net, ``net39836``, which a BUFx16f drives into 97 loads in a box of 14 by 26 um (worst 337 ps at SS against 320).
