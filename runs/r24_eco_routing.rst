@@ -93,3 +93,42 @@ It repaired with margins of 10 ps (slew and capacitance 10%), added 2,284 cells 
      pins over their limit: slew 23, capacitance 0
 
 The repair's margins did not cover what the new routes changed. The worst setup paths end in the replay queue's write stage (``write_prev_valid`` -17.7 ps, ``write_next_valid`` -15.6 ps, ``write_tail_value[0]`` -7.8 ps), in ``u_reg_bridge.command_index_held[0]`` (-10.1 ps) and at bank 2's clock gate enable (-2.3 ps). The worst hold paths end at scan inputs in bank 2 (``read_lookup[44]/SI`` -14.2 ps) and bank 1. All 23 slew pins are AO32 inputs on one net, ``net39836``, which a BUFx16f drives into 97 loads in a box of 14 by 26 um (worst 337 ps at SS against 320).
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at 39bc909 went on from the ECO stage to the final stage, the views and ``signoff run -j 15 --record`` from 23:53 UTC. The final database carries the ECO stage's guides for every net (the ECO database is 354 MB against 253 MB for the routed one), and sign-off, which estimates a step's memory from the database's size, now ran its large steps one after another: after 1 h 48 min the IR run of VSS, the third routing tile and three of the four constraint audits had not started, and one audit had run for 12 minutes. At that pace the run would have ended after the session's end, so it was stopped at 01:56 UTC, before its verdict and before the own scripts. The checks it had judged by then:
+
+.. code-block:: text
+
+   PASS  size, design, structure, bench (17 of 17), equiv, coverage, drc, mutants, lvs, rtl,
+         crossings, placement, grid, power, parasitics, macros, corners
+   OPEN  gatesim      22 of 24 items passed (workload, seed 3, on both netlists: too few fills during the sweep)
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        64 of 72 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r24 (with the ECO stage)
+     - r23 (routed database, no ECO stage)
+   * - slack, setup at SS (func, BIST)
+     - -17.7 ps, 7 endpoints, TNS -0.056 ns (replay queue SRAM ``rd_out[72]`` into ``write_prev_valid``)
+     - -61.3 ps, 35 endpoints, TNS -0.52 ns
+   * - slack, output setup at SS
+     - met
+     - -15.6 ps, 12 endpoints
+   * - slack, hold at FF / TT / SS, every mode
+     - -14.2 ps (7 endpoints, TNS -0.045 ns) / -0.6 ps (1) / met, into bank 2's ``read_lookup[44]/SI``
+     - -29.0 ps (187) / -20.2 ps (11) / -6.1 ps (2)
+   * - electrical, slew at SS / TT / FF, every mode
+     - 5 / 6 / 22 pins, worst 337.4 ps at FF (``_169368_/A1`` on ``net39836``), at SS ``u_req_xbar.bank_lookup_south[30]/SI`` 335.6 ps
+     - 178 / 80 / 82 pins, worst 403 ps
+   * - gatesim
+     - workload seed 3, as in r23 (pending row)
+     - same
+
+The ECO stage's own figures agree with sign-off's to 0.1 ps in setup and hold.
+
+The checks not yet judged (routing, ir, clocks and the three constraint audits) were then started as separate runs on the same final database, one ``signoff run --only CHECK -j 2 --out build/signoff/only_CHECK`` each side by side, with the own scripts (``make -k own-checks``) beside them.
