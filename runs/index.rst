@@ -246,3 +246,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router and sign-off)
      - not recorded
      - ``r23_clock_tree_and_eco.rst``
+   * - r24
+     - 39bc909 (RTL bc18bf1)
+     - ``make route`` then ``make signoff`` in one clone from an empty build folder; the ECO stage moves far clock pins, repairs and routes the whole block again (0 violations); sign-off stopped after 1 h 48 min before its verdict (17 passed; slack, electrical, gatesim open), the other checks run separately; figures are sign-off's
+     - -17.7
+     - -0.056
+     - -14.2
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``r24_eco_routing.rst``

@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design, run r23](runs/r23_route.png)
+![Routed design after the ECO stage, run r24](runs/r24_route.png)
 
-The design is **not signed off**. The latest whole run is r23 (`runs/r23_clock_tree_and_eco.rst`): `make signoff` from a clean checkout of commit cecef1c with an empty build folder, on the RTL frozen at bc18bf1, with the clock tree's branch points kept by their loads (in r22 they moved round the SRAM row and made the west end late). The ECO stage's routing run failed in its first pass (millions of markers, 41 GB and 20 GB of swap) and was stopped, so the final stage, the views, sign-off and the own scripts ran on the routed database without it (`make signoff FINAL_INPUT=build/flow/9_route.odb`). The run took 4 h 39 min of wall time, 4 h 4 min without the failed stage, against the 6 h 30 min of the closure plan; the router needed 48.9 GB, above the machine's 47 GB, and ran with a swap file. Sign-off gave SIGNOFF FAIL with 22 checks passing, among them DRC, LVS, equivalence, routing, the constraint audits and now the IR drop (VDD 2.35%, VSS 2.37% against 2.4%; the ir check failed only on its pending row, since removed). Open: setup -61.3 ps at SS (35 endpoints, r22 -117.9), output setup -15.6 ps, hold -29.0 ps at FF (187 endpoints, r22 -120.9), 178 slew pins at SS, 9 clock pins over 60 ps of slew at TT, and one gate-simulation seed of the workload run against a bench bound tighter than the plan. Two own scripts fail: the four-state check on the RTL (Yosys rejects the SRAM's bench model on this machine) and the views check, as on r22. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r24 (`runs/r24_eco_routing.rst`), from an empty build folder in one clone of the checkout: `make route` (stages unchanged since r23, which it repeats exactly up to the routed database), then `make signoff` at commit 39bc909, on the RTL frozen at bc18bf1. Its ECO stage now works: it moves register clock pins that the tree builder left far from their drivers, repairs on the routed database's extraction, destroys every signal wire and routes the whole block again from the guides (with the wires kept, the router's first pass drew millions of markers in r23 and r24, cause not found). It took setup at SS from -61.2 to -17.7 ps (7 endpoints), hold at FF from -32.8 to -14.2 ps (7 endpoints) and the slew misses from 178 to 23 pins; output setup is met. The final database keeps the ECO stage's guides, so sign-off ran its large steps one after another, and the whole `signoff run` was stopped after 1 h 48 min, before its verdict: 17 checks had passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power among them) and slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) were open. Routing, IR, clocks and the constraint audits then ran as separate `signoff run --only` runs on the same database; their results are in the record. Synthesis to the routed database took 2 h 11 min and the ECO stage 1 h 45 min. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,15 +14,15 @@ The design is **not signed off**. The latest whole run is r23 (`runs/r23_clock_t
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit bc18bf1 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load) | bench `workload` on commit bc18bf1 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415 | bench `workload` on commit bc18bf1 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 146,799 logic cells on the final database of r23 (148,128 on r22's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r23 |
-| setup at SS, func | 0 at sign-off | -61.3 ps in func (35 endpoints, TNS -0.52 ns) and BIST, output setup -15.6 ps (12 endpoints), routed without the ECO stage: **missed** | sign-off, whole run r23 |
-| hold | met at sign-off | -29.0 ps at FF (187 endpoints, TNS -0.85 ns), -20.2 ps at TT and -6.1 ps at SS, in every mode: **missed** | sign-off, r23 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 149,082 logic cells on the final database of r24, with the ECO stage's 2,284 cells (146,799 on r23's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r24 |
+| setup at SS, func | 0 at sign-off | -17.7 ps in func and BIST (7 endpoints, TNS -0.056 ns), output setup met, with the ECO stage (r23 without it: -61.3 ps): **missed** | sign-off, run r24 |
+| hold | met at sign-off | -14.2 ps at FF (7 endpoints, TNS -0.045 ns), -0.6 ps at TT (1), met at SS, in every mode (r23: -29.0 ps at FF): **missed** | sign-off, run r24 |
 | starting utilization | 48% | 47.9% (die 369.36 x 184.68 um, 68,213 um2, under the 69,100 um2 ceiling) with the RTL frozen at bc18bf1 | r19 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 52.74% | layout check, r22 |
-| SLVT share | at most 35% of logic cells | 7.95% of logic cells (8.04% by area) | layout check, r22 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 943 flops; the shift simulation passes on every chain of the final netlist (1,239 shift cycles) | layout check, `make scan-shift`, r22 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 8 passes (5,213 s, 12 threads, 48.9 GB with swap), 1.36 m of wire, nothing on M1, M8 or M9; sign-off's routing check passes every item | r22 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r22 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 52.86% | layout check, r24 |
+| SLVT share | at most 35% of logic cells | 7.62% of logic cells (7.79% by area) | layout check, r24 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 943 flops; the shift simulation passes on every chain of the final netlist (1,239 shift cycles) | layout check, `make scan-shift`, r24 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 9 passes (5,488 s, 12 threads, 48.9 GB with swap), and again in the ECO stage after 9 passes (5,621 s, 48.9 GB), 1.36 m of wire; sign-off's routing check: see the record | route and ECO stages, r24 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r24 |
 | no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r22's final netlist, every control output known on every edge up to 1,030 ns | `make xcheck`, `make xcheck-netlist`, r22 |
 | memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r22's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r22; `make bist-netlist`, r18 |
 | static IR drop at the peak workload | at most 2.4% | 2.35% on VDD (14.8 mV at a tree buffer of bank 0's gated branch) and 2.37% on VSS (14.9 mV): met | sign-off `ir`, r23 |
