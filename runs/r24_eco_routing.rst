@@ -132,3 +132,24 @@ Sign-off
 The ECO stage's own figures agree with sign-off's to 0.1 ps in setup and hold.
 
 The checks not yet judged (routing, ir, clocks and the three constraint audits) were then started as separate runs on the same final database, one ``signoff run --only CHECK -j 2 --out build/signoff/only_CHECK`` each side by side, with the own scripts (``make -k own-checks``) beside them.
+
+Own scripts: the layout check passes with its listed miss (149,082 logic cells against 100,000; 52.86% final utilization without fill and decap, 7.62% SLVT), and its failing cases fail; scan shift passes on every chain of the final netlist (24 chains, 1,239 shift cycles) and its failing cases fail; the four-state check passes on the RTL and on the final netlist (every control output known up to 1,029.5 ns) and its failing case fails on ``inv_valid``. The GDS check's failing case, the views checks and their failing cases had not ended when this record landed.
+
+Not judged on r24: routing, ir, clocks and the three constraint audits. Their separate runs had spent about 9 minutes each on their shared steps and had begun their own when the session's time ran short, and they were left running, unfinished, when r24 landed. On r23's routed database (without the ECO stage) routing, ir and the audits passed and clocks was open.
+
+Time
+~~~~
+
+Synthesis to the routed database took 2 h 11 min (19:21 to 21:32 UTC). The ECO stage at 545feba ran 26 minutes before it was stopped. The ECO stage at 39bc909 took 1 h 45 min (22:08 to 23:53), and the whole sign-off run 1 h 48 min before it was stopped. A whole ``make signoff`` would take about 2 h 11 min + 1 h 45 min + the sign-off run, which fits the 6 h 30 min only if the sign-off run takes under 2 h 34 min; it took 1 h 57 min on r23's routed database, whose file was smaller.
+
+.. image:: r24_route.png
+
+What is open, and what comes next
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The final database carries the global-route guides of every net, 100 MB more than the routed one, and sign-off then ran its steps one after another. The guides serve only the ECO stage's router: the next step clears them before ``10_eco.odb`` is written, so that sign-off runs its steps side by side again, as on r23.
+- Setup -17.7 ps at SS and hold -14.2 ps at FF after the ECO stage: its 10 ps margins did not cover the change that routing the whole block again brings (the worst setup endpoint moved by 44 ps, hold by 19 ps). Next: larger repair margins, measured against this run's differences, or a second repair round.
+- 22 slew pins at FF on one net (``net39836``, a BUFx16f into 97 AO32 inputs): neither Liberty nor the SDC limits fanout, so the repair does not split it. Next: a fanout limit for the repair, or a split of that net.
+- The ECO routing run with the routed wires kept, whose first pass draws millions of markers; its cause is not found, and routing the whole block again costs 1 h 34 min.
+- Routing, ir, clocks and the constraint audits on r24's final database; the views check; the workload run's seed 3 in gate simulation (pending row).
+- r24 is not one uninterrupted ``make signoff``: it ran as ``make route`` and two ``make signoff`` invocations in one clone, and its sign-off run did not end.
