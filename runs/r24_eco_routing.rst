@@ -148,8 +148,8 @@ What is open, and what comes next
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The final database carries the global-route guides of every net, 100 MB more than the routed one, and sign-off then ran its steps one after another. The guides serve only the ECO stage's router: the next step clears them before ``10_eco.odb`` is written, so that sign-off runs its steps side by side again, as on r23.
-- Setup -17.7 ps at SS and hold -14.2 ps at FF after the ECO stage: its 10 ps margins did not cover the change that routing the whole block again brings (the worst setup endpoint moved by 44 ps, hold by 19 ps). Next: larger repair margins, measured against this run's differences, or a second repair round.
+- Setup -17.7 ps at SS and hold -14.2 ps at FF after the ECO stage: its 10 ps margins did not cover the change that routing the whole block again brings (the repair aimed at 10 ps of slack on the estimated and extracted parasitics, and the block routed again read -17.7 ps and -14.2 ps). Next: larger repair margins, measured against this run's differences, or a second repair round.
 - 22 slew pins at FF on one net (``net39836``, a BUFx16f into 97 AO32 inputs): neither Liberty nor the SDC limits fanout, so the repair does not split it. Next: a fanout limit for the repair, or a split of that net.
-- The ECO routing run with the routed wires kept, whose first pass draws millions of markers; its cause is not found, and routing the whole block again costs 1 h 34 min.
+- The ECO routing run with the routed wires kept, whose first pass draws millions of markers; its cause is not found, and routing the whole block again costs 1 h 33 min.
 - Routing, ir, clocks and the constraint audits on r24's final database; the views check; the workload run's seed 3 in gate simulation (pending row).
 - r24 is not one uninterrupted ``make signoff``: it ran as ``make route`` and two ``make signoff`` invocations in one clone, and its sign-off run did not end.
