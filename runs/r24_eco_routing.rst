@@ -135,7 +135,9 @@ The checks not yet judged (routing, ir, clocks and the three constraint audits) 
 
 Own scripts: the layout check passes with its listed miss (149,082 logic cells against 100,000; 52.86% final utilization without fill and decap, 7.62% SLVT), and its failing cases fail; scan shift passes on every chain of the final netlist (24 chains, 1,239 shift cycles) and its failing cases fail; the four-state check passes on the RTL and on the final netlist (every control output known up to 1,029.5 ns) and its failing case fails on ``inv_valid``. The GDS check's failing case, the views checks and their failing cases had not ended when this record landed.
 
-Not judged on r24: routing, ir, clocks and the three constraint audits. Their separate runs had spent about 9 minutes each on their shared steps and had begun their own when the session's time ran short, and they were left running, unfinished, when r24 landed. On r23's routed database (without the ECO stage) routing, ir and the audits passed and clocks was open.
+``signoff run --only ir`` passed in 927 s: static drop 2.36% on VDD (14.9 mV) and 2.37% on VSS (14.9 mV) against 2.4% at 1.25 times the peak workload (r23: 2.35% and 2.37%).
+
+Not judged on r24: routing, clocks and the three constraint audits. Their separate runs had spent about 9 minutes each on their shared steps and had begun their own when the session's time ran short, and they were left running, unfinished, when r24 landed. On r23's routed database (without the ECO stage) routing, ir and the audits passed and clocks was open.
 
 Time
 ~~~~
@@ -151,5 +153,5 @@ What is open, and what comes next
 - Setup -17.7 ps at SS and hold -14.2 ps at FF after the ECO stage: its 10 ps margins did not cover the change that routing the whole block again brings (the repair aimed at 10 ps of slack on the estimated and extracted parasitics, and the block routed again read -17.7 ps and -14.2 ps). Next: larger repair margins, measured against this run's differences, or a second repair round.
 - 22 slew pins at FF on one net (``net39836``, a BUFx16f into 97 AO32 inputs): neither Liberty nor the SDC limits fanout, so the repair does not split it. Next: a fanout limit for the repair, or a split of that net.
 - The ECO routing run with the routed wires kept, whose first pass draws millions of markers; its cause is not found, and routing the whole block again costs 1 h 33 min.
-- Routing, ir, clocks and the constraint audits on r24's final database; the views check; the workload run's seed 3 in gate simulation (pending row).
+- Routing, clocks and the constraint audits on r24's final database; the views check; the workload run's seed 3 in gate simulation (pending row).
 - r24 is not one uninterrupted ``make signoff``: it ran as ``make route`` and two ``make signoff`` invocations in one clone, and its sign-off run did not end.

@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Routed design after the ECO stage, run r24](runs/r24_route.png)
 
-The design is **not signed off**. The latest run is r24 (`runs/r24_eco_routing.rst`), from an empty build folder in one clone of the checkout: `make route` (stages unchanged since r23, which it repeats exactly up to the routed database), then `make signoff` at commit 39bc909, on the RTL frozen at bc18bf1. Its ECO stage now works: it moves register clock pins that the tree builder left far from their drivers, repairs on the routed database's extraction, destroys every signal wire and routes the whole block again from the guides (with the wires kept, the router's first pass drew millions of markers in r23 and r24, cause not found). It took setup at SS from -61.2 to -17.7 ps (7 endpoints), hold at FF from -32.8 to -14.2 ps (7 endpoints) and the slew misses from 178 to 23 pins; output setup is met. The final database keeps the ECO stage's guides, so sign-off ran its large steps one after another, and the whole `signoff run` was stopped after 1 h 48 min, before its verdict: 17 checks had passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power among them) and slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) were open. Routing, IR, clocks and the constraint audits were then started as separate `signoff run --only` runs on the same database, and had not ended when this landed: they are not judged on r24. Synthesis to the routed database took 2 h 11 min and the ECO stage 1 h 45 min. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r24 (`runs/r24_eco_routing.rst`), from an empty build folder in one clone of the checkout: `make route` (stages unchanged since r23, which it repeats exactly up to the routed database), then `make signoff` at commit 39bc909, on the RTL frozen at bc18bf1. Its ECO stage now works: it moves register clock pins that the tree builder left far from their drivers, repairs on the routed database's extraction, destroys every signal wire and routes the whole block again from the guides (with the wires kept, the router's first pass drew millions of markers in r23 and r24, cause not found). It took setup at SS from -61.2 to -17.7 ps (7 endpoints), hold at FF from -32.8 to -14.2 ps (7 endpoints) and the slew misses from 178 to 23 pins; output setup is met. The final database keeps the ECO stage's guides, so sign-off ran its large steps one after another, and the whole `signoff run` was stopped after 1 h 48 min, before its verdict: 17 checks had passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power among them) and slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) were open. Routing, IR, clocks and the constraint audits were then started as separate `signoff run --only` runs on the same database: IR passed (VDD 2.36%, VSS 2.37% against 2.4%), and the others had not ended when this landed, so they are not judged on r24. Synthesis to the routed database took 2 h 11 min and the ECO stage 1 h 45 min. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -25,9 +25,9 @@ The design is **not signed off**. The latest run is r24 (`runs/r24_eco_routing.r
 | keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r24 |
 | no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r24's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r24 |
 | memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r22's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r22; `make bist-netlist`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.35% on VDD (14.8 mV at a tree buffer of bank 0's gated branch) and 2.37% on VSS (14.9 mV): met | sign-off `ir`, r23 |
+| static IR drop at the peak workload | at most 2.4% | 2.36% on VDD (14.9 mV) and 2.37% on VSS (14.9 mV): met (r23: 2.35% and 2.37%) | `signoff run --only ir` on r24's final database |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on bc18bf1; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit bc18bf1 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | no verdict on r24: the whole `signoff run` was stopped after 1 h 48 min, with 17 checks passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power among them) and slack, electrical (5, 6 and 22 slew pins at SS, TT and FF) and gatesim (one seed) open; routing, IR, clocks and the constraint audits were started as separate runs and had not ended when this landed, so they are not judged on r24. On r23 (without the ECO stage) routing, IR and the audits passed and clocks was open (9 pins) | r24, r23 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | no verdict on r24: the whole `signoff run` was stopped after 1 h 48 min, with 17 checks passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power among them) and slack, electrical (5, 6 and 22 slew pins at SS, TT and FF) and gatesim (one seed) open; of the checks then started as separate runs, IR passed, and routing, clocks and the constraint audits had not ended when this landed, so they are not judged on r24. On r23 (without the ECO stage) routing, IR and the audits passed and clocks was open (9 pins) | r24, r23 |
 
 ## Using it
 
