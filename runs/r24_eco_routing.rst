@@ -137,7 +137,7 @@ Own scripts: the layout check passes with its listed miss (149,082 logic cells a
 
 ``signoff run --only ir`` passed in 927 s: static drop 2.36% on VDD (14.9 mV) and 2.37% on VSS (14.9 mV) against 2.4% at 1.25 times the peak workload (r23: 2.35% and 2.37%).
 
-Not judged on r24: routing, clocks and the three constraint audits. Their separate runs had spent about 9 minutes each on their shared steps and had begun their own when the session's time ran short, and they were left running, unfinished, when r24 landed. On r23's routed database (without the ECO stage) routing, ir and the audits passed and clocks was open.
+Not judged on r24: routing, clocks and the three constraint audits. Their separate runs spent about 9 minutes each on their shared steps before their own began. Routing and the three audits could not end within the session, and they were stopped at 02:10 UTC to free the machine for the CI rehearsal. The clocks run had not ended when r24 landed. On r23's routed database (without the ECO stage) routing, ir and the audits passed and clocks was open.
 
 Time
 ~~~~
