@@ -51,20 +51,31 @@ est::set_parasitics_src placement
 set bist_select [get_pins -regexp {.*u_bist_sync\.(second_stage|data_out)[^/]*/QN}]
 unset_case_analysis $bist_select
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Margins
+# The routing run routes the whole block again, so every net's parasitics
+# change after the repair. On r24, with margins of 10 (percent for slew and
+# capacitance, ps for slack), the routed block came out at -17.7 ps of setup
+# at SS, -14.2 ps of hold at FF, and 23 pins over their slew limit, 22 of
+# them on one net: a BUFx16f from repair_design driving 97 loads (net39836).
+# The margins are therefore larger, and no net may drive more than 64 loads
+# (about 100 signal nets of r24's routed block drove more). The limit is the
+# flow's, for this repair only; the constraints and sign-off set none.
+set_max_fanout 64 [current_design]
+repair_design -slew_margin 25 -cap_margin 25 -verbose
 set_case_analysis 0 [get_ports scan_en]
 note_step repair_design
 
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 100 -skip_last_gasp -verbose
 note_step setup_repair
 
 # Hold endpoints are not buffered one by one after this, as global routing
 # once did: on r22 the timer stopped on an internal assertion in get_property
 # on a timing path right after a repair.
-repair_timing -hold -hold_margin 10 -max_passes 100 -verbose
+repair_timing -hold -hold_margin 20 -max_passes 100 -verbose
 note_step hold_repair
 
 set_case_analysis 1 $bist_select
+report_figures "After repair, before routing (changed nets estimated from placement)"
 
 # Legalization
 # Only new and resized cells may move, so every other placed cell is locked
@@ -116,7 +127,7 @@ foreach net [$block getNets] {
 # Global routes
 # The global router writes guides for every net, and every net keeps them,
 # since the routing run destroys every signal wire and routes the whole block
-# from these guides (see eco_route.tcl).
+# from these guides (see eco_route.tcl), which clears them once it has routed.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 global_route -congestion_iterations 50

@@ -64,6 +64,20 @@ check_antennas -report_file $reports/eco_antennas.rpt
 global_connect
 check_supply_pins $block
 
+# Guides
+# Once routed, no later run reads the guides. Kept, they made r24's final
+# database 354 MB against 253 MB without them, and sign-off, which estimates
+# a step's memory from the database's size, then ran its steps one after
+# another (stopped unfinished after 1 h 48 min).
+set cleared 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts $report "nets whose guides were cleared after routing: $cleared"
+
 puts $report [format "nets unwired again after a router stop %d, router violations %d" \
   $rerouted $violations]
 if {[llength $router_stops]} {
