@@ -57,7 +57,8 @@ unset_case_analysis [get_ports scan_en]
 # capacitance, ps for slack), the routed block came out at -17.7 ps of setup
 # at SS, -14.2 ps of hold at FF, and 23 pins over their slew limit, 22 of
 # them on one net: a BUFx16f from repair_design driving 97 loads (net39836).
-# The margins are therefore larger, and no net may drive more than 64 loads
+# The slew, capacitance and setup margins are therefore larger (hold: see
+# below), and no net may drive more than 64 loads
 # (about 100 signal nets of r24's routed block drove more). The limit is the
 # flow's, for this repair only; the constraints and sign-off set none.
 set_max_fanout 64 [current_design]
@@ -71,7 +72,12 @@ note_step setup_repair
 # Hold endpoints are not buffered one by one after this, as global routing
 # once did: on r22 the timer stopped on an internal assertion in get_property
 # on a timing path right after a repair.
-repair_timing -hold -hold_margin 20 -max_passes 100 -verbose
+# Hold repair keeps the setup margin on the paths it buffers. With 20 ps of
+# hold margin and no setup margin, a trial on r24's routed block added 7,379
+# hold buffers (3.7% of area), left the worst 13 hold endpoints at FF where
+# they were (-19.3 ps, scan inputs), and took setup at SS from +30.5 to
+# +3.8 ps before routing; hence 10 ps of hold margin, as on r24.
+repair_timing -hold -hold_margin 10 -setup_margin 30 -max_passes 100 -verbose
 note_step hold_repair
 
 set_case_analysis 1 $bist_select
