@@ -9,6 +9,22 @@ file mkdir $final_dir
 read_db $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 
+# Stale parasitics
+# The ECO stage's repair run extracts the routed block and writes its database
+# with that extraction inside, and the routing run then routes every net again,
+# so the RC networks that reach this stage describe wires that no longer exist.
+# Nothing after this stage reads them (sign-off and the views extract their
+# own), and they held 76 MB of r25's 364 MB ECO database; sign-off estimates a
+# step's memory from this database's size. Every net's are removed here.
+set stale 0
+foreach net [$block getNets] {
+  if {[$net getRSegCount] || [$net getCapNodeCount] || [$net getCcCount]} {
+    $net destroyParasitics
+    incr stale
+  }
+}
+puts "nets whose stale parasitics were removed: $stale"
+
 # Fill and decap
 # Every row gap is filled after routing, because sign-off's LVS needs each
 # n-well to reach a tap and its DRC wants full rows. The placer takes the widest
