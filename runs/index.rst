@@ -256,3 +256,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router)
      - not recorded
      - ``r24_eco_routing.rst``
+   * - r25
+     - 117d6a6, final stage ea1f5db (RTL bc18bf1)
+     - one ``make signoff`` in a fresh clone from an empty build folder (stopped in the views stage for the final stage's change, then ``make -o build/flow/10_eco.odb signoff``); ECO margins 25%/30 ps/10 ps, fanout 64, guides and stale parasitics cleared; sign-off stopped before its verdict (18 passed; slack, electrical, gatesim open); WNS and hold are sign-off's, TNS the ECO stage's
+     - -64.0
+     - -0.20
+     - -18.1
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``r25_whole_run.rst``

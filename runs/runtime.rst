@@ -3,6 +3,15 @@ Run time and memory
 
 tonlesap_mmu takes about 6 h 30 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), and detailed routing is two thirds of that. A whole sign-off run on top of it took more than 6 h.
 
+Run r25
+-------
+
+r25 is the first run whose every stage, from synthesis to sign-off, ran from an empty build folder in one clone (``runs/r25_whole_run.rst``). On 12 threads, each stage's wall time and peak from its ``.time`` file: synthesis 214 s (0.8 GB), floorplan, grid and scan swap 129 s (2.6 GB), placement 746 s (4.0 GB), stitching 11 s, clock tree 1,038 s (3.8 GB), global route 380 s (5.1 GB), detailed route 5,956 s (49.0 GB, with swap), ECO stage 520 + 6,448 + 245 s (6.0, 49.0 and 4.2 GB), final stage and GDS 72 s (2.9 GB). Synthesis to the routed database took 2 h 20 min and the ECO stage 2 h 0 min. The two detailed routes are 3 h 27 min of the 4 h 21 min to the final database.
+
+Databases of r25 (MB of 10\ :sup:`6` bytes): ``8_grt.odb`` 148.4, ``9_route.odb`` 253.3 (with the guides of every net), ``10_eco.odb`` 364.0 (no guide, but the repair run's extraction of 149,433 nets; 288.2 without it), ``final.odb`` 337.2 with fill and decap and without the stale extraction (413 MB with it). By sign-off's estimate below, 337 MB allows two OpenROAD sessions side by side and 413 MB one.
+
+Sign-off on r25's final database, times from the run's start: size 45 s, structure 65 s, bench 98 s, placement 128 s, design 130 s, equiv 177 s, coverage 198 s, gatesim 521 s, lvs 783 s, mutants 802 s, drc 806 s, rtl 1,074 s, grid 1,078 s, crossings 1,208 s, power 1,310 s, macros 1,312 s, parasitics 1,517 s, electrical 1,518 s, ir, corners and slack 1,526 s. The constraint audits ran one session a mode: func and BIST side by side from about 08:18 to 08:48 UTC, then shift to about 09:17. Then constrained, clocks and sdc reported at 5,008 to 5,011 s. The routing check began only after that, and the run was stopped at 5,700 s (1 h 35 min), before exceptions, routing and the verdict.
+
 Flow stages
 -----------
 
@@ -95,7 +104,7 @@ Sizes of the saved databases under ``build/`` (MB of 10\ :sup:`6` bytes). The ro
 Sign-off checks
 ---------------
 
-No whole sign-off run has ended on a routed database. The check times below are those that a record or a report gives.
+The check times below are those that a record or a report gave before r23; r23's and r25's are in their records and above.
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design after the ECO stage, run r24](runs/r24_route.png)
+![Routed design after the ECO stage, run r25](runs/r25_route.png)
 
-The design is **not signed off**. The latest run is r24 (`runs/r24_eco_routing.rst`), from an empty build folder in one clone of the checkout: `make route` (stages unchanged since r23, which it repeats exactly up to the routed database), then `make signoff` at commit 39bc909, on the RTL frozen at bc18bf1. Its ECO stage now works: it moves register clock pins that the tree builder left far from their drivers, repairs on the routed database's extraction, destroys every signal wire and routes the whole block again from the guides (with the wires kept, the router's first pass drew millions of markers in r23 and r24, cause not found). It took setup at SS from -61.2 to -17.7 ps (7 endpoints), hold at FF from -32.8 to -14.2 ps (7 endpoints) and the slew misses from 178 to 23 pins; output setup is met. The final database keeps the ECO stage's guides, so sign-off ran its large steps one after another, and the whole `signoff run` was stopped after 1 h 48 min, before its verdict: 17 checks had passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power among them) and slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) were open. Routing, IR, clocks and the constraint audits were then started as separate `signoff run --only` runs on the same database: IR passed (VDD 2.36%, VSS 2.37% against 2.4%), and the others had not ended when this landed, so they are not judged on r24. Synthesis to the routed database took 2 h 11 min and the ECO stage 1 h 45 min. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r25 (`runs/r25_whole_run.rst`): one `make signoff` in a fresh clone with an empty build folder, on the RTL frozen at bc18bf1, with the flow of commit 117d6a6 up to the ECO stage and the final stage of ea1f5db. Synthesis to the routed database took 2 h 20 min, the ECO stage 2 h 0 min, and it repeats r24 exactly up to the routed database. The ECO stage now repairs with larger margins and a fanout limit, and clears the guides; the final stage removes the stale extraction that the ECO database carried, so the final database is 337 MB (r24: 455 MB) and sign-off ran two sessions side by side again. The ECO repair reached +30.5 ps of setup with the repaired nets estimated, but the routing run, which routes the whole block again, took it to -64.0 ps at SS (the replay queue's write stage; r24: -17.7 ps); hold is -18.1 ps at FF and -4.4 ps at TT (bank 2's scan inputs, set by the skew inside its gated clock tree), and the slew misses fell to 18 pins at FF and none at SS and TT. Sign-off passed 18 checks (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power, IR among them; IR 2.36% on VDD and 2.37% on VSS against 2.4%) and left slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) open; the constraint audits sdc and constrained passed and clocks was open (31 of 33 items); the run was stopped after 1 h 35 min so as to land, before the exceptions audit, the routing check and its verdict. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The design is **not signed off**. The latest run is r24 (`runs/r24_eco_routing.r
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit bc18bf1 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load) | bench `workload` on commit bc18bf1 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415 | bench `workload` on commit bc18bf1 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 149,082 logic cells on the final database of r24, with the ECO stage's 2,284 cells (146,799 on r23's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r24 |
-| setup at SS, func | 0 at sign-off | -17.7 ps in func and BIST (7 endpoints, TNS -0.056 ns), output setup met, with the ECO stage (r23 without it: -61.3 ps): **missed** | sign-off, run r24 |
-| hold | met at sign-off | -14.2 ps at FF (7 endpoints, TNS -0.045 ns), -0.6 ps at TT (1), met at SS, in every mode (r23: -29.0 ps at FF): **missed** | sign-off, run r24 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 149,464 logic cells on the final database of r25, with the ECO stage's 2,665 cells (146,799 on r23's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r25 |
+| setup at SS, func | 0 at sign-off | -64.0 ps in func and BIST (9 endpoints, TNS -0.20 ns in the ECO stage's figures), output setup met (r24: -17.7 ps): **missed** | sign-off, run r25 (stopped before its verdict) |
+| hold | met at sign-off | -18.1 ps at FF (7 endpoints, TNS -0.062 ns in the ECO stage's figures), -4.4 ps at TT, met at SS, in every mode (r24: -14.2 ps at FF): **missed** | sign-off, run r25 (stopped before its verdict) |
 | starting utilization | 48% | 47.9% (die 369.36 x 184.68 um, 68,213 um2, under the 69,100 um2 ceiling) with the RTL frozen at bc18bf1 | r19 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 52.86% | layout check, r24 |
-| SLVT share | at most 35% of logic cells | 7.62% of logic cells (7.79% by area) | layout check, r24 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 943 flops; the shift simulation passes on every chain of the final netlist (1,239 shift cycles) | layout check, `make scan-shift`, r24 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 9 passes (5,488 s, 12 threads, 48.9 GB with swap), and again in the ECO stage after 9 passes (5,621 s, 48.9 GB), 1.36 m of wire; sign-off's routing check: see the record | route and ECO stages, r24 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r24 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 52.97% | layout check, r25 |
+| SLVT share | at most 35% of logic cells | 7.67% of logic cells (7.82% by area) | layout check, r25 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 943 flops; the shift simulation passes on every chain of the final netlist (1,239 shift cycles) | layout check, `make scan-shift`, r25 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 9 passes (5,956 s, 12 threads, 49.0 GB with swap), and again in the ECO stage after 9 passes (6,448 s, 49.0 GB), 1.36 m of wire; sign-off's routing check: not judged on r25 (the run was stopped as it began); on r23 it passed | route and ECO stages, r25 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r25 |
 | no control output unknown after reset | four-state simulation | passes on the RTL of bc18bf1 and on r24's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r24 |
-| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r22's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r22; `make bist-netlist`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.36% on VDD (14.9 mV) and 2.37% on VSS (14.9 mV): met (r23: 2.35% and 2.37%) | `signoff run --only ir` on r24's final database |
+| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r25's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r25; `make bist-netlist`, r18 |
+| static IR drop at the peak workload | at most 2.4% | 2.36% on VDD (14.9 mV) and 2.37% on VSS (14.9 mV): met (r24 the same) | sign-off, run r25 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on bc18bf1; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit bc18bf1 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | no verdict on r24: the whole `signoff run` was stopped after 1 h 48 min, with 17 checks passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power among them) and slack, electrical (5, 6 and 22 slew pins at SS, TT and FF) and gatesim (one seed) open; of the checks then started as separate runs, IR passed, and routing, clocks and the constraint audits had not ended when this landed, so they are not judged on r24. On r23 (without the ECO stage) routing, IR and the audits passed and clocks was open (9 pins) | r24, r23 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | no verdict on r25: the whole `signoff run` was stopped after 1 h 35 min, with 18 checks passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power, IR among them) and slack, electrical (18 slew pins at FF, none at SS and TT) and gatesim (one seed) open; sdc and constrained passed, clocks open (31 of 33 items, detail not read); exceptions and routing not judged on r25 | r25 |
 
 ## Using it
 
