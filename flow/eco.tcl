@@ -80,6 +80,13 @@ note_step setup_repair
 repair_timing -hold -hold_margin 10 -setup_margin 30 -max_passes 100 -verbose
 note_step hold_repair
 
+set mended [mend_hold_endpoints BUFx2_ASAP7_75t_R 4 $reports/eco_hold_left.rpt]
+puts $report "hold endpoints left by the repair, each given a buffer of its own: [llength $mended] buffers"
+foreach line $mended {
+  puts $report "  $line"
+}
+note_step hold_endpoints
+
 set_case_analysis 1 $bist_select
 report_figures "After repair, before routing (changed nets estimated from placement)"
 
@@ -129,17 +136,25 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set released [release_wires_over $block $changed_boxes 0.1]
+note_step release_wires
 
 # Global routes
-# The global router writes guides for every net, and every net keeps them,
-# since the routing run destroys every signal wire and routes the whole block
-# from these guides (see eco_route.tcl), which clears them once it has routed.
+# The routing run routes only the nets without wire (see hold_kept_wires), from
+# these guides.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-
 global_route -congestion_iterations 50
 note_step global_route
 
-puts $report [format "\ncells added %d, resized %d\nnets without wire after repair %d\n" \
-  $added $resized $rerouted]
+puts $report [format "\ncells added %d, resized %d\nnets without wire after repair %d, and %d more over new or resized cells\n" \
+  $added $resized $rerouted $released]
 close $report
 write_db $flow_dir/10_eco_placed.odb

@@ -62,6 +62,162 @@ proc read_extracted_parasitics {} {
   file delete $spef
 }
 
+# Wires over changed cells
+# A net whose wire keeps a shape on M1 or M2, or a via from them, over a new
+# or resized cell (widened by halo_um on each side) loses that wire, so that
+# the ECO stage's router, which holds every kept wire (hold_kept_wires), finds
+# the changed cell's pins free. Returns the number of wires destroyed.
+proc release_wires_over {block boxes halo_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($halo_um * $dbu)}]
+  set bucket [expr {2 * $dbu}]
+  set buckets [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    for {set b [expr {([lindex $box 1]) / $bucket}]} {$b <= [lindex $box 3] / $bucket} {incr b} {
+      dict lappend buckets $b $box
+    }
+  }
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    odb::dbWirePathItr_begin $itr $wire
+    while {!$hit && [odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {!$hit && [odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[odb::dbShape_isVia $shape]} {
+          set via [odb::dbShape_getTechVia $shape]
+          if {$via eq "NULL"} {
+            set via [odb::dbShape_getVia $shape]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[odb::dbShape_getTechLayer $shape] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        set sx0 [odb::dbShape_xMin $shape]
+        set sy0 [odb::dbShape_yMin $shape]
+        set sx1 [odb::dbShape_xMax $shape]
+        set sy1 [odb::dbShape_yMax $shape]
+        for {set b [expr {$sy0 / $bucket}]} {!$hit && $b <= $sy1 / $bucket} {incr b} {
+          if {![dict exists $buckets $b]} continue
+          foreach box [dict get $buckets $b] {
+            lassign $box x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  return $released
+}
+
+# Held wires
+# Each signal net with a wire is held for the ECO stage's router: its wire is
+# detached from it and kept in the block, its shapes (segments as drawn with
+# their extensions, vias at their points) become a special wire of the net,
+# and the net is marked special with its guides cleared, so that the router
+# keeps those shapes as they are and routes only the nets without wire.
+# Returns a dict from net name to {wire swire}; sets ::unwired_count.
+proc hold_kept_wires {block} {
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set held [dict create]
+  set ::unwired_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr ::unwired_count
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $itr $wire
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[odb::dbShape_isVia $shape]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [odb::dbShape_getTechVia $shape]
+          if {$via eq "NULL"} {
+            set via [odb::dbShape_getVia $shape]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] \
+            [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
+            [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
+        }
+      }
+    }
+    odb::dbWire_detach $wire
+    $net setSpecial
+    $net clearGuides
+    dict set held [$net getName] [list $wire $swire]
+  }
+  return $held
+}
+
+# Each held net gets its own wire back and is an ordinary net again.
+proc release_held_wires {block held} {
+  dict for {name entry} $held {
+    lassign $entry wire swire
+    set net [$block findNet $name]
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    odb::dbWire_attach $wire $net
+  }
+}
+
+# Hold endpoints that the repair leaves
+# repair_timing -hold leaves some endpoints (RSZ-0064): on r24 and r25 the
+# scan inputs of bank 2 and of the shootdown sequencer, -19.3 ps at FF, whose
+# drivers also drive functional paths with less than the repair's setup
+# margin. Each endpoint still failing hold at the fast corner gets a buffer
+# of its own ahead of that pin alone, so that the driver's other loads keep
+# their timing; an endpoint that fails again gets another, up to max_rounds.
+# Returns one line for each buffer.
+proc mend_hold_endpoints {cell max_rounds file} {
+  set lines {}
+  set index 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
+      -endpoint_path_count 1 -format end -digits 1 > $file
+    set pins {}
+    foreach line [split [exec cat $file] "\n"] {
+      if {[regexp {^(\S+/\S+)\s+\([^)]*\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)$} \
+             [string trim $line] -> pin slack]} {
+        lappend pins [list $pin $slack]
+      }
+    }
+    if {![llength $pins]} break
+    foreach entry $pins {
+      lassign $entry pin slack
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      lappend lines [format "round %d: eco_hold_%d (%s) ahead of %s, hold %s ps at FF" \
+        $round $index $cell $pin $slack]
+      incr index
+    }
+  }
+  return $lines
+}
+
 # Figures
 proc report_figures {title} {
   global report
