@@ -136,25 +136,17 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set released [release_wires_over $block $changed_boxes 0.1]
-note_step release_wires
 
 # Global routes
-# The routing run routes only the nets without wire (see hold_kept_wires), from
-# these guides.
+# The global router writes guides for every net, and every net keeps them,
+# since the routing run destroys every signal wire and routes the whole block
+# from these guides (see eco_route.tcl), which clears them once it has routed.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
 global_route -congestion_iterations 50
 note_step global_route
 
-puts $report [format "\ncells added %d, resized %d\nnets without wire after repair %d, and %d more over new or resized cells\n" \
-  $added $resized $rerouted $released]
+puts $report [format "\ncells added %d, resized %d\nnets without wire after repair %d\n" \
+  $added $resized $rerouted]
 close $report
 write_db $flow_dir/10_eco_placed.odb
