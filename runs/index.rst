@@ -266,3 +266,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router)
      - not recorded
      - ``r25_whole_run.rst``
+   * - r26
+     - ba379f5 (trials), flow back to r25's routing run at 49f6ede
+     - ECO trials on r25's routed database only: four routing runs that route only the changed nets with the kept wires held as special wire; none wrote a routed database (out of memory, a stall at 339 markers, a stall at 52, then a crash in the router's database writer); the hold mend step reached +0.1 ps at FF before routing; WNS, TNS and hold are the repair run's, before routing
+     - +30.5
+     - 0.0
+     - +0.1
+     - not read
+     - not routed
+     - not recorded
+     - ``r26_eco_held_wires.rst``

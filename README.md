@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Routed design after the ECO stage, run r25](runs/r25_route.png)
 
-The design is **not signed off**. The latest run is r25 (`runs/r25_whole_run.rst`): one `make signoff` in a fresh clone with an empty build folder, on the RTL frozen at bc18bf1, with the flow of commit 117d6a6 up to the ECO stage and the final stage of ea1f5db. Synthesis to the routed database took 2 h 20 min, the ECO stage 2 h 0 min, and it repeats r24 exactly up to the routed database. The ECO stage now repairs with larger margins and a fanout limit, and clears the guides; the final stage removes the stale extraction that the ECO database carried, so the final database is 337 MB (r24: 455 MB) and sign-off ran two sessions side by side again. The ECO repair reached +30.5 ps of setup with the repaired nets estimated, but the routing run, which routes the whole block again, took it to -64.0 ps at SS (the replay queue's write stage; r24: -17.7 ps); hold is -18.1 ps at FF and -4.4 ps at TT (bank 2's scan inputs, set by the skew inside its gated clock tree), and the slew misses fell to 18 pins at FF and none at SS and TT. Sign-off passed 18 checks (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power, IR among them; IR 2.36% on VDD and 2.37% on VSS against 2.4%) and left slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) open; the constraint audits sdc and constrained passed and clocks was open (31 of 33 items); the run was stopped after 1 h 35 min so as to land, before the exceptions audit, the routing check and its verdict. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r25 (`runs/r25_whole_run.rst`): one `make signoff` in a fresh clone with an empty build folder, on the RTL frozen at bc18bf1, with the flow of commit 117d6a6 up to the ECO stage and the final stage of ea1f5db. Synthesis to the routed database took 2 h 20 min, the ECO stage 2 h 0 min, and it repeats r24 exactly up to the routed database. The ECO stage now repairs with larger margins and a fanout limit, and clears the guides; the final stage removes the stale extraction that the ECO database carried, so the final database is 337 MB (r24: 455 MB) and sign-off ran two sessions side by side again. The ECO repair reached +30.5 ps of setup with the repaired nets estimated, but the routing run, which routes the whole block again, took it to -64.0 ps at SS (the replay queue's write stage; r24: -17.7 ps); hold is -18.1 ps at FF and -4.4 ps at TT (bank 2's scan inputs, set by the skew inside its gated clock tree), and the slew misses fell to 18 pins at FF and none at SS and TT. Sign-off passed 18 checks (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power, IR among them; IR 2.36% on VDD and 2.37% on VSS against 2.4%) and left slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) open; the constraint audits sdc and constrained passed and clocks was open (31 of 33 items); the run was stopped after 1 h 35 min so as to land, before the exceptions audit, the routing check and its verdict. Since r25, four trials of the ECO stage on r25's routed database (r26, `runs/r26_eco_held_wires.rst`) tried to route only the changed nets, holding every other wire, so as to cut the second full detailed route and keep the repair's setup; none wrote a routed database (the last stopped with a crash in the router's database writer after 58 minutes), so the flow's routing run is r25's again. The ECO stage now also gives each hold endpoint that the repair leaves a buffer of its own (on r25's database: FF hold before routing from -19.3 to +0.1 ps, 21 buffers); no run has yet routed and signed off a database with that step. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
