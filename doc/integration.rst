@@ -43,7 +43,7 @@ Port budgets count from the mean clock arrival at the unit's own registers, not 
 Resets
 ------
 
-Each reset can be asserted alone at any time, and the other domains keep working. ``mrst_n`` and ``hresetn`` act only while their clocks run, because every mclk and hclk flip-flop has a synchronous reset or none. The TAP alone resets asynchronously on ``trst_n``, so it is reset with ``tck`` stopped. The unit has no power-on reset, so at power-up all three resets must be asserted, with mclk and hclk running, before any flop or the BIST select can be relied on.
+Each reset can be asserted alone at any time, and the other domains keep working. ``mrst_n`` must stay low for at least 4 mclk cycles and ``hresetn`` for at least 4 hclk cycles, because each is sampled by a two-stage synchronizer and a shorter pulse can be missed or lose a request. ``mrst_n`` and ``hresetn`` act only while their clocks run, because every mclk and hclk flip-flop has a synchronous reset or none. The TAP alone resets asynchronously on ``trst_n``, so it is reset with ``tck`` stopped. The unit has no power-on reset, so at power-up all three resets must be asserted, with mclk and hclk running, before any flop or the BIST select can be relied on.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Each reset can be asserted alone at any time, and the other domains keep working
      - STATUS.MCLK_READY is low from within 4 hclk cycles of the start until the end, and an AHB transfer that needs mclk ends with ERROR. A running shootdown is aborted (interrupt status ABORTED, STATUS.LAST_SPACE takes its space) and must be written again.
    * - ``hresetn``
      - The registers return to their reset values and ``ahb_irq`` is low from the second rising hclk edge after ``hresetn`` falls. A transfer in progress is lost. STATUS.RELOAD is set until BUSY has been reloaded from mclk (within 8 hclk cycles after ``hresetn`` rises), and SHOOTDOWN answers ERROR until then.
-     - The mclk logic is not disturbed. A command that mclk already holds is carried out once, and a running shootdown runs to its end.
+     - The mclk logic is not disturbed. A SHOOTDOWN or REPLAY write that ended before ``hresetn`` fell is carried out once, and one that the reset cut is carried out once or not at all. A running shootdown runs to its end.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset and the BIST select clears, with or without ``tck``. Reaching Test-Logic-Reset through ``tms`` does the same.
      - If the select was set, the mclk logic leaves its BIST reset after the usual 16 cycles.
@@ -130,7 +130,7 @@ Each budget below is the part of the clock period taken outside the unit, as the
      - east
    * - ``mrst_n``, ``hresetn``
      - none
-     - asynchronous, at most one mclk period from the port to the first synchronizer stage
+     - asynchronous, at most one mclk period from the port to the first synchronizer stage, low for at least 4 cycles of its own clock
      -
      - west, east
 
@@ -280,8 +280,8 @@ Memory BIST runs March C- on all ten SRAMs in parallel at the mclk rate, through
      - IR = BIST_CONTROL (0b1000), shift 1 into its 1-bit register
      - the select is set at Update-DR, the mclk logic enters reset within 4 mclk cycles and STATUS.MCLK_READY falls
    * - 2
-     - IR = BIST_STATUS (0b1001), then wait at least 2,600 mclk cycles (the testbench waits 2,700)
-     - the test ends
+     - IR = BIST_STATUS (0b1001), then wait at least 2,600 mclk cycles from the select and two tck cycles more (the testbench waits 2,700 mclk cycles)
+     - the test ends within 2,600 mclk cycles of the select, and a capture of BIST_STATUS two or more tck cycles after that reads done
    * - 3
      - shift out the 12-bit BIST_STATUS while the select is still set, since it reads zero once the select is cleared
      - 0x001 when every SRAM passes

@@ -210,7 +210,7 @@ A fault record is 128 bits, read as four words (FAULT_DATA0 holds bits 31:0).
    * - 71:68
      - fault_code
    * - 79:72
-     - tag
+     - tag (the request's own tag, not its walk ID)
    * - 127:80
      - zero
 
@@ -245,7 +245,9 @@ A fill answers the walk request with its walk ID. It is accepted only if that wa
    * - 8 to 15
      - a fault record is written, interrupt status FAULT is set, and the request is answered with status fault
 
-When the fault buffer already holds 256 records, a new fault writes no record and sets the overflow flag and interrupt status OVERFLOW instead. The request is parked or answered as above. Interrupt status FAULT or OVERFLOW is set within 24 hclk cycles of the fill's transfer, and several faults close together can set it once.
+When the fault buffer already holds 256 records, a new fault sets the overflow flag and interrupt status OVERFLOW instead of writing a record and setting FAULT. The request is parked or answered as above.
+
+While the engines take their responses, interrupt status FAULT or OVERFLOW is set within 24 hclk cycles of the fill's transfer, and several faults close together can set it once. A dropped fill is counted in DROP_COUNT, and a fault record is held in FAULT_COUNT, within the same 24 hclk cycles. A fill that is taken while a response of the miss unit waits for an engine that takes none is checked only after that response has left. A fill that is checked after step 1 of a shootdown of its space gets its request answered cancelled and installs or records nothing.
 
 The walker must drop every outstanding walk, and every fill it has not yet presented, when ``mrst_n`` is asserted, and must not run walks during memory BIST. Otherwise a fill from before a reset could answer a later request in the same slot.
 
@@ -259,14 +261,14 @@ Shootdown
 
 A write of a space ID to the SHOOTDOWN register starts a shootdown of that space. Only one runs at a time. It ends with done, which clears STATUS.BUSY and sets interrupt status DONE and STATUS.LAST_SPACE. In between, in this order:
 
-1. Every request for the space that is accepted more than 8 mclk cycles after the AHB write's data phase ends is answered with status cancelled, and no walk is started for it. A request accepted earlier may be answered normally or cancelled.
+1. A request for the space that is accepted more than 8 mclk cycles after the AHB write's data phase ends, and whose response leaves before the shootdown's last ``inv_ack`` pulse, is answered with status cancelled, and no walk is started for it. A response that leaves later may be a normal one. A request accepted earlier may be answered normally or cancelled.
 2. Every request for the space that was accepted before the shootdown and is still unanswered (walking or parked) is answered with status cancelled. A fill that later arrives for such a walk is dropped and counted. Fault records of the space are marked cancelled (FAULT_COUNT.HEAD_CANCELLED shows it for the head record).
 3. Every entry of the space is removed.
 4. Once every response for the space that was produced before step 1 has left the unit, ``inv_valid`` is high for one cycle with the space and the sequence number. From then until done, a response for the space can only be cancelled.
 5. The unit waits for one ``inv_ack`` pulse from every engine after the invalidate. An engine must acknowledge only once its first-level TLB holds no translation of the space and its own accesses to the space have finished. A pulse that no shootdown is waiting for, or a second pulse from one engine, is ignored and counted (DROP_COUNT).
 6. Done. Requests for the space are translated normally again.
 
-From the AHB write to ``inv_valid`` takes at most 1,100 mclk cycles while requests to other spaces run, and those requests are still accepted at two or more per cycle over the four banks. A write to SHOOTDOWN while a shootdown runs ends with an AHB ERROR and changes nothing.
+From the AHB write to ``inv_valid`` takes at most 1,100 mclk cycles while requests to other spaces run and the engines take their responses, and those requests are still accepted at two or more per cycle over the four banks. A write to SHOOTDOWN while a shootdown runs ends with an AHB ERROR and changes nothing.
 
 Meeting on one resource
 -----------------------
@@ -285,7 +287,7 @@ Meeting on one resource
    * - two misses on one space and vpn
      - each walks on its own and is answered from its own fill
    * - a fill and a shootdown on one space
-     - a fill accepted before step 1 installs its entry, which step 3 removes; after step 1 the request is answered cancelled and nothing is installed
+     - a fill checked before step 1 installs its entry, which step 3 removes; a fill checked after step 1 gets its request answered cancelled and installs or records nothing
    * - replayed and new requests of one engine
      - the replayed ones are issued first
    * - a second shootdown while busy
@@ -294,13 +296,17 @@ Meeting on one resource
      - requests for the space being shot down are answered cancelled, the others are replayed
    * - a fault-record read and a new fault
      - the head record does not change until FAULT_POP
+   * - FAULT_POP and a new fault while the fault buffer is full
+     - order free: the fault is recorded if the pop comes first, and sets the overflow flag otherwise
+   * - a write of 1 to an IRQ_STATUS bit in the cycle in which the bit is set
+     - the bit stays set
 
 Registers
 ---------
 
 The AHB-Lite slave decodes ``ahb_haddr[7:0]``. Only single-word transfers are supported (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0); bursts are taken as a series of single transfers, and ``ahb_hburst`` and ``ahb_hprot`` are ignored. An unmapped offset, a write to a read-only register, another size or an unaligned address ends with an ERROR response (two cycles, ``ahb_hresp`` high) and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
 
-A register marked *local* is served in the hclk domain with no wait state. A register marked *mclk* needs the mclk domain, so its transfer inserts wait states (``ahb_hreadyout`` low) until mclk has answered, typically 6 to 12 hclk cycles. Such a transfer ends with an ERROR, and no effect, when the mclk logic is in reset as it starts or is reset before it ends.
+A register marked *local* is served in the hclk domain with no wait state. A register marked *mclk* needs the mclk domain, so its transfer inserts wait states (``ahb_hreadyout`` low) until mclk has answered, typically 6 to 12 hclk cycles. Such a transfer ends with an ERROR, and no effect, when the mclk logic is in reset as it starts or is reset before it ends. Every field reads 0 after reset unless the table states otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +330,11 @@ A register marked *local* is served in the hclk domain with no wait state. A reg
    * - 0x0C
      - IRQ_ENABLE
      - read and write, local
-     - the same bits, 0 after reset
+     - the same bits
    * - 0x10
      - SHOOTDOWN
      - write, local; read gives the last space written
-     - [15:0] space; a write while BUSY, RELOAD or not MCLK_READY ends with ERROR
+     - [15:0] space. A write while BUSY, RELOAD or not MCLK_READY ends with ERROR. After an hclk reset during a shootdown, a read gives the running shootdown's space once RELOAD clears.
    * - 0x14
      - REPLAY
      - write, mclk; reads 0
@@ -344,10 +350,10 @@ A register marked *local* is served in the hclk domain with no wait state. A reg
    * - 0x20 to 0x2C
      - FAULT_DATA0 to 3
      - read, mclk
-     - the head record, 32 bits each; zero when empty
+     - the head record, 32 bits each; zero when empty. Records are held in the order of their fills.
    * - 0x30
      - ECC_INJECT
-     - write, mclk; read gives the last value written
+     - write, mclk; read gives the fields of the last value written and 0 elsewhere
      - [6:0] first bit, [14:8] second bit, [16] flip the first, [17] flip the second
    * - 0x34
      - ECC_COUNT
@@ -358,24 +364,26 @@ A register marked *local* is served in the hclk domain with no wait state. A reg
      - read, mclk
      - [15:0] dropped fills, [31:16] ignored acknowledgments, both saturating
 
-``ahb_irq`` follows IRQ_STATUS and IRQ_ENABLE with one hclk cycle of delay, so it is low at the first hclk edge after a write that clears the last enabled status bit.
+``ahb_irq`` changes at the same hclk edge as IRQ_STATUS and IRQ_ENABLE, so it is low at the first hclk edge after a write that clears the last enabled status bit.
 
 A write to SHOOTDOWN that is accepted ends OKAY with no wait state and sets BUSY in the same cycle, so a second write on the next transfer gets ERROR. BUSY is cleared only by done or by an abort.
 
-A write to ECC_INJECT arms the next entry installed by a fill, in any bank: its stored 128-bit codeword has the chosen bits inverted, then the injection disarms itself. A single flipped bit is corrected on every later hit (ECC_COUNT corrected counts each one), and the response is unchanged. Two flipped bits make every hit on the entry uncorrectable: the entry is removed and the request is handled as a miss (ECC_COUNT uncorrectable counts it).
+A write to ECC_INJECT arms the next entry installed by a fill, in any bank: its stored 128-bit codeword has the chosen bits inverted, then the injection disarms itself. With both flags set and the same bit named twice, the bit is inverted twice and the entry is stored clean. An mclk reset disarms a pending injection, and the register keeps its value.
+
+A single flipped bit is corrected on every later hit (ECC_COUNT corrected counts each one), and the response is unchanged. Two flipped bits make the entry uncorrectable. It is removed by the first lookup of its set that is not cancelled, of any page, or by a sweep, and ECC_COUNT uncorrectable counts each lookup or sweep read that removes one. A request for the entry's own page is then handled as a miss.
 
 The mclk counters and the fault buffer are cleared by an mclk reset.
 
 Resets
 ------
 
-Each of the three resets can be asserted alone, at any time, and the other domains keep working.
+Each of the three resets can be asserted alone, at any time, and the other domains keep working. ``mrst_n`` must stay low for at least 4 mclk cycles, and ``hresetn`` for at least 4 hclk cycles.
 
 mclk logic (``mrst_n``, or memory BIST)
   Inside the unit the reset starts within 4 mclk cycles of ``mrst_n`` falling (or of the BIST select being set) and lasts until at least 16 mclk cycles after ``mrst_n`` rises. While it lasts, ``engN_req_ready``, ``engN_rsp_valid``, ``ptw_req_valid``, ``ptw_fill_ready`` and ``inv_valid`` are low, and ``inv_ack`` is ignored. It clears every entry, walk slot, parked request, fault record, counter and the invalidate sequence number. A running shootdown is aborted: BUSY clears, STATUS.LAST_SPACE takes its space and interrupt status ABORTED is set, and software must write it again. STATUS.MCLK_READY is low from within 4 hclk cycles of the reset starting until it ends. A transfer that needs mclk ends with ERROR. In the first cycle that ``engN_req_ready`` is high again, a request is accepted and handled normally. The engines share ``mrst_n`` with the unit, so a request accepted in the cycles before the internal reset starts is lost along with the engine's own record of it. Memory BIST is run with the engines and the walker idle: a request outstanding when the select is set is never answered.
 
 hclk logic (``hresetn``)
-  The registers return to their reset values, and ``ahb_irq`` is low from the second rising hclk edge after ``hresetn`` falls. A transfer whose address phase is in the first hclk cycle after ``hresetn`` rises is taken and answered normally: a write to IRQ_ENABLE takes effect, and a transfer that needs mclk waits for it as usual. A transfer in progress is lost, as AHB resets the master too. A command that mclk already holds is carried out once, and a running shootdown runs to its end. STATUS.RELOAD is set until BUSY has been reloaded from mclk (within 8 hclk cycles after ``hresetn`` rises while mclk runs), and a write to SHOOTDOWN ends with ERROR until then. The mclk logic is not disturbed.
+  The registers return to their reset values, and ``ahb_irq`` is low from the second rising hclk edge after ``hresetn`` falls. A transfer whose address phase is in the first hclk cycle after ``hresetn`` rises is taken and answered normally: a write to IRQ_ENABLE takes effect, and a transfer that needs mclk waits for it as usual. A transfer in progress is lost, as AHB resets the master too. A SHOOTDOWN or REPLAY write that has ended before ``hresetn`` falls is carried out once. One that ``hresetn`` cuts is carried out once or not at all. Either way a shootdown is of the space written. A running shootdown runs to its end. Whether DONE and STATUS.LAST_SPACE are set for a shootdown that ends during an hclk reset is free, and BUSY is reloaded clear either way. STATUS.RELOAD is set until BUSY has been reloaded from mclk (within 8 hclk cycles after ``hresetn`` rises while mclk runs), and a write to SHOOTDOWN ends with ERROR until then. The mclk logic is not disturbed.
 
 TAP (``trst_n``)
   The TAP controller goes to Test-Logic-Reset and the BIST select clears, even with ``tck`` stopped. Reaching Test-Logic-Reset through ``tms`` clears the select too. If the select was set, the mclk logic leaves its BIST reset as above.
@@ -396,7 +404,7 @@ The instruction register is 4 bits and captures 0b0001. The IDCODE is 0x17A01001
      - 32-bit IDCODE (selected after reset)
    * - BIST_CONTROL
      - 0b1000
-     - 1 bit: the BIST select
+     - 1 bit: the BIST select, captured at Capture-DR and set at Update-DR
    * - BIST_STATUS
      - 0b1001
      - 12 bits, read only: [0] done, [1] any fail, [11:2] fail of each SRAM (bank 0 way 0, bank 0 way 1, and so on to bank 3 way 1, then replay queue, fault buffer)
@@ -404,7 +412,7 @@ The instruction register is 4 bits and captures 0b0001. The IDCODE is 0x17A01001
      - 0b1111 and every other code
      - 1 bit
 
-Setting the BIST select holds the mclk logic in reset and runs March C- on all ten SRAMs in parallel at the mclk rate. It takes 2,600 mclk cycles or less, after which BIST_STATUS reads done. BIST_STATUS must be read while the select is still set, since it reads zero once the select is cleared. Clearing the select ends the test and releases the mclk logic after its 16-cycle reset. The SRAM contents are then undefined, but every entry, slot and record is empty, so no state from before the test is visible.
+Setting the BIST select holds the mclk logic in reset and runs March C- on all ten SRAMs in parallel at the mclk rate. The test ends within 2,600 mclk cycles of the select being set, and a capture of BIST_STATUS two or more tck cycles after that reads done. BIST_STATUS must be read while the select is still set, since it reads zero once the select is cleared. Clearing the select ends the test and releases the mclk logic after its 16-cycle reset. The SRAM contents are then undefined, but every entry, slot and record is empty, so no state from before the test is visible.
 
 Scan
 ----

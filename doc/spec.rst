@@ -38,7 +38,7 @@ Clocks, resets and modes
 
 mclk is one eighth of the 8.0 Gb/s HBM3E pin rate of the memory side. The three clocks are asynchronous to each other in every mode. Uncertainty is 30 ps for setup on mclk, 75 ps on hclk and tck, and 8 ps for hold on every clock. Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV.
 
-Every mclk and hclk flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw reset goes through a two-stage synchronizer (``sync_2ff``) in its own domain. In mclk, ``mclk_reset_ctrl`` then stretches the reset to at least 16 cycles and holds it while the BIST select is set. The stretch is there so that hclk, at 2.5 ns, always samples an mclk reset, however short the pulse on ``mrst_n``. The stretched reset is held in one register for each unit (each engine port and bank has its own). The copies share their inputs, so every unit leaves reset in the same cycle, and each copy is placed beside the logic it resets. Every clock gate opens while its domain is in reset, so gated flops take the reset too. The TAP alone uses flops with an asynchronous reset on ``trst_n``, so that it is reset with ``tck`` stopped, and it stays off the scan chains.
+Every mclk and hclk flip-flop has a synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. Each raw reset goes through a two-stage synchronizer (``sync_2ff``) in its own domain. In mclk, ``mclk_reset_ctrl`` then stretches the reset to at least 16 cycles and holds it while the BIST select is set. The stretch is there so that hclk, at 2.5 ns, always samples an mclk reset, even from the shortest allowed pulse on ``mrst_n`` (4 mclk cycles low). The stretched reset is held in one register for each unit (each engine port and bank has its own). The copies share their inputs, so every unit leaves reset in the same cycle, and each copy is placed beside the logic it resets. Every clock gate opens while its domain is in reset, so gated flops take the reset too. The TAP alone uses flops with an asynchronous reset on ``trst_n``, so that it is reset with ``tck`` stopped, and it stays off the scan chains.
 
 Each domain's reset reaches the others through ``sync_2ff``, and each crossing handles the other side's reset explicitly. The outcome at the ports is in the interface page under Resets.
 
