@@ -123,6 +123,11 @@ Second review
      - high
      - The mclk reset is stretched to at least 16 mclk cycles, so hclk always samples it and ends the transfer with ERROR.
      - bench ``mclk_reset`` (2-cycle pulses during waiting reads)
+   * - SR-6
+     - Requests to the space being shot down took bank lookup slots before the bank answered them cancelled. With half of the engines on that space, round-robin gave them half of the sweep frame's lookup slots, and the other spaces fell to 1.28 lookups a cycle against 2.0.
+     - high
+     - A port answers a new request of the blocked space cancelled itself, without a bank slot, from the block until the drain step.
+     - bench ``sweep_blocked`` (half of the engines on the space shot down until ``inv_valid``)
 
 Review of the replay queue restructure
 --------------------------------------

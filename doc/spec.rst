@@ -148,6 +148,8 @@ A hit therefore reaches the engine 6 cycles after acceptance, against the limit 
 
 A port presents one request a cycle: its replay register when full, else the oldest entry of its buffer. It presents only while it holds a response credit. The port's response queue has 4 entries. A credit is taken when a bank grants the port's request, and before the miss unit writes a response. A granted request that leaves the bank without a response (a miss) returns its credit through the response crossbar. So a response never waits inside a bank, and the miss unit's responses wait in its own two-entry queue until the port has a credit. While that queue holds a response for a port, the port presents no lookup, so the response takes the next free credit. Without that, a port that kept one credit busy with lookups could hold the queue, and with it every fill, for ever.
 
+During a shootdown, from the block until the drain step, a port answers a new request of the blocked space itself. Instead of presenting it, the port takes a credit, pops the request and writes a cancelled response into its queue 4 cycles later, in the cycle in which a bank's response to a grant would arrive. That cycle has no bank response for the port, since it had no grant. Such requests then take no bank slot, and the other spaces keep the slots of the sweep frame. The port compares the head of its buffer against its own registered copy of ``block_space`` and of the sequencer's port block flag, one cycle late. The flag falls when the drain step starts, at least 5 cycles before the banks unblock, so a port never cancels a request that a bank would have looked up. Replays still go to their bank, which releases their slot.
+
 Each bank's arbiter grants once a cycle among the ports whose presented request maps to the bank, in round-robin order starting after the last port granted. The grant goes back to the port in the same cycle, so a bank takes back-to-back requests from different ports. A port whose request waits blocks its later requests (head-of-line blocking). With the bank of each request drawn at random, a cycle model of the 16 ports and 4 banks gives about 3.6 lookups a cycle. With streams of consecutive pages it gives 4.0, which is the workload of the throughput figure.
 
 A bank's slot in a cycle goes to a waiting fill, else to the arbiter's winner. During a sweep each bank runs a fixed 8-cycle frame of 3 sweep slots, 4 lookup slots and one fill slot, which serves a lookup when no fill waits. A fill that finds no slot is held in the miss unit, which then holds ``ptw_fill_ready`` low. Every bank runs the frame from the same ``sweep_start``, and the miss unit steps a copy of it (``sweep_frame``) on the free clock, so it knows each cycle's fill slot without a wire from the banks.
@@ -263,9 +265,9 @@ A write of a space ID to SHOOTDOWN starts a shootdown. The busy state lives in h
 6. Collect one ``inv_ack`` pulse from each of the 16 engines. Other pulses are ignored and counted. The pulses arrive late in the cycle, so they are registered first and counted one cycle after they arrive.
 7. Unblock the space, and return done with the space to hclk, which clears busy, sets DONE and raises ``ahb_irq`` if enabled.
 
-At 3 sweep reads in every 8 cycles, 256 sets take 683 cycles, plus about 10 for the pipeline and the drain. The scans run at the same time and take at most 768 cycles, so step 3 ends within about 780 cycles, against the 1,100 allowed from the write to the invalidate. Lookups to other spaces keep at least 4 slots in 8 in every bank, two a cycle over the four banks.
+At 3 sweep reads in every 8 cycles, 256 sets take 683 cycles, plus about 10 for the pipeline and the drain. The scans run at the same time and take at most 768 cycles, so step 3 ends within about 780 cycles, against the 1,100 allowed from the write to the invalidate. Lookups to other spaces keep at least 4 slots in 8 in every bank, two a cycle over the four banks, because the ports answer the blocked space's own requests without a bank slot.
 
-An mclk reset or BIST aborts a running shootdown. The hclk side sees the mclk reset through ``sync_2ff``, clears busy and sets ABORTED, and software writes the shootdown again. An hclk reset leaves a running shootdown to finish, and busy is reloaded from the mclk side's level before SHOOTDOWN accepts writes again.
+An mclk reset or BIST aborts a running shootdown. The hclk side sees the mclk reset through ``sync_2ff``, clears busy and sets ABORTED, and software writes the shootdown again. An hclk reset leaves a running shootdown to finish, and busy is reloaded from the mclk side's level before SHOOTDOWN accepts writes again. A start request that hclk has already raised stays up, with its space held, until mclk acknowledges it, because mclk's synchronizer may already have seen it. The shootdown is then carried out once, of the space written.
 
 Memories
 --------
@@ -423,7 +425,7 @@ The mclk units share the clock, and each takes its own copy of the stretched res
      - ``block_valid`` (a register for each bank and the miss unit), ``block_space``; ``sweep_start``; back ``sweep_done``
      - ``sweep_done`` stays high until the next start
    * - shootdown_seq, eng_port
-     - ``drain_mark``; back ``drain_done``
+     - ``port_block``, ``block_space``; ``drain_mark``; back ``drain_done``
      - done once every entry queued at the mark has left
    * - reg_bridge, shootdown_seq
      - ``shootdown_start``, ``shootdown_space``; back ``shootdown_active``, ``shootdown_done``, ``shootdown_done_space``

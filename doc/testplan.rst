@@ -148,7 +148,7 @@ One mutant of the sign-off run survives every bench run: the test enable of an e
 
 Not every register behind the gate holds while the enable is low. The request buffer entry at the write pointer, ``replay_held`` and ``replay_slot_held``, the free entries of the response queue and ``present_bank`` load at every edge of an open gate, and each of them is written again before it is read. The proof therefore compares the outputs, with invariants that tie the live registers of the two copies together.
 
-The proof assumes four things of the rest of the unit, which we take from the RTL and do not prove at the top level: reset is asserted at the first edge, a grant comes only while ``lookup_valid`` is high, bank responses and credit returns never outnumber the lookups granted, and a miss response comes only with ``miss_rsp_credit``. It covers the request buffer depth of 2 that the top uses. ``make prove-clock-gate-fails`` runs the same proof on a copy of the port whose clock enable leaves out the miss response term and must find a counterexample from reset (it fails at the third cycle).
+The proof assumes six things of the rest of the unit, which we take from the RTL and do not prove at the top level: reset is asserted at the first edge, a grant comes only while ``lookup_valid`` is high, bank responses and credit returns never outnumber the lookups granted, a miss response comes only with ``miss_rsp_credit``, no bank response arrives in the cycle in which the port's own cancelled response reaches its queue (a bank answers a grant exactly 4 cycles later), and ``port_rsp`` is zero while ``port_rsp_valid`` is low (the response crossbar merges by OR). It covers the request buffer depth of 2 that the top uses. ``make prove-clock-gate-fails`` runs the same proof on a copy of the port whose clock enable leaves out the miss response term and must find a counterexample from reset (it fails at the third cycle).
 
 Shootdown done space
 --------------------

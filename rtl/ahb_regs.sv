@@ -349,8 +349,12 @@ module ahb_regs
     end
   end
 
+  // The space is the request's payload to mclk, so it holds while the request is up,
+  // through an hclk reset too, until mclk has taken it.
   always_ff @(posedge hclk) begin
-    if (reset) begin
+    if (shootdown_request) begin
+      space_written <= space_written;
+    end else if (reset) begin
       space_written <= 16'd0;
     end else if (shootdown_data_phase) begin
       space_written <= ahb_hwdata[15:0];
@@ -370,11 +374,10 @@ module ahb_regs
   end
 
   // Shootdown start handshake
+  // A raised request is seen by mclk and carried out, so an hclk reset does not drop it.
+  // It falls with the acknowledge as usual, or with the mclk reset.
   always_ff @(posedge hclk) begin
-    if (reset) begin
-      start_pending <= 1'b0;
-      shootdown_request <= 1'b0;
-    end else if (mclk_reset_synced) begin
+    if (mclk_reset_synced || (reset && !shootdown_request)) begin
       start_pending <= 1'b0;
       shootdown_request <= 1'b0;
     end else if (shootdown_data_phase) begin

@@ -4,6 +4,8 @@
 // grant takes and the bank's response or credit return gives back. The replay register
 // goes ahead of the buffer, and whether a lookup is presented next cycle, and to which
 // bank, is decided a cycle early into flops, so the crossbar starts from registers.
+// While a space is blocked for a shootdown, the port answers a new request of that space
+// cancelled itself, in the cycle in which a bank would have answered it.
 module eng_port
   import tonlesap_pkg::*;
 #(
@@ -40,11 +42,15 @@ module eng_port
   input  logic      miss_rsp_waiting,
   output logic      miss_rsp_credit,
 
+  input  logic      port_block,
+  input  logic [SPACE_BITS-1:0] block_space,
+
   input  logic      drain_mark,
   output logic      drain_done
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int BANK_LATENCY = 4;
   localparam int BUFFER_COUNT_BITS = $clog2(REQ_BUFFER_DEPTH + 1);
   localparam int BUFFER_INDEX_BITS = REQ_BUFFER_DEPTH > 1 ? $clog2(REQ_BUFFER_DEPTH) : 1;
 
@@ -67,12 +73,23 @@ module eng_port
   request_t replay_held;
   logic [SLOT_BITS-1:0] replay_slot_held;
 
-  logic present_valid;
+  logic present_lookup;
+  logic present_cancel;
   logic [BANK_BITS-1:0] present_bank;
   logic [BANK_BITS-1:0] head_bank_next;
   logic [BANK_BITS-1:0] replay_bank_next;
   logic credit_next;
   logic present_valid_next;
+  logic head_blocked_next;
+  logic cancel_next;
+  logic taken;
+
+  logic block_held;
+  logic [SPACE_BITS-1:0] block_space_held;
+  logic [BANK_LATENCY-1:0] cancel_valid;
+  logic [TAG_BITS-1:0] cancel_tag [BANK_LATENCY];
+  logic arriving_valid;
+  response_t arriving;
 
   response_t queue [QUEUE_DEPTH];
   logic [1:0] read_pointer;
@@ -107,7 +124,8 @@ module eng_port
                       || free_credits != 3'(QUEUE_DEPTH)
                       || miss_rsp_valid
                       || drain_mark
-                      || drain_load;
+                      || drain_load
+                      || cancel_valid != '0;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -121,7 +139,7 @@ module eng_port
   // req_data every cycle and only the pointer waits for req_valid, which arrives late.
   assign req_ready = ready_register && !reset;
   assign buffer_push = req_valid && req_ready;
-  assign buffer_pop = lookup_grant && !replay_full;
+  assign buffer_pop = (lookup_grant && !replay_full) || present_cancel;
   assign buffer_second = buffer_next(buffer_read);
   assign buffer_count_pushed = buffer_count + BUFFER_COUNT_BITS'(buffer_push);
   assign buffer_count_next = buffer_pop ? buffer_count_pushed - 1'b1 : buffer_count_pushed;
@@ -171,7 +189,9 @@ module eng_port
 
   // Next lookup
   // New requests wait while the engine has replays queued, so that replays go first.
-  assign credits_taken = 2'(lookup_grant) + 2'(miss_write);
+  // A lookup and a cancel of the port's own take a credit alike.
+  assign taken = lookup_grant || present_cancel;
+  assign credits_taken = 2'(taken) + 2'(miss_write);
   assign credit_next = free_credits > 3'(credits_taken) || port_credit_return || response_pop;
   assign replay_bank_next = replay_full ? bank_of(replay_held.vpn) : bank_of(replay_request.vpn);
   assign present_valid_next = (replay_full_next || (buffer_count_next != '0 && !replay_pending)) && credit_next && !miss_rsp_waiting;
@@ -186,11 +206,37 @@ module eng_port
     end
   end
 
+  // Block copy
+  // On the free clock, so that a port that wakes up never sees a stale block.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      block_held <= 1'b0;
+    end else begin
+      block_held <= port_block;
+    end
+    block_space_held <= block_space;
+  end
+
+  // Only new requests are cancelled here. A replay goes to its bank, which releases its slot.
+  always_comb begin
+    if (buffer_count == '0 || (buffer_count == BUFFER_COUNT_BITS'(1) && buffer_pop)) begin
+      head_blocked_next = req_data.space == block_space_held;
+    end else if (buffer_pop) begin
+      head_blocked_next = buffer[buffer_second].space == block_space_held;
+    end else begin
+      head_blocked_next = buffer[buffer_read].space == block_space_held;
+    end
+  end
+
+  assign cancel_next = block_held && !replay_full_next && head_blocked_next;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      present_valid <= 1'b0;
+      present_lookup <= 1'b0;
+      present_cancel <= 1'b0;
     end else begin
-      present_valid <= present_valid_next;
+      present_lookup <= present_valid_next && !cancel_next;
+      present_cancel <= present_valid_next && cancel_next;
     end
   end
 
@@ -199,7 +245,7 @@ module eng_port
   end
 
   // Lookup to the crossbar
-  assign lookup_valid = present_valid;
+  assign lookup_valid = present_lookup;
 
   always_comb begin
     if (replay_full) begin
@@ -221,7 +267,7 @@ module eng_port
   assign miss_write = miss_rsp_valid;
   assign response_pop = response_valid && rsp_ready;
   assign credit_base = free_credits + 3'(port_credit_return) + 3'(response_pop) - 3'(miss_write);
-  assign free_credits_next = lookup_grant ? credit_base - 1'b1 : credit_base;
+  assign free_credits_next = taken ? credit_base - 1'b1 : credit_base;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -233,9 +279,42 @@ module eng_port
     end
   end
 
+  // Own cancels
+  // A cancel reaches the queue BANK_LATENCY cycles after it is taken, where the bank
+  // response of a granted lookup would be. The port had no grant in that cycle, so no
+  // bank response arrives with it, and port_rsp is zero and can be merged by OR.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      cancel_valid <= '0;
+    end else begin
+      cancel_valid <= {cancel_valid[BANK_LATENCY-2:0], present_cancel};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (present_cancel) begin
+      cancel_tag[0] <= buffer[buffer_read].tag;
+    end
+    for (int stage = 1; stage < BANK_LATENCY; stage++) begin
+      if (cancel_valid[stage-1]) begin
+        cancel_tag[stage] <= cancel_tag[stage-1];
+      end
+    end
+  end
+
+  always_comb begin
+    arriving = port_rsp;
+    if (cancel_valid[BANK_LATENCY-1]) begin
+      arriving.tag = port_rsp.tag | cancel_tag[BANK_LATENCY-1];
+      arriving.status = status_t'(port_rsp.status | STATUS_CANCELLED);
+    end
+  end
+
+  assign arriving_valid = port_rsp_valid || cancel_valid[BANK_LATENCY-1];
+
   // Response queue
-  assign queue_count_next = queue_count + 3'(port_rsp_valid) + 3'(miss_write) - 3'(response_pop);
-  assign miss_slot = write_pointer + 2'(port_rsp_valid);
+  assign queue_count_next = queue_count + 3'(arriving_valid) + 3'(miss_write) - 3'(response_pop);
+  assign miss_slot = write_pointer + 2'(arriving_valid);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -247,7 +326,7 @@ module eng_port
       read_pointer <= read_pointer + 2'(response_pop);
       write_pointer <= miss_slot + 2'(miss_write);
       queue_count <= queue_count_next;
-      response_valid <= port_rsp_valid
+      response_valid <= arriving_valid
                      || miss_write
                      || queue_count >= 3'd2
                      || (queue_count == 3'd1 && !response_pop);
@@ -257,10 +336,10 @@ module eng_port
   // The bank response takes the first free entry, the miss unit's the next. The miss
   // entry is written whenever it is free and only the pointer waits for miss_rsp_valid.
   always_ff @(posedge gated_clk) begin
-    if (port_rsp_valid) begin
-      queue[write_pointer] <= port_rsp;
+    if (arriving_valid) begin
+      queue[write_pointer] <= arriving;
     end
-    if (queue_count + 3'(port_rsp_valid) < 3'(QUEUE_DEPTH)) begin
+    if (queue_count + 3'(arriving_valid) < 3'(QUEUE_DEPTH)) begin
       queue[miss_slot] <= miss_rsp;
     end
   end

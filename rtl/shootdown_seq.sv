@@ -21,6 +21,7 @@ module shootdown_seq
   // Block, sweep and scans
   output logic [BLOCK_COPIES-1:0] block_valid,
   output logic [SPACE_BITS-1:0] block_space,
+  output logic      port_block,
   output logic      settle_mark,
   input  logic      settled,
   output logic      sweep_start,
@@ -197,6 +198,21 @@ module shootdown_seq
       end else begin
         block_valid[copy] <= blocked_next;
       end
+    end
+  end
+
+  // Port block
+  // The ports answer requests of the space cancelled themselves, so that these take no
+  // bank slot during the sweep. Their flag ends when the drain starts, at least five
+  // cycles before the banks unblock, so a port never cancels a lookup that a bank would
+  // no longer block. From the drain on, the banks cancel them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_block <= 1'b0;
+    end else if (step == STEP_IDLE && shootdown_start) begin
+      port_block <= 1'b1;
+    end else if (step == STEP_FLUSH && !settle_mark && settled) begin
+      port_block <= 1'b0;
     end
   end
 

@@ -242,6 +242,7 @@ module tonlesap_mmu
   // Shootdown
   logic      [BANKS:0] block_valid;
   logic      [SPACE_BITS-1:0] block_space;
+  logic      port_block;
   logic      sweep_start;
   logic      [BANKS-1:0] sweep_done;
   logic      drain_mark;
@@ -453,6 +454,8 @@ module tonlesap_mmu
       .miss_rsp(miss_rsp),
       .miss_rsp_waiting(miss_rsp_waiting[e]),
       .miss_rsp_credit(miss_rsp_credit[e]),
+      .port_block(port_block),
+      .block_space(block_space),
       .drain_mark(drain_mark),
       .drain_done(drain_done[e])
     );
@@ -698,6 +701,7 @@ module tonlesap_mmu
     .ack_ignored(ack_ignored),
     .block_valid(block_valid),
     .block_space(block_space),
+    .port_block(port_block),
     .settle_mark(settle_mark),
     .settled(settled),
     .sweep_start(sweep_start),

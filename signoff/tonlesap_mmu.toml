@@ -178,7 +178,7 @@ reason = "BIST done and fail flags are levels held until the select falls, and t
 scheme = "qualified"
 from = ["u_ahb_regs.command_index", "u_ahb_regs.command_data", "u_ahb_regs.shootdown_request_space"]
 to = ["u_reg_bridge.command_index_held", "u_reg_bridge.command_data_held", "u_reg_bridge.shootdown_space"]
-reason = "command index, command data and shootdown space are held in hclk while their request is high, and mclk captures them only once the synchronized request is seen"
+reason = "mclk captures each word three mclk edges after its request rises, once the synchronized request is seen. The shootdown space is held while its request is high, and the request stays up through an hclk reset until the acknowledge. Command index and data load only as an mclk transfer starts, so after an hclk reset drops a command request they hold until the next transfer, at least 3 hclk cycles later given the 4-cycle minimum of hresetn"
 
 [[crossing]]
 scheme = "qualified"

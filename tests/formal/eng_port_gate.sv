@@ -17,6 +17,8 @@ module eng_port_gate
   input logic     miss_rsp_valid,
   input response_t miss_rsp,
   input logic     miss_rsp_waiting,
+  input logic     port_block,
+  input logic [SPACE_BITS-1:0] block_space,
   input logic     drain_mark
 );
 
@@ -65,6 +67,8 @@ module eng_port_gate
     .miss_rsp(miss_rsp),
     .miss_rsp_waiting(miss_rsp_waiting),
     .miss_rsp_credit(gated_miss_rsp_credit),
+    .port_block(port_block),
+    .block_space(block_space),
     .drain_mark(drain_mark),
     .drain_done(gated_drain_done)
   );
@@ -106,6 +110,8 @@ module eng_port_gate
     .miss_rsp(miss_rsp),
     .miss_rsp_waiting(miss_rsp_waiting),
     .miss_rsp_credit(open_miss_rsp_credit),
+    .port_block(port_block),
+    .block_space(block_space),
     .drain_mark(drain_mark),
     .drain_done(open_drain_done)
   );
@@ -121,9 +127,20 @@ module eng_port_gate
     end
   end
 
+  logic [2:0] cancels;
+
+  always_comb begin
+    cancels = '0;
+    for (int stage = 0; stage < 4; stage++) begin
+      cancels = cancels + 3'(u_gated.cancel_valid[stage]);
+    end
+  end
+
   // Environment
   // The crossbar grants only a presented lookup, a bank answers only a granted one,
   // and the miss unit writes only with a credit. Reset is asserted at the first edge.
+  // A bank answers a grant four cycles later, so no bank response meets the port's own
+  // cancel, and the response crossbar drives zero data with no response.
   always_comb begin
     if (first) begin
       assume (reset);
@@ -134,6 +151,12 @@ module eng_port_gate
     assume (4'(port_rsp_valid) + 4'(port_credit_return) <= outstanding);
     if (miss_rsp_valid) begin
       assume (gated_miss_rsp_credit);
+    end
+    if (u_gated.cancel_valid[3]) begin
+      assume (!port_rsp_valid);
+    end
+    if (!port_rsp_valid) begin
+      assume (port_rsp == '0);
     end
   end
 
@@ -147,18 +170,25 @@ module eng_port_gate
       assert (u_gated.buffer_count <= 2'd2);
       assert (u_gated.ready_register == (u_gated.buffer_count != 2'd2));
       assert (u_gated.buffer_write == u_gated.buffer_read + u_gated.buffer_count[0]);
-      assert (!u_gated.present_valid || u_gated.replay_full || u_gated.buffer_count != '0);
-      assert (!u_gated.present_valid || u_gated.free_credits != '0);
+      assert (!u_gated.present_lookup || u_gated.replay_full || u_gated.buffer_count != '0);
+      assert (!u_gated.present_lookup || u_gated.free_credits != '0);
+      assert (!u_gated.present_cancel || (!u_gated.replay_full && u_gated.buffer_count != '0));
+      assert (!u_gated.present_cancel || u_gated.free_credits != '0);
+      assert (!(u_gated.present_cancel && u_gated.present_lookup));
       assert (u_gated.response_valid == (u_gated.queue_count != '0));
       assert (u_gated.write_pointer == u_gated.read_pointer + u_gated.queue_count[1:0]);
-      assert (5'(u_gated.free_credits) + 5'(u_gated.queue_count) + 5'(outstanding) == 5'd4);
+      assert (5'(u_gated.free_credits) + 5'(u_gated.queue_count) + 5'(outstanding) + 5'(cancels) == 5'd4);
 
       assert (u_open.buffer_count == u_gated.buffer_count);
       assert (u_open.buffer_read == u_gated.buffer_read);
       assert (u_open.buffer_write == u_gated.buffer_write);
       assert (u_open.ready_register == u_gated.ready_register);
       assert (u_open.replay_full == u_gated.replay_full);
-      assert (u_open.present_valid == u_gated.present_valid);
+      assert (u_open.present_lookup == u_gated.present_lookup);
+      assert (u_open.present_cancel == u_gated.present_cancel);
+      assert (u_open.cancel_valid == u_gated.cancel_valid);
+      assert (u_open.block_held == u_gated.block_held);
+      assert (u_open.block_space_held == u_gated.block_space_held);
       assert (u_open.free_credits == u_gated.free_credits);
       assert (u_open.read_pointer == u_gated.read_pointer);
       assert (u_open.write_pointer == u_gated.write_pointer);
@@ -182,8 +212,13 @@ module eng_port_gate
         assert (u_open.replay_held == u_gated.replay_held);
         assert (u_open.replay_slot_held == u_gated.replay_slot_held);
       end
-      if (u_gated.present_valid) begin
+      if (u_gated.present_lookup) begin
         assert (u_open.present_bank == u_gated.present_bank);
+      end
+      for (int stage = 0; stage < 4; stage++) begin
+        if (u_gated.cancel_valid[stage]) begin
+          assert (u_open.cancel_tag[stage] == u_gated.cancel_tag[stage]);
+        end
       end
     end
   end
