@@ -72,14 +72,12 @@
       "+test=latency",
       "+test=mclk_reset",
       "+test=hclk_tap_reset",
-      "+test=registers",
+      "+test=registers,bist",
       "+test=faults",
       "+test=replay",
       "+test=shootdown",
       "+test=cold_start",
-      "+test=bist",
-      "+test=ecc",
-      "+test=mixed"
+      "+test=ecc,mixed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 Test plan of tonlesap_mmu
 =========================
 
-The top-level testbench ``tonlesap_mmu_tb`` (``tb/tonlesap_mmu_tb.sv``) drives all 16 engine ports, the page walker, the invalidate bus, the AHB-Lite slave and the TAP of one ``tonlesap_mmu`` instance, and checks every response against the reference model in ``tb/ref_model.sv``. It was written from the interface page alone. Every run is one plusargs entry, and it passes when its last line is ``BENCH PASS``.
+The top-level testbench ``tonlesap_mmu_tb`` (``tb/tonlesap_mmu_tb.sv``) drives all 16 engine ports, the page walker, the invalidate bus, the AHB-Lite slave and the TAP of one ``tonlesap_mmu`` instance, and checks every response against the reference model in ``tb/ref_model.sv``. It was written from the interface page alone. Every run is one plusargs entry, and it passes when its last line is ``BENCH PASS``. A run can name several tests, separated by commas, which then follow one another in one simulation.
 
 Clocks and environment
 ----------------------
@@ -94,7 +94,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - ``hresetn`` in mid-traffic with an ID read in the first cycle after it, then during a shootdown that waits for acknowledgments (SHOOTDOWN refused, BUSY reloaded within 8 hclk cycles, exactly one invalidate) and during a sweep. A waiting mclk read is cut by ``hresetn``. ``trst_n`` in the middle of a DR shift, then IDCODE, and ``trst_n`` with tck stopped while the BIST select holds the mclk logic.
      - Resets (hclk, TAP), Test access port
      - DR-4, DR-6, DR-8
-   * - ``+test=registers``
+   * - ``+test=registers,bist``, first part
      - Every register's reset value and read-back, wait states on mclk registers, every ERROR case (unmapped, read-only, size, unaligned) with no effect, IDLE and BUSY transfers, an INCR4 burst, and acknowledgments and fills that nothing waits for.
      - Registers, Shootdown step 5, Fills
      - DR-6
@@ -114,15 +114,15 @@ The figures come from the first two runs. The sweep figures use the same definit
      - All 16 ports miss at once while the walker holds ``ptw_req_ready`` low, and retries must appear. Two ports miss on one page and must walk separately. The walker then takes a walk in about 30% of cycles, at random. Finally sets 0 to 255 of all four banks miss at once (1,024 requests, 64 on each engine, each engine on one bank) with the walker always ready, and every accepted request must be answered within the miss bound below. Retries are sent again until all 1,024 are answered ok. The walker then holds every fill until all 256 walk slots are taken, and one more miss must be answered retry. It releases one fill at a time (walk IDs 0, 5, 63, 96, 97, 130, 200 and 255), and the next miss must walk under exactly the walk ID just freed, because no other slot is free.
      - Hit and miss (retry, walk slots), Meeting on one resource (two misses)
      - DR-5
-   * - ``+test=bist``
+   * - ``+test=registers,bist``, second part
      - IDCODE, instruction capture and BYPASS, then BIST_CONTROL set in mid-traffic, MCLK_READY low and mclk reads refused, BIST_STATUS done with no fail after 2,700 cycles, and traffic again. Pages from before the test must walk.
      - Test access port, Resets (BIST)
      - DR-8
-   * - ``+test=ecc``
+   * - ``+test=ecc,mixed``, first part
      - Single-bit injections are corrected on every hit with the latency unchanged and counted, and the injection disarms itself. A double-bit injection turns the hit into a walk and is counted. An injection followed by two fills in a row flips only the first entry, so a hit on it counts one corrected error and a hit on the second counts none. This is done for the bank pairs 0 and 1, 1 and 0, 2 and 3, 3 and 2, and 0 and 0. Single-bit injections in every bank under traffic. In four rounds, ECC_INJECT is armed, a shootdown of another space starts, and seven misses on one engine, three of them fatal, get their fills back to back during the sweep, so that good installs wait for the banks' fill slot while the following fills are checked. Only the first good page in walk order may count a corrected error on its hit, and every other page none. Finally both ways of one set are filled, once apart and once back to back, and both must hit without a walk, in every bank.
      - Registers (ECC_INJECT, ECC_COUNT), Hit and miss (two entries per set)
      -
-   * - ``+test=mixed``
+   * - ``+test=ecc,mixed``, second part
      - Random pages shared by all ports, mixed access types, back-pressure on every response port and on the walker, replayable faults, a REPLAY and a shootdown after a remap.
      - Translation, Meeting on one resource
      - DR-1, DR-2

@@ -3326,21 +3326,7 @@ module tonlesap_mmu_tb;
     check_full_sweep();
   endtask
 
-  // Main sequence
-  initial begin : main
-    if ($value$plusargs("test=%s", test_name)) ;
-    #(1.0);
-
-    // Every domain starts in reset
-    wait_cycles(12);
-    trst_n = 1;
-    #(0.71 * HCLK_PERIOD);
-    hresetn = 1;
-    wait_cycles(8);
-    #(0.43 * mclk_period);
-    mrst_n = 1;
-    wait_cycles(24);
-
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -3359,9 +3345,36 @@ module tonlesap_mmu_tb;
       "mixed": test_mixed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    stop_traffic();
-    settle(3000, 0, "end of test");
+  // Main sequence
+  initial begin : main
+    string tests = test_name;
+    int separator;
+    if ($value$plusargs("test=%s", tests)) ;
+    #(1.0);
+
+    // Every domain starts in reset
+    wait_cycles(12);
+    trst_n = 1;
+    #(0.71 * HCLK_PERIOD);
+    hresetn = 1;
+    wait_cycles(8);
+    #(0.43 * mclk_period);
+    mrst_n = 1;
+    wait_cycles(24);
+
+    // A run can name several tests, which follow one another in one simulation
+    while (tests != "") begin
+      separator = 0;
+      while (separator < tests.len() && tests[separator] != ",") separator++;
+      test_name = tests.substr(0, separator - 1);
+      tests = separator < tests.len() ? tests.substr(separator + 1, tests.len() - 1) : "";
+      run_test();
+      stop_traffic();
+      settle(3000, 0, "end of test");
+    end
+
     if (!ecc_injected) expect_read(REG_ECC_COUNT, 32'hFFFF_FFFF, 32'h0, "ECC_COUNT with nothing injected");
     $display("INFO %0d mclk cycles, %0d requests accepted, %0d walks", cycle, accepted_total, model.walks_seen);
     if (errors == 0) $display("BENCH PASS");
