@@ -77,7 +77,8 @@
       "+test=replay",
       "+test=shootdown",
       "+test=cold_start",
-      "+test=ecc,mixed"
+      "+test=ecc,mixed",
+      "+test=hclk_reset_shootdown"
     ]
   },
   "spec": "doc/spec.rst",

@@ -130,6 +130,10 @@ The figures come from the first two runs. The sweep figures use the same definit
      - After the first part, REPLAY against the replay queue's own operations, and the miss unit's responses at one free credit. Engines 4 to 9 park lists of 1, 2 and 3 requests, and the walker holds two more faulting fills for each. Engines 4 to 6 keep their response queues full, so the head that the first REPLAY issues waits in the port. A second REPLAY is written while their ``engN_rsp_ready`` rises and the last held fill parks behind the list, from 0 to 27 cycles after the write starts (the write ends 18 cycles after it starts). Every request must be answered once and every replay must walk in fault order under its parked walk ID. Only the last fault may wait for the final REPLAY. Engines 0 to 13 then park lists of one to three requests in spaces A and B (B, AB, BAB, BBA and so on), B is shot down, and a REPLAY is written 4 to 81 cycles after the SHOOTDOWN write, so that it lands along the whole scan of the 33 parked slots. B must be cancelled without a walk, A must replay in fault order, and nothing may stay parked. Engine 12 holds ``engN_rsp_ready`` low at one free credit while four fills (one fatal) and two hits arrive 0 to 7 cycles apart, and again while the scan cancels its four walks and its lookups of the blocked space arrive. Every response must arrive once ``engN_rsp_ready`` rises. A fill is released from 10 cycles before to 2 cycles after the scan's cancelled response for its slot, with six walking slots of another space ahead of it. Each trial must give exactly one cancelled response, DROP_COUNT must rise by one whenever the fill was taken after that response, and both outcomes must occur. Last, engine 0 holds all 256 walk slots in the space shot down while engines 1 to 15 stream misses that can only be retried and take a response in half of the cycles. The invalidate must come within 1,100 cycles of the write, all 256 walks are cancelled, and their 256 fills are dropped.
      - Replay, Shootdown (steps 2 and 4, sweep bound), Fills, Hit and miss (retry), Ports (valid/ready), Meeting on one resource (REPLAY during a shootdown, fill and shootdown)
      - RQ-1 to RQ-6
+   * - ``+test=hclk_reset_shootdown``
+     - A page of space 0x0000 is installed. In 32 trials a SHOOTDOWN write of 0xA5C3 is cut by ``hresetn``, which falls 0.05 to 2.35 ns after the edge that ends the address phase (on odd and even hclk edges, so at many mclk phases) and is sampled low by 4 to 6 hclk edges. The engines acknowledge within 8 cycles, and each trial waits until STATUS reads BUSY and RELOAD clear. A trial must give no invalidate, or exactly one of 0xA5C3 with DONE and LAST_SPACE 0xA5C3, and the page of space 0 must still hit without a walk.
+     - Resets (hclk), Shootdown
+     -
 
 Miss bound
 ----------

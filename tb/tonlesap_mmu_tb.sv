@@ -3326,6 +3326,109 @@ module tonlesap_mmu_tb;
     check_full_sweep();
   endtask
 
+  // SHOOTDOWN writes cut by hresetn in their data phase
+  localparam bit [SPACE_BITS-1:0] CUT_SPACE = 16'hA5C3;
+  localparam bit [VPN_BITS-1:0] KEPT_PAGE = 45'h2468;
+
+  task automatic test_hclk_reset_shootdown();
+    response_t response;
+    bit [7:0] tag;
+    real offset;
+    int low_cycles;
+    int count_before;
+    int taken;
+    int walks;
+    int polls;
+    int trials = 0;
+    int carried_out = 0;
+    int failed = 0;
+    bit [31:0] status;
+    bit [31:0] irq_status;
+    string seen;
+
+    log_walks = 1;
+    ack_delay_min = 1;
+    ack_delay_max = 7;
+    expect_lookup(2, make_request(16'h0000, KEPT_PAGE, 3'b000, 8'h01), STATUS_OK, "space 0 fill");
+    expect_lookup(2, make_request(16'h0000, KEPT_PAGE, 3'b000, 8'h02), STATUS_OK, "space 0 hit");
+    check(walks_for(16'h0000, KEPT_PAGE) == 1, "space 0 page walked again after its fill");
+
+    for (int trial = 0; trial < 32 && errors < 20; trial++) begin
+      offset = 0.05 + 2.30 * real'(trial) / 31.0;
+      low_cycles = 4 + trial % 3;
+      count_before = invalidates_seen;
+      trials++;
+
+      // Odd and even hclk edges sit at different mclk phases, so both are used
+      @(hclk_sampled);
+      if (hclk_cycle % 2 != trial % 2) @(hclk_sampled);
+      #(0.2 * HCLK_PERIOD);
+      ahb_hsel = 1;
+      ahb_haddr = 32'(REG_SHOOTDOWN);
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1;
+      ahb_hsize = 3'd2;
+      @(hclk_sampled);
+      check(ahb_hreadyout, $sformatf("hclk reset trial %0d: SHOOTDOWN address phase not taken", trial));
+
+      // Data phase, with hresetn falling inside it
+      fork
+        begin
+          #(0.2 * HCLK_PERIOD);
+          ahb_idle();
+          ahb_hwdata = 32'(CUT_SPACE);
+        end
+        begin
+          #(offset);
+          hresetn = 0;
+        end
+      join
+      @(hclk_sampled);
+      model.start_shootdown(CUT_SPACE, cycle);
+      repeat (low_cycles - 1) @(hclk_sampled);
+      #(0.2 * HCLK_PERIOD);
+      hresetn = 1;
+
+      // A shootdown that is carried out must end before the next trial
+      polls = 0;
+      do begin
+        read_register(REG_STATUS, status);
+        polls++;
+      end while (status[1:0] != 2'b00 && polls < 400);
+      wait_cycles(20);
+      read_register(REG_IRQ_STATUS, irq_status);
+      expect_write(REG_IRQ_STATUS, 32'hF, AHB_OKAY, "IRQ_STATUS clear");
+      model.finish_shootdown();
+      taken = invalidates_seen - count_before;
+      if (taken > 0) carried_out++;
+
+      // The translation of space 0 must still hit
+      walks = walks_for(16'h0000, KEPT_PAGE);
+      void'(take_tag(2, tag));
+      lookup(2, make_request(16'h0000, KEPT_PAGE, 3'b000, tag), response);
+
+      seen = "";
+      if (status[1:0] != 2'b00) seen = {seen, $sformatf(", STATUS %h never idle", status)};
+      if (taken > 1) seen = {seen, $sformatf(", %0d invalidates", taken)};
+      if (taken > 0 && last_invalidate.space != CUT_SPACE) seen = {seen, $sformatf(", invalidate of space %04h",
+                                                                                   last_invalidate.space)};
+      if (taken > 0 && status[31:16] != CUT_SPACE) seen = {seen, $sformatf(", LAST_SPACE %04h at done", status[31:16])};
+      if (taken > 0 && !irq_status[0]) seen = {seen, ", no DONE"};
+      if (taken == 0 && irq_status[0]) seen = {seen, ", DONE without an invalidate"};
+      if (response.status != STATUS_OK) seen = {seen, $sformatf(", space 0 page answered status %0d", response.status)};
+      if (walks_for(16'h0000, KEPT_PAGE) != walks) seen = {seen, $sformatf(", space 0 page %0h walked", KEPT_PAGE)};
+      if (seen != "") begin
+        failed++;
+        fail($sformatf("hclk reset trial %0d (hresetn fell %0.3f ns after the address edge, low for %0d edges): %s",
+                       trial, offset, low_cycles, seen.substr(2, seen.len() - 1)));
+      end
+    end
+    $display("INFO SHOOTDOWN writes cut by hresetn: %0d trials, %0d carried out, %0d failed", trials, carried_out,
+             failed);
+    ack_delay_min = 2;
+    ack_delay_max = 30;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3343,6 +3446,7 @@ module tonlesap_mmu_tb;
       "bist": test_bist();
       "ecc": test_ecc();
       "mixed": test_mixed();
+      "hclk_reset_shootdown": test_hclk_reset_shootdown();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
