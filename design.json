@@ -78,7 +78,8 @@
       "+test=shootdown",
       "+test=cold_start",
       "+test=ecc,mixed",
-      "+test=hclk_reset_shootdown"
+      "+test=hclk_reset_shootdown",
+      "+test=sweep_blocked"
     ]
   },
   "spec": "doc/spec.rst",

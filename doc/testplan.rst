@@ -40,7 +40,7 @@ Scoreboard rules
    * - shootdown step 1
      - a request accepted 9 or more mclk edges after the end of the write's data phase is answered cancelled and starts no walk
    * - shootdown step 4
-     - no request of the space is unanswered at ``inv_valid``, and no response of the space leaves between ``inv_valid`` and done
+     - no request of the space accepted up to 8 mclk edges after the end of the write's data phase is unanswered at ``inv_valid``, and a response of the space that leaves between ``inv_valid`` and done is cancelled
    * - walk requests
      - vpn, space and access equal those of an outstanding request, and the walk ID is not outstanding
    * - invalidate
@@ -64,7 +64,7 @@ Scoreboard rules
    * - ECC_COUNT
      - at the end of every run that wrote no ECC_INJECT, ECC_COUNT reads zero, so an entry stored with a wrong check code shows up as a corrected error
 
-We allow 4 mclk edges after ``mrst_n`` falls before the outputs must be low, which covers the reset synchronizer and one register. The engines stop issuing requests to a space before its invalidate, but a request they already present is held until it is taken.
+We allow 4 mclk edges after ``mrst_n`` falls before the outputs must be low, which covers the reset synchronizer and one register. In most runs the engines stop issuing requests to a space before its invalidate, and in ``+test=sweep_blocked`` they stop at the invalidate. A request they already present is held until it is taken.
 
 Runs
 ----
@@ -134,6 +134,10 @@ The figures come from the first two runs. The sweep figures use the same definit
      - A page of space 0x0000 is installed. In 32 trials a SHOOTDOWN write of 0xA5C3 is cut by ``hresetn``, which falls 0.05 to 2.35 ns after the edge that ends the address phase (on odd and even hclk edges, so at many mclk phases) and is sampled low by 4 to 6 hclk edges. The engines acknowledge within 8 cycles, and each trial waits until STATUS reads BUSY and RELOAD clear. A trial must give no invalidate, or exactly one of 0xA5C3 with DONE and LAST_SPACE 0xA5C3, and the page of space 0 must still hit without a walk.
      - Resets (hclk), Shootdown
      -
+   * - ``+test=sweep_blocked``
+     - The even engines stream 64 installed pages each of space 0x0110 and the odd engines 64 each of space 0x7710, with ``engN_rsp_ready`` high. After 200 cycles 0x7710 is shot down, and its engines keep sending until ``inv_valid``. Requests of 0x0110 accepted from the end of the write's data phase to ``inv_valid`` must reach 2.0 a cycle, and ``inv_valid`` must come within 1,100 cycles. The same is repeated with the odd engines idle.
+     - Shootdown (sweep bound, other spaces)
+     - second review case 6
 
 Miss bound
 ----------

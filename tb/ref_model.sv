@@ -137,14 +137,6 @@ class ref_model;
     return busy[engine][tag];
   endfunction
 
-  function automatic int outstanding_in_space(bit [SPACE_BITS-1:0] space);
-    int count = 0;
-    foreach (busy[e, t]) begin
-      if (busy[e][t] && pending[e][t].space == space) count++;
-    end
-    return count;
-  endfunction
-
   function automatic string accept(int engine, request_t request, longint cycle);
     if (busy[engine][request.tag]) return $sformatf("engine %0d reused tag %02h", engine, request.tag);
     busy[engine][request.tag] = 1;
@@ -153,6 +145,15 @@ class ref_model;
     walked[engine][request.tag] = 0;
     outstanding++;
     return "";
+  endfunction
+
+  // Requests accepted up to 8 cycles after the write may be answered normally, so they must be gone at the invalidate
+  function automatic int unblocked_in_space(bit [SPACE_BITS-1:0] space);
+    int count = 0;
+    foreach (busy[e, t]) begin
+      if (busy[e][t] && pending[e][t].space == space && !must_cancel(pending[e][t], accepted_at[e][t])) count++;
+    end
+    return count;
   endfunction
 
   function automatic bit must_cancel(request_t request, longint accepted_cycle);
@@ -177,8 +178,9 @@ class ref_model;
     responses_by_status[response.status]++;
     key = key_of(request.space, request.vpn);
 
-    if (shootdown_active && invalidate_seen && request.space == shootdown_space) begin
-      return $sformatf("engine %0d tag %02h space %04h answered after its invalidate", engine, tag, request.space);
+    if (shootdown_active && invalidate_seen && request.space == shootdown_space && response.status != STATUS_CANCELLED) begin
+      return $sformatf("engine %0d tag %02h space %04h answered status %0d after its invalidate", engine, tag,
+                       request.space, response.status);
     end
     if (response.status != STATUS_OK && (response.ppn != 0 || response.perm != 0)) begin
       return $sformatf("engine %0d tag %02h status %0d with nonzero ppn or perm", engine, tag, response.status);
@@ -338,8 +340,8 @@ class ref_model;
                                                                 word.space, shootdown_space);
     else if (word.sequence_number != sequence_number) message = $sformatf("invalidate sequence %0d, expected %0d",
                                                                           word.sequence_number, sequence_number);
-    else if (outstanding_in_space(word.space) != 0) message = $sformatf("invalidate of space %04h with %0d requests unanswered",
-                                                                        word.space, outstanding_in_space(word.space));
+    else if (unblocked_in_space(word.space) != 0) message = $sformatf("invalidate of space %04h with %0d requests unanswered",
+                                                                      word.space, unblocked_in_space(word.space));
     sequence_number = word.sequence_number + 1;
     invalidate_seen = 1;
     return message;

@@ -224,6 +224,7 @@ module tonlesap_mmu_tb;
   bit ack_extra [ENGINES];
   int invalidates_seen = 0;
   longint invalidate_cycle = 0;
+  bit pause_on_invalidate = 0;
   invalidate_t last_invalidate;
 
   // Reset tracking on the mclk side
@@ -500,6 +501,7 @@ module tonlesap_mmu_tb;
       fills_at_invalidate = fills_taken;
       message = model.invalidate(inv_data);
       if (message != "") fail(message);
+      if (pause_on_invalidate) space_paused[last_invalidate.space] = 1;
       foreach (ack_due[e]) ack_due[e] = cycle + ack_delay_min + longint'($urandom_range(ack_delay_max));
     end
     inv_valid_q = inv_valid;
@@ -3429,6 +3431,66 @@ module tonlesap_mmu_tb;
     ack_delay_max = 30;
   endtask
 
+  // Sweep with half of the engines sending requests of the space being shot down
+  localparam bit [SPACE_BITS-1:0] KEPT_SPACE = 16'h0110;
+  localparam bit [SPACE_BITS-1:0] BLOCKED_SPACE = 16'h7710;
+
+  task automatic blocked_sweep(bit blocked_engines_run, string what);
+    longint other_at_write;
+    longint cycles;
+    real rate;
+    int count_before;
+    int cancelled_before = 0;
+    int cancelled_after = 0;
+
+    foreach (traffic[e]) begin
+      if (e % 2 == 0) set_stream(e, KEPT_SPACE, VPN_BITS'(e * 64), 64);
+      else if (blocked_engines_run) set_stream(e, BLOCKED_SPACE, VPN_BITS'(e * 64), 64);
+      else traffic[e] = TRAFFIC_IDLE;
+      if (e % 2 == 1) cancelled_before += answered_count[e][STATUS_CANCELLED];
+    end
+    wait_cycles(200);
+
+    // The blocked engines stop only at the invalidate
+    counted_space = BLOCKED_SPACE;
+    pause_on_invalidate = 1;
+    count_before = invalidates_seen;
+    start_shootdown(BLOCKED_SPACE, what);
+    other_at_write = accepted_other_space;
+    wait_invalidate(count_before, 3000, what);
+    cycles = invalidate_cycle - model.shootdown_write_cycle;
+    rate = real'(other_at_invalidate - other_at_write) / real'(cycles);
+    $display("INFO %s: %0.3f lookups a cycle of space %04h, invalidate %0d cycles after the write", what, rate,
+             KEPT_SPACE, cycles);
+    check(rate >= 2.0, $sformatf("%s: %0.3f lookups a cycle of space %04h, at least 2.0 required", what, rate,
+                                 KEPT_SPACE));
+    check(cycles <= 1100, $sformatf("%s: invalidate %0d cycles after the write, limit 1100", what, cycles));
+    wait_done(BLOCKED_SPACE, what);
+    pause_on_invalidate = 0;
+    space_paused.delete();
+    counted_space = '1;
+
+    foreach (traffic[e]) if (e % 2 == 1) cancelled_after += answered_count[e][STATUS_CANCELLED];
+    if (blocked_engines_run) check(cancelled_after > cancelled_before, $sformatf("%s: no request of space %04h cancelled",
+                                                                                 what, BLOCKED_SPACE));
+  endtask
+
+  task automatic test_sweep_blocked();
+    longint start_walks;
+
+    // Install the 64 pages of every engine
+    foreach (traffic[e]) set_stream(e, e % 2 == 0 ? KEPT_SPACE : BLOCKED_SPACE, VPN_BITS'(e * 64), 64);
+    for (int i = 0; i < 40; i++) begin
+      start_walks = model.walks_seen;
+      wait_cycles(200);
+      if (i > 3 && model.walks_seen == start_walks) break;
+    end
+    check(model.walks_seen >= 1024, $sformatf("warm-up walked only %0d times", model.walks_seen));
+
+    blocked_sweep(1, "sweep with lookups of the blocked space");
+    blocked_sweep(0, "sweep with the blocked space idle");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3447,6 +3509,7 @@ module tonlesap_mmu_tb;
       "ecc": test_ecc();
       "mixed": test_mixed();
       "hclk_reset_shootdown": test_hclk_reset_shootdown();
+      "sweep_blocked": test_sweep_blocked();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
