@@ -72,14 +72,14 @@
       "+test=latency",
       "+test=mclk_reset",
       "+test=hclk_tap_reset",
-      "+test=registers",
+      "+test=registers,bist",
       "+test=faults",
       "+test=replay",
       "+test=shootdown",
       "+test=cold_start",
-      "+test=bist",
-      "+test=ecc",
-      "+test=mixed"
+      "+test=ecc,mixed",
+      "+test=hclk_reset_shootdown",
+      "+test=sweep_blocked"
     ]
   },
   "spec": "doc/spec.rst",

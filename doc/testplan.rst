@@ -1,7 +1,7 @@
 Test plan of tonlesap_mmu
 =========================
 
-The top-level testbench ``tonlesap_mmu_tb`` (``tb/tonlesap_mmu_tb.sv``) drives all 16 engine ports, the page walker, the invalidate bus, the AHB-Lite slave and the TAP of one ``tonlesap_mmu`` instance, and checks every response against the reference model in ``tb/ref_model.sv``. It was written from the interface page alone. Every run is one plusargs entry, and it passes when its last line is ``BENCH PASS``.
+The top-level testbench ``tonlesap_mmu_tb`` (``tb/tonlesap_mmu_tb.sv``) drives all 16 engine ports, the page walker, the invalidate bus, the AHB-Lite slave and the TAP of one ``tonlesap_mmu`` instance, and checks every response against the reference model in ``tb/ref_model.sv``. It was written from the interface page alone. Every run is one plusargs entry, and it passes when its last line is ``BENCH PASS``. A run can name several tests, separated by commas, which then follow one another in one simulation.
 
 Clocks and environment
 ----------------------
@@ -40,7 +40,7 @@ Scoreboard rules
    * - shootdown step 1
      - a request accepted 9 or more mclk edges after the end of the write's data phase is answered cancelled and starts no walk
    * - shootdown step 4
-     - no request of the space is unanswered at ``inv_valid``, and no response of the space leaves between ``inv_valid`` and done
+     - no request of the space accepted up to 8 mclk edges after the end of the write's data phase is unanswered at ``inv_valid``, and a response of the space that leaves between ``inv_valid`` and done is cancelled
    * - walk requests
      - vpn, space and access equal those of an outstanding request, and the walk ID is not outstanding
    * - invalidate
@@ -64,7 +64,7 @@ Scoreboard rules
    * - ECC_COUNT
      - at the end of every run that wrote no ECC_INJECT, ECC_COUNT reads zero, so an entry stored with a wrong check code shows up as a corrected error
 
-We allow 4 mclk edges after ``mrst_n`` falls before the outputs must be low, which covers the reset synchronizer and one register. The engines stop issuing requests to a space before its invalidate, but a request they already present is held until it is taken.
+We allow 4 mclk edges after ``mrst_n`` falls before the outputs must be low, which covers the reset synchronizer and one register. In most runs the engines stop issuing requests to a space before its invalidate, and in ``+test=sweep_blocked`` they stop at the invalidate. A request they already present is held until it is taken.
 
 Runs
 ----
@@ -94,7 +94,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - ``hresetn`` in mid-traffic with an ID read in the first cycle after it, then during a shootdown that waits for acknowledgments (SHOOTDOWN refused, BUSY reloaded within 8 hclk cycles, exactly one invalidate) and during a sweep. A waiting mclk read is cut by ``hresetn``. ``trst_n`` in the middle of a DR shift, then IDCODE, and ``trst_n`` with tck stopped while the BIST select holds the mclk logic.
      - Resets (hclk, TAP), Test access port
      - DR-4, DR-6, DR-8
-   * - ``+test=registers``
+   * - ``+test=registers,bist``, first part
      - Every register's reset value and read-back, wait states on mclk registers, every ERROR case (unmapped, read-only, size, unaligned) with no effect, IDLE and BUSY transfers, an INCR4 burst, and acknowledgments and fills that nothing waits for.
      - Registers, Shootdown step 5, Fills
      - DR-6
@@ -114,15 +114,15 @@ The figures come from the first two runs. The sweep figures use the same definit
      - All 16 ports miss at once while the walker holds ``ptw_req_ready`` low, and retries must appear. Two ports miss on one page and must walk separately. The walker then takes a walk in about 30% of cycles, at random. Finally sets 0 to 255 of all four banks miss at once (1,024 requests, 64 on each engine, each engine on one bank) with the walker always ready, and every accepted request must be answered within the miss bound below. Retries are sent again until all 1,024 are answered ok. The walker then holds every fill until all 256 walk slots are taken, and one more miss must be answered retry. It releases one fill at a time (walk IDs 0, 5, 63, 96, 97, 130, 200 and 255), and the next miss must walk under exactly the walk ID just freed, because no other slot is free.
      - Hit and miss (retry, walk slots), Meeting on one resource (two misses)
      - DR-5
-   * - ``+test=bist``
+   * - ``+test=registers,bist``, second part
      - IDCODE, instruction capture and BYPASS, then BIST_CONTROL set in mid-traffic, MCLK_READY low and mclk reads refused, BIST_STATUS done with no fail after 2,700 cycles, and traffic again. Pages from before the test must walk.
      - Test access port, Resets (BIST)
      - DR-8
-   * - ``+test=ecc``
+   * - ``+test=ecc,mixed``, first part
      - Single-bit injections are corrected on every hit with the latency unchanged and counted, and the injection disarms itself. A double-bit injection turns the hit into a walk and is counted. An injection followed by two fills in a row flips only the first entry, so a hit on it counts one corrected error and a hit on the second counts none. This is done for the bank pairs 0 and 1, 1 and 0, 2 and 3, 3 and 2, and 0 and 0. Single-bit injections in every bank under traffic. In four rounds, ECC_INJECT is armed, a shootdown of another space starts, and seven misses on one engine, three of them fatal, get their fills back to back during the sweep, so that good installs wait for the banks' fill slot while the following fills are checked. Only the first good page in walk order may count a corrected error on its hit, and every other page none. Finally both ways of one set are filled, once apart and once back to back, and both must hit without a walk, in every bank.
      - Registers (ECC_INJECT, ECC_COUNT), Hit and miss (two entries per set)
      -
-   * - ``+test=mixed``
+   * - ``+test=ecc,mixed``, second part
      - Random pages shared by all ports, mixed access types, back-pressure on every response port and on the walker, replayable faults, a REPLAY and a shootdown after a remap.
      - Translation, Meeting on one resource
      - DR-1, DR-2
@@ -130,6 +130,14 @@ The figures come from the first two runs. The sweep figures use the same definit
      - After the first part, REPLAY against the replay queue's own operations, and the miss unit's responses at one free credit. Engines 4 to 9 park lists of 1, 2 and 3 requests, and the walker holds two more faulting fills for each. Engines 4 to 6 keep their response queues full, so the head that the first REPLAY issues waits in the port. A second REPLAY is written while their ``engN_rsp_ready`` rises and the last held fill parks behind the list, from 0 to 27 cycles after the write starts (the write ends 18 cycles after it starts). Every request must be answered once and every replay must walk in fault order under its parked walk ID. Only the last fault may wait for the final REPLAY. Engines 0 to 13 then park lists of one to three requests in spaces A and B (B, AB, BAB, BBA and so on), B is shot down, and a REPLAY is written 4 to 81 cycles after the SHOOTDOWN write, so that it lands along the whole scan of the 33 parked slots. B must be cancelled without a walk, A must replay in fault order, and nothing may stay parked. Engine 12 holds ``engN_rsp_ready`` low at one free credit while four fills (one fatal) and two hits arrive 0 to 7 cycles apart, and again while the scan cancels its four walks and its lookups of the blocked space arrive. Every response must arrive once ``engN_rsp_ready`` rises. A fill is released from 10 cycles before to 2 cycles after the scan's cancelled response for its slot, with six walking slots of another space ahead of it. Each trial must give exactly one cancelled response, DROP_COUNT must rise by one whenever the fill was taken after that response, and both outcomes must occur. Last, engine 0 holds all 256 walk slots in the space shot down while engines 1 to 15 stream misses that can only be retried and take a response in half of the cycles. The invalidate must come within 1,100 cycles of the write, all 256 walks are cancelled, and their 256 fills are dropped.
      - Replay, Shootdown (steps 2 and 4, sweep bound), Fills, Hit and miss (retry), Ports (valid/ready), Meeting on one resource (REPLAY during a shootdown, fill and shootdown)
      - RQ-1 to RQ-6
+   * - ``+test=hclk_reset_shootdown``
+     - A page of space 0x0000 is installed. In 32 trials a SHOOTDOWN write of 0xA5C3 is cut by ``hresetn``, which falls 0.05 to 2.35 ns after the edge that ends the address phase (on odd and even hclk edges, so at many mclk phases) and is sampled low by 4 to 6 hclk edges. The engines acknowledge within 8 cycles, and each trial waits until STATUS reads BUSY and RELOAD clear. A trial must give no invalidate, or exactly one of 0xA5C3 with DONE and LAST_SPACE 0xA5C3, and the page of space 0 must still hit without a walk.
+     - Resets (hclk), Shootdown
+     -
+   * - ``+test=sweep_blocked``
+     - The even engines stream 64 installed pages each of space 0x0110 and the odd engines 64 each of space 0x7710, with ``engN_rsp_ready`` high. After 200 cycles 0x7710 is shot down, and its engines keep sending until ``inv_valid``. Requests of 0x0110 accepted from the end of the write's data phase to ``inv_valid`` must reach 2.0 a cycle, and ``inv_valid`` must come within 1,100 cycles. The same is repeated with the odd engines idle.
+     - Shootdown (sweep bound, other spaces)
+     - second review case 6
 
 Miss bound
 ----------

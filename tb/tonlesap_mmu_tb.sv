@@ -224,6 +224,7 @@ module tonlesap_mmu_tb;
   bit ack_extra [ENGINES];
   int invalidates_seen = 0;
   longint invalidate_cycle = 0;
+  bit pause_on_invalidate = 0;
   invalidate_t last_invalidate;
 
   // Reset tracking on the mclk side
@@ -500,6 +501,7 @@ module tonlesap_mmu_tb;
       fills_at_invalidate = fills_taken;
       message = model.invalidate(inv_data);
       if (message != "") fail(message);
+      if (pause_on_invalidate) space_paused[last_invalidate.space] = 1;
       foreach (ack_due[e]) ack_due[e] = cycle + ack_delay_min + longint'($urandom_range(ack_delay_max));
     end
     inv_valid_q = inv_valid;
@@ -3326,21 +3328,170 @@ module tonlesap_mmu_tb;
     check_full_sweep();
   endtask
 
-  // Main sequence
-  initial begin : main
-    if ($value$plusargs("test=%s", test_name)) ;
-    #(1.0);
+  // SHOOTDOWN writes cut by hresetn in their data phase
+  localparam bit [SPACE_BITS-1:0] CUT_SPACE = 16'hA5C3;
+  localparam bit [VPN_BITS-1:0] KEPT_PAGE = 45'h2468;
 
-    // Every domain starts in reset
-    wait_cycles(12);
-    trst_n = 1;
-    #(0.71 * HCLK_PERIOD);
-    hresetn = 1;
-    wait_cycles(8);
-    #(0.43 * mclk_period);
-    mrst_n = 1;
-    wait_cycles(24);
+  task automatic test_hclk_reset_shootdown();
+    response_t response;
+    bit [7:0] tag;
+    real offset;
+    int low_cycles;
+    int count_before;
+    int taken;
+    int walks;
+    int polls;
+    int trials = 0;
+    int carried_out = 0;
+    int failed = 0;
+    bit [31:0] status;
+    bit [31:0] irq_status;
+    string seen;
 
+    log_walks = 1;
+    ack_delay_min = 1;
+    ack_delay_max = 7;
+    expect_lookup(2, make_request(16'h0000, KEPT_PAGE, 3'b000, 8'h01), STATUS_OK, "space 0 fill");
+    expect_lookup(2, make_request(16'h0000, KEPT_PAGE, 3'b000, 8'h02), STATUS_OK, "space 0 hit");
+    check(walks_for(16'h0000, KEPT_PAGE) == 1, "space 0 page walked again after its fill");
+
+    for (int trial = 0; trial < 32 && errors < 20; trial++) begin
+      offset = 0.05 + 2.30 * real'(trial) / 31.0;
+      low_cycles = 4 + trial % 3;
+      count_before = invalidates_seen;
+      trials++;
+
+      // Odd and even hclk edges sit at different mclk phases, so both are used
+      @(hclk_sampled);
+      if (hclk_cycle % 2 != trial % 2) @(hclk_sampled);
+      #(0.2 * HCLK_PERIOD);
+      ahb_hsel = 1;
+      ahb_haddr = 32'(REG_SHOOTDOWN);
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1;
+      ahb_hsize = 3'd2;
+      @(hclk_sampled);
+      check(ahb_hreadyout, $sformatf("hclk reset trial %0d: SHOOTDOWN address phase not taken", trial));
+
+      // Data phase, with hresetn falling inside it
+      fork
+        begin
+          #(0.2 * HCLK_PERIOD);
+          ahb_idle();
+          ahb_hwdata = 32'(CUT_SPACE);
+        end
+        begin
+          #(offset);
+          hresetn = 0;
+        end
+      join
+      @(hclk_sampled);
+      model.start_shootdown(CUT_SPACE, cycle);
+      repeat (low_cycles - 1) @(hclk_sampled);
+      #(0.2 * HCLK_PERIOD);
+      hresetn = 1;
+
+      // A shootdown that is carried out must end before the next trial
+      polls = 0;
+      do begin
+        read_register(REG_STATUS, status);
+        polls++;
+      end while (status[1:0] != 2'b00 && polls < 400);
+      wait_cycles(20);
+      read_register(REG_IRQ_STATUS, irq_status);
+      expect_write(REG_IRQ_STATUS, 32'hF, AHB_OKAY, "IRQ_STATUS clear");
+      model.finish_shootdown();
+      taken = invalidates_seen - count_before;
+      if (taken > 0) carried_out++;
+
+      // The translation of space 0 must still hit
+      walks = walks_for(16'h0000, KEPT_PAGE);
+      void'(take_tag(2, tag));
+      lookup(2, make_request(16'h0000, KEPT_PAGE, 3'b000, tag), response);
+
+      seen = "";
+      if (status[1:0] != 2'b00) seen = {seen, $sformatf(", STATUS %h never idle", status)};
+      if (taken > 1) seen = {seen, $sformatf(", %0d invalidates", taken)};
+      if (taken > 0 && last_invalidate.space != CUT_SPACE) seen = {seen, $sformatf(", invalidate of space %04h",
+                                                                                   last_invalidate.space)};
+      if (taken > 0 && status[31:16] != CUT_SPACE) seen = {seen, $sformatf(", LAST_SPACE %04h at done", status[31:16])};
+      if (taken > 0 && !irq_status[0]) seen = {seen, ", no DONE"};
+      if (taken == 0 && irq_status[0]) seen = {seen, ", DONE without an invalidate"};
+      if (response.status != STATUS_OK) seen = {seen, $sformatf(", space 0 page answered status %0d", response.status)};
+      if (walks_for(16'h0000, KEPT_PAGE) != walks) seen = {seen, $sformatf(", space 0 page %0h walked", KEPT_PAGE)};
+      if (seen != "") begin
+        failed++;
+        fail($sformatf("hclk reset trial %0d (hresetn fell %0.3f ns after the address edge, low for %0d edges): %s",
+                       trial, offset, low_cycles, seen.substr(2, seen.len() - 1)));
+      end
+    end
+    $display("INFO SHOOTDOWN writes cut by hresetn: %0d trials, %0d carried out, %0d failed", trials, carried_out,
+             failed);
+    ack_delay_min = 2;
+    ack_delay_max = 30;
+  endtask
+
+  // Sweep with half of the engines sending requests of the space being shot down
+  localparam bit [SPACE_BITS-1:0] KEPT_SPACE = 16'h0110;
+  localparam bit [SPACE_BITS-1:0] BLOCKED_SPACE = 16'h7710;
+
+  task automatic blocked_sweep(bit blocked_engines_run, string what);
+    longint other_at_write;
+    longint cycles;
+    real rate;
+    int count_before;
+    int cancelled_before = 0;
+    int cancelled_after = 0;
+
+    foreach (traffic[e]) begin
+      if (e % 2 == 0) set_stream(e, KEPT_SPACE, VPN_BITS'(e * 64), 64);
+      else if (blocked_engines_run) set_stream(e, BLOCKED_SPACE, VPN_BITS'(e * 64), 64);
+      else traffic[e] = TRAFFIC_IDLE;
+      if (e % 2 == 1) cancelled_before += answered_count[e][STATUS_CANCELLED];
+    end
+    wait_cycles(200);
+
+    // The blocked engines stop only at the invalidate
+    counted_space = BLOCKED_SPACE;
+    pause_on_invalidate = 1;
+    count_before = invalidates_seen;
+    start_shootdown(BLOCKED_SPACE, what);
+    other_at_write = accepted_other_space;
+    wait_invalidate(count_before, 3000, what);
+    cycles = invalidate_cycle - model.shootdown_write_cycle;
+    rate = real'(other_at_invalidate - other_at_write) / real'(cycles);
+    $display("INFO %s: %0.3f lookups a cycle of space %04h, invalidate %0d cycles after the write", what, rate,
+             KEPT_SPACE, cycles);
+    check(rate >= 2.0, $sformatf("%s: %0.3f lookups a cycle of space %04h, at least 2.0 required", what, rate,
+                                 KEPT_SPACE));
+    check(cycles <= 1100, $sformatf("%s: invalidate %0d cycles after the write, limit 1100", what, cycles));
+    wait_done(BLOCKED_SPACE, what);
+    pause_on_invalidate = 0;
+    space_paused.delete();
+    counted_space = '1;
+
+    foreach (traffic[e]) if (e % 2 == 1) cancelled_after += answered_count[e][STATUS_CANCELLED];
+    if (blocked_engines_run) check(cancelled_after > cancelled_before, $sformatf("%s: no request of space %04h cancelled",
+                                                                                 what, BLOCKED_SPACE));
+  endtask
+
+  task automatic test_sweep_blocked();
+    longint start_walks;
+
+    // Install the 64 pages of every engine
+    foreach (traffic[e]) set_stream(e, e % 2 == 0 ? KEPT_SPACE : BLOCKED_SPACE, VPN_BITS'(e * 64), 64);
+    for (int i = 0; i < 40; i++) begin
+      start_walks = model.walks_seen;
+      wait_cycles(200);
+      if (i > 3 && model.walks_seen == start_walks) break;
+    end
+    check(model.walks_seen >= 1024, $sformatf("warm-up walked only %0d times", model.walks_seen));
+
+    blocked_sweep(1, "sweep with lookups of the blocked space");
+    blocked_sweep(0, "sweep with the blocked space idle");
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -3357,11 +3508,40 @@ module tonlesap_mmu_tb;
       "bist": test_bist();
       "ecc": test_ecc();
       "mixed": test_mixed();
+      "hclk_reset_shootdown": test_hclk_reset_shootdown();
+      "sweep_blocked": test_sweep_blocked();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    stop_traffic();
-    settle(3000, 0, "end of test");
+  // Main sequence
+  initial begin : main
+    string tests = test_name;
+    int separator;
+    if ($value$plusargs("test=%s", tests)) ;
+    #(1.0);
+
+    // Every domain starts in reset
+    wait_cycles(12);
+    trst_n = 1;
+    #(0.71 * HCLK_PERIOD);
+    hresetn = 1;
+    wait_cycles(8);
+    #(0.43 * mclk_period);
+    mrst_n = 1;
+    wait_cycles(24);
+
+    // A run can name several tests, which follow one another in one simulation
+    while (tests != "") begin
+      separator = 0;
+      while (separator < tests.len() && tests[separator] != ",") separator++;
+      test_name = tests.substr(0, separator - 1);
+      tests = separator < tests.len() ? tests.substr(separator + 1, tests.len() - 1) : "";
+      run_test();
+      stop_traffic();
+      settle(3000, 0, "end of test");
+    end
+
     if (!ecc_injected) expect_read(REG_ECC_COUNT, 32'hFFFF_FFFF, 32'h0, "ECC_COUNT with nothing injected");
     $display("INFO %0d mclk cycles, %0d requests accepted, %0d walks", cycle, accepted_total, model.walks_seen);
     if (errors == 0) $display("BENCH PASS");
