@@ -115,7 +115,7 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Hit and miss (retry, walk slots), Meeting on one resource (two misses)
      - DR-5
    * - ``+test=registers,bist``, second part
-     - IDCODE, instruction capture and BYPASS, then BIST_CONTROL set in mid-traffic, MCLK_READY low and mclk reads refused, BIST_STATUS done with no fail after 2,700 cycles, and traffic again. Pages from before the test must walk.
+     - IDCODE, instruction capture and BYPASS, then BIST_CONTROL set in mid-traffic, MCLK_READY low and mclk reads refused, BIST_STATUS done with no fail after 2,700 cycles, and traffic again. Pages from before the test must walk. The first part writes ECC_INJECT, so this run does not check that ECC_COUNT reads zero at its end.
      - Test access port, Resets (BIST)
      - DR-8
    * - ``+test=ecc,mixed``, first part
@@ -137,7 +137,7 @@ The figures come from the first two runs. The sweep figures use the same definit
    * - ``+test=sweep_blocked``
      - The even engines stream 64 installed pages each of space 0x0110 and the odd engines 64 each of space 0x7710, with ``engN_rsp_ready`` high. After 200 cycles 0x7710 is shot down, and its engines keep sending until ``inv_valid``. Requests of 0x0110 accepted from the end of the write's data phase to ``inv_valid`` must reach 2.0 a cycle, and ``inv_valid`` must come within 1,100 cycles. The same is repeated with the odd engines idle.
      - Shootdown (sweep bound, other spaces)
-     - second review case 6
+     - SR-6
 
 Miss bound
 ----------
