@@ -60,9 +60,10 @@ $(FLOW_STAMPS)/$(1).hash: flow-inputs $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# The synthesis stamp holds no path, so that a finished build folder can be
-# moved and a checkout elsewhere finds it current.
-$(eval $(call flow_stamp,synth,$(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_report.tcl flow/settings.tcl,$(FLOW_SYNTH_SETTINGS)))
+# The synthesis stamp holds no absolute path, so that a finished build folder can
+# be moved and a checkout elsewhere finds it current. It takes the RTL file list
+# rather than the whole design file, whose bench list would otherwise rerun the flow.
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/config.mk flow/synth_report.tcl flow/settings.tcl,$(FLOW_SYNTH_SETTINGS) $(FLOW_RTL)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash flow/floorplan.tcl $(FLOW_TCL),))
 $(eval $(call flow_stamp,pdn,$(FLOW_STAMPS)/floorplan.hash flow/pdn.tcl $(FLOW_TCL),))
 $(eval $(call flow_stamp,scan,$(FLOW_STAMPS)/pdn.hash flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_TCL),))
