@@ -25,6 +25,19 @@ foreach net [$block getNets] {
 }
 puts "nets whose stale parasitics were removed: $stale"
 
+# Guides
+# The route stage's database keeps every net's guides, which nothing after
+# routing reads. When this stage takes it directly (FINAL_INPUT), they would
+# grow the final database by about a third, and sign-off would then run its
+# steps one after another.
+set guided [lsearch -all -inline -not [lmap net [$block getNets] {
+  expr {[llength [$net getGuides]] ? $net : ""}
+}] {}]
+foreach net $guided {
+  $net clearGuides
+}
+puts "nets whose guides were cleared: [llength $guided]"
+
 # Fill and decap
 # Every row gap is filled after routing, because sign-off's LVS needs each
 # n-well to reach a tap and its DRC wants full rows. The placer takes the widest
