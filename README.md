@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design after the ECO stage, run r25](runs/r25_route.png)
+![Routed design, run r27](runs/r27_route.png)
 
-The design is **not signed off**. The latest run is r25 (`runs/r25_whole_run.rst`): one `make signoff` in a fresh clone with an empty build folder, on the RTL frozen at bc18bf1, with the flow of commit 117d6a6 up to the ECO stage and the final stage of ea1f5db. Synthesis to the routed database took 2 h 20 min, the ECO stage 2 h 0 min, and it repeats r24 exactly up to the routed database. The ECO stage now repairs with larger margins and a fanout limit, and clears the guides; the final stage removes the stale extraction that the ECO database carried, so the final database is 337 MB (r24: 455 MB) and sign-off ran two sessions side by side again. The ECO repair reached +30.5 ps of setup with the repaired nets estimated, but the routing run, which routes the whole block again, took it to -64.0 ps at SS (the replay queue's write stage; r24: -17.7 ps); hold is -18.1 ps at FF and -4.4 ps at TT (bank 2's scan inputs, set by the skew inside its gated clock tree), and the slew misses fell to 18 pins at FF and none at SS and TT. Sign-off passed 18 checks (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power, IR among them; IR 2.36% on VDD and 2.37% on VSS against 2.4%) and left slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) open; the constraint audits sdc and constrained passed and clocks was open (31 of 33 items); the run was stopped after 1 h 35 min so as to land, before the exceptions audit, the routing check and its verdict. Since r25, four trials of the ECO stage on r25's routed database (r26, `runs/r26_eco_held_wires.rst`) tried to route only the changed nets, holding every other wire, so as to cut the second full detailed route and keep the repair's setup; none wrote a routed database (the last stopped with a crash in the router's database writer after 58 minutes), so the flow's routing run is r25's again. The ECO stage now also gives each hold endpoint that the repair leaves a buffer of its own (on r25's database: FF hold before routing from -19.3 to +0.1 ps, 21 buffers); no run has yet routed and signed off a database with that step. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r27 (`runs/r27_mended_rtl.rst`): the RTL of commit 4700d3a, which mends two faults of the shootdown path (a SHOOTDOWN write cut by `hresetn` could shoot down space 0, and requests of the space being shot down took the lookup slots of other spaces), laid out in one clone from an empty build folder and signed off. To fit the working window, the final stage took the routed database directly (`make signoff FINAL_INPUT=build/flow/9_route.odb`) and the ECO stage did not run, so the layout has none of its setup, hold and slew repair: setup is -51.7 ps at SS, hold -47.1 ps at FF, -33.1 ps at TT and -26.1 ps at SS, and 221, 129 and 181 pins break the slew limit at SS, TT and FF. Synthesis to the routed database took 2 h 32 min and the router ended clean after 8 passes. DRC, LVS, equivalence, bench (17 of 17, the two new runs among them), mutants, coverage, crossings, grid, power and IR (2.24% on VDD, 2.04% on VSS) passed; slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) are open. The die came out at 373.68 x 186.84 um, one row step larger than before and 1% over the limits' ceiling, because the ports' new registers raise the synthesized area that the floorplan sizes it from. The ECO stage of the flow (r25 on the previous RTL: setup -64.0 ps, hold -18.1 ps, 18 slew pins) and a die capped at the ceiling are the next run's. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
