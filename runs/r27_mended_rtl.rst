@@ -72,3 +72,61 @@ Global route ended with no overflow (27.7% of the resources used, 1,678,986 um o
 The router ended with no violation after 8 passes (72,673, 14,749, 12,419, 619, 32, 2, 2, 0), with 1,394,246 um of wire and 1,868,870 vias. The final stage cleared the guides of 153,492 nets, so the final database is 267 MB (r25: 337 MB).
 
 .. image:: r27_route.png
+
+Sign-off
+--------
+
+``signoff run -j 15 --record`` started at 03:00 UTC on the 267 MB final database. Its results as it printed them (``build/signoff/tonlesap_mmu``, times from the run's start):
+
+.. code-block:: text
+
+   PASS  size 48 s, structure 65 s, placement 65 s, grid 104 s, bench (17 of 17) 123 s, design 134 s,
+         equiv 203 s, coverage 208 s, macros 362 s, crossings 446 s, lvs 900 s, parasitics 989 s,
+         corners 1002 s, power 1100 s, drc 1186 s, mutants 1284 s, ir 1389 s, rtl 1465 s
+   OPEN  gatesim      22 of 24 items passed, 759 s
+   OPEN  electrical   7 of 19 items passed, 990 s
+   OPEN  slack        59 of 72 items passed, 1000 s
+
+Timing and slew, from the slack and electrical items (every mode gives the same worst values):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r27 (routed database, no ECO stage)
+     - r25 (previous RTL, after the ECO stage)
+   * - setup at SS
+     - -51.7 ps, 151 endpoints, ``gen_port[13].u_port.replay_full`` to the replay queue's ``decide_upper[4]``
+     - -64.0 ps, the replay queue's write stage
+   * - output setup at SS
+     - -1.7 ps, ``eng15_rsp_data[37]``
+     - met
+   * - hold at FF, TT, SS
+     - -47.1 ps (936 endpoints), -33.1 ps (368), -26.1 ps (82); worst ``eng15_req_data[0]`` into its port buffer at SS and TT, bank 1's ``read_lookup[31]`` at FF
+     - -18.1 ps, -4.4 ps, met
+   * - slew pins at SS, TT, FF
+     - 221, 129, 181 (worst 429.3 ps at FF)
+     - 0, 0, 18
+   * - capacitance pins
+     - 1 at FF, at the limit
+     - 0
+   * - IR drop, VDD and VSS
+     - 2.24%, 2.04%
+     - 2.36%, 2.37%
+
+The constraint audits ran from the start, one session a mode: constrained (26 of 26) and sdc (31 of 31) passed at 3,452 and 3,456 s, and clocks was open with 24 of 33 items. Clock pin slew is 166.6 ps at TT against 60 ps at ``u_reset_ctrl.reset[7]`` (6 of 22,550 pins), and the port skew of mclk is 66.9 ps at SS, 54.3 ps at TT and 52.6 ps at FF against 50 ps, at the reset copies ``u_reset_ctrl.reset[6]`` and ``reset[7]`` (2 of 5,535 port registers). These are register clock pins far from their leaf buffer, which the ECO stage moves to a nearer one.
+
+The gatesim miss is the known one: the workload run with seed 3 fails on both netlists with too few fills during the sweep, against the bench's bound of more than 100 fills (pending row ``tonlesap_mmu:gatesim``).
+
+Setup is no worse than r25's after its ECO stage, and the worst paths are again those from the ports' registered presentation and replay flags into the replay queue. Hold and slew show what the ECO stage repairs: without it, the clock tree and global route stages' repair is all the layout has, and hold at FF stays where global route left it (-45.3 ps there, -47.1 ps at sign-off).
+
+Own checks
+----------
+
+Run in the same clone beside sign-off (``make -k own-checks FINAL_INPUT=build/flow/9_route.odb``):
+
+- The layout check passes with its listed miss: 150,841 logic cells against 100,000, final utilization 52.24% without fill and decap, SLVT 8.34% of logic cells, 24 chains of 160 to 970 flops holding all 22,469 scan flops, and every failing case fails.
+- Scan shift passes on every chain of the final netlist (1,266 shift cycles), and its broken cases fail.
+- The four-state check passes on the RTL and on the final netlist (every control output known up to 1,029.5 ns), and its failing case fails on ``inv_valid``.
+- The GDS check's failing case fails as it must.
+- The views check fails at SS, TT and FF, as on r18, r22 and r23 (pending row ``views_check``): each corner's 4,362 port slacks all differ from flat timing by more than 3 ps, and an output's hold in the model is up to 344 ps above flat timing at SS. Its failing cases fail as they must.
