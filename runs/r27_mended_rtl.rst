@@ -116,7 +116,7 @@ Timing and slew, from the slack and electrical items (every mode gives the same 
 
 The constraint audits ran from the start, one session a mode: constrained (26 of 26) and sdc (31 of 31) passed at 3,452 and 3,456 s, and clocks was open with 24 of 33 items. Clock pin slew is 166.6 ps at TT against 60 ps at ``u_reset_ctrl.reset[7]`` (6 of 22,550 pins), and the port skew of mclk is 66.9 ps at SS, 54.3 ps at TT and 52.6 ps at FF against 50 ps, at the reset copies ``u_reset_ctrl.reset[6]`` and ``reset[7]`` (2 of 5,535 port registers). These are register clock pins far from their leaf buffer, which the ECO stage moves to a nearer one.
 
-The gatesim miss is the known one: the workload run with seed 3 fails on both netlists with too few fills during the sweep, against the bench's bound of more than 100 fills (pending row ``tonlesap_mmu:gatesim``).
+Sign-off's gate simulation ran every bench run with four initial states on the synthesized and on the final netlist. Both new runs pass on both netlists (``sweep_blocked``: 2.520 lookups a cycle of the other space on the final netlist, as on the RTL). The gatesim miss is the known one: the workload run with seed 3 fails on both netlists with too few fills during the sweep, against the bench's bound of more than 100 fills (pending row ``tonlesap_mmu:gatesim``).
 
 Setup is no worse than r25's after its ECO stage, and the worst paths are again those from the ports' registered presentation and replay flags into the replay queue. Hold and slew show what the ECO stage repairs: without it, the clock tree and global route stages' repair is all the layout has, and hold at FF stays where global route left it (-45.3 ps there, -47.1 ps at sign-off).
 

@@ -14,18 +14,18 @@ The design is **not signed off**. The latest run is r27 (`runs/r27_mended_rtl.rs
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit 84e1453 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load), 708 with half of the engines sending requests of the space | bench `workload`, `sweep_blocked` on commit 84e1453 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415; 2.520 with half of the engines sending requests of the space being shot down until `inv_valid` (2.554 with those engines idle) | bench `workload`, `sweep_blocked` on commit 84e1453 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 149,464 logic cells on the final database of r25, with the ECO stage's 2,665 cells (146,799 on r23's): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r25 |
-| setup at SS, func | 0 at sign-off | -64.0 ps in func and BIST (9 endpoints, TNS -0.20 ns in the ECO stage's figures), output setup met (r24: -17.7 ps): **missed** | sign-off, run r25 (stopped before its verdict) |
-| hold | met at sign-off | -18.1 ps at FF (7 endpoints, TNS -0.062 ns in the ECO stage's figures), -4.4 ps at TT, met at SS, in every mode (r24: -14.2 ps at FF): **missed** | sign-off, run r25 (stopped before its verdict) |
-| starting utilization | 48% | 47.9% (die 369.36 x 184.68 um, 68,213 um2, under the 69,100 um2 ceiling) with the RTL frozen at bc18bf1 | r19 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 52.97% | layout check, r25 |
-| SLVT share | at most 35% of logic cells | 7.67% of logic cells (7.82% by area) | layout check, r25 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 943 flops; the shift simulation passes on every chain of the final netlist (1,239 shift cycles) | layout check, `make scan-shift`, r25 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 150,841 logic cells on the final database of r27, without an ECO stage (149,464 on r25's, previous RTL): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r27 |
+| setup at SS, func | 0 at sign-off | -51.7 ps in func and BIST (151 endpoints in func, the ports' replay flags into the replay queue's decide stage), output setup -1.7 ps (r25 with the ECO stage: -64.0 ps): **missed** | sign-off, run r27 |
+| hold | met at sign-off | -47.1 ps at FF (936 endpoints), -33.1 ps at TT, -26.1 ps at SS, in every mode, with no ECO stage (r25 with it: -18.1 ps at FF): **missed** | sign-off, run r27 |
+| starting utilization | 48% | 47.62% (die 373.68 x 186.84 um, 69,818 um2, over the 69,100 um2 ceiling: **missed**, pending row `tonlesap_mmu:goals`) with the RTL of 4700d3a | r27 floorplan |
+| final utilization | at most 75% (cells, taps, SRAMs) | 52.24% | layout check, r27 |
+| SLVT share | at most 35% of logic cells | 8.34% of logic cells (12,587 cells) | layout check, r27 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r27 |
 | routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 9 passes (5,956 s, 12 threads, 49.0 GB with swap), and again in the ECO stage after 9 passes (6,448 s, 49.0 GB), 1.36 m of wire; sign-off's routing check: not judged on r25 (the run was stopped as it began); on r23 it passed | route and ECO stages, r25 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r25 |
-| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r24's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r24 |
-| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r25's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r25; `make bist-netlist`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.36% on VDD (14.9 mV) and 2.37% on VSS (14.9 mV): met (r24 the same) | sign-off, run r25 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r27 |
+| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r27's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r27 |
+| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r27's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r27; `make bist-netlist`, r18 |
+| static IR drop at the peak workload | at most 2.4% | 2.24% on VDD (14.1 mV) and 2.04% on VSS (12.8 mV): met | sign-off, run r27 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on 84e1453; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit 84e1453 |
 | sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | no verdict on r25: the whole `signoff run` was stopped after 1 h 35 min, with 18 checks passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power, IR among them) and slack, electrical (18 slew pins at FF, none at SS and TT) and gatesim (one seed) open; sdc and constrained passed, clocks open (31 of 33 items, detail not read); exceptions and routing not judged on r25 | r25 |
 
