@@ -276,3 +276,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - not recorded
      - ``r26_eco_held_wires.rst``
+   * - r27
+     - 4700d3a (RTL), flow and final stage at efaea9b
+     - one clone from an empty build folder on the mended RTL; route stage, then the final stage on the routed database (``FINAL_INPUT``, no ECO stage) and a whole ``signoff run``: SIGNOFF OPEN (22 passed; gatesim, slack, clocks, electrical and goals open); WNS, TNS and hold are sign-off's
+     - -51.7
+     - -3.78
+     - -47.1
+     - 0
+     - 0 (router and sign-off)
+     - 20,938
+     - ``r27_mended_rtl.rst``

@@ -9,7 +9,7 @@ The RTL changes
 - ``ahb_regs``: an hclk reset no longer drops a shootdown start request that is already up, and the space written holds while the request is up. Before, a reset in the data phase of a SHOOTDOWN write cleared the space one hclk cycle after the request rose, while mclk captures it three mclk edges after the rise, so in about half of the phase relations mclk shot down space 0 (bench ``hclk_reset_shootdown``: 10 of 20 trials failed before, 32 of 32 carried out for the space written after).
 - ``eng_port``, ``shootdown_seq``: from the block until the drain step, a port answers a new request of the blocked space cancelled itself, 4 cycles later, without a bank slot. Before, these requests took half of the sweep frame's lookup slots when half of the engines sent them (bench ``sweep_blocked``: 1.277 lookups a cycle of the other space before, 2.520 after, against 2.0).
 
-Between the first start and the restart, the clone was moved from 4700d3a to the commit that changed the synthesis stamp (b588719), and then to the final stage's guide clearing (the commit pulled by the restart). The stage stamps were written again in the new format and the finished databases touched, so no stage ran twice; the RTL, constraints and stage scripts up to the route stage are those of 4700d3a.
+While the route stage ran, the clone was moved from 4700d3a to b588719, whose synthesis stamp takes the RTL file list instead of the whole design file, so that the new bench runs could join sign-off without rerunning the flow. The stage stamps were written again in the new format and the finished databases touched, so no stage ran twice. The restart after the route stage took 79649a1 (the final stage also clears the route stage's guides). The restart stopped at the check of sign-off's feed points, because the larger die put a further row of bumps on the grid (below), and after ``make sources`` and ``make bump-map`` the run went on at efaea9b. The RTL, constraints and stage scripts up to the route stage are those of 4700d3a, and ``make signoff FINAL_INPUT=build/flow/9_route.odb`` at efaea9b or later rebuilds the run.
 
 Stages
 ------
@@ -83,9 +83,16 @@ Sign-off
    PASS  size 48 s, structure 65 s, placement 65 s, grid 104 s, bench (17 of 17) 123 s, design 134 s,
          equiv 203 s, coverage 208 s, macros 362 s, crossings 446 s, lvs 900 s, parasitics 989 s,
          corners 1002 s, power 1100 s, drc 1186 s, mutants 1284 s, ir 1389 s, rtl 1465 s
+         exceptions 3451 s, constrained 3452 s, sdc 3456 s, routing 4236 s
    OPEN  gatesim      22 of 24 items passed, 759 s
    OPEN  electrical   7 of 19 items passed, 990 s
    OPEN  slack        59 of 72 items passed, 1000 s
+   OPEN  clocks       24 of 33 items passed, 3452 s
+   OPEN  goals        4 of 5 items passed (die_area_um2: 69818, at most 69100)
+   N/A   lock, frozen, antenna, rebuilt, levels, faults, record (20 figures written to runs/signoff.csv)
+   SIGNOFF OPEN tonlesap_mmu (not signed off): 22 passed; open: gatesim, slack, clocks, electrical, goals
+
+The run ended at 04:11 UTC after 4,236 s (1 h 11 min), with every failing check on the pending list. It is the first whole run since r23 to reach a verdict: on the 267 MB database the routing check ran beside the constraint audits, while on r25's 337 MB database it began only after them and the run had not ended after 1 h 35 min. The routing check's logs showed markers in two of its strips (17 and 21) before it checked them again in narrower parts, and it passed all six items.
 
 Timing and slew, from the slack and electrical items (every mode gives the same worst values):
 
@@ -130,3 +137,10 @@ Run in the same clone beside sign-off (``make -k own-checks FINAL_INPUT=build/fl
 - The four-state check passes on the RTL and on the final netlist (every control output known up to 1,029.5 ns), and its failing case fails on ``inv_valid``.
 - The GDS check's failing case fails as it must.
 - The views check fails at SS, TT and FF, as on r18, r22 and r23 (pending row ``views_check``): each corner's 4,362 port slacks all differ from flat timing by more than 3 ps, and an output's hold in the model is up to 344 ps above flat timing at SS. Its failing cases fail as they must.
+
+Not done
+--------
+
+- The ECO stage did not run, so none of its setup, hold, slew and clock pin repair is in this layout. On the previous RTL (r25) it took hold from -32.8 to -18.1 ps at FF and slew from 178 pins to 18, and it moves the far register clock pins that the clocks audit reports here.
+- The die is over the limits' ceiling by 718 um2. Capping the floorplan's height at 185.76 um (371.52 x 185.76 um, 48.2% starting utilization) needs a new run from the floorplan.
+- ``make bist-netlist`` through the TAP was not run on this netlist; sign-off's gate simulation ran the BIST run with four initial states on both netlists and passed.

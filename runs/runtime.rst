@@ -3,6 +3,11 @@ Run time and memory
 
 tonlesap_mmu takes about 6 h 30 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), and detailed routing is two thirds of that. A whole sign-off run on top of it took more than 6 h.
 
+Run r27
+-------
+
+r27 (``runs/r27_mended_rtl.rst``) ran synthesis to the routed database in 2 h 32 min on 12 threads (detailed route 6,744 s, 48.8 GB, with the bench and mutants beside it), then took the final stage on the routed database with no ECO stage (56 s), the views (1,096 s) and a whole sign-off run. The final database, without guides or ECO cells, is 267 MB, and sign-off ran the constraint audits, the exceptions audit and the routing check side by side and ended with its verdict after 4,236 s (1 h 11 min): constrained, clocks, exceptions and sdc at 3,451 to 3,456 s, routing at 4,236 s. Synthesis to the verdict took 4 h 8 min. With the ECO stage's 2 h 0 min (r25), the whole run would take about 6 h 10 min.
+
 Run r25
 -------
 

@@ -4,7 +4,7 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Routed design, run r27](runs/r27_route.png)
 
-The design is **not signed off**. The latest run is r27 (`runs/r27_mended_rtl.rst`): the RTL of commit 4700d3a, which mends two faults of the shootdown path (a SHOOTDOWN write cut by `hresetn` could shoot down space 0, and requests of the space being shot down took the lookup slots of other spaces), laid out in one clone from an empty build folder and signed off. To fit the working window, the final stage took the routed database directly (`make signoff FINAL_INPUT=build/flow/9_route.odb`) and the ECO stage did not run, so the layout has none of its setup, hold and slew repair: setup is -51.7 ps at SS, hold -47.1 ps at FF, -33.1 ps at TT and -26.1 ps at SS, and 221, 129 and 181 pins break the slew limit at SS, TT and FF. Synthesis to the routed database took 2 h 32 min and the router ended clean after 8 passes. DRC, LVS, equivalence, bench (17 of 17, the two new runs among them), mutants, coverage, crossings, grid, power and IR (2.24% on VDD, 2.04% on VSS) passed; slack, electrical and gatesim (one seed, against a bench bound tighter than the plan) are open. The die came out at 373.68 x 186.84 um, one row step larger than before and 1% over the limits' ceiling, because the ports' new registers raise the synthesized area that the floorplan sizes it from. The ECO stage of the flow (r25 on the previous RTL: setup -64.0 ps, hold -18.1 ps, 18 slew pins) and a die capped at the ceiling are the next run's. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r27 (`runs/r27_mended_rtl.rst`): the RTL of commit 4700d3a, which mends two faults of the shootdown path (a SHOOTDOWN write cut by `hresetn` could shoot down space 0, and requests of the space being shot down took the lookup slots of other spaces), laid out in one clone from an empty build folder and signed off. To fit the working window, the final stage took the routed database directly (`make signoff FINAL_INPUT=build/flow/9_route.odb`) and the ECO stage did not run, so the layout has none of its setup, hold and slew repair: setup is -51.7 ps at SS, hold -47.1 ps at FF, -33.1 ps at TT and -26.1 ps at SS, and 221, 129 and 181 pins break the slew limit at SS, TT and FF. Synthesis to the routed database took 2 h 32 min and the router ended clean after 8 passes. Sign-off ended **SIGNOFF OPEN** after 1 h 11 min: 22 checks passed, DRC, LVS, equivalence, routing, bench (17 of 17, the two new runs among them), mutants, coverage, crossings, the constraint audits, grid, power and IR (2.24% on VDD, 2.04% on VSS) among them, and slack, electrical, clocks, gatesim (one seed, against a bench bound tighter than the plan) and goals (die area) are open. The die came out at 373.68 x 186.84 um, one row step larger than before and 1% over the limits' ceiling, because the ports' new registers raise the synthesized area that the floorplan sizes it from. The next run should add the ECO stage back (on the previous RTL, r25 reached setup -64.0 ps, hold -18.1 ps and 18 slew pins with it) and cap the die at the ceiling. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -21,13 +21,13 @@ The design is **not signed off**. The latest run is r27 (`runs/r27_mended_rtl.rs
 | final utilization | at most 75% (cells, taps, SRAMs) | 52.24% | layout check, r27 |
 | SLVT share | at most 35% of logic cells | 8.34% of logic cells (12,587 cells) | layout check, r27 |
 | scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r27 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 9 passes (5,956 s, 12 threads, 49.0 GB with swap), and again in the ECO stage after 9 passes (6,448 s, 49.0 GB), 1.36 m of wire; sign-off's routing check: not judged on r25 (the run was stopped as it began); on r23 it passed | route and ECO stages, r25 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 8 passes (6,744 s, 12 threads, 48.8 GB with swap), 1.39 m of wire; sign-off's routing check passes (6 of 6) | route stage and sign-off, r27 |
 | keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r27 |
 | no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r27's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r27 |
 | memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r27's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r27; `make bist-netlist`, r18 |
 | static IR drop at the peak workload | at most 2.4% | 2.24% on VDD (14.1 mV) and 2.04% on VSS (12.8 mV): met | sign-off, run r27 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on 84e1453; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit 84e1453 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | no verdict on r25: the whole `signoff run` was stopped after 1 h 35 min, with 18 checks passed (DRC, LVS, equivalence, bench, mutants, coverage, crossings, grid, power, IR among them) and slack, electrical (18 slew pins at FF, none at SS and TT) and gatesim (one seed) open; sdc and constrained passed, clocks open (31 of 33 items, detail not read); exceptions and routing not judged on r25 | r25 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF OPEN** on r27 (4,236 s): 22 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, the constraint audits sdc, constrained and exceptions, grid, power, IR among them); open: slack, electrical (221, 129 and 181 slew pins at SS, TT and FF), clocks (24 of 33: clock pin slew and port skew at two reset copies), gatesim (one seed, against a bench bound tighter than the plan) and goals (die area) | r27 |
 
 ## Using it
 
@@ -38,7 +38,7 @@ Tools: the machine's `signoff` command, which is the project's sign-off and the 
 | `make check` | what CI runs: bench, mutants and coverage; the four proofs; the flow through scan stitching; the layout checks on the placed and the stitched design with their failing cases; the early sign-off run |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place`, `make stitch`, `make cts`, `make grt`, `make route`, `make eco` | the flow up to that stage into `build/flow/`, each stage saving a database and rerun only when its inputs' content changes |
-| `make final`, `make views` | the final database, netlist and GDS; the hand-off views in `build/views/` |
+| `make final`, `make views` | the final database, netlist and GDS; the hand-off views in `build/views/`. The final stage takes the ECO stage's database, or another routed one with `FINAL_INPUT=` (run r27: `build/flow/9_route.odb`) |
 | `make views-check`, `make views-check-fails` | each corner's Liberty model against flat timing of the final layout, port by port; the failing case with one arc shifted |
 | `make signoff` | the flow to GDS, the views, the whole `signoff run` in every mode and corner, then the project's own scripts (`own-checks`) |
 | `make pdn-rail-check-fails` | the grid stage's rail check (every point of a rail within 5.4 um of a via to the straps) on a rail with its vias cut out, which must fail |
