@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL frozen at commit bc18bf1 the block is 369.36 x 184.68 um (run r19's floorplan). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
+tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL of commit 4700d3a the block is 373.68 x 186.84 um (run r27's floorplan). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
 
 Clocks
 ------
@@ -204,7 +204,7 @@ Supply enters only at the bumps, on M9. The grid takes it down through M8, M7, M
      - 0.018 um
      - 0.54 um, along the rows
 
-Bumps sit on a 50 um pitch, with the first centre 25 um in from the die's south-west corner. VDD and VSS alternate as on a checkerboard, VDD where row and column add up to an even number, and a bump is kept when its whole 16 um pad lies over the core. Each pad lies over three M9 straps of its own net, and each of them is fed at the bump's height. With the die of run r19 that gives 7 columns and 3 rows, 11 VDD and 10 VSS bumps and 63 feed points (a die 1 um taller, as in run r15, takes a fourth row and 28 bumps). The Bump map page lists every bump with its net, centre and feed points, with a picture of the die, and ``tonlesap_mmu.bumps.csv`` among the views holds the same table.
+Bumps sit on a 50 um pitch, with the first centre 25 um in from the die's south-west corner. VDD and VSS alternate as on a checkerboard, VDD where row and column add up to an even number, and a bump is kept when its whole 16 um pad lies over the core. Each pad lies over three M9 straps of its own net, and each of them is fed at the bump's height. With the die of run r27 that gives 7 columns and 4 rows, 14 VDD and 14 VSS bumps and 84 feed points (the die of run r19, 2.16 um lower, had 3 rows and 21 bumps). The Bump map page lists every bump with its net, centre and feed points, with a picture of the die, and ``tonlesap_mmu.bumps.csv`` among the views holds the same table.
 
 The chip must place a bump of the listed net at every position of the map and connect it to the three M9 straps under its pad at the listed points. The grid has no block pins and no ring, so the bumps are its only entry. The map gives the positions in the block's own coordinates, for the block placed in R0. In any other orientation the chip transforms the map and must still find a bump of the listed net at each position. The LEF abstract obstructs every layer that the unit uses (M1 to M9) over its whole area, so the chip routes nothing across the block.
 
@@ -213,7 +213,7 @@ IR drop
 
 The specification's limit is 3% of the supply at 1.25 times the peak workload's power, which is 2.4% at the workload's own power, since static drop is linear in current. The unit is one flat level, so it holds the whole limit itself. Sign-off measures the static drop at SS from the M9 feed points of the bumps down to the cell pins, with the supply taken as ideal at the feed points and each SRAM counted at 3.5 mW, since its view has no power model. Nothing of the limit is left for the chip. Whatever lies above the feed points (bumps, package and the chip's own distribution to the bumps) must therefore be budgeted by the chip on top of this limit, out of its own share of the supply tolerance. Dynamic drop was not analysed at this level.
 
-On the whole run r22 (frozen RTL, routed) sign-off gives 2.64% on VDD and 2.28% on VSS at the peak workload (118 mW), against 2.4%. The VDD drop peaks at 16.6 mV at two tree buffers of mclk (BUFx16f) side by side at the end of a row by the replay queue's SRAM halo, and reads at most 14 mV elsewhere. On run r18, VSS read 3.38% on the rail below the SRAM row before the grid's halo below the SRAMs was shortened by one row.
+On run r27 sign-off gives 2.24% on VDD (14.1 mV) and 2.04% on VSS (12.8 mV) at the peak workload (117 mW), against 2.4%.
 
 Scan
 ----
