@@ -10,9 +10,15 @@ read_db $flow_dir/8_grt.odb
 # The rows are routed with their gaps open, and the final stage fills them.
 # Filled first, this database held a million more instances for the router.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/drt_violations.rpt -verbose 1
 
-check_antennas -report_file $reports/drt_antennas.rpt
+# The router's first pass only
+# This route gives the ECO stage its wires to extract. The ECO stage's
+# routing run destroys every signal wire and routes the whole block again
+# from its own guides (eco_route.tcl), so the passes that would clear this
+# route's violations are never used: on run r27 they were 84 of its 112
+# minutes. The first pass routes every net, with the router's markers left
+# open, and wire lengths near those of a clean route.
+detailed_route -droute_end_iter 1 -output_drc $reports/drt_violations.rpt -verbose 1
 
 write_db $flow_dir/9_route.odb
 

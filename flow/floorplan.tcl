@@ -38,9 +38,18 @@ if {$sram_count != 10} {
 # The die is exactly 2:1 and the core is inset by the margin, so we solve
 # (2H - 2m)(H - 2m) = A for the die height H and round it up to 1.08 um,
 # which keeps the core on whole rows and the macro row on M4 tracks.
+# The height stops at the last step whose 2:1 die is within the
+# specification's die area goal (69,100 um2, the die that 48% starting
+# utilization gives): rounding up can pass it by one step, and the starting
+# utilization is then a little over 48%.
+set die_area_goal 69100.0
 set core_target [expr {($cell_area + $sram_area) / $utilization}]
 set height [expr {(6.0 * $core_margin + sqrt(4.0 * $core_margin * $core_margin + 8.0 * $core_target)) / 4.0}]
 set height [expr {ceil($height / 1.08 - 1e-9) * 1.08}]
+set height_goal [expr {floor(sqrt($die_area_goal / $aspect_ratio) / 1.08 + 1e-9) * 1.08}]
+if {$height > $height_goal} {
+  set height $height_goal
+}
 set width [expr {$aspect_ratio * $height}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $width $height] \
