@@ -247,7 +247,7 @@ A fill answers the walk request with its walk ID. It is accepted only if that wa
 
 When the fault buffer already holds 256 records, a new fault sets the overflow flag and interrupt status OVERFLOW instead of writing a record and setting FAULT. The request is parked or answered as above.
 
-While the engines take their responses, interrupt status FAULT or OVERFLOW is set within 24 hclk cycles of the fill's transfer, and several faults close together can set it once. A dropped fill is counted in DROP_COUNT, and a fault record is held in FAULT_COUNT, within the same 24 hclk cycles. A fill that is taken while a response of the miss unit waits for an engine that takes none is checked only after that response has left. A fill that is checked after step 1 of a shootdown of its space gets its request answered cancelled and installs or records nothing.
+While the engines take their responses, interrupt status FAULT or OVERFLOW is set within 24 hclk cycles of the fill's transfer, and several faults close together can set it once. A dropped fill is counted in DROP_COUNT, and a fault record is held in FAULT_COUNT, within the same 24 hclk cycles. A fill that is taken while a response of the miss unit waits for an engine that takes none can be checked only after that response has left. A fill that is checked after step 1 of a shootdown of its space gets its request answered cancelled and installs or records nothing.
 
 The walker must drop every outstanding walk, and every fill it has not yet presented, when ``mrst_n`` is asserted, and must not run walks during memory BIST. Otherwise a fill from before a reset could answer a later request in the same slot.
 
