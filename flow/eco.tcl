@@ -66,7 +66,11 @@ repair_design -slew_margin 25 -cap_margin 25 -verbose
 set_case_analysis 0 [get_ports scan_en]
 note_step repair_design
 
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 100 -skip_last_gasp -verbose
+# Setup margin: on r25, the paths that this repair took to +30.5 ps with the
+# changed nets estimated from placement came out of the routing run 60 to
+# 95 ps worse (the replay queue's write stage, -64.0 ps at SS), so the margin
+# is 60 ps. Hold buffers keep 30 ps of it (below).
+repair_timing -setup -setup_margin 60 -repair_tns 100 -max_passes 100 -skip_last_gasp -verbose
 note_step setup_repair
 
 # Hold endpoints are not buffered one by one after this, as global routing
@@ -80,8 +84,8 @@ note_step setup_repair
 repair_timing -hold -hold_margin 10 -setup_margin 30 -max_passes 100 -verbose
 note_step hold_repair
 
-set mended [mend_hold_endpoints BUFx2_ASAP7_75t_R 4 $reports/eco_hold_left.rpt]
-puts $report "hold endpoints left by the repair, each given a buffer of its own: [llength $mended] buffers"
+set mended [mend_hold_endpoints BUFx2_ASAP7_75t_R 4 5 $reports/eco_hold_left.rpt]
+puts $report "hold endpoints under 5 ps after the repair, each given a buffer of its own: [llength $mended] buffers"
 foreach line $mended {
   puts $report "  $line"
 }

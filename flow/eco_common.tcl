@@ -66,20 +66,23 @@ proc read_extracted_parasitics {} {
 # repair_timing -hold leaves some endpoints (RSZ-0064): on r24 and r25 the
 # scan inputs of bank 2 and of the shootdown sequencer, -19.3 ps at FF, whose
 # drivers also drive functional paths with less than the repair's setup
-# margin. Each endpoint still failing hold at the fast corner gets a buffer
-# of its own ahead of that pin alone, so that the driver's other loads keep
-# their timing; an endpoint that fails again gets another, up to max_rounds.
+# margin. Each endpoint with less than margin ps of hold slack at the fast
+# corner gets a buffer of its own ahead of that pin alone, so that the
+# driver's other loads keep their timing; an endpoint still under the margin
+# gets another, up to max_rounds. Stopped at zero, as on r26's trial, the
+# routing run can take the last picoseconds away; the margin is kept below the
+# hold repair's, so that endpoints the repair took to its own margin get none.
 # Returns one line for each buffer.
-proc mend_hold_endpoints {cell max_rounds file} {
+proc mend_hold_endpoints {cell max_rounds margin file} {
   set lines {}
   set index 0
   for {set round 1} {$round <= $max_rounds} {incr round} {
-    report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
+    report_checks -path_delay min -scenes fast -slack_max $margin -group_path_count 1000 \
       -endpoint_path_count 1 -format end -digits 1 > $file
     set pins {}
     foreach line [split [exec cat $file] "\n"] {
-      if {[regexp {^(\S+/\S+)\s+\([^)]*\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)$} \
-             [string trim $line] -> pin slack]} {
+      if {[regexp {^(\S+/\S+)\s+\([^)]*\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)$} \
+             [string trim $line] -> pin slack] && $slack < $margin} {
         lappend pins [list $pin $slack]
       }
     }
