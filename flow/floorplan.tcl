@@ -73,7 +73,12 @@ set row_width [expr {10 * $sram_width + 5 * $bank_channel + 4 * $back_gap}]
 if {$row_width > $core_width} {
   error [format "the SRAM row needs %.2f um and the core is %.2f um wide" $row_width $core_width]
 }
-set row_x [snap_down [expr {$core_x0 + ($core_width - $row_width) / 2.0}] 0.054 $core_x0]
+# The row's left edge lies 1.35 um past a multiple of 2.16 um from the core's
+# edge. The die's width moves in steps of 2.16 um, so a centred row moves in
+# steps of 1.08 um against the M5 straps; at the other phase (the 371.52 um
+# die, row at 47.79 um), the VSS rails in a bank channel ended 5.43 um from
+# their last via to the straps, over the grid stage's 5.4 um reach.
+set row_x [snap_down [expr {$core_x0 + ($core_width - $row_width) / 2.0}] 2.16 [expr {$core_x0 + 1.35}]]
 # Multiples of 2.16 um lie on both the row grid and the M4 track grid, so every
 # SRAM pin lands on a track.
 set row_y [snap_down [expr {($core_y0 + $core_y1 - $sram_height) / 2.0}] 2.16 0.0]
