@@ -3,7 +3,7 @@ Floorplan, pins and power grid
 
 tonlesap_mmu is a 2:1 rectangle with its long edges north and south. The ten SRAMs stand upright in one row across the middle of the core. The logic fills a band above the row, a band below it, the channels between the SRAMs and the two ends of the row. Engines 0 to 7 enter on the north edge and engines 8 to 15 on the south edge, so each half of the request crossbar sits in its own band. The page walker and the invalidate bus enter on the west edge, next to the replay queue and the fault buffer, and the AHB-Lite slave, the TAP and the scan ports on the east edge.
 
-``flow/floorplan.tcl`` builds all of this from the synthesized netlist, and every size below is computed there from the netlist and from ``flow/settings.tcl``. The worked figures are those of the netlist of the RTL of commit 4700d3a (run r27), with 18,060 um2 of standard cells.
+``flow/floorplan.tcl`` builds all of this from the synthesized netlist, and every size below is computed there from the netlist and from ``flow/settings.tcl``. The worked figures are those of the netlist of the RTL of commit 4700d3a (runs r27 and r28), with 18,060 um2 of standard cells.
 
 Die and core
 ------------
@@ -14,7 +14,7 @@ The core is sized for a starting utilization of 48%, counted as the synthesized 
 
    A_{core} = \frac{A_{cells} + 10 \times 16.72 \times 84}{0.48} = \frac{18{,}060 + 14{,}045}{0.48} = 66{,}885\ \mu m^2
 
-The die is exactly twice as wide as it is tall, and the core sits 2.16 um inside it on every side, which leaves room for the pin shapes (0.4 um long) and for the row ends. With a margin *m*, the die height *H* follows from (2H - 2m)(H - 2m) = A_core, which gives 186.12 um. We round *H* up to a multiple of 1.08 um (four rows of 0.27 um), so that the core holds whole rows and the SRAM row can sit on the M4 track grid.
+The die is exactly twice as wide as it is tall, and the core sits 2.16 um inside it on every side, which leaves room for the pin shapes (0.4 um long) and for the row ends. With a margin *m*, the die height *H* follows from (2H - 2m)(H - 2m) = A_core, which gives 186.12 um. We round *H* up to a multiple of 1.08 um (four rows of 0.27 um), so that the core holds whole rows and the SRAM row can sit on the M4 track grid, but not past the last multiple whose 2:1 die is within the specification's die area goal of 69,100 um2. Here that cap decides: 186.84 um would give 69,818 um2, so *H* is 185.76 um, and the starting utilization is a little over 48%.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,11 @@ The die is exactly twice as wide as it is tall, and the core sits 2.16 um inside
    * - item
      - size
    * - die
-     - 373.68 x 186.84 um (69,818 um2, over the limits' ceiling of 69,100 um2 by one step of 1.08 um in height)
+     - 371.52 x 185.76 um (69,014 um2)
    * - core
-     - 369.36 x 182.52 um, from (2.16, 2.16)
+     - 367.20 x 181.44 um, from (2.16, 2.16)
    * - starting utilization
-     - 47.6% of the core
+     - 48.2% of the core
 
 Taps (TAPCELL_ASAP7_75t_L) are placed every 25 um along each row and at both ends of every row segment, which keeps every cell well inside the kit's 30 um tap distance.
 
@@ -48,14 +48,14 @@ Each TLB bank is a pair of SRAMs. Way 0 is mirrored (MY) and way 1 is upright (R
      - ``gen_bank[B].u_bank.u_way0.u_macro`` (MY)
      - ``gen_bank[B].u_bank.u_way1.u_macro`` (R0)
 
-The row is 10 x 16.72 + 5 x 20 + 4 x 2.16 = 275.84 um wide, and it is centred in the core, which leaves 46.8 um of logic at the west end for the walker port and 46.8 um at the east end for the AHB slave, BIST and the TAP. The row's bottom edge is the multiple of 2.16 um nearest below the centred position (49.68 um). A multiple of 2.16 um lies on both the row grid (0.27 um) and the M4 track grid (0.048 um), so every SRAM pin, which is on M4 at its long edge, lands on a track. The north band is then 49.9 um tall above the halo and the south band 46.4 um.
+The row is 10 x 16.72 + 5 x 20 + 4 x 2.16 = 275.84 um wide, and it stands at the centre of the core or up to 2.16 um west of it: its west edge lies 1.35 um past a multiple of 2.16 um from the core's edge (46.71 um), the phase at which every rail in a bank channel lies within the grid stage's 5.4 um of a strap via (at the other phase, one row step off, the channels' VSS rails ended 5.43 um from their last via). That leaves 44.6 um of logic at the west end for the walker port and 46.8 um at the east end for the AHB slave, BIST and the TAP. The row's bottom edge is the multiple of 2.16 um nearest below the centred position (49.68 um). A multiple of 2.16 um lies on both the row grid (0.27 um) and the M4 track grid (0.048 um), so every SRAM pin, which is on M4 at its long edge, lands on a track. The north band is then 48.8 um tall above the halo and the south band 46.4 um.
 
 Each SRAM has a halo of 1.08 um, in which rows are cut, so no cell sits on an SRAM edge. A channel therefore holds rows 17.84 um (330 sites) wide. The fakeram view blocks M1 to M4 over the whole macro, so signals cross the row on M5 and above.
 
 Keep-out
 --------
 
-The chip places a thermal sensor and a process monitor in a 20 x 20 um square centred 35 um east of the die centre. We put it in the north band, centred between the SRAM halo and the core's top edge, at (211.84, 149.72) to (231.84, 169.72). It carries a hard placement blockage and routing blockages on M1, M2 and M3. The rows under it are cut as well, because a placement blockage alone would leave the M1 and M2 rails of the grid running through it. M4 and above stay open, so the crossbars on M4 and M6 and the straps from M5 up pass over it.
+The chip places a thermal sensor and a process monitor in a 20 x 20 um square centred 35 um east of the die centre. We put it in the north band, centred between the SRAM halo and the core's top edge, at (210.76, 149.18) to (230.76, 169.18). It carries a hard placement blockage and routing blockages on M1, M2 and M3. The rows under it are cut as well, because a placement blockage alone would leave the M1 and M2 rails of the grid running through it. M4 and above stay open, so the crossbars on M4 and M6 and the straps from M5 up pass over it.
 
 Pins
 ----

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL of commit 4700d3a the block is 373.68 x 186.84 um (run r27's floorplan). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
+tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL of commit 4700d3a the block is 371.52 x 185.76 um (run r28's floorplan). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
 
 Clocks
 ------
@@ -204,7 +204,7 @@ Supply enters only at the bumps, on M9. The grid takes it down through M8, M7, M
      - 0.018 um
      - 0.54 um, along the rows
 
-Bumps sit on a 50 um pitch, with the first centre 25 um in from the die's south-west corner. VDD and VSS alternate as on a checkerboard, VDD where row and column add up to an even number, and a bump is kept when its whole 16 um pad lies over the core. Each pad lies over three M9 straps of its own net, and each of them is fed at the bump's height. With the die of run r27 that gives 7 columns and 4 rows, 14 VDD and 14 VSS bumps and 84 feed points (the die of run r19, 2.16 um lower, had 3 rows and 21 bumps). The Bump map page lists every bump with its net, centre and feed points, with a picture of the die, and ``tonlesap_mmu.bumps.csv`` among the views holds the same table.
+Bumps sit on a 50 um pitch, with the first centre 25 um in from the die's south-west corner. VDD and VSS alternate as on a checkerboard, VDD where row and column add up to an even number, and a bump is kept when its whole 16 um pad lies over the core. Each pad lies over three M9 straps of its own net, and each of them is fed at the bump's height. With the die of runs r27 and r28 that gives 7 columns and 4 rows, 14 VDD and 14 VSS bumps and 84 feed points (the die of run r19, 2.16 um lower, had 3 rows and 21 bumps). The Bump map page lists every bump with its net, centre and feed points, with a picture of the die, and ``tonlesap_mmu.bumps.csv`` among the views holds the same table.
 
 The chip must place a bump of the listed net at every position of the map and connect it to the three M9 straps under its pad at the listed points. The grid has no block pins and no ring, so the bumps are its only entry. The map gives the positions in the block's own coordinates, for the block placed in R0. In any other orientation the chip transforms the map and must still find a bump of the listed net at each position. The LEF abstract obstructs every layer that the unit uses (M1 to M9) over its whole area, so the chip routes nothing across the block.
 

@@ -293,7 +293,7 @@ Each is ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge on M4, clock t
 Floorplan and sizes
 -------------------
 
-The die is a 2:1 rectangle sized for 48% starting utilization, 373.68 x 186.84 um (69,818 um2) with the RTL of commit 4700d3a in run r27, around a core of 369.36 x 182.52 um. The ten SRAMs stand upright in one row across the middle, each bank a mirrored pair whose pins face a 20 um channel that holds the bank's pipeline, with the replay queue and fault buffer as a pair at the west end. Engines 0 to 7 enter on the north edge and 8 to 15 on the south edge, the walker and invalidate bus on the west and the AHB slave, scan and TAP on the east. The thermal-sensor keep-out, 20 x 20 um, sits in the north band 35 um east of the die centre. The derivation of every size, the pin plan, the power grid and the bump map are in the floorplan page (doc/floorplan.rst).
+The die is a 2:1 rectangle sized for 48% starting utilization, capped at the die area goal of 69,100 um2: 371.52 x 185.76 um (69,014 um2) with the RTL of commit 4700d3a in run r28, around a core of 367.20 x 181.44 um. The ten SRAMs stand upright in one row across the middle, each bank a mirrored pair whose pins face a 20 um channel that holds the bank's pipeline, with the replay queue and fault buffer as a pair at the west end. Engines 0 to 7 enter on the north edge and 8 to 15 on the south edge, the walker and invalidate bus on the west and the AHB slave, scan and TAP on the east. The thermal-sensor keep-out, 20 x 20 um, sits in the north band 35 um east of the die centre. The derivation of every size, the pin plan, the power grid and the bump map are in the floorplan page (doc/floorplan.rst).
 
 ``REQ_BUFFER_DEPTH`` is 2. Depth 1 would save about 4,500 instances (3%) but leaves the workload at 3.960 lookups a cycle against the limit of 3.95, so we keep 2.
 
