@@ -213,7 +213,7 @@ IR drop
 
 The specification's limit is 3% of the supply at 1.25 times the peak workload's power, which is 2.4% at the workload's own power, since static drop is linear in current. The unit is one flat level, so it holds the whole limit itself. Sign-off measures the static drop at SS from the M9 feed points of the bumps down to the cell pins, with the supply taken as ideal at the feed points and each SRAM counted at 3.5 mW, since its view has no power model. Nothing of the limit is left for the chip. Whatever lies above the feed points (bumps, package and the chip's own distribution to the bumps) must therefore be budgeted by the chip on top of this limit, out of its own share of the supply tolerance. Dynamic drop was not analysed at this level.
 
-On run r27 sign-off gives 2.24% on VDD (14.1 mV) and 2.04% on VSS (12.8 mV) at the peak workload (117 mW), against 2.4%.
+On run r28 sign-off gives 2.49% on VDD (15.7 mV) and 2.07% on VSS at the peak workload (117 mW), against 2.4%: VDD misses, at two clock buffers at a rail end in bank 1's channel (listed as open).
 
 Scan
 ----

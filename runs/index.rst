@@ -286,3 +286,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router and sign-off)
      - 20,938
      - ``r27_mended_rtl.rst``
+   * - r28
+     - 4700d3a (RTL), flow at 3097a41
+     - one clone from an empty build folder on the mended RTL with a die capped at its area goal; route stage's two passes, ECO stage (repair and a whole-block routing run), final stage and a whole ``signoff run``: SIGNOFF FAIL (21 passed; ir and goals failed, the latter on a stale pending row; gatesim, slack, clocks and electrical open); WNS, TNS and hold are sign-off's
+     - +14.7
+     - 0.00
+     - -8.4
+     - 0
+     - 0 (router and sign-off)
+     - 21,247
+     - ``r28_eco_capped_die.rst``

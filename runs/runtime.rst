@@ -1,7 +1,12 @@
 Run time and memory
 ===================
 
-tonlesap_mmu takes about 6 h 30 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), and detailed routing is two thirds of that. A whole sign-off run on top of it took more than 6 h.
+tonlesap_mmu takes about 4 h 10 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), with the ECO stage, and detailed routing is two thirds of that (run r28). A whole sign-off run on the final database takes about 2 h more (r28: 7,174 s).
+
+Run r28
+-------
+
+r28 (``runs/r28_eco_capped_die.rst``) ran synthesis to the final GDS in 4 h 10 min on 12 threads with nothing beside it: synthesis 298 s, floorplan, grid and scan swap 178 s, placement 982 s, stitching 11 s, clock tree 813 s, global route 520 s, the route stage's two detailed routing passes 4,394 s (48.9 GB), the ECO stage 773 + 6,418 + 259 s (6.2, 48.9 and 4.4 GB; its routing run routed the whole block in 18 passes, 6,367 s), final stage and GDS 57 + 23 s. The route stage now stops after two passes, since the ECO stage routes the whole block again: that saves about 45 minutes against r27's eight passes. The views took 1,182 s beside sign-off, which started as soon as the GDS was written. The final database is 347 MB.  Sign-off on it took 7,174 s: the constraint audits reported at 6,189 to 6,193 s and the routing check at 7,174 s, with the own checks beside it.
 
 Run r27
 -------

@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Routed design, run r27](runs/r27_route.png)
+![Final design, run r28](runs/r28_route.png)
 
-The design is **not signed off**. The latest run is r27 (`runs/r27_mended_rtl.rst`): the RTL of commit 4700d3a, which mends two faults of the shootdown path (a SHOOTDOWN write cut by `hresetn` could shoot down space 0, and requests of the space being shot down took the lookup slots of other spaces), laid out in one clone from an empty build folder and signed off. To fit the working window, the final stage took the routed database directly (`make signoff FINAL_INPUT=build/flow/9_route.odb`) and the ECO stage did not run, so the layout has none of its setup, hold and slew repair: setup is -51.7 ps at SS, hold -47.1 ps at FF, -33.1 ps at TT and -26.1 ps at SS, and 221, 129 and 181 pins break the slew limit at SS, TT and FF. Synthesis to the routed database took 2 h 32 min and the router ended clean after 8 passes. Sign-off ended **SIGNOFF OPEN** after 1 h 11 min: 22 checks passed, DRC, LVS, equivalence, routing, bench (17 of 17, the two new runs among them), mutants, coverage, crossings, the constraint audits, grid, power and IR (2.24% on VDD, 2.04% on VSS) among them, and slack, electrical, clocks, gatesim (one seed, against a bench bound tighter than the plan) and goals (die area) are open. The die came out at 373.68 x 186.84 um, one row step larger than before and 1% over the limits' ceiling, because the ports' new registers raise the synthesized area that the floorplan sizes it from. The next run should add the ECO stage back (on the previous RTL, r25 reached setup -64.0 ps, hold -18.1 ps and 18 slew pins with it) and cap the die at the ceiling. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r28 (`runs/r28_eco_capped_die.rst`): the RTL of commit 4700d3a laid out in one clone from an empty build folder, with the ECO stage, on a die capped at the specification's area goal (371.52 x 185.76 um, 69,014 um2), and signed off. Setup is met at every corner (+14.7 ps at SS), hold is met at SS and TT and misses by 8.4 ps at FF (46 endpoints), and 39, 13 and 13 pins break the slew limit at SS, TT and FF. Synthesis to the final GDS took 4 h 10 min and sign-off 2 h. Sign-off ended **SIGNOFF FAIL**: 21 checks passed (DRC, LVS, equivalence, routing, bench with 17 of 17 runs, mutants, coverage, crossings, the constraint audits and grid among them); IR failed (2.49% on VDD against 2.4%, at two clock buffers at a rail end in a bank channel), goals failed only on a pending row for the die area that this run made stale (removed), and slack, electrical, clocks (24 of 33) and gatesim are open. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The design is **not signed off**. The latest run is r27 (`runs/r27_mended_rtl.rs
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit 84e1453 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load), 708 with half of the engines sending requests of the space | bench `workload`, `sweep_blocked` on commit 84e1453 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415; 2.520 with half of the engines sending requests of the space being shot down until `inv_valid` (2.554 with those engines idle) | bench `workload`, `sweep_blocked` on commit 84e1453 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 150,841 logic cells on the final database of r27, without an ECO stage (149,464 on r25's, previous RTL): **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r27 |
-| setup at SS, func | 0 at sign-off | -51.7 ps in func and BIST (151 endpoints in func, the ports' replay flags into the replay queue's decide stage), output setup -1.7 ps (r25 with the ECO stage: -64.0 ps): **missed** | sign-off, run r27 |
-| hold | met at sign-off | -47.1 ps at FF (936 endpoints), -33.1 ps at TT, -26.1 ps at SS, in every mode, with no ECO stage (r25 with it: -18.1 ps at FF): **missed** | sign-off, run r27 |
-| starting utilization | 48% | 47.62% (die 373.68 x 186.84 um, 69,818 um2, over the 69,100 um2 ceiling: **missed**, pending row `tonlesap_mmu:goals`) with the RTL of 4700d3a | r27 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 52.24% | layout check, r27 |
-| SLVT share | at most 35% of logic cells | 8.34% of logic cells (12,587 cells) | layout check, r27 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r27 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; detailed route 0 violations after 8 passes (6,744 s, 12 threads, 48.8 GB with swap), 1.39 m of wire; sign-off's routing check passes (6 of 6) | route stage and sign-off, r27 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r27 |
-| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r27's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r27 |
-| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r27's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r27; `make bist-netlist`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.24% on VDD (14.1 mV) and 2.04% on VSS (12.8 mV): met | sign-off, run r27 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 153,981 logic cells on the final database of r28: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r28 |
+| setup at SS, func | 0 at sign-off | +14.7 ps in func and BIST, outputs included: met | sign-off, run r28 |
+| hold | met at sign-off | -8.4 ps at FF (46 endpoints in func, every mode), +3.4 ps at TT, +12.7 ps at SS: **missed** at FF | sign-off, run r28 |
+| starting utilization | 48% | 48.19% (die 371.52 x 185.76 um, 69,014 um2, within the 69,100 um2 goal) with the RTL of 4700d3a | r28 floorplan |
+| final utilization | at most 75% (cells, taps, SRAMs) | 53.33% | layout check, r28 |
+| SLVT share | at most 35% of logic cells | 8.74% of logic cells (13,459 cells) | layout check, r28 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r28 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; the ECO stage's routing run 0 violations after 18 passes (6,367 s, 12 threads, 48.9 GB with swap), 1.41 m of wire; sign-off's routing check passes (6 of 6) | ECO stage and sign-off, r28 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r28 |
+| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r28's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r28 |
+| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r28's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r28; `make bist-netlist`, r18 |
+| static IR drop at the peak workload | at most 2.4% | 2.49% on VDD (15.7 mV) and 2.07% on VSS at 117 mW: **missed** on VDD | sign-off, run r28 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on 84e1453; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit 84e1453 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF OPEN** on r27 (4,236 s): 22 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, the constraint audits sdc, constrained and exceptions, grid, power, IR among them); open: slack, electrical (221, 129 and 181 slew pins at SS, TT and FF), clocks (24 of 33: clock pin slew and port skew at two reset copies), gatesim (one seed, against a bench bound tighter than the plan) and goals (die area) | r27 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF FAIL** on r28 (7,174 s): 21 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, the constraint audits, grid, power among them); failed: ir (VDD 2.49%) and goals (a stale pending row, removed); open: slack (hold at FF), electrical (39, 13 and 13 slew pins), clocks (24 of 33: port skew at a reset copy, clock pin slew at the shootdown space's flops) and gatesim (one seed, against a bench bound tighter than the plan) | r28 |
 
 ## Using it
 
@@ -38,7 +38,7 @@ Tools: the machine's `signoff` command, which is the project's sign-off and the 
 | `make check` | what CI runs: bench, mutants and coverage; the four proofs; the flow through scan stitching; the layout checks on the placed and the stitched design with their failing cases; the early sign-off run |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place`, `make stitch`, `make cts`, `make grt`, `make route`, `make eco` | the flow up to that stage into `build/flow/`, each stage saving a database and rerun only when its inputs' content changes |
-| `make final`, `make views` | the final database, netlist and GDS; the hand-off views in `build/views/`. The final stage takes the ECO stage's database, or another routed one with `FINAL_INPUT=` (run r27: `build/flow/9_route.odb`) |
+| `make final`, `make views` | the final database, netlist and GDS; the hand-off views in `build/views/`. The final stage takes the ECO stage's database, or another routed one with `FINAL_INPUT=` |
 | `make views-check`, `make views-check-fails` | each corner's Liberty model against flat timing of the final layout, port by port; the failing case with one arc shifted |
 | `make signoff` | the flow to GDS, the views, the whole `signoff run` in every mode and corner, then the project's own scripts (`own-checks`) |
 | `make pdn-rail-check-fails` | the grid stage's rail check (every point of a rail within 5.4 um of a via to the straps) on a rail with its vias cut out, which must fail |
