@@ -1,6 +1,8 @@
-# ECO stage, first run: clock pins far from their drivers moved, electrical,
-# setup and hold repair on the detailed routes, legalization of the changed
-# cells, and global routes for the nets that lost their wire. It writes
+# ECO stage, first run: clock pins far from their drivers moved, far early
+# group registers given a copy of their buffer, port groups far off the clock's
+# mean fed afresh, electrical, setup and hold repair on the detailed routes,
+# clock buffers moved off rail ends, legalization of the changed cells, and
+# global routes for the nets that lost their wire. It writes
 # 10_eco_placed.odb for the routing run.
 
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -32,9 +34,29 @@ foreach move $clock_moves {
 }
 note_step clock_pins
 
+set early_copies [split_far_early_sinks $block 40]
+puts $report "early group registers more than 40 um from their buffer: [llength $early_copies] buffer copies"
+foreach line $early_copies {
+  puts $report "  $line"
+}
+note_step early_groups
+
 define_process_corner -ext_model_index 0 X
 read_extracted_parasitics
 note_step extraction
+
+# Nets without wire
+# Every net changed above has lost its wire. Its parasitics are estimated from
+# placement, one net at a time, and every other net keeps its extraction.
+est::set_parasitics_src placement
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] < 2} continue
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  incr estimated
+}
+puts $report "nets without wire, estimated from placement: $estimated"
+puts $report [join [port_group_offsets mclk] "\n"]
 
 report_figures "After the clock pin moves, before repair"
 report_paths $reports/eco_before.rpt
@@ -58,11 +80,14 @@ unset_case_analysis [get_ports scan_en]
 # at SS, -14.2 ps of hold at FF, and 23 pins over their slew limit, 22 of
 # them on one net: a BUFx16f from repair_design driving 97 loads (net39836).
 # The slew, capacitance and setup margins are therefore larger (hold: see
-# below), and no net may drive more than 64 loads
-# (about 100 signal nets of r24's routed block drove more). The limit is the
-# flow's, for this repair only; the constraints and sign-off set none.
-set_max_fanout 64 [current_design]
-repair_design -slew_margin 25 -cap_margin 25 -verbose
+# below), and the repair limits fanout. With a slew margin of 25% and at most
+# 64 loads a net, r28's routed block still had 39 pins over the 320 ps limit
+# at SS, up to 360 ps: 7 loads of a BUFx3 (net27772), 35 of a BUFx10
+# (net29555) and 64 of a fanout buffer (net40239) among them. Hence a slew
+# margin of 35% and at most 32 loads a net. The fanout limit is the flow's,
+# for this repair only; the constraints and sign-off set none.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 35 -cap_margin 25 -verbose
 set_case_analysis 0 [get_ports scan_en]
 note_step repair_design
 
@@ -94,6 +119,28 @@ note_step hold_endpoints
 set_case_analysis 1 $bist_select
 report_figures "After repair, before routing (changed nets estimated from placement)"
 
+# Port groups off the mean
+# They are judged on the extracted wire and fed afresh after the repair, as
+# the rail-end moves below are: the feed of such a group is a whole tree net,
+# and estimated from placement without its wire, r28's clknet_3_7_0_mclk_regs
+# put both its port groups 92 ps after the mean, against 47.8 and 21.1 ps on
+# the extraction. Sign-off allows 50 ps at ASAP7 (5% of the period); groups
+# more than 35 ps off are fed afresh. On r28's route stage database reset[7]
+# was 47.8 ps late behind port_clkrep_8, whose nearest free-tree sinks within
+# 30 um were leaf nets' registers; the nearest net one level above the leaves
+# had a sink 43 um away, hence a reach of 45 um.
+set refed [refeed_far_port_groups $block mclk 35 45]
+puts $report [join $refed "\n"]
+
+# Clock buffers at rail ends
+# They move after the repair, which then times every clock net on its
+# extracted wire; moving a buffer a few um changes its delay by little.
+lassign [move_rail_end_clock_buffers $block] rail_moved rail_lines examined
+puts $report "clock buffers beyond a rail's end via: [llength $rail_moved] of $examined moved"
+foreach line $rail_lines {
+  puts $report "  $line"
+}
+
 # Legalization
 # Only new and resized cells may move, so every other placed cell is locked
 # for the placer and freed again after it.
@@ -106,16 +153,33 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
     incr resized
+  } elseif {$inst in $rail_moved} {
+    continue
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+# Every rail end is blocked while the placer runs, on the rows at both sides
+# of its rail, so that neither a moved clock buffer nor a new cell lands
+# there. On r28's route stage database, 43 of 132 moved buffers went back to a
+# rail end without blockages, and 16 with blockages on the moved buffers' own
+# rows alone.
+set blockages [lmap box [rail_end_stretches $block] {odb::dbBlockage_create $block {*}$box}]
+puts $report "rail-end blockages while legalizing: [llength $blockages]"
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set rail_end_left [rail_end_clock_buffers $block]
+puts $report "clock buffers beyond a rail's end via after legalization: [llength $rail_end_left]"
+foreach name $rail_end_left {
+  puts $report "  $name"
+}
 note_step placement
 
 # Wires to route again

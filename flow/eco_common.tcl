@@ -220,3 +220,335 @@ proc rehang_far_clock_sinks {block limit_um max_sinks buffer_cell} {
   }
   return $moves
 }
+
+# Early groups' far registers
+# The tree stage gives each early group one buffer at the group's centre (see
+# cts.tcl). On r28 the 16 registers of u_shootdown_seq.block_space lay up to
+# 101 um from that buffer (block_space[10] at (290.5, 88.3) against
+# early_clkbuf_block_space at (192.6, 84.8)), and 5 of their clock pins were
+# over sign-off's 60 ps clock slew at TT (85.4 ps). The registers more than
+# limit um (Manhattan) from the group's buffer get a copy of that buffer at
+# their centre, fed from the same tree net, so that they keep the group's
+# early clock through one buffer stage. Every net changed here loses its wire.
+# Returns one line for each copy.
+proc split_far_early_sinks {block limit_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set lines {}
+  foreach net [$block getNets] {
+    if {![string match early_clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "early clock net [$net getName] has no driver"
+    }
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+    set sx 0
+    set sy 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $far]}]
+    set cy [expr {$sy / [llength $far]}]
+    set feed [[$buffer findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_far"]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $feed
+    set copy_net [odb::dbNet_create $block "[$net getName]_far"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach changed [list $net $feed] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    lappend lines [format "%s (%s) at (%.1f, %.1f) on %s for %d registers more than %.0f um from %s: %s" \
+      [$copy getName] [[$buffer getMaster] getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
+      [$feed getName] [llength $far] $limit_um [$buffer getName] \
+      [join [lmap iterm $far {[$iterm getInst] getName}] ", "]]
+  }
+  return $lines
+}
+
+# Supply rails and their vias to the M5 straps
+# For VDD and VSS: a dict from each M2 rail's centre y to its spans {x0 x1},
+# and a dict from y to the sorted x of the VIA23 cuts on that rail, in dbu.
+proc rail_vias {block} {
+  set rails {}
+  set vias {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set via_name [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+          if {[string match -nocase VIA23* $via_name]} {
+            dict lappend vias $y [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDX] > [$box getDY]} {
+          dict lappend rails $y [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set vias [dict map {y xs} $vias {lsort -integer $xs}]
+  return [list $rails $vias]
+}
+
+# Clock buffers at the end of a rail
+# A rail's stretch beyond its last via to the M5 straps is fed from that via
+# alone. In the channels between SRAMs the first via can lie more than 5 um in
+# from a row's end; on r28 two BUFx16f clock buffers
+# (clkbuf_3_6_0_gen_bank[0].u_bank.gated_clk and delaybuf_11_mclk) stood back
+# to back at the west end of a channel's row pair, on the VDD rail they share,
+# 4.4 um from its first via, and that was sign-off's worst drop: 15.7 mV
+# (2.49% against 2.4%), 4.5 mV of it along those 4.4 um of rail. Every buffer
+# that drives a clock net and whose centre lies beyond the end via of one of
+# its rails moves to stand just inside that via; the placer legalizes it with
+# the repair's cells. The nets of a moved buffer lose their wire. Returns the
+# moved instances, one line for each, and the number of clock buffers examined.
+proc move_rail_end_clock_buffers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [rail_vias $block] rails vias
+  if {![dict size $rails] || ![dict size $vias]} {
+    error "no M2 rails or no VIA23 cuts found on VDD and VSS"
+  }
+  set moved {}
+  set lines {}
+  set examined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    incr examined
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set width [$box getDX]
+    set target ""
+    foreach y [list [$box yMin] [$box yMax]] {
+      if {![dict exists $rails $y] || ![dict exists $vias $y]} continue
+      foreach span [dict get $rails $y] {
+        lassign $span x0 x1
+        if {$cx < $x0 || $cx > $x1} continue
+        set points [lmap x [dict get $vias $y] {expr {$x >= $x0 && $x <= $x1 ? $x : [continue]}}]
+        if {![llength $points]} continue
+        if {$cx < [lindex $points 0]} {
+          set target [lindex $points 0]
+        } elseif {$cx > [lindex $points end]} {
+          set target [expr {[lindex $points end] - $width}]
+        }
+      }
+    }
+    if {$target eq ""} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation $target $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    lappend moved $inst
+    lappend lines [format "%s (%s) from x %.2f to %.2f um at y %.2f um" [$inst getName] [$master getName] \
+      [expr {$x / double($dbu)}] [expr {$target / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {!$examined} {
+    error "no buffer drives a net of type CLOCK"
+  }
+  return [list $moved $lines $examined]
+}
+
+# Rail ends: the stretch of each M2 rail beyond its end via, over the rows on
+# both sides of the rail, as {x0 y0 x1 y1} in dbu
+proc rail_end_stretches {block} {
+  lassign [rail_vias $block] rails vias
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set stretches {}
+  dict for {y spans} $rails {
+    if {![dict exists $vias $y]} continue
+    foreach span $spans {
+      lassign $span x0 x1
+      set points [lmap x [dict get $vias $y] {expr {$x >= $x0 && $x <= $x1 ? $x : [continue]}}]
+      if {![llength $points]} continue
+      if {[lindex $points 0] > $x0} {
+        lappend stretches [list $x0 [expr {$y - $height}] [lindex $points 0] [expr {$y + $height}]]
+      }
+      if {[lindex $points end] < $x1} {
+        lappend stretches [list [lindex $points end] [expr {$y - $height}] $x1 [expr {$y + $height}]]
+      }
+    }
+  }
+  return [lsort -unique $stretches]
+}
+
+# Clock buffers still beyond a rail's end via after legalization
+proc rail_end_clock_buffers {block} {
+  lassign [rail_vias $block] rails vias
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach y [list [$box yMin] [$box yMax]] {
+      if {![dict exists $rails $y] || ![dict exists $vias $y]} continue
+      foreach span [dict get $rails $y] {
+        lassign $span x0 x1
+        if {$cx < $x0 || $cx > $x1} continue
+        set points [lmap x [dict get $vias $y] {expr {$x >= $x0 && $x <= $x1 ? $x : [continue]}}]
+        if {[llength $points] && ($cx < [lindex $points 0] || $cx > [lindex $points end])} {
+          lappend found [$inst getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Port registers far off their clock's mean
+# ::clock_arrival::measure gives the registers' arrivals and their mean, from
+# which the port budgets count (see cts_port_registers.tcl).
+# On r28's routed block u_reset_ctrl.reset[7] was clocked 62.3 ps after the
+# mean at SS, against sign-off's 50 ps: its group buffer port_clkbuf_8 hung on
+# clknet_3_7_0_mclk_regs at a sink about 145 um of wire from that net's
+# driver, and drove the group's repeater port_clkrep_8 44 um further on. A
+# group with a register more than limit ps off the mean at the slow corner is
+# fed afresh: its driver at the group (the repeater, or the buffer where there
+# is none) is hung on the tree net of the same root, with a sink within reach
+# um of that driver, whose sink arrival plus the group's present stage delay
+# comes nearest the mean. A buffer that fed the repeater is removed with its
+# link net. A group changes only where that gains more than 10 ps; the nets it
+# leaves and joins lose their wire. Returns one line for each group off the mean.
+proc slow_arrival {iterm clock} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock slow]} {
+    error "no $clock arrival at the slow corner on [get_full_name $pin]"
+  }
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+proc refeed_far_port_groups {block clock limit_ps reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  lassign [::clock_arrival::measure $clock] name pins corners
+  if {![dict size $pins]} {
+    error "no registers measured on $clock"
+  }
+  set mean [expr {[dict get $corners slow] * 1e12}]
+  set lines [list [format "%s: %d registers, mean %.1f ps at SS" $clock [dict size $pins] $mean]]
+  set groups [dict create]
+  dict for {pin times} $pins {
+    set offset [expr {[dict get $times slow] * 1e12 - $mean}]
+    if {abs($offset) <= $limit_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    set driver_name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+    if {![regexp {^port_clk(?:rep|buf)_[0-9]+$} $driver_name]} continue
+    dict lappend groups $driver_name [list $iterm $offset]
+  }
+  lappend lines [format "  port groups with a register more than %.0f ps off: %d" $limit_ps [dict size $groups]]
+  dict for {driver_name members} $groups {
+    set group_driver [$block findInst $driver_name]
+    set input [$group_driver findITerm A]
+    regexp {_([0-9]+)$} $driver_name -> index
+    set buffer [expr {[string match port_clkrep_* $driver_name] ? [$block findInst port_clkbuf_$index] : $group_driver}]
+    set feed [[$buffer findITerm A] getNet]
+    lassign [lindex [lsort -real -decreasing -index 1 \
+      [lmap member $members {list [lindex $member 0] [expr {abs([lindex $member 1])}]}]] 0] worst_iterm
+    set worst [lindex [lsearch -inline -index 0 $members $worst_iterm] 1]
+    set stage [expr {[slow_arrival $worst_iterm $clock] - [slow_arrival $input $clock]}]
+    if {![regexp {^clknet_(?:leaf_)?[0-9_]+_(.+)$} [$feed getName] -> root]} {
+      lappend lines [format "  %s: %+.1f ps behind %s, fed from %s, not a tree net: left" \
+        [[$worst_iterm getInst] getName] $worst $driver_name [$feed getName]]
+      continue
+    }
+    lassign [$group_driver getLocation] gx gy
+    set best ""
+    set best_error [expr {abs($worst) - 10.0}]
+    foreach net [$block getNets] {
+      if {![regexp {^clknet_(?:leaf_)?[0-9_]+_(.+)$} [$net getName] -> net_root] || $net_root ne $root} continue
+      set net_driver [$net getFirstOutput]
+      if {$net_driver eq "NULL" || ![string match clkbuf_* [[$net_driver getInst] getName]]} continue
+      set sink ""
+      set sink_distance $reach
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match port_clk* [[$iterm getInst] getName]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$distance <= $sink_distance} {
+          set sink $iterm
+          set sink_distance $distance
+        }
+      }
+      if {$sink eq ""} continue
+      set error [expr {abs([slow_arrival $sink $clock] + $stage - $mean)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_distance $sink_distance
+      }
+    }
+    if {$best eq ""} {
+      lappend lines [format "  %s: %+.1f ps behind %s, fed from %s: no tree net of %s within %.0f um does better by 10 ps, left" \
+        [[$worst_iterm getInst] getName] $worst $driver_name [$feed getName] $root $reach_um]
+      continue
+    }
+    set link [$input getNet]
+    set removed [expr {$buffer ne $group_driver ? ", [$buffer getName] removed" : ""}]
+    $input disconnect
+    if {$buffer ne $group_driver} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $link
+    }
+    $input connect $best
+    foreach changed [list $feed $best] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    lappend lines [format "  %s: %+.1f ps behind %s, fed from %s; %s now on %s (sink %.1f um away, %.1f ps off expected)%s" \
+      [[$worst_iterm getInst] getName] $worst $driver_name [$feed getName] $driver_name [$best getName] \
+      [expr {$best_distance / double($dbu)}] $best_error $removed]
+  }
+  return $lines
+}
+
+# Offsets from the clock's mean at the slow corner of the registers on port
+# group buffers (port_clkbuf_*, port_clkrep_*), one line each
+proc port_group_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins corners
+  set mean [expr {[dict get $corners slow] * 1e12}]
+  set lines [list [format "%s: %d registers, mean %.1f ps at SS; registers on port group buffers:" \
+    $clock [dict size $pins] $mean]]
+  dict for {pin times} $pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match port_clk* [[$driver getInst] getName]]} continue
+    lappend lines [format "  %-52s %-16s %+6.1f ps" [get_full_name $pin] [[$driver getInst] getName] \
+      [expr {[dict get $times slow] * 1e12 - $mean}]]
+  }
+  return $lines
+}
