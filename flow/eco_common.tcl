@@ -439,8 +439,9 @@ proc rail_end_clock_buffers {block} {
 # is none) is hung on the tree net of the same root, with a sink within reach
 # um of that driver, whose sink arrival plus the group's present stage delay
 # comes nearest the mean. A buffer that fed the repeater is removed with its
-# link net. A group changes only where that gains more than 10 ps; the nets it
-# leaves and joins lose their wire. Returns one line for each group off the mean.
+# link net. A group changes only where that gains more than 10 ps. The nets
+# that it leaves and joins keep their wire for the caller. Returns one line
+# for each group off the mean.
 proc slow_arrival {iterm clock} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -524,12 +525,6 @@ proc refeed_far_port_groups {block clock limit_ps reach_um} {
       odb::dbNet_destroy $link
     }
     $input connect $best
-    foreach changed [list $feed $best] {
-      set wire [$changed getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
     lappend lines [format "  %s: %+.1f ps behind %s, fed from %s; %s now on %s (sink %.1f um away, %.1f ps off expected)%s" \
       [[$worst_iterm getInst] getName] $worst $driver_name [$feed getName] $driver_name [$best getName] \
       [expr {$best_distance / double($dbu)}] $best_error $removed]
