@@ -1,8 +1,8 @@
 # ECO stage, first run: clock pins far from their drivers moved, far early
-# group registers given a copy of their buffer, port groups far off the clock's
-# mean fed afresh, electrical, setup and hold repair on the detailed routes,
-# clock buffers moved off rail ends, legalization of the changed cells, and
-# global routes for the nets that lost their wire. It writes
+# group registers given a copy of their buffer, electrical, setup and hold
+# repair on the detailed routes, port groups far off the clock's mean fed
+# afresh, clock buffers moved off rail ends, legalization of the changed
+# cells, and global routes for the nets that lost their wire. It writes
 # 10_eco_placed.odb for the routing run.
 
 source [file join [file dirname [info script]] eco_common.tcl]
