@@ -45,18 +45,11 @@ define_process_corner -ext_model_index 0 X
 read_extracted_parasitics
 note_step extraction
 
-
-# Nets without wire
-# Every net changed above has lost its wire. Its parasitics are estimated from
-# placement, one net at a time, and every other net keeps its extraction.
-est::set_parasitics_src placement
-set estimated 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] < 2} continue
-  est::estimate_parasitic_net [get_nets [$net getName]]
-  incr estimated
-}
-puts $report "nets without wire, estimated from placement: $estimated"
+# The nets changed above have lost their wire and are timed without it. A
+# trial that estimated them from placement, one net at a time, before the
+# first timing update read -57.5 ps of setup before the repair and -70.9 ps of
+# hold at FF (929 endpoints), against -32.9 and -29.0 ps without; the likely
+# cause, not confirmed, is that the estimate then stood for every net.
 puts $report [join [port_group_offsets mclk] "\n"]
 
 report_figures "After the clock pin moves, before repair"
