@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL of commit 4700d3a the block is 371.52 x 185.76 um (run r28's floorplan). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
+tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL of commit 4700d3a the block is 371.52 x 185.76 um (run r28's floorplan, which run r29 keeps). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
 
 Clocks
 ------
@@ -213,7 +213,7 @@ IR drop
 
 The specification's limit is 3% of the supply at 1.25 times the peak workload's power, which is 2.4% at the workload's own power, since static drop is linear in current. The unit is one flat level, so it holds the whole limit itself. Sign-off measures the static drop at SS from the M9 feed points of the bumps down to the cell pins, with the supply taken as ideal at the feed points and each SRAM counted at 3.5 mW, since its view has no power model. Nothing of the limit is left for the chip. Whatever lies above the feed points (bumps, package and the chip's own distribution to the bumps) must therefore be budgeted by the chip on top of this limit, out of its own share of the supply tolerance. Dynamic drop was not analysed at this level.
 
-On run r28 sign-off gives 2.49% on VDD (15.7 mV) and 2.07% on VSS at the peak workload (117 mW), against 2.4%: VDD misses, at two clock buffers at a rail end in bank 1's channel (listed as open).
+On run r29 sign-off gives 1.61% on VDD (10.1 mV) and 1.53% on VSS (9.7 mV) at the peak workload (118 mW), against 2.4%. Run r28 read 2.49% on VDD, at two clock buffers at a rail end in bank 1's channel; the ECO stage now moves every clock buffer that stands beyond a rail's last via to the M5 straps inside that via, and keeps new cells off those rail ends.
 
 Scan
 ----
@@ -373,32 +373,32 @@ The block is not signed off. The figures below are the latest for each item, eac
      - state
      - run
    * - setup at SS
-     - -117.9 ps in func and BIST (394 endpoints, TNS -9.55 ns) and -31.8 ps on ``engN_rsp_data`` outputs, on the frozen RTL routed without the ECO stage. The ECO stage's repair on that database estimates -21.7 ps before its routing step.
-     - sign-off in the whole run r22
+     - -35.8 ps in func and BIST (78 endpoints in func), worst into ``u_req_xbar.bank_lookup_north``, and -10.8 ps on 12 engine response outputs (``eng4_rsp_data[4]``). r28 met setup, outputs included (+14.7 ps).
+     - sign-off, r29
    * - hold
-     - -120.9 ps at FF (693 endpoints), -79.6 ps at TT and -30.8 ps at SS in every mode, mostly at the west end of the die, whose registers are clocked late through a 388 um tree net. Global route no longer repairs hold, and the ECO stage's repair estimates -83.4 ps at FF (138 endpoints).
-     - r22
+     - -25.8 ps at FF (468 endpoints in func, worst the inputs of bank 2's way 1 SRAM), -8.0 ps at TT (7 endpoints), met at SS. The ECO stage of r29 changed two upper tree nets whose clocks the repair did not see as routed (the run record gives the cause); r28 had -8.4 ps at FF.
+     - sign-off, r29
    * - slew and capacitance
-     - 230 pins over the 320 ps slew limit at SS (119 at TT, 167 at FF), worst the inputs of two mclk leaf buffers on that tree net (650 ps); no capacitance miss.
-     - r22
+     - no pin over the slew or capacitance limit at any corner or mode.
+     - sign-off, r29
    * - IR drop
-     - 2.64% on VDD (16.6 mV at two tree buffers at the west end of a row beside the replay queue's SRAM) and 2.28% on VSS against 2.4% at the peak workload. The grid's halo fix took VSS from 3.38% (r18) to 2.28%.
-     - r22
+     - 1.61% on VDD (10.1 mV) and 1.53% on VSS (9.7 mV) at the peak workload, against 2.4%: met. The ECO stage moves clock buffers off the rail ends beyond the last strap via, where r28 read 2.49% on VDD.
+     - sign-off, r29
    * - routing
-     - detailed route ended with no violation after 8 passes, and sign-off's routing check passes every item. DRC and LVS pass on the GDS.
-     - r22
+     - the ECO stage's routing run ended with no violation after 6 passes, and sign-off's routing check passes every item. DRC and LVS pass on the GDS.
+     - r29
    * - clocks
-     - the registers on port paths meet the 50 ps bound at every corner. Six clock pins exceed 60 ps of slew at TT (worst 100.1 ps at ``u_reset_ctrl.reset[18]``).
-     - r22
+     - 24 of 33 clock items: the port registers u_reset_ctrl.reset[6] and reset[7] lie 52.4 ps (SS), 52.5 ps (TT) and 52.2 ps (FF) from mclk's mean arrival, against 50 ps, and one clock pin (``u_reset_ctrl.reset[18]``) has 61.9 ps of slew at TT, against 60 ps.
+     - sign-off, r29
    * - instance count
-     - 148,128 logic cells on the final database, against the bar of 100,000. The specification counts them by unit.
-     - r22
+     - 156,374 logic cells on the final database, against the bar of 100,000. The specification counts them by unit.
+     - layout check, r29
    * - views
-     - the Liberty models of r18 fail the views check at every corner (no derates, output hold from the late path, reset bounds lost). The views of the frozen RTL from the whole run r22 fail it in the same way.
-     - r18, r22
+     - the Liberty models fail the views check at every corner (no derates, output hold from the late path, reset bounds lost); on r29 at SS every port slack differs from flat timing by more than the 3 ps tolerance.
+     - r18, r29
    * - LEF over the keep-out
      - the abstract's obstructions cover each used layer over the whole block, which would cover the keep-out on M1 to M3 as well. This has not been checked on a built LEF.
      - none
-   * - netlist checks of the frozen RTL
-     - scan shift (24 chains, 1,239 shift cycles), the four-state check and sign-off's gate simulation pass on r22's final netlist, except the workload run with seed 3 (100 fills in a 710-cycle sweep against the bench's bound of more than 100, on both netlists). ``make bist-netlist`` and its stuck-bit case last ran on r18's netlist.
-     - r22, r18
+   * - netlist checks
+     - scan shift (24 chains, 1,266 shift cycles) and the four-state check pass on r29's final netlist; sign-off's gate simulation passes except the workload run with seed 3, on the synthesized and the final netlist, against the bench's bound of more than 100 fills in a sweep. ``make bist-netlist`` and its stuck-bit case last ran on r18's netlist.
+     - r29, r18

@@ -296,3 +296,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router and sign-off)
      - 21,247
      - ``r28_eco_capped_die.rst``
+   * - r29
+     - 4700d3a (RTL), flow at ff9fde1
+     - r28's clone stages through the route stage (route stage declared current: its script changed in a comment only), then the changed ECO stage (early-group copy, port group fed afresh, clock buffers off rail ends, slew margin 35%, 32 loads), final stage and a whole ``signoff run``: SIGNOFF FAIL (22 passed; ir and electrical failed only on pending rows made stale; gatesim, slack and clocks open); WNS, TNS and hold are sign-off's
+     - -35.8
+     - -0.66
+     - -25.8
+     - 0
+     - 0 (router and sign-off)
+     - 21,595
+     - ``r29_eco_clock_rail_ends.rst``

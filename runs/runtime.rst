@@ -3,6 +3,11 @@ Run time and memory
 
 tonlesap_mmu takes about 4 h 10 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), with the ECO stage, and detailed routing is two thirds of that (run r28). A whole sign-off run on the final database takes about 2 h more (r28: 7,174 s).
 
+Run r29
+-------
+
+r29 (``runs/r29_eco_clock_rail_ends.rst``) ran only the ECO stage and what follows it, on a copy of r28's stage databases: the ECO stage 885 + 7,023 + 258 s (6.3, 48.8 and 4.4 GB; its routing run routed the whole block in 6 passes, 6,966 s, with up to 12 GB in swap), final stage and GDS 61 + 23 s, and the views 1,207 s beside sign-off. The final database is 350 MB. Sign-off on it took 7,621 s, with the own checks beside it.
+
 Run r28
 -------
 

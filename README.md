@@ -2,9 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Final design, run r28](runs/r28_route.png)
+![Final design, run r29](runs/r29_route.png)
 
-The design is **not signed off**. The latest run is r28 (`runs/r28_eco_capped_die.rst`): the RTL of commit 4700d3a laid out in one clone from an empty build folder, with the ECO stage, on a die capped at the specification's area goal (371.52 x 185.76 um, 69,014 um2), and signed off. Setup is met at every corner (+14.7 ps at SS), hold is met at SS and TT and misses by 8.4 ps at FF (46 endpoints), and 39, 13 and 13 pins break the slew limit at SS, TT and FF. Synthesis to the final GDS took 4 h 10 min and sign-off 2 h. Sign-off ended **SIGNOFF FAIL**: 21 checks passed (DRC, LVS, equivalence, routing, bench with 17 of 17 runs, mutants, coverage, crossings, the constraint audits and grid among them); IR failed (2.49% on VDD against 2.4%, at two clock buffers at a rail end in a bank channel), goals failed only on a pending row for the die area that this run made stale (removed), and slack, electrical, clocks (24 of 33) and gatesim are open. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest run is r29 (`runs/r29_eco_clock_rail_ends.rst`): run r28's layout of the RTL of commit 4700d3a (die 371.52 x 185.76 um, 69,014 um2, within the specification's area goal), taken again from its route stage's database through a changed ECO stage, and signed off. No pin breaks the slew or capacitance limits, and the static IR drop is 1.61% on VDD and 1.53% on VSS. Setup misses by 35.8 ps at SS and by 10.8 ps at 12 outputs, and hold by 25.8 ps at FF (468 endpoints) and 8.0 ps at TT: worse than r28 (setup met, hold -8.4 ps at FF), because the ECO stage changed two upper clock tree nets where its repair did not see them as routed. The ECO stage took 2 h 16 min and sign-off 2 h 7 min. Sign-off ended **SIGNOFF FAIL**: 22 checks passed (DRC, LVS, equivalence, routing, bench with 17 of 17 runs, mutants, coverage, crossings, the constraint audits, grid and power among them); ir and electrical failed only on their pending rows, which this run made stale (removed); slack, clocks (24 of 33) and gatesim are open. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The design is **not signed off**. The latest run is r28 (`runs/r28_eco_capped_di
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit 84e1453 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load), 708 with half of the engines sending requests of the space | bench `workload`, `sweep_blocked` on commit 84e1453 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415; 2.520 with half of the engines sending requests of the space being shot down until `inv_valid` (2.554 with those engines idle) | bench `workload`, `sweep_blocked` on commit 84e1453 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 153,981 logic cells on the final database of r28: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r28 |
-| setup at SS, func | 0 at sign-off | +14.7 ps in func and BIST, outputs included: met | sign-off, run r28 |
-| hold | met at sign-off | -8.4 ps at FF (46 endpoints in func, every mode), +3.4 ps at TT, +12.7 ps at SS: **missed** at FF | sign-off, run r28 |
-| starting utilization | 48% | 48.19% (die 371.52 x 185.76 um, 69,014 um2, within the 69,100 um2 goal) with the RTL of 4700d3a | r28 floorplan |
-| final utilization | at most 75% (cells, taps, SRAMs) | 53.33% | layout check, r28 |
-| SLVT share | at most 35% of logic cells | 8.74% of logic cells (13,459 cells) | layout check, r28 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r28 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; the ECO stage's routing run 0 violations after 18 passes (6,367 s, 12 threads, 48.9 GB with swap), 1.41 m of wire; sign-off's routing check passes (6 of 6) | ECO stage and sign-off, r28 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r28 |
-| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r28's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r28 |
-| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r28's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r28; `make bist-netlist`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 2.49% on VDD (15.7 mV) and 2.07% on VSS at 117 mW: **missed** on VDD | sign-off, run r28 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 156,374 logic cells on the final database of r29: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r29 |
+| setup at SS, func | 0 at sign-off | -35.8 ps in func and BIST (78 endpoints in func), -10.8 ps at 12 engine response outputs: **missed** | sign-off, run r29 |
+| hold | met at sign-off | -25.8 ps at FF (468 endpoints in func; -22.6 ps in BIST), -8.0 ps at TT (7 endpoints), met at SS: **missed** at FF and TT | sign-off, run r29 |
+| starting utilization | 48% | 48.19% (die 371.52 x 185.76 um, 69,014 um2, within the 69,100 um2 goal) with the RTL of 4700d3a | r28 floorplan, kept by r29 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 53.85% | layout check, r29 |
+| SLVT share | at most 35% of logic cells | 8.84% of logic cells (13,816 cells) | layout check, r29 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r29 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow (r28); the ECO stage's routing run 0 violations after 6 passes (6,966 s, 12 threads, 48.8 GB with swap), 1.44 m of wire; sign-off's routing check passes (6 of 6) | ECO stage and sign-off, r29 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r29 |
+| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r29's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r29 |
+| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r29's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r29; `make bist-netlist`, r18 |
+| static IR drop at the peak workload | at most 2.4% | 1.61% on VDD (10.1 mV) and 1.53% on VSS (9.7 mV) at 118 mW: met | sign-off, run r29 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on 84e1453; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit 84e1453 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF FAIL** on r28 (7,174 s): 21 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, the constraint audits, grid, power among them); failed: ir (VDD 2.49%) and goals (a stale pending row, removed); open: slack (hold at FF), electrical (39, 13 and 13 slew pins), clocks (24 of 33: port skew at a reset copy, clock pin slew at the shootdown space's flops) and gatesim (one seed, against a bench bound tighter than the plan) | r28 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF FAIL** on r29 (7,621 s): 22 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, the constraint audits, grid, power among them); failed: ir and electrical, each only on a pending row that the run made stale (removed; VDD 1.61%, no slew pin); open: slack (setup -35.8 ps, hold -25.8 ps at FF and -8.0 ps at TT), clocks (24 of 33: port skew 52.4 ps at two reset copies, clock pin slew 61.9 ps at one) and gatesim (one seed, against a bench bound tighter than the plan) | r29 |
 
 ## Using it
 
