@@ -1,9 +1,10 @@
 # ECO stage, first run: clock pins far from their drivers moved, far early
 # group registers given a copy of their buffer, electrical, setup and hold
-# repair on the detailed routes, port groups far off the clock's mean fed
-# afresh, clock buffers moved off rail ends, legalization of the changed
-# cells, and global routes for the nets that lost their wire. It writes
-# 10_eco_placed.odb for the routing run.
+# repair on the detailed routes, clock buffers moved off rail ends,
+# legalization of the changed cells, and global routes for the nets that lost
+# their wire. It writes 10_eco_placed.odb for the routing run. The port
+# groups' offsets from the clock's mean are reported, not changed: the step
+# that fed far groups afresh is retired (flow/retired).
 
 source [file join [file dirname [info script]] eco_common.tcl]
 open_eco_report w
@@ -112,24 +113,6 @@ note_step hold_endpoints
 
 set_case_analysis 1 $bist_select
 report_figures "After repair, before routing (changed nets estimated from placement)"
-
-# Port groups off the mean
-# Sign-off allows 50 ps at ASAP7 (5% of the period); groups more than 35 ps
-# off on the extracted wire are fed afresh. On r28's route stage database
-# reset[7] was 47.8 ps late behind port_clkrep_8, whose nearest free-tree
-# sinks within 30 um were leaf nets' registers; the nearest net one level
-# above the leaves had a sink 43 um away, hence a reach of 45 um. This comes
-# after the repair, which times the groups as they were: a group's feed is a
-# whole tree net, and no timing of it before routing served. Estimated from
-# placement, r28's clknet_3_7_0_mclk_regs put both its port groups 92 ps after
-# the mean, against 47.8 and 21.1 ps on the extraction. Kept with its
-# extraction, the joining pin was timed as if at the driver, 54.5 ps before
-# the mean; the hold repair then buffered reset[7]'s fanout and left 680
-# endpoints to the endpoint buffers, and setup fell from -32.9 to -58.0 ps.
-# On r28's final database, the nearest hold endpoint of reset[7] had 22.3 ps
-# at FF, for a move of about one buffer stage (27 ps at SS).
-set refed [refeed_far_port_groups $block mclk 35 45]
-puts $report [join $refed "\n"]
 
 # Clock buffers at rail ends
 # They move after the repair, which then times every clock net on its

@@ -229,8 +229,14 @@ proc rehang_far_clock_sinks {block limit_um max_sinks buffer_cell} {
 # over sign-off's 60 ps clock slew at TT (85.4 ps). The registers more than
 # limit um (Manhattan) from the group's buffer get a copy of that buffer at
 # their centre, fed from the same tree net, so that they keep the group's
-# early clock through one buffer stage. Every net changed here loses its wire.
-# Returns one line for each copy.
+# early clock through one buffer stage. The group's own net loses its wire.
+# The feed net, an upper tree net, keeps its extracted wire, on which the
+# copy's input is timed as if at the feed's driver: on r29 the feed
+# (clknet_2_3_0_mclk_regs) lost its wire, the repair timed every clock under it
+# without wire, and the routed block came out 29 ps worse in setup at SS and
+# 31 ps worse in hold at FF than the repair had left it, against 2 and 13 ps
+# on r28 without the copy. The routing run routes the feed again, since its
+# pins changed. Returns one line for each copy.
 proc split_far_early_sinks {block limit_um} {
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$limit_um * $dbu}]
@@ -273,11 +279,9 @@ proc split_far_early_sinks {block limit_um} {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    foreach changed [list $net $feed] {
-      set wire [$changed getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
     lappend lines [format "%s (%s) at (%.1f, %.1f) on %s for %d registers more than %.0f um from %s: %s" \
       [$copy getName] [[$buffer getMaster] getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
@@ -425,111 +429,6 @@ proc rail_end_clock_buffers {block} {
     }
   }
   return [lsort -unique $found]
-}
-
-# Port registers far off their clock's mean
-# ::clock_arrival::measure gives the registers' arrivals and their mean, from
-# which the port budgets count (see cts_port_registers.tcl).
-# On r28's routed block u_reset_ctrl.reset[7] was clocked 62.3 ps after the
-# mean at SS, against sign-off's 50 ps: its group buffer port_clkbuf_8 hung on
-# clknet_3_7_0_mclk_regs at a sink about 145 um of wire from that net's
-# driver, and drove the group's repeater port_clkrep_8 44 um further on. A
-# group with a register more than limit ps off the mean at the slow corner is
-# fed afresh: its driver at the group (the repeater, or the buffer where there
-# is none) is hung on the tree net of the same root, with a sink within reach
-# um of that driver, whose sink arrival plus the group's present stage delay
-# comes nearest the mean. A buffer that fed the repeater is removed with its
-# link net. A group changes only where that gains more than 10 ps. The nets
-# that it leaves and joins keep their wire for the caller. Returns one line
-# for each group off the mean.
-proc slow_arrival {iterm clock} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times $clock slow]} {
-    error "no $clock arrival at the slow corner on [get_full_name $pin]"
-  }
-  return [expr {[dict get $times $clock slow] * 1e12}]
-}
-
-proc refeed_far_port_groups {block clock limit_ps reach_um} {
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {$reach_um * $dbu}]
-  lassign [::clock_arrival::measure $clock] name pins corners
-  if {![dict size $pins]} {
-    error "no registers measured on $clock"
-  }
-  set mean [expr {[dict get $corners slow] * 1e12}]
-  set lines [list [format "%s: %d registers, mean %.1f ps at SS" $clock [dict size $pins] $mean]]
-  set groups [dict create]
-  dict for {pin times} $pins {
-    set offset [expr {[dict get $times slow] * 1e12 - $mean}]
-    if {abs($offset) <= $limit_ps} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    set driver_name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-    if {![regexp {^port_clk(?:rep|buf)_[0-9]+$} $driver_name]} continue
-    dict lappend groups $driver_name [list $iterm $offset]
-  }
-  lappend lines [format "  port groups with a register more than %.0f ps off: %d" $limit_ps [dict size $groups]]
-  dict for {driver_name members} $groups {
-    set group_driver [$block findInst $driver_name]
-    set input [$group_driver findITerm A]
-    regexp {_([0-9]+)$} $driver_name -> index
-    set buffer [expr {[string match port_clkrep_* $driver_name] ? [$block findInst port_clkbuf_$index] : $group_driver}]
-    set feed [[$buffer findITerm A] getNet]
-    lassign [lindex [lsort -real -decreasing -index 1 \
-      [lmap member $members {list [lindex $member 0] [expr {abs([lindex $member 1])}]}]] 0] worst_iterm
-    set worst [lindex [lsearch -inline -index 0 $members $worst_iterm] 1]
-    set stage [expr {[slow_arrival $worst_iterm $clock] - [slow_arrival $input $clock]}]
-    if {![regexp {^clknet_(?:leaf_)?[0-9_]+_(.+)$} [$feed getName] -> root]} {
-      lappend lines [format "  %s: %+.1f ps behind %s, fed from %s, not a tree net: left" \
-        [[$worst_iterm getInst] getName] $worst $driver_name [$feed getName]]
-      continue
-    }
-    lassign [$group_driver getLocation] gx gy
-    set best ""
-    set best_error [expr {abs($worst) - 10.0}]
-    foreach net [$block getNets] {
-      if {![regexp {^clknet_(?:leaf_)?[0-9_]+_(.+)$} [$net getName] -> net_root] || $net_root ne $root} continue
-      set net_driver [$net getFirstOutput]
-      if {$net_driver eq "NULL" || ![string match clkbuf_* [[$net_driver getInst] getName]]} continue
-      set sink ""
-      set sink_distance $reach
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [string match port_clk* [[$iterm getInst] getName]]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
-        if {$distance <= $sink_distance} {
-          set sink $iterm
-          set sink_distance $distance
-        }
-      }
-      if {$sink eq ""} continue
-      set error [expr {abs([slow_arrival $sink $clock] + $stage - $mean)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-        set best_distance $sink_distance
-      }
-    }
-    if {$best eq ""} {
-      lappend lines [format "  %s: %+.1f ps behind %s, fed from %s: no tree net of %s within %.0f um does better by 10 ps, left" \
-        [[$worst_iterm getInst] getName] $worst $driver_name [$feed getName] $root $reach_um]
-      continue
-    }
-    set link [$input getNet]
-    set removed [expr {$buffer ne $group_driver ? ", [$buffer getName] removed" : ""}]
-    $input disconnect
-    if {$buffer ne $group_driver} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $link
-    }
-    $input connect $best
-    lappend lines [format "  %s: %+.1f ps behind %s, fed from %s; %s now on %s (sink %.1f um away, %.1f ps off expected)%s" \
-      [[$worst_iterm getInst] getName] $worst $driver_name [$feed getName] $driver_name [$best getName] \
-      [expr {$best_distance / double($dbu)}] $best_error $removed]
-  }
-  return $lines
 }
 
 # Offsets from the clock's mean at the slow corner of the registers on port
