@@ -203,13 +203,15 @@ The 20 clock gates are swapped from the RVT cell that the RTL names to the SLVT 
 
 ``flow/cts.tcl`` builds the trees of mclk, hclk and tck with SLVT buffers from BUFx4 to BUFx16f, in leaves of up to 24 flops within 40 um, estimating clock wires on M5 (19 ohm/um, against the platform's default of 51). The tree builder treats the 20 clock gates as macro sinks: it builds a tree under each gate, puts the gates on a tree of their own and balances that against the tree of the free flops with delay buffers. The stage then measures that delay chain at SS and shortens it while the free flops' mean arrival trails the gated branches' mean by more than half a buffer. Because the buffers are already SLVT, timing repair has no clock cell left to swap, and the balance stays as built. On run r15's netlist the mclk flops then arrive between 397 and 527 ps at SS, against 436 to 628 ps with the earlier tree (``runs/r16_clock_tree.rst``). The builder places the H-tree's branch points without regard to the SRAM row (``-no_obstruction_aware``). With its default, obstruction-aware placement, run r22's level-5 buffers moved round the row and away from their loads (one at x = 120 um drove leaf buffers from x = 5 to 41 um), and these clock nets of 100 um and more made the west end late at every corner. Built again from r22's stitched database without it, global route ended at -8.4 ps of setup at SS and -28.6 ps of hold at FF, against -76.6 and -132.5 ps in r22 (``runs/r23_clock_tree_and_eco.rst``).
 
-The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed one level above that leaf buffer, from the input net of its driver, so the SRAM is clocked a little before the flops that take its read data. Fed at the leaf buffer's own level in run r07, the replay queue's SRAM came about 30 ps after those flops and started 2,165 of the failing paths after the tree. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). Up to run r11 the mclk reset was a single register, ``u_reset_ctrl.reset``, which starts the synchronous resets of every unit and enters the ready, valid and clock-enable logic at the head of long paths. The tree builder hung it on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after the flops it feeds, and after the tree it started 1,124 of run r08's 1,488 failing endpoints (SS alone, placement parasitics). Runs r09 to r11 gave it a BUFx12 of its own, fed two tree levels above its leaf buffer's driver (clocked at 474 ps in run r09), and it still started 928 of the failing endpoints on the routed r08. From run r12 each unit has its own copy of the reset register, placed and clocked beside its loads, and the early clock is kept only for the 16 flops of the shootdown space, ``u_shootdown_seq.block_space``. ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM and of the shootdown space's early clock.
+The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed one level above that leaf buffer, from the input net of its driver, so the SRAM is clocked a little before the flops that take its read data. Fed at the leaf buffer's own level in run r07, the replay queue's SRAM came about 30 ps after those flops and started 2,165 of the failing paths after the tree. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). Up to run r11 the mclk reset was a single register, ``u_reset_ctrl.reset``, which starts the synchronous resets of every unit and enters the ready, valid and clock-enable logic at the head of long paths. The tree builder hung it on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after the flops it feeds, and after the tree it started 1,124 of run r08's 1,488 failing endpoints (SS alone, placement parasitics). Runs r09 to r11 gave it a BUFx12 of its own, fed two tree levels above its leaf buffer's driver (clocked at 474 ps in run r09), and it still started 928 of the failing endpoints on the routed r08. From run r12 each unit has its own copy of the reset register, placed and clocked beside its loads, and the early clock is kept only for the 16 flops of the shootdown space, ``u_shootdown_seq.block_space``. ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM and of the shootdown space's early clock. A register clock pin more than 40 um from its driver then moves to the nearest leaf buffer of its tree within half that distance, or gets a BUFx4 of its own; the nets of the wire buffers that the tree builder's net repair adds count with their tree (on r28's tree, the reset copy ``u_reset_ctrl.reset[18]`` hung 84.7 um from such a buffer, and its clock pin slew broke the 60 ps limit at TT on r29). ``build/flow/reports/cts_far_sinks.rpt`` lists the moves.
+
+Port registers, those on a path from an input or to an output, are then held within 30 ps of their clock's mean arrival at SS and FF on the tree's estimates (``flow/cts_port_registers.tcl``): a register more than 20 ps off is hung, with those of its branch within 15 um, on a buffer of its own fed from the tree net whose arrival comes nearest the mean. A group whose feed is more than 30 um away takes a repeater at the group, unless it holds a single register: on r28, the reset copy ``u_reset_ctrl.reset[7]`` came 43.9 ps after the mean here behind such a repeater, and 62.3 ps at sign-off. Without it, run r31 (the tree and global route alone, on r28's stitched database) put every port register within 29.0 ps of the mean at SS (32.1 ps at FF, one register), and its global route read -3.7 ps of setup at SS and -26.9 ps of hold at FF, against r28's -23.5 and -29.3 ps, with no overflow. ``build/flow/reports/cts_port_registers.rpt`` gives every group.
 
 After the tree, the SDC is read again with propagated clocks and electrical rules are repaired at the SS and FF corners together. Setup repair then takes 30 passes on the worst endpoint, and hold repair follows with a 10 ps margin. Setup repair is bounded because at this size each move takes 12 to 30 s, and a pass over every failing endpoint had not ended after 50 minutes in run r05 (``runs/r06_r08_timing_repair.rst``). The BIST select is left free during repair, so that the BIST paths are repaired with the functional ones. scan_en stays low for timing repair, because with it free the repair timed every SE pin, and is freed for the electrical repair alone. The Liberty's checks at the SI pins do not depend on scan_en, so the shift paths still get their hold repair.
 
 Routing
 -------
 
-``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules and then setup on the worst endpoint (30 passes) on the routed estimates. It repairs no hold. In runs r19, r21 and r22 the resizer's hold repair there stalled on one endpoint for hundreds of rounds, and in r19 and r22 the timer then stopped on an internal assertion, in r22 even after the setup repair alone. The stage first removes cells that drive nothing (one buffer of the placement repair and the leaf buffers that the port-register step empties). ``flow/drt.tcl`` runs the detailed router's first two passes on the same layers with the row gaps still open. They route every net, with the router's markers left open; its wires serve the ECO stage's extraction only, since the ECO stage routes the whole block again.
+``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules and then setup on the worst endpoint (30 passes) on the routed estimates. It repairs no hold. In runs r19, r21 and r22 the resizer's hold repair there stalled on one endpoint for hundreds of rounds, and in r19 and r22 the timer then stopped on an internal assertion, in r22 even after the setup repair alone. The stage first removes cells that drive nothing (one buffer of the placement repair and the leaf buffers that the port-register step empties). ``flow/drt.tcl`` runs the detailed router's first pass on the same layers with the row gaps still open. It routes every net, with the router's markers left open; its wires serve the ECO stage's extraction only, since the ECO stage routes the whole block again.
 
-``flow/eco.tcl`` then repairs the design on the parasitics extracted from those wires. Register clock pins more than 40 um from their tree buffer move to a nearer leaf buffer of the same tree, or get a buffer of their own, and the registers of an early group more than 40 um from the group's buffer get a copy of that buffer at their centre, fed from the same tree net. Nets left without wire by these changes are estimated from placement. Electrical rules are repaired with 35% of margin on slew and 25% on capacitance and no net driving more than 32 loads (a limit of this repair only), setup with 60 ps of margin on every failing endpoint (100 passes) and hold with 10 ps of margin, keeping 30 ps of setup margin on the paths it buffers, each with the mode nets held as in the tree stage. Each hold endpoint left under 5 ps at FF then gets a buffer of its own ahead of that pin, up to four rounds. Nets that the repair touches are timed on placement estimates meanwhile. After the repair, a port group with a register more than 35 ps from the clock's mean arrival at SS, on the extracted wire, is hung at its driver nearest the group on the tree net of the same root with a sink within 45 um whose arrival comes nearest the mean, and a buffer that fed its repeater is removed; the repair does not see this change, since no estimate of a whole tree net's new wire served (``flow/eco.tcl`` gives the trials). Every buffer that drives a clock net and stands beyond the last via of one of its rails to the M5 straps then moves just inside that via. Only new, resized and moved cells are legalized, with every rail end blocked meanwhile, and every net gets a global route. The routing run then destroys every signal wire and routes the whole block from those guides: with routed wires kept, the installed router tears up and routes every net again and reports millions of markers, and with the unchanged wires held as special wires it stopped in its database writer (``runs/r26_eco_held_wires.rst``). The margins are wide because the new routes differ from the estimates: on run r25, paths that the repair took to +30.5 ps came out 60 to 95 ps worse. The stage runs as three OpenROAD sessions: ``flow/eco.tcl`` (repair, legalization, global routes, saved as ``10_eco_placed.odb``), ``flow/eco_route.tcl`` (detailed routing, antennas and supply pins, ``10_eco_routed.odb``) and ``flow/eco_report.tcl`` (extraction and the figures after repair, which renames the database to ``10_eco.odb``). In one session the timer, the parasitics and the repair's data held 20 GB when the router began, and on r22's routed block the session reached 66 GB a fifth into the router's first pass, against 48.9 GB for the route stage alone. ``build/flow/reports/eco.rpt`` gives each step's time and the session's peak memory. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
+``flow/eco.tcl`` then repairs the design on the parasitics extracted from those wires. Register clock pins more than 40 um from their tree buffer move to a nearer leaf buffer of the same tree, or get a buffer of their own, and lose their nets' wire, and the registers of an early group more than 40 um from the group's buffer get a copy of that buffer at their centre, fed from the same tree net. That feed, an upper tree net, keeps its extracted wire, on which the copy's input is timed as if at the feed's driver; a net left without wire is timed without it until the repair estimates it. Electrical rules are repaired with 35% of margin on slew and 25% on capacitance and no net driving more than 64 loads (a limit of this repair only; at 32 its fanout buffers slowed the worst setup paths), setup with 60 ps of margin on every failing endpoint (100 passes) and hold with 10 ps of margin, keeping 30 ps of setup margin on the paths it buffers, each with the mode nets held as in the tree stage. Each hold endpoint left under 5 ps at FF then gets a buffer of its own ahead of that pin, up to four rounds. Nets that the repair touches are timed on placement estimates meanwhile. The port groups' offsets from the clock's mean are reported and not changed. Every buffer that drives a clock net and stands beyond the last via of one of its rails to the M5 straps then moves just inside that via. Only new, resized and moved cells are legalized, with every rail end blocked meanwhile, and every net gets a global route. The routing run then destroys every signal wire and routes the whole block from those guides: with routed wires kept, the installed router tears up and routes every net again and reports millions of markers, and with the unchanged wires held as special wires it stopped in its database writer (``runs/r26_eco_held_wires.rst``). The margins are wide because the new routes differ from the estimates: on run r25, paths that the repair took to +30.5 ps came out 60 to 95 ps worse. The stage runs as three OpenROAD sessions: ``flow/eco.tcl`` (repair, legalization, global routes, saved as ``10_eco_placed.odb``), ``flow/eco_route.tcl`` (detailed routing, antennas and supply pins, ``10_eco_routed.odb``) and ``flow/eco_report.tcl`` (extraction and the figures after repair, which renames the database to ``10_eco.odb``). In one session the timer, the parasitics and the repair's data held 20 GB when the router began, and on r22's routed block the session reached 66 GB a fifth into the router's first pass, against 48.9 GB for the route stage alone. ``build/flow/reports/eco.rpt`` gives each step's time and the session's peak memory. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.

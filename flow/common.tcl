@@ -206,3 +206,122 @@ proc check_rail_vias {block reach} {
   }
   return $worst
 }
+
+# Clock sinks far from their driver
+# The tree builder can leave a register on a net whose driver lies far from it:
+# on r23 and r24, u_reset_ctrl.reset[18] hung on a branch net 95 um from its
+# buffer, and clknet_leaf_74_mclk_regs took 16 registers beside its buffer and
+# 8 more 40 to 47 um away across the replay queue. Those 9 clock pins were the
+# ones over sign-off's 60 ps clock slew at TT on r23 (90.9 ps at reset[18]).
+# A register clock pin more than limit um (Manhattan) from its driver moves to
+# the nearest leaf buffer of the same tree (the same root in the net name)
+# that lies within half that distance and drives fewer than max_sinks pins.
+# Where no such leaf exists, the far pins of one net get a clock buffer of
+# their own at their centre, fed from that net. The tree builder's nets
+# (clknet_*, driven by clkbuf_*) are read; with wire_buffers set, so are the
+# nets of the wire buffers that its net repair puts on them (max_length*,
+# wire*), whose tree is that of the clknet_* net above: on r28's tree,
+# u_reset_ctrl.reset[18] hung 84.7 um from max_length31235, and its clock pin
+# slew was 61.9 ps at TT against sign-off's 60 on r29. The SRAM, early-group
+# and port-register clock nets stay as the tree stage made them.
+# A pin moves once. Returns the list of lines (one for each moved pin and each
+# new buffer) and the list of nets changed.
+proc clock_tree_root {net wire_buffers} {
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set name [[$driver getInst] getName]
+    if {[regexp {^clknet_(?:leaf_)?[0-9_]+_(.+)$} [$net getName] -> root]} {
+      return [expr {[string match clkbuf_* $name] ? $root : ""}]
+    }
+    if {!$wire_buffers || ![regexp {^(?:max_length|wire)[0-9]+$} $name]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc rehang_far_clock_sinks {block limit_um max_sinks buffer_cell wire_buffers} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  # Leaf buffers by tree root
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves $root $net
+  }
+  set moves {}
+  set touched [dict create]
+  set stranded [dict create]
+  set moved [dict create]
+  foreach net [$block getNets] {
+    set root [clock_tree_root $net $wire_buffers]
+    if {$root eq ""} continue
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+      if {$iterm eq $driver || [dict exists $moved $iterm]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $limit || ![dict exists $leaves $root]} continue
+      set best ""
+      set best_distance [expr {$distance / 2.0}]
+      foreach leaf [dict get $leaves $root] {
+        if {$leaf eq $net || [llength [$leaf getITerms]] > $max_sinks} continue
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] lx ly
+        set d [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$d < $best_distance} {
+          set best $leaf
+          set best_distance $d
+        }
+      }
+      if {$best eq ""} {
+        dict lappend stranded [$net getName] $iterm
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      dict set moved $iterm 1
+      dict set touched [$net getName] $net
+      dict set touched [$best getName] $best
+      lappend moves [format "%s/CLK from %s (%.1f um) to %s (%.1f um)" \
+        [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}] \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+  }
+  set index 0
+  while {[$block findInst eco_clkbuf_$index] ne "NULL" || [$block findInst cts_clkbuf_$index] ne "NULL"} {
+    incr index
+  }
+  set prefix [expr {$wire_buffers ? "cts" : "eco"}]
+  dict for {net_name iterms} $stranded {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / double([llength $iterms]) / $dbu}]
+    set y [expr {$sy / double([llength $iterms]) / $dbu}]
+    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name ${prefix}_clkbuf_$index -net_name ${prefix}_clknet_$index
+    lappend moves [format "%s_clkbuf_%d (%s) at (%.1f, %.1f) on %s for %s" $prefix $index $buffer_cell $x $y \
+      $net_name [join [lmap iterm $iterms {[$iterm getInst] getName}] ", "]]
+    dict set touched $net_name [$block findNet $net_name]
+    incr index
+  }
+  return [list $moves [dict values $touched]]
+}

@@ -205,6 +205,16 @@ foreach {group pattern count} $early_groups {
     $count $pattern [$net getName] [$buffer getName] [$feed getName] [[$leaf getInst] getName] [$nearest getName]]
 }
 
+# Far clock pins
+# Moved here, before the port registers are balanced and before any wire
+# exists; the ECO stage moves those that the repair leaves far (see
+# rehang_far_clock_sinks in common.tcl).
+lassign [rehang_far_clock_sinks $block 40 30 BUFx4_ASAP7_75t_SL 1] far_moves far_nets
+set far_file [open $reports/cts_far_sinks.rpt w]
+puts $far_file "clock pins more than 40 um from their driver: [llength $far_moves] changes"
+puts $far_file [join $far_moves "\n"]
+close $far_file
+
 # Latency of each mclk branch
 # A branch is a clock gate's flops, or the free tree's flops and SRAMs. The
 # figures are the slow corner's rising arrivals at the clock pins.

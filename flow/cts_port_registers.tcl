@@ -221,7 +221,11 @@ puts "port registers to move: [llength [concat {*}$groups]] in [llength $groups]
 # 80 um away gave 16 flops 113 ps at SS, against sign-off's 60 ps at typical,
 # and a reach of 60 um kept the slew but left 176 port registers outside the
 # bound. A feed more than 30 um away therefore drives a repeater placed at the
-# group, and the buffer at the feed drives only the wire to it. The group's
+# group, and the buffer at the feed drives only the wire to it. A group of one
+# register takes no repeater: its buffer drives one clock pin, whose slew the
+# rounds below hold, and the repeater's stage made it late. On r28 the reset
+# copy u_reset_ctrl.reset[7] came 43.9 ps after the mean at SS here, behind a
+# repeater, and 62.3 ps at sign-off, against 50. The group's
 # driver starts as a BUFx8 for up to eight registers and a BUFx12f above that,
 # and is moved up to BUFx12f and then BUFx16f while its pins are slower than
 # 50 ps at SS. A BUFx16f that is still too slow has its reach cut to 10 um
@@ -233,6 +237,7 @@ set port_feed_reach [expr {80 * $dbu}]
 set port_feed_share 3
 set port_slew_limit 50.0
 set port_split_reach [expr {30 * $dbu}]
+set port_split_size 1
 
 proc net_arrival {net} {
   set sums {}
@@ -273,8 +278,8 @@ proc nearest_sink {net x y} {
 
 # The feed that brings a group nearest its clock's mean, given the delay from
 # the feed to the group with and without a repeater
-proc best_feed {branch x y near far current reach} {
-  global tree_nets feeds feed_use means dbu port_feed_share port_split_reach
+proc best_feed {branch x y near far current reach size} {
+  global tree_nets feeds feed_use means dbu port_feed_share port_split_reach port_split_size
   set clock [lindex $branch 0]
   set best ""
   set best_cost 0
@@ -284,7 +289,7 @@ proc best_feed {branch x y near far current reach} {
     if {$sink eq "" || $distance > $reach} continue
     set use [expr {[dict exists $feed_use $net] ? [dict get $feed_use $net] : 0}]
     if {$net ne $current && $use >= $port_feed_share} continue
-    set delays [expr {$distance > $port_split_reach ? $far : $near}]
+    set delays [expr {$distance > $port_split_reach && $size > $port_split_size ? $far : $near}]
     set error 0.0
     dict for {corner mean} [dict get $means $clock] {
       set error [expr {max($error, abs([dict get $arrival $corner] + [dict get $delays $corner] - $mean))}]
@@ -300,7 +305,7 @@ proc best_feed {branch x y near far current reach} {
 
 # Hang a group's buffer on a feed, with a repeater at the group for a far feed
 proc hang_group {group feed} {
-  global block feed_use port_split_reach port_buffer_masters
+  global block feed_use port_split_reach port_split_size port_buffer_masters
   set buffer [dict get $group buffer]
   set repeater [dict get $group repeater]
   set old [[$buffer findITerm A] getNet]
@@ -314,7 +319,8 @@ proc hang_group {group feed} {
   $buffer setLocation {*}[[lindex [nearest_sink $feed $x $y] 0] getLocation]
   [$buffer findITerm A] connect $feed
   lassign [$buffer getLocation] buffer_x buffer_y
-  set far [expr {abs($buffer_x - $x) + abs($buffer_y - $y) > $port_split_reach}]
+  set far [expr {abs($buffer_x - $x) + abs($buffer_y - $y) > $port_split_reach &&
+    [llength [dict get $group members]] > $port_split_size}]
   set index [dict get $group index]
   if {$far && $repeater eq ""} {
     set repeater [odb::dbInst_create $block [$buffer getMaster] "port_clkrep_$index"]
@@ -387,7 +393,7 @@ foreach members $groups {
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
   set branch [dict get $register_branch [lindex $members 0]]
-  set feed [best_feed $branch $x $y $leaf_delays $two_stages "" $port_feed_reach]
+  set feed [best_feed $branch $x $y $leaf_delays $two_stages "" $port_feed_reach [llength $members]]
   if {$feed eq ""} {
     puts "no feed within reach for [llength $members] registers from [[lindex $members 0] getName]"
     continue
@@ -455,9 +461,9 @@ for {set round 1} {$round <= 8} {incr round} {
         set sign [expr {[dict get $group repeater] eq "" ? 1 : -1}]
         set other [dict map {corner time} $delays {expr {$time + $sign * [dict get $leaf_delays $corner]}}]
         if {$sign > 0} {
-          set feed [best_feed [dict get $group branch] $x $y $delays $other $current $reach]
+          set feed [best_feed [dict get $group branch] $x $y $delays $other $current $reach [llength $members]]
         } else {
-          set feed [best_feed [dict get $group branch] $x $y $other $delays $current $reach]
+          set feed [best_feed [dict get $group branch] $x $y $other $delays $current $reach [llength $members]]
         }
         if {$feed ne "" && $feed ne $current} {
           set group [hang_group $group $feed]

@@ -25,10 +25,19 @@ foreach net [$block getNets] {
 }
 
 # Clock pins far from their drivers
-# They move before the extraction, so that the changed clock nets, which have
-# lost their wire, are timed without wire rather than with one that misses a
-# pin; the figures before repair include the move.
-set clock_moves [rehang_far_clock_sinks $block 40 30 BUFx4_ASAP7_75t_SL]
+# They move before the extraction, and every net changed loses its wire, so
+# that it is timed without wire rather than with one that misses a pin, and
+# the router routes it again; the figures before repair include the move. The
+# wire buffers' nets are not read here: such a net feeds whole leaf buffers,
+# which the repair would then time without wire. The tree stage moves their
+# far pins.
+lassign [rehang_far_clock_sinks $block 40 30 BUFx4_ASAP7_75t_SL 0] clock_moves clock_nets
+foreach net $clock_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 puts $report "clock pins more than 40 um from their driver: [llength $clock_moves] changes"
 foreach move $clock_moves {
   puts $report "  $move"
@@ -79,9 +88,14 @@ unset_case_analysis [get_ports scan_en]
 # 64 loads a net, r28's routed block still had 39 pins over the 320 ps limit
 # at SS, up to 360 ps: 7 loads of a BUFx3 (net27772), 35 of a BUFx10
 # (net29555) and 64 of a fanout buffer (net40239) among them. Hence a slew
-# margin of 35% and at most 32 loads a net. The fanout limit is the flow's,
-# for this repair only; the constraints and sign-off set none.
-set_max_fanout 32 [current_design]
+# margin of 35%. A limit of 32 loads a net, tried with it on r29 and r30, made
+# the repair split 1,481 nets with 3,618 buffers, against 88 nets and 1,125
+# buffers at 64; those fanout buffers (BUFx2 with up to 32 loads) sat on the
+# worst setup paths, the repair left -6.8 ps of setup at SS where it left
+# +17.1 ps at 64 (run r32's repair), and r30's routed block read -98.8 ps
+# (the crossbar's north lookup registers). Hence at most 64 loads a net. The fanout limit is the
+# flow's, for this repair only; the constraints and sign-off set none.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 35 -cap_margin 25 -verbose
 set_case_analysis 0 [get_ports scan_en]
 note_step repair_design

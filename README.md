@@ -54,6 +54,8 @@ The own scripts stand in for what `signoff` does not measure. A target that miss
 
 `build/` is a scratch folder and can be a link to a larger disk.
 
+`flow/retired/` holds ECO steps that the current layout no longer uses, outside the build and CI: `eco_refeed_port_groups.tcl` (a port group far off the clock's mean fed afresh after the repair) ran in the ECO stage at commit ff9fde1, in run r29.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with clocking, pipeline and memories
