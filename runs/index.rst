@@ -306,3 +306,23 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router and sign-off)
      - 21,595
      - ``r29_eco_clock_rail_ends.rst``
+   * - r30
+     - 4700d3a (RTL), flow at 1e62041
+     - r29's copy of r28's stages through the route stage, then the ECO stage with the early group's feed wire kept and no port-group feed, final stage; sign-off stopped after 31 minutes (13 checks passed, gatesim open, slack and clocks not reached); WNS and hold are the ECO stage's own after routing
+     - -98.8
+     - -2.27
+     - -18.0
+     - 0
+     - 0 (router)
+     - not read
+     - ``r30_eco_feed_wire_kept.rst``
+   * - r31
+     - 4700d3a (RTL), tree stage at 8f36228
+     - r28's stitched database, then the tree stage (far clock pins moved, single-register port groups without repeater) and global route only
+     - -3.7
+     - -0.02
+     - -26.9
+     - 0
+     - not routed
+     - not read
+     - ``r31_tree_far_pins_port_groups.rst``

@@ -1,7 +1,14 @@
 Run time and memory
 ===================
 
-tonlesap_mmu takes about 4 h 10 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), with the ECO stage, and detailed routing is two thirds of that (run r28). A whole sign-off run on the final database takes about 2 h more (r28: 7,174 s).
+tonlesap_mmu took about 4 h 10 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), with the ECO stage, and detailed routing was two thirds of that (run r28, whose route stage ran two router passes where the flow now runs one). A whole sign-off run on the final database takes about 2 h more (r28: 7,174 s).
+
+Runs r30 to r32
+---------------
+
+r30 (``runs/r30_eco_feed_wire_kept.rst``) ran the ECO stage on a copy of r28's stage databases: 859 + 6,531 + 294 s (6.3, 48.9 and 4.4 GB; the routing run 7 passes, 6,476 s, up to 12 GB in swap), final stage and GDS 66 + 25 s; its sign-off was stopped after 31 minutes. r31 (``runs/r31_tree_far_pins_port_groups.rst``) ran the tree stage and global route on r28's stitched database on 4 threads each, 1,132 s (3.8 GB) and 646 s (5.2 GB), beside r30's ECO repair and then its sign-off. r32 (``runs/r32_eco_fanout_64.rst``) ran the ECO stage's repair session on 4 threads beside r30's sign-off, then its routing and figures sessions on 12 threads with nothing beside them.
+
+The route stage now ends after the router's first pass (commit 8f36228). On r28 that pass took 31 of the stage's 73 minutes and the second 36, so a whole run to GDS should take about 3 h 35 min, and with sign-off about 5 h 40 min; no run has measured it yet.
 
 Run r29
 -------
