@@ -326,3 +326,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - not routed
      - not read
      - ``r31_tree_far_pins_port_groups.rst``
+   * - r32
+     - 4700d3a (RTL), ECO stage at 8f36228
+     - r28's route-stage database, then the ECO stage with at most 64 loads a net (repair, whole-block routing run, figures); no final stage or sign-off; WNS, TNS and hold are the ECO stage's own after routing
+     - -13.7
+     - -0.04
+     - -25.1
+     - 0
+     - 0 (router)
+     - not read
+     - ``r32_eco_fanout_64.rst``

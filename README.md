@@ -4,7 +4,9 @@ tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 1
 
 ![Final design, run r29](runs/r29_route.png)
 
-The design is **not signed off**. The latest run is r29 (`runs/r29_eco_clock_rail_ends.rst`): run r28's layout of the RTL of commit 4700d3a (die 371.52 x 185.76 um, 69,014 um2, within the specification's area goal), taken again from its route stage's database through a changed ECO stage, and signed off. No pin breaks the slew or capacitance limits, and the static IR drop is 1.61% on VDD and 1.53% on VSS. Setup misses by 35.8 ps at SS and by 10.8 ps at 12 outputs, and hold by 25.8 ps at FF (468 endpoints) and 8.0 ps at TT: worse than r28 (setup met, hold -8.4 ps at FF), because the ECO stage changed two upper clock tree nets where its repair did not see them as routed. The ECO stage took 2 h 16 min and sign-off 2 h 7 min. Sign-off ended **SIGNOFF FAIL**: 22 checks passed (DRC, LVS, equivalence, routing, bench with 17 of 17 runs, mutants, coverage, crossings, the constraint audits, grid and power among them); ir and electrical failed only on their pending rows, which this run made stale (removed); slack, clocks (24 of 33) and gatesim are open. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+The design is **not signed off**. The latest sign-off run is r29 (`runs/r29_eco_clock_rail_ends.rst`): run r28's layout of the RTL of commit 4700d3a (die 371.52 x 185.76 um, 69,014 um2, within the specification's area goal), taken again from its route stage's database through a changed ECO stage, and signed off. No pin breaks the slew or capacitance limits, and the static IR drop is 1.61% on VDD and 1.53% on VSS. Setup misses by 35.8 ps at SS and by 10.8 ps at 12 outputs, and hold by 25.8 ps at FF (468 endpoints) and 8.0 ps at TT: worse than r28 (setup met, hold -8.4 ps at FF), because the ECO stage changed two upper clock tree nets where its repair did not see them as routed. The ECO stage took 2 h 16 min and sign-off 2 h 7 min. Sign-off ended **SIGNOFF FAIL**: 22 checks passed (DRC, LVS, equivalence, routing, bench with 17 of 17 runs, mutants, coverage, crossings, the constraint audits, grid and power among them); ir and electrical failed only on their pending rows, which this run made stale (removed); slack, clocks (24 of 33) and gatesim are open. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
+
+r29 is the last layout that went through sign-off, and the figures below are its own. Three later runs were not signed off: r30 and r32 took r28's route-stage database through a changed ECO stage and report the stage's own figures after routing (r32: setup -13.7 ps at SS, hold -25.1 ps at FF and -4.5 ps at SS, no pin over the slew limit), and r31 took r28's stitched database through a changed tree stage to global route only. The flow at this commit (the tree stage's far clock pins and single-register port groups, the ECO stage at 64 loads a net, the route stage's single router pass) has not yet run whole from an empty build folder.
 
 ## Targets
 
