@@ -69,6 +69,8 @@ The routing run ended with no violation after 7 passes (73,215, 14,537, 12,534, 
 
 The fanout limit took setup from -98.8 to -13.7 ps. Hold after routing is now the worst figure: the repair left +5.0 ps at FF and the routing run took it to -25.1 ps, against +5.0 to -8.4 ps on r28. The worst endpoints are ``u_miss_unit.walk_count[1]`` (-25.1 ps), the scan input of ``u_shootdown_seq.sequence_number[6]`` (-20.1 ps), ``u_replay_queue.release_held[13]``'s scan input and ``u_miss_unit.fill_held[111..118]``. Since r28 the stage has gained the early group's copy, the clock buffers moved off rail ends after the repair (132 of them, among them the free tree's delay buffers ``delaybuf_*_mclk``, each 2 to 5 um) and the 35% slew margin; which of them moves the hold was not read.
 
+One path was read after the run, in a session of its own with the fast corner alone and a fresh extraction of ``10_eco.odb`` (``report_checks -path_delay min -format full_clock_expanded``). The endpoint ``u_miss_unit.walk_count[1]`` is an input path from ``ptw_req_ready``, whose budget counts from the reference register's clock (240.7 ps at FF); the register itself is clocked at 306.7 ps, through ``clkbuf_5_8_0_mclk_regs`` (69.9 fF of load) and ``clkbuf_leaf_99_mclk_regs`` (62.9 ps at FF). That session read -11.2 ps there, against the ECO stage's -25.1 ps with both corners loaded; sign-off times one corner at a time, so the stage's own hold figure may be pessimistic here, which only a sign-off run can settle. ``u_miss_unit.fill_held[111]`` is an input path from ``ptw_fill_data[111]`` with the same reference.
+
 .. image:: r32_route.png
 
 The picture is of ``10_eco.odb`` (routed, before fill), with the route stage's display settings.
