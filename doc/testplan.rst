@@ -135,8 +135,8 @@ The figures come from the first two runs. The sweep figures use the same definit
      - Resets (hclk), Shootdown
      -
    * - ``+test=sweep_blocked``
-     - The even engines stream 64 installed pages each of space 0x0110 and the odd engines 64 each of space 0x7710, with ``engN_rsp_ready`` high. After 200 cycles 0x7710 is shot down, and its engines keep sending until ``inv_valid``. Requests of 0x0110 accepted from the end of the write's data phase to ``inv_valid`` must reach 2.0 a cycle, and ``inv_valid`` must come within 1,100 cycles. The same is repeated with the odd engines idle.
-     - Shootdown (sweep bound, other spaces)
+     - The even engines stream 64 installed pages each of space 0x0110 and the odd engines 64 each of space 0x7710, with ``engN_rsp_ready`` high. After 200 cycles 0x7710 is shot down, and its engines keep sending until ``inv_valid``. Requests of 0x0110 accepted from the end of the write's data phase to ``inv_valid`` must reach 2.0 a cycle, and ``inv_valid`` must come within 1,100 cycles. As soon as STATUS shows the shootdown done, engine 1 sends lookups of the page of 0x7710 in set 255 of each bank, the last set that the sweep reaches, and each must be answered ok after a walk: a hit would return a translation that the shootdown removed. The same is repeated with the odd engines idle.
+     - Shootdown (sweep bound, other spaces, done)
      - SR-6
 
 Miss bound

@@ -3435,6 +3435,34 @@ module tonlesap_mmu_tb;
   localparam bit [SPACE_BITS-1:0] KEPT_SPACE = 16'h0110;
   localparam bit [SPACE_BITS-1:0] BLOCKED_SPACE = 16'h7710;
 
+  // The sweep reaches set 255 last, about 683 cycles after it starts. Right after DONE, the page of set 255 of the
+  // space in each bank is looked up, all four at once on engine 1: each must be answered ok after a walk, since the
+  // shootdown removed it, and a hit would answer with a translation that the finished shootdown took away.
+  task automatic lookup_last_set_after_done(bit [SPACE_BITS-1:0] space, string what);
+    bit [VPN_BITS-1:0] vpn [BANKS];
+    int walks [BANKS];
+    int ok_before = answered_count[1][STATUS_OK];
+    bit logging = log_walks;
+    bit [7:0] tag;
+    log_walks = 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      vpn[bank] = page_in_set(bank, SETS - 1, 0);
+      walks[bank] = walks_for(space, vpn[bank]);
+      void'(take_tag(1, tag));
+      send(1, make_request(space, vpn[bank], 3'b000, tag));
+    end
+    for (int i = 0; i < 1000 && answered_count[1][STATUS_OK] < ok_before + BANKS; i++) wait_cycles(1);
+    check(answered_count[1][STATUS_OK] == ok_before + BANKS,
+          $sformatf("%s: %0d of %0d lookups of set %0d after DONE answered ok", what,
+                    answered_count[1][STATUS_OK] - ok_before, BANKS, SETS - 1));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      check(walks_for(space, vpn[bank]) == walks[bank] + 1,
+            $sformatf("%s: bank %0d set %0d page of space %04h hit right after DONE, expected a walk", what, bank,
+                      SETS - 1, space));
+    end
+    log_walks = logging;
+  endtask
+
   task automatic blocked_sweep(bit blocked_engines_run, string what);
     longint other_at_write;
     longint cycles;
@@ -3466,6 +3494,7 @@ module tonlesap_mmu_tb;
                                  KEPT_SPACE));
     check(cycles <= 1100, $sformatf("%s: invalidate %0d cycles after the write, limit 1100", what, cycles));
     wait_done(BLOCKED_SPACE, what);
+    lookup_last_set_after_done(BLOCKED_SPACE, what);
     pause_on_invalidate = 0;
     space_paused.delete();
     counted_space = '1;
