@@ -28,7 +28,7 @@ r29 is the last layout that went through sign-off, and the figures below are its
 | no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r29's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r29 |
 | memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r29's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r29; `make bist-netlist`, r18 |
 | static IR drop at the peak workload | at most 2.4% | 1.61% on VDD (10.1 mV) and 1.53% on VSS (9.7 mV) at 118 mW: met | sign-off, run r29 |
-| mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on 84e1453; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit 84e1453 |
+| mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on fb54e25, the same survivors as on 84e1453; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit fb54e25 |
 | sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF FAIL** on r29 (7,621 s): 22 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, the constraint audits, grid, power among them); failed: ir and electrical, each only on a pending row that the run made stale (removed; VDD 1.61%, no slew pin); open: slack (setup -35.8 ps, hold -25.8 ps at FF and -8.0 ps at TT), clocks (24 of 33: port skew 52.4 ps at two reset copies, clock pin slew 61.9 ps at one) and gatesim (one seed, against a bench bound tighter than the plan) | r29 |
 
 ## Using it
