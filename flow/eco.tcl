@@ -52,7 +52,7 @@ foreach line $early_copies {
 note_step early_groups
 
 define_process_corner -ext_model_index 0 X
-read_extracted_parasitics
+puts $report [join [read_extracted_parasitics] "\n"]
 note_step extraction
 
 # The nets changed above have lost their wire and are timed without it. A
@@ -114,12 +114,16 @@ note_step setup_repair
 # hold margin and no setup margin, a trial on r24's routed block added 7,379
 # hold buffers (3.7% of area), left the worst 13 hold endpoints at FF where
 # they were (-19.3 ps, scan inputs), and took setup at SS from +30.5 to
-# +3.8 ps before routing; hence 10 ps of hold margin, as on r24.
-repair_timing -hold -hold_margin 10 -setup_margin 30 -max_passes 100 -verbose
+# +3.8 ps before routing; hence 10 ps of hold margin, as on r24. On r32 the
+# routing run took the worst hold at FF from +5.0 to -25.1 ps, among them the
+# scan input of u_shootdown_seq.sequence_number[6] at -20.1 ps, a path between
+# two registers; the margins are 5 ps higher since, 15 ps here and 10 ps for
+# the endpoint buffers below.
+repair_timing -hold -hold_margin 15 -setup_margin 30 -max_passes 100 -verbose
 note_step hold_repair
 
-set mended [mend_hold_endpoints BUFx2_ASAP7_75t_R 4 5 $reports/eco_hold_left.rpt]
-puts $report "hold endpoints under 5 ps after the repair, each given a buffer of its own: [llength $mended] buffers"
+set mended [mend_hold_endpoints BUFx2_ASAP7_75t_R 4 10 $reports/eco_hold_left.rpt]
+puts $report "hold endpoints under 10 ps after the repair, each given a buffer of its own: [llength $mended] buffers"
 foreach line $mended {
   puts $report "  $line"
 }

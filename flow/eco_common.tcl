@@ -51,6 +51,12 @@ proc read_for_timing {odb} {
 # Parasitics
 # OpenSTA keeps parasitics per corner, so the one extraction is read for each.
 # Read for the slow corner alone, the fast corner's hold is timed without wire.
+# The constraints are then read again: their port budgets count from the
+# register clock pin whose arrival lies nearest the mean at both corners
+# (at_mean_arrival), and read before the extraction they choose that pin on
+# clocks timed without wire. The SPEF is read once more after them, since a
+# port load set after it is timed wrongly until it is. Returns the reference
+# pins chosen before and after, one line each.
 proc read_extracted_parasitics {} {
   global platform_dir flow_dir
   set spef $flow_dir/eco.spef
@@ -59,7 +65,36 @@ proc read_extracted_parasitics {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  set before [reference_pins]
+  array unset ::clock_arrival::chosen
+  read_constraints $::env(SDC_FILE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
   file delete $spef
+  return [list "port budget reference pins, read before the extraction: $before" \
+    "port budget reference pins, read again on the extraction: [reference_pins]"]
+}
+
+# The reference pins that at_mean_arrival chose for the port budgets, as
+# clock: pin (clock arrival at SS and FF in ps)
+proc reference_pins {} {
+  sta::worst_slack_cmd max
+  set lines {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    set pin $::clock_arrival::chosen($key)
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set times {}
+    foreach corner {slow fast} {
+      lappend times [format "%.1f" [expr {[dict get $rising $clock $corner] * 1e12}]]
+    }
+    lappend lines "$clock: $label ([join $times " / "] ps)"
+  }
+  if {![llength $lines]} {
+    error "the constraints chose no reference pin for a port budget"
+  }
+  return [join $lines ", "]
 }
 
 # Hold endpoints that the repair leaves

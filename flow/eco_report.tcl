@@ -7,7 +7,7 @@ open_eco_report a
 
 read_for_timing $flow_dir/10_eco_routed.odb
 define_process_corner -ext_model_index 0 X
-read_extracted_parasitics
+puts $report [join [read_extracted_parasitics] "\n"]
 note_step extraction
 
 report_figures "After repair"
