@@ -214,4 +214,4 @@ Routing
 
 ``flow/grt.tcl`` routes signals on M2 to M7 and clocks on M4 to M7, with the tracks of every layer derated by a quarter, and repairs electrical rules and then setup on the worst endpoint (30 passes) on the routed estimates. It repairs no hold. In runs r19, r21 and r22 the resizer's hold repair there stalled on one endpoint for hundreds of rounds, and in r19 and r22 the timer then stopped on an internal assertion, in r22 even after the setup repair alone. The stage first removes cells that drive nothing (one buffer of the placement repair and the leaf buffers that the port-register step empties). ``flow/drt.tcl`` runs the detailed router's first pass on the same layers with the row gaps still open. It routes every net, with the router's markers left open; its wires serve the ECO stage's extraction only, since the ECO stage routes the whole block again.
 
-``flow/eco.tcl`` then repairs the design on the parasitics extracted from those wires. Register clock pins more than 40 um from their tree buffer move to a nearer leaf buffer of the same tree, or get a buffer of their own, and lose their nets' wire, and the registers of an early group more than 40 um from the group's buffer get a copy of that buffer at their centre, fed from the same tree net. That feed, an upper tree net, keeps its extracted wire, on which the copy's input is timed as if at the feed's driver; a net left without wire is timed without it until the repair estimates it. Electrical rules are repaired with 35% of margin on slew and 25% on capacitance and no net driving more than 64 loads (a limit of this repair only; at 32 its fanout buffers slowed the worst setup paths), setup with 60 ps of margin on every failing endpoint (100 passes) and hold with 10 ps of margin, keeping 30 ps of setup margin on the paths it buffers, each with the mode nets held as in the tree stage. Each hold endpoint left under 5 ps at FF then gets a buffer of its own ahead of that pin, up to four rounds. Nets that the repair touches are timed on placement estimates meanwhile. The port groups' offsets from the clock's mean are reported and not changed. Every buffer that drives a clock net and stands beyond the last via of one of its rails to the M5 straps then moves just inside that via. Only new, resized and moved cells are legalized, with every rail end blocked meanwhile, and every net gets a global route. The routing run then destroys every signal wire and routes the whole block from those guides: with routed wires kept, the installed router tears up and routes every net again and reports millions of markers, and with the unchanged wires held as special wires it stopped in its database writer (``runs/r26_eco_held_wires.rst``). The margins are wide because the new routes differ from the estimates: on run r25, paths that the repair took to +30.5 ps came out 60 to 95 ps worse. The stage runs as three OpenROAD sessions: ``flow/eco.tcl`` (repair, legalization, global routes, saved as ``10_eco_placed.odb``), ``flow/eco_route.tcl`` (detailed routing, antennas and supply pins, ``10_eco_routed.odb``) and ``flow/eco_report.tcl`` (extraction and the figures after repair, which renames the database to ``10_eco.odb``). In one session the timer, the parasitics and the repair's data held 20 GB when the router began, and on r22's routed block the session reached 66 GB a fifth into the router's first pass, against 48.9 GB for the route stage alone. ``build/flow/reports/eco.rpt`` gives each step's time and the session's peak memory. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
+``flow/eco.tcl`` then repairs the design on the parasitics extracted from those wires, with the constraints read again once those parasitics are in, so that the port budgets count from the register nearest the clock's mean arrival on the extracted clocks, as in sign-off (``build/flow/reports/eco.rpt`` names that register before and after). Register clock pins more than 40 um from their tree buffer move to a nearer leaf buffer of the same tree, or get a buffer of their own, and lose their nets' wire, and the registers of an early group more than 40 um from the group's buffer get a copy of that buffer at their centre, fed from the same tree net. That feed, an upper tree net, keeps its extracted wire, on which the copy's input is timed as if at the feed's driver; a net left without wire is timed without it until the repair estimates it. Electrical rules are repaired with 35% of margin on slew and 25% on capacitance and no net driving more than 64 loads (a limit of this repair only; at 32 its fanout buffers slowed the worst setup paths), setup with 60 ps of margin on every failing endpoint (100 passes) and hold with 15 ps of margin, keeping 30 ps of setup margin on the paths it buffers, each with the mode nets held as in the tree stage. Each hold endpoint left under 10 ps at FF then gets a buffer of its own ahead of that pin, up to four rounds. Nets that the repair touches are timed on placement estimates meanwhile. The port groups' offsets from the clock's mean are reported and not changed. Every buffer that drives a clock net and stands beyond the last via of one of its rails to the M5 straps then moves just inside that via. Only new, resized and moved cells are legalized, with every rail end blocked meanwhile, and every net gets a global route. The routing run then destroys every signal wire and routes the whole block from those guides: with routed wires kept, the installed router tears up and routes every net again and reports millions of markers, and with the unchanged wires held as special wires it stopped in its database writer (``runs/r26_eco_held_wires.rst``). The margins are wide because the new routes differ from the estimates: on run r25, paths that the repair took to +30.5 ps came out 60 to 95 ps worse. The stage runs as three OpenROAD sessions: ``flow/eco.tcl`` (repair, legalization, global routes, saved as ``10_eco_placed.odb``), ``flow/eco_route.tcl`` (detailed routing, antennas and supply pins, ``10_eco_routed.odb``) and ``flow/eco_report.tcl`` (extraction and the figures after repair, which renames the database to ``10_eco.odb``). In one session the timer, the parasitics and the repair's data held 20 GB when the router began, and on r22's routed block the session reached 66 GB a fifth into the router's first pass, against 48.9 GB for the route stage alone. ``build/flow/reports/eco.rpt`` gives each step's time and the session's peak memory. The stage fails when the router ends with a violation. The final stage then fills every gap, decaps first and the widest cell that fits, so that each n-well reaches a tap. M1 is left to the cell pins and the rails, and M8 and M9 carry only the grid.
