@@ -205,7 +205,7 @@ The 20 clock gates are swapped from the RVT cell that the RTL names to the SLVT 
 
 The SRAM clock pins are taken off mclk before the tree is built, because the tree builder would otherwise clock them from the macro tree, well ahead of the flops around them. Each SRAM then gets a BUFx12 of its own, placed at the free tree's leaf buffer nearest its clock pin and fed one level above that leaf buffer, from the input net of its driver, so the SRAM is clocked a little before the flops that take its read data. Fed at the leaf buffer's own level in run r07, the replay queue's SRAM came about 30 ps after those flops and started 2,165 of the failing paths after the tree. In run r04 the SRAM pins were hung straight on that net instead. The pin and its wire (up to 34 um) loaded an upper level of the tree, the leaf buffer beside it saw an input slew of 806 ps, and its flops and the SRAMs came about 300 ps late, which made the worst real setup path (SRAM read data into the syndrome flops, -166 ps). Up to run r11 the mclk reset was a single register, ``u_reset_ctrl.reset``, which starts the synchronous resets of every unit and enters the ready, valid and clock-enable logic at the head of long paths. The tree builder hung it on a leaf buffer that clocked it at 615 ps at SS, about 120 ps after the flops it feeds, and after the tree it started 1,124 of run r08's 1,488 failing endpoints (SS alone, placement parasitics). Runs r09 to r11 gave it a BUFx12 of its own, fed two tree levels above its leaf buffer's driver (clocked at 474 ps in run r09), and it still started 928 of the failing endpoints on the routed r08. From run r12 each unit has its own copy of the reset register, placed and clocked beside its loads, and the early clock is kept only for the 16 flops of the shootdown space, ``u_shootdown_seq.block_space``. ``build/flow/reports/cts_sram_clocks.rpt`` names the buffer and net of each SRAM and of the shootdown space's early clock. A register clock pin more than 40 um from its driver then moves to the nearest leaf buffer of its tree within half that distance, or gets a BUFx4 of its own; the nets of the wire buffers that the tree builder's net repair adds count with their tree (on r28's tree, the reset copy ``u_reset_ctrl.reset[18]`` hung 84.7 um from such a buffer, and its clock pin slew broke the 60 ps limit at TT on r29). ``build/flow/reports/cts_far_sinks.rpt`` lists the moves.
 
-Port registers, those on a path from an input or to an output, are then held within 30 ps of their clock's mean arrival at SS and FF on the tree's estimates (``flow/cts_port_registers.tcl``): a register more than 20 ps off is hung, with those of its branch within 15 um, on a buffer of its own fed from the tree net whose arrival comes nearest the mean. A group whose feed is more than 30 um away takes a repeater at the group, unless it holds a single register: on r28, the reset copy ``u_reset_ctrl.reset[7]`` came 43.9 ps after the mean here behind such a repeater, and 62.3 ps at sign-off. Without it, run r31 (the tree and global route alone, on r28's stitched database) put every port register within 29.0 ps of the mean at SS (32.1 ps at FF, one register), and its global route read -3.7 ps of setup at SS and -26.9 ps of hold at FF, against r28's -23.5 and -29.3 ps, with no overflow. ``build/flow/reports/cts_port_registers.rpt`` gives every group.
+Port registers, those on a path from an input or to an output, are then held within 30 ps of their clock's mean arrival at SS and FF on the tree's estimates (``flow/cts_port_registers.tcl``): a register more than 20 ps off is hung, with those of its branch within 15 um, on a buffer of its own fed from the tree net whose arrival comes nearest the mean. A group whose feed is more than 30 um away takes a repeater at the group, unless it holds a single register: on r28, the reset copy ``u_reset_ctrl.reset[7]`` came 43.9 ps after the mean here behind such a repeater, and 62.3 ps at sign-off. On run r33 the tree puts every port register within 29.0 ps of the mean at SS (32.1 ps at FF, one register), and global route reads -3.7 ps of setup at SS and -26.9 ps of hold at FF, with no overflow. ``build/flow/reports/cts_port_registers.rpt`` gives every group.
 
 After the tree, the SDC is read again with propagated clocks and electrical rules are repaired at the SS and FF corners together. Setup repair then takes 30 passes on the worst endpoint, and hold repair follows with a 10 ps margin. Setup repair is bounded because at this size each move takes 12 to 30 s, and a pass over every failing endpoint had not ended after 50 minutes in run r05 (``runs/r06_r08_timing_repair.rst``). The BIST select is left free during repair, so that the BIST paths are repaired with the functional ones. scan_en stays low for timing repair, because with it free the repair timed every SE pin, and is freed for the electrical repair alone. The Liberty's checks at the SI pins do not depend on scan_en, so the shift paths still get their hold repair.
 

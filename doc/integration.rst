@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL of commit 4700d3a the block is 371.52 x 185.76 um (run r28's floorplan, which run r29 keeps). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
+tonlesap_mmu is handed to chip integration as one flat hard macro, and the GPU places eight copies, one for each group of 16 engines. With the RTL of commit 4700d3a the block is 371.52 x 185.76 um (run r33). It is not signed off yet, and every item still open is listed at the end of this page. The ports, fields and registers are in the interface page, and the derivation of the floorplan and the grid is in the floorplan page.
 
 Clocks
 ------
@@ -213,7 +213,7 @@ IR drop
 
 The specification's limit is 3% of the supply at 1.25 times the peak workload's power, which is 2.4% at the workload's own power, since static drop is linear in current. The unit is one flat level, so it holds the whole limit itself. Sign-off measures the static drop at SS from the M9 feed points of the bumps down to the cell pins, with the supply taken as ideal at the feed points and each SRAM counted at 3.5 mW, since its view has no power model. Nothing of the limit is left for the chip. Whatever lies above the feed points (bumps, package and the chip's own distribution to the bumps) must therefore be budgeted by the chip on top of this limit, out of its own share of the supply tolerance. Dynamic drop was not analysed at this level.
 
-On run r29 sign-off gives 1.61% on VDD (10.1 mV) and 1.53% on VSS (9.7 mV) at the peak workload (118 mW), against 2.4%. Run r28 read 2.49% on VDD, at two clock buffers at a rail end in bank 1's channel; the ECO stage now moves every clock buffer that stands beyond a rail's last via to the M5 straps inside that via, and keeps new cells off those rail ends.
+On run r33 sign-off gives 1.62% on VDD (10.2 mV) and 1.53% on VSS (9.6 mV) at the peak workload (117.4 mW), against 2.4%. The ECO stage moves every clock buffer that stands beyond a rail's last via to the M5 straps inside that via, and keeps new cells off those rail ends, since a rail's stretch beyond its last via is fed from that via alone.
 
 Scan
 ----
@@ -373,32 +373,32 @@ The block is not signed off. The figures below are the latest for each item, eac
      - state
      - run
    * - setup at SS
-     - -35.8 ps in func and BIST (78 endpoints in func), worst into ``u_req_xbar.bank_lookup_north``, and -10.8 ps on 12 engine response outputs (``eng4_rsp_data[4]``). r28 met setup, outputs included (+14.7 ps).
-     - sign-off, r29
+     - -20.9 ps in func and BIST at 2 endpoints of the replay queue's write stage (``u_replay_queue.write_next_value[7]`` and ``[1]``); output setup met.
+     - sign-off, r33
    * - hold
-     - -25.8 ps at FF (468 endpoints in func, worst the inputs of bank 2's way 1 SRAM), -8.0 ps at TT (7 endpoints), met at SS. The ECO stage of r29 changed two upper tree nets whose clocks the repair did not see as routed (the run record gives the cause); r28 had -8.4 ps at FF.
-     - sign-off, r29
+     - -8.3 ps at FF at 9 endpoints, the worst scan inputs of ``u_replay_queue.state`` and ``u_shootdown_seq.sequence_number[6]``; the worst is clocked late through ``clknet_5_8_0_mclk_regs``. Met at TT and SS.
+     - sign-off, r33
    * - slew and capacitance
      - no pin over the slew or capacitance limit at any corner or mode.
-     - sign-off, r29
+     - sign-off, r33
    * - IR drop
-     - 1.61% on VDD (10.1 mV) and 1.53% on VSS (9.7 mV) at the peak workload, against 2.4%: met. The ECO stage moves clock buffers off the rail ends beyond the last strap via, where r28 read 2.49% on VDD.
-     - sign-off, r29
+     - 1.62% on VDD (10.2 mV) and 1.53% on VSS (9.6 mV) at the peak workload, against 2.4%: met.
+     - sign-off, r33
    * - routing
-     - the ECO stage's routing run ended with no violation after 6 passes, and sign-off's routing check passes every item. DRC and LVS pass on the GDS.
-     - r29
+     - the ECO stage's routing run ended with no violation after 9 passes, and sign-off's routing check passes (6 of 6). DRC and LVS pass on the GDS.
+     - r33
    * - clocks
-     - 24 of 33 clock items: the port registers u_reset_ctrl.reset[6] and reset[7] lie 52.4 ps (SS), 52.5 ps (TT) and 52.2 ps (FF) from mclk's mean arrival, against 50 ps, and one clock pin (``u_reset_ctrl.reset[18]``) has 61.9 ps of slew at TT, against 60 ps.
-     - sign-off, r29
+     - all 33 clock items pass at every corner and mode, port skew and clock pin slew included.
+     - sign-off, r33
    * - instance count
-     - 156,374 logic cells on the final database, against the bar of 100,000. The specification counts them by unit.
-     - layout check, r29
+     - 157,453 logic cells on the final database, against the bar of 100,000. The specification counts them by unit.
+     - layout check, r33
    * - views
-     - the Liberty models fail the views check at every corner (no derates, output hold from the late path, reset bounds lost); on r29 at SS every port slack differs from flat timing by more than the 3 ps tolerance.
-     - r18, r29
+     - the Liberty models fail the views check at every corner (no derates, output hold from the late path, reset bounds lost); on r33 every one of the 4,362 port slacks of each corner differs from flat timing by more than the 3 ps tolerance, and an output's hold in the model is up to 344.4 ps above flat timing at SS (``ahb_hrdata[21]``).
+     - r18, r33
    * - LEF over the keep-out
      - the abstract's obstructions cover each used layer over the whole block, which would cover the keep-out on M1 to M3 as well. This has not been checked on a built LEF.
      - none
    * - netlist checks
-     - scan shift (24 chains, 1,266 shift cycles) and the four-state check pass on r29's final netlist; sign-off's gate simulation passes except the workload run with seed 3, on the synthesized and the final netlist, against the bench's bound of more than 100 fills in a sweep. ``make bist-netlist`` and its stuck-bit case last ran on r18's netlist.
-     - r29, r18
+     - scan shift (24 chains, 1,266 shift cycles) and the four-state check pass on r33's final netlist; sign-off's gate simulation passes except the workload run with seed 3, on the synthesized and the final netlist, against the bench's bound of more than 100 fills in a sweep. ``make bist-netlist`` and its stuck-bit case last ran on r18's netlist.
+     - r33, r18

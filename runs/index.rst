@@ -336,3 +336,13 @@ One row for each flow run that decided something. Timing is at SS in func mode, 
      - 0 (router)
      - not read
      - ``r32_eco_fanout_64.rst``
+   * - r33
+     - 4700d3a (RTL), flow at 3e33b0b
+     - one build folder from empty: every stage, the ECO stage included (constraints read again on its extraction, hold margins 15 and 10 ps), final stage and a whole ``signoff run``: SIGNOFF FAIL (25 passed; clocks failed only on its pending row, made stale; gatesim and slack open); WNS, TNS and hold are sign-off's
+     - -20.9
+     - -0.03
+     - -8.3
+     - 0
+     - 0 (router and sign-off)
+     - 21,570
+     - ``r33_whole_run.rst``

@@ -1,7 +1,12 @@
 Run time and memory
 ===================
 
-tonlesap_mmu took about 4 h 10 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, swap), with the ECO stage, and detailed routing was two thirds of that (run r28, whose route stage ran two router passes where the flow now runs one). A whole sign-off run on the final database takes about 2 h more (r28: 7,174 s).
+tonlesap_mmu takes about 3 h 45 min from synthesis to GDS on the project's machine (15 cores, 48 GiB, and a swap file of 16 GB, which the detailed router needs), with the ECO stage, and the two detailed routes are two thirds of that (run r33). A whole sign-off run on the final database takes about 2 h more (r33: 7,257 s).
+
+Run r33
+-------
+
+r33 (``runs/r33_whole_run.rst``) ran synthesis to the final GDS in 3 h 43 min on 12 threads from an empty build folder: synthesis 262 s (0.8 GB), floorplan, grid and scan swap 174 s (2.7 GB), placement 897 s (4.1 GB), stitching 10 s, clock tree 867 s (3.8 GB), global route 506 s (5.2 GB), the route stage's single router pass 1,985 s (48.9 GB, with swap in use), the ECO stage 1,016 + 7,157 + 425 s (8.2, 48.9 and 6.2 GB; its routing run 9 passes, 7,088 s), final stage and GDS 50 + 21 s (3.0 GB). The final database is 352 MB. Sign-off started as soon as the GDS was written, with the views and then the own scripts beside it, and took 7,257 s.
 
 Runs r30 to r32
 ---------------

@@ -2,11 +2,9 @@
 
 tonlesap_mmu is the shared second-level TLB and shootdown unit of one group of 16 engines in a datacenter GPU. It takes first-level TLB misses from 16 engine ports, looks them up in a 2,048-entry TLB held in four banks of two 256x128 SRAM ways, sends misses to the page walker, parks faulted requests for replay and runs address-space shootdowns. It is written in SystemVerilog and built in ASAP7 at 1.0 GHz as one flat level with ten SRAMs, through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-![Final design, run r29](runs/r29_route.png)
+![Final design, run r33](runs/r33_route.png)
 
-The design is **not signed off**. The latest sign-off run is r29 (`runs/r29_eco_clock_rail_ends.rst`): run r28's layout of the RTL of commit 4700d3a (die 371.52 x 185.76 um, 69,014 um2, within the specification's area goal), taken again from its route stage's database through a changed ECO stage, and signed off. No pin breaks the slew or capacitance limits, and the static IR drop is 1.61% on VDD and 1.53% on VSS. Setup misses by 35.8 ps at SS and by 10.8 ps at 12 outputs, and hold by 25.8 ps at FF (468 endpoints) and 8.0 ps at TT: worse than r28 (setup met, hold -8.4 ps at FF), because the ECO stage changed two upper clock tree nets where its repair did not see them as routed. The ECO stage took 2 h 16 min and sign-off 2 h 7 min. Sign-off ended **SIGNOFF FAIL**: 22 checks passed (DRC, LVS, equivalence, routing, bench with 17 of 17 runs, mutants, coverage, crossings, the constraint audits, grid and power among them); ir and electrical failed only on their pending rows, which this run made stale (removed); slack, clocks (24 of 33) and gatesim are open. Each miss stands in `signoff/pending` with its figure, and `runs/` records each run.
-
-r29 is the last layout that went through sign-off, and the figures below are its own. Three later runs were not signed off: r30 and r32 took r28's route-stage database through a changed ECO stage and report the stage's own figures after routing (r32: setup -13.7 ps at SS, hold -25.1 ps at FF and -4.5 ps at SS, no pin over the slew limit), and r31 took r28's stitched database through a changed tree stage to global route only. The flow at this commit (the tree stage's far clock pins and single-register port groups, the ECO stage at 64 loads a net, the route stage's single router pass) has not yet run whole from an empty build folder.
+The design is **not signed off**. The latest layout and sign-off run is r33 (`runs/r33_whole_run.rst`): the RTL of commit 4700d3a built by the flow of commit 3e33b0b from an empty build folder, through the ECO stage, in 3 h 43 min to GDS, and signed off. The die is 371.52 x 185.76 um (69,014 um2, within the specification's area goal). No pin breaks the slew or capacitance limits, the static IR drop passes, output setup and hold at TT and SS are met, and DRC, LVS, equivalence and routing pass. Setup misses by 20.9 ps at SS at 2 endpoints of the replay queue's write stage, and hold by 8.3 ps at FF at 9 endpoints, scan inputs of the replay queue among them. Every clock item passes (33 of 33), port skew and clock pin slew included. Sign-off ended **SIGNOFF FAIL: 25 checks passed; clocks failed only on its pending row, which this run made stale (removed), and slack and gatesim are open**. Each miss stands in `signoff/pending` with its figure and cause, and `runs/` records each run.
 
 ## Targets
 
@@ -16,20 +14,20 @@ r29 is the last layout that went through sign-off, and the figures below are its
 | hit latency | at most 8 cycles | 6 | bench `latency` on commit 84e1453 |
 | shootdown, write to invalidate | at most 1,100 cycles | 790 (709 under a miss load), 708 with half of the engines sending requests of the space | bench `workload`, `sweep_blocked` on commit 84e1453 |
 | lookups to other spaces during a sweep | at least 2.0 a cycle | 2.415; 2.520 with half of the engines sending requests of the space being shot down until `inv_valid` (2.554 with those engines idle) | bench `workload`, `sweep_blocked` on commit 84e1453 |
-| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 156,374 logic cells on the final database of r29: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r29 |
-| setup at SS, func | 0 at sign-off | -35.8 ps in func and BIST (78 endpoints in func), -10.8 ps at 12 engine response outputs: **missed** | sign-off, run r29 |
-| hold | met at sign-off | -25.8 ps at FF (468 endpoints in func; -22.6 ps in BIST), -8.0 ps at TT (7 endpoints), met at SS: **missed** at FF and TT | sign-off, run r29 |
-| starting utilization | 48% | 48.19% (die 371.52 x 185.76 um, 69,014 um2, within the 69,100 um2 goal) with the RTL of 4700d3a | r28 floorplan, kept by r29 |
-| final utilization | at most 75% (cells, taps, SRAMs) | 53.85% | layout check, r29 |
-| SLVT share | at most 35% of logic cells | 8.84% of logic cells (13,816 cells) | layout check, r29 |
-| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r29 |
-| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow (r28); the ECO stage's routing run 0 violations after 6 passes (6,966 s, 12 threads, 48.8 GB with swap), 1.44 m of wire; sign-off's routing check passes (6 of 6) | ECO stage and sign-off, r29 |
-| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r29 |
-| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r29's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r29 |
-| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r29's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r29; `make bist-netlist`, r18 |
-| static IR drop at the peak workload | at most 2.4% | 1.61% on VDD (10.1 mV) and 1.53% on VSS (9.7 mV) at 118 mW: met | sign-off, run r29 |
+| instances | about 50,000 (the limits' bar is 100,000 logic cells, twice the estimate) | 157,453 logic cells on the final database of r33: **missed**. The specification's Floorplan and sizes section gives the count by unit and corrects the planned size | layout check, r33 |
+| setup at SS, func | 0 at sign-off | -20.9 ps in func and BIST (2 endpoints, the replay queue's write stage): **missed**; output setup met | sign-off, run r33 |
+| hold | met at sign-off | -8.3 ps at FF (9 endpoints in func and shift, 8 in BIST; scan inputs of the replay queue among them): **missed** at FF; met at TT and SS | sign-off, run r33 |
+| starting utilization | 48% | 48.19% (die 371.52 x 185.76 um, 69,014 um2, within the 69,100 um2 goal) with the RTL of 4700d3a | floorplan, r33 |
+| final utilization | at most 75% (cells, taps, SRAMs) | 53.81% | layout check, r33 |
+| SLVT share | at most 35% of logic cells | 8.31% of logic cells (13,089 cells) | layout check, r33 |
+| scan | at most 24 chains, none mixing clocks | 24 chains (23 mclk, 1 hclk), 160 to 970 flops; the shift simulation passes on every chain of the final netlist (1,266 shift cycles) | layout check, `make scan-shift`, r33 |
+| routing | no overflow, no violation, M1 to M7 only | global route 0 overflow; the ECO stage's routing run 0 violations after 9 passes (7,088 s, 12 threads, 46.7 GB), 1.42 m of wire; sign-off's routing check passes (6 of 6) | ECO stage and sign-off, r33 |
+| keep-out, pin sides, SRAM orientation, routing layers | as planned | pass on the final database, routed wires included | layout check, r33 |
+| no control output unknown after reset | four-state simulation | passes on the RTL of 4700d3a and on r33's final netlist, every control output known on every edge up to 1,029.5 ns; its failing case fails on `inv_valid` | `make xcheck`, `make xcheck-netlist`, `make xcheck-fails`, r33 |
+| memory BIST | passes in simulation on the final netlist | sign-off's gate simulation runs the BIST run with four seeds on r33's final netlist and passes them; `make bist-netlist` through the TAP and its stuck-bit case last ran on r18's routed netlist (8,066 mclk cycles; the planted fault is named alone, BIST_STATUS 0x083) | sign-off `gatesim`, r33; `make bist-netlist`, r18 |
+| static IR drop at the peak workload | at most 2.4% | 1.62% on VDD (10.2 mV) and 1.53% on VSS (9.6 mV) at 117.4 mW: met | sign-off, run r33 |
 | mutants | sign-off's bars: 85% over all modules, 70% in control logic | 28 of 30 and 17 of 20 on fb54e25, the same survivors as on 84e1453; one survivor is proved equivalent (`make prove-clock-gate`) and four are listed with their reason in `doc/testplan.rst` | sign-off `mutants` on commit fb54e25 |
-| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF FAIL** on r29 (7,621 s): 22 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, the constraint audits, grid, power among them); failed: ir and electrical, each only on a pending row that the run made stale (removed; VDD 1.61%, no slew pin); open: slack (setup -35.8 ps, hold -25.8 ps at FF and -8.0 ps at TT), clocks (24 of 33: port skew 52.4 ps at two reset copies, clock pin slew 61.9 ps at one) and gatesim (one seed, against a bench bound tighter than the plan) | r29 |
+| sign-off in every mode and corner, DRC, LVS | SIGNOFF PASS | **SIGNOFF FAIL** on r33 (7,257 s): 25 checks passed (DRC, LVS, equivalence, bench with 17 of 17 runs, mutants, coverage, crossings, routing, electrical, ir, the constraint audits, grid and power among them); failed: clocks, only on its pending row, which the run made stale (removed; 33 of 33 clock items pass); open: slack (setup -20.9 ps at SS, hold -8.3 ps at FF) and gatesim (one seed, against a bench bound tighter than the plan) | r33 |
 
 ## Using it
 
