@@ -1,7 +1,7 @@
 r33: a whole run of the mended RTL from an empty build folder, with the ECO stage
 ================================================================================
 
-Run r33 takes the RTL of commit 4700d3a from synthesis to GDS in one build folder that started empty (``build`` a link to a new folder under ``/var/cache``), on the flow of commit 3e33b0b, and signs it off. The stages up to the route stage ran as ``make route`` at commit 40563ad, whose flow files are byte for byte those of 3e33b0b up to that stage; the ECO stage and everything after it ran at 3e33b0b, as ``make final``, then ``signoff run signoff/tonlesap_mmu.toml -j 15 --record --out build/signoff/tonlesap_mmu`` as soon as the GDS was written, with ``make views sources-check`` and then ``make -k own-checks`` beside it. Every stage ran on 12 threads. Beside them ran only the trial of the ECO stage's constraint reads named below (2 threads, a few minutes, during synthesis and placement). The machine had 47 GB of memory and a 16 GB swap file made for this run.
+Run r33 takes the RTL of commit 4700d3a from synthesis to GDS in one build folder that started empty (``build`` a link to a new folder under ``/var/cache``), on the flow of commit 3e33b0b, and signs it off. The stages up to the route stage ran as ``make route`` at commit 40563ad, whose flow files are byte for byte those of 3e33b0b up to that stage; the ECO stage and everything after it ran at 1743569 (the flow of 3e33b0b, with a page of the documents changed), as ``make final``, then ``signoff run signoff/tonlesap_mmu.toml -j 15 --record --out build/signoff/tonlesap_mmu`` as soon as the GDS was written, with ``make views sources-check`` and then ``make -k own-checks`` beside it. Every stage ran on 12 threads. Beside them ran only the trial of the ECO stage's constraint reads named below (2 threads, a few minutes, during synthesis and placement). The machine had 47 GB of memory and a 16 GB swap file made for this run.
 
 What this run is the first to combine
 -------------------------------------
